@@ -1,0 +1,47 @@
+// Single-port 256 x 32 SRAM with its read word registered beside the macro.
+module hbe_sram_256x32 (
+  input  logic         clk,
+  input  logic         test_mode,
+  input  logic         scan_en,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [31:0]  write_data,
+  output logic [31:0]  read_data
+);
+
+  logic         macro_enable;
+  logic [31:0]  macro_data;
+  logic         read_issued;   // the macro sampled a read at the last edge
+  logic         read_clock;
+
+  // MACRO
+  // Shift mode scrambles every client register, so test_mode holds the chip enable low.
+  assign macro_enable = enable & ~test_mode;
+
+  fakeram7_256x32 u_macro (
+    .rd_out  (macro_data),
+    .addr_in (address),
+    .we_in   (write),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (macro_enable)
+  );
+
+  // READ REGISTER
+  always_ff @(posedge clk) begin
+    read_issued <= macro_enable & ~write;
+  end
+
+  hbe_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (scan_en),
+    .gated_clock (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_data <= macro_data;
+  end
+
+endmodule
