@@ -1,0 +1,20 @@
+# SYNTHESIS
+# $(SYNTHESIZE) OUT_DIR [FILE_LIST]
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# EQUIVALENCE
+# $(PROVE_EQUAL) SYNTH_DIR NETLIST WORK_DIR [scan]
+PROVE_EQUAL = tools/eqcheck/run.sh
+
+# PLACE AND ROUTE
+# The flow's steps run on the in-house placer and router, which take OpenROAD's commands.
+PNR_EXE = /usr/local/bin/laypnr
+FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
+# A session of the placer on a script: $(PNR_SCRIPT) SCRIPT
+PNR_SCRIPT = $(PNR_EXE) -exit -no_init
+
+# SIMULATION
+# Four-state simulation: $(SIMULATE_4STATE) WORDS
+SIMULATE_4STATE = poppy sim
+
+-include tools/flow.mk
