@@ -1,0 +1,171 @@
+Kingsnake-HBE design review
+===========================
+
+The plan was read against the statement of work in two rounds. In the
+first, reviewers who had no part in the plan and had only the statement of
+work and the plan worked concrete cases through it, one kind of failure each
+(full-rate operation, limits and errors, budgets), and recomputed its
+budgets. The second round (rows S1 to S4) was a reading of the revised plan,
+and nothing was run in it. Every finding below
+is fixed in the plan and the interface specification except R10.
+
+No row has a result yet. Each names the testbench run (by its ``+test=``
+plusarg) or the flow and sign-off run that will show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Result
+   * - R1
+     - A vertical luma step at column 10 of a 21-column frame, with
+       a[0] = 1000 and a[63] = 0. Iteration 2's first pass runs east to west
+       and took the coefficient of the pixel it entered, so the value east of
+       the edge leaked west (index 14.7 at column 9 where 1.0 was due).
+     - high
+     - The coefficient belongs to the link crossed. West to east into column
+       c uses a(c), east to west uses a(c+1), in every iteration, and the
+       override follows the same column.
+     - ``test=edges`` with a vertical luma step at K = 2, checked against the
+       model
+     - not run
+   * - R2
+     - K = 2, WIDTH 21, HEIGHT 8. The drain stopped after a fixed K+2 rows at
+       step 251, while the last result needed step 259, so the last eight
+       results never left.
+     - high
+     - The drain runs until the frame's last result has been sent.
+     - every run counts exactly WIDTH x HEIGHT results a frame,
+       ``test=narrow`` ends on idle lanes
+     - not run
+   * - R3
+     - A frame started two cycles after the previous one ended, fell inside
+       the drain, was taken as a protocol error and dropped. With the drain
+       forced as a gap, a 64 x 32 frame took 2.25 cycles a pixel.
+     - high
+     - Frames follow with no gap. Internal steps use only idle lane-0 cycles,
+       and the new frame's pixels drive the rest of the old one. Passes count
+       rows per frame, parity and code rotation count continuously, and the
+       shadow set applies only at a start that finds the block idle.
+     - ``test=workload`` (back to back, 2.000 cycles a pixel),
+       ``test=config`` (applied and deferred)
+     - not run
+   * - R4
+     - Each instance passed its own check with 500 ps inside a lane path, but
+       two abutted instances need 500 + 500 + 27 = 1,027 ps against 888.
+     - high
+     - Each side keeps 356 ps inside, set by 505 ps lane delays in the SDC
+       (888 - 27 - 356). The pair takes 739 ps and leaves 149 ps for clock
+       offset.
+     - sign-off timing in func mode at every corner
+     - not run
+   * - R5
+     - Row 0 read row -1 from a never-cleared row-store macro, so the first
+       frame after reset was X in four-state simulation. Column 0 read the
+       previous row's last pixel, and the column dilation ran over the row
+       end.
+     - high
+     - Differences that reach outside the frame are 0, and both dilation
+       windows are clipped to the row and the frame.
+     - ``test=edges`` (rows that differ at their ends), the four-state
+       simulation from a random start state
+     - not run
+   * - R6
+     - Instance 1 reset alone for 4 cycles mid-row lost 2 to 3 words a lane
+       of the traffic for instances 2 and 3, which then placed every later
+       pixel early with no error.
+     - high
+     - The pass-through registers have no reset, and reset reaches only lane
+       0, the passes and the result port. ``ERROR_CLEAR`` clears
+       ``res_error`` without a reset.
+     - ``test=reset`` (reset mid-traffic with lanes 1 to 3 busy, every
+       pass-through word checked)
+     - not run
+   * - R7
+     - The west lane 3 of instances 1 to 3 faces an edge with no driver, so
+       99 floating inputs were passed east with a floating valid.
+     - medium
+     - East lane 3 is driven low at the offsets of west lane 3.
+     - every run checks east lane 3 idle, the pin-match check covers all 132
+       lane pairs and 8 scan pairs
+     - not run
+   * - R8
+     - The macros block M1 to M4 and cover 252 of 255 um of each side edge, so
+       an M4 lane route to the spine needs a 250 um detour.
+     - medium
+     - Lane and scan pins on M6, crossing the macro columns on M6 only, with
+       the power via stacks kept out of the pin band.
+     - the CI floorplan check (pin layers and band), global route with no
+       overflow in the band
+     - not run
+   * - R9
+     - With ``scan_en`` held at 1, the timer passes no edge through the ICGs
+       of about 3,400 word-register flops, so the flow repairs no hold on
+       their scan hops and a 25 ps late capture clock fails hold at FF.
+     - medium
+     - The flow's SDC leaves ``scan_en`` and ``test_mode`` free. Only the
+       sign-off mode SDCs hold them by case analysis.
+     - sign-off timing in shift mode at the fast corner
+     - not run
+   * - R10
+     - The statement of work shares the IR-drop limit between levels, so the
+       block should leave part of its 2% to the chip grid.
+     - rejected
+     - The project has one level, and 2% is the block's own target measured
+       from its M9 supply pins. The chip grid's drop is the chip's budget,
+       and the integration notes give the block's figure for it.
+     - sign-off ir
+     - not run
+   * - S1
+     - A lane promises only two cycles between words, and internal steps run
+       every two cycles. An internal step could fall one cycle before a new
+       frame's first pixel, which would then come one cycle after a step.
+     - high
+     - Lane 0 passes a lookahead register, and an internal step is issued
+       only when neither this cycle nor the next brings a pixel.
+     - ``test=phases`` (frame starts in both cycle phases after a drain
+       step), ``test=gaps``
+     - not run
+   * - S2
+     - A frame that starts part-way through a drain row needs reads of
+       ``u_flags`` and ``u_row_codes`` at the draining frame's position as
+       well as at the new frame's.
+     - high
+     - Each frame in flight has its own stream and position on every shared
+       macro. The draining frame only reads, and the older frame is always
+       ahead.
+     - ``test=drain_start`` (a start 704 steps into a drain at WIDTH 2000)
+     - not run
+   * - S3
+     - The minimum reset length counted only the instance's own two
+       pass-through stages. The eastmost instance's lane 0 comes through six
+       unreset registers of three upstream instances, whose random words
+       arrived after its reset had ended.
+     - high
+     - Reset lasts at least 8 cycles on all four instances, with lane 0 of
+       the westmost instance idle.
+     - ``test=reset`` (minimum length from a random start state), the
+       four-state simulation
+     - not run
+   * - S4
+     - A 505 ps lane output delay counted from the clock pin leaves about
+       6 ps inside after 350 ps of insertion delay.
+     - high
+     - Port delays count from the mean clock arrival at the registers, taken
+       from sign-off's helper as a reference pin once the tree is built. Each
+       side keeps 356 ps from its own register clock.
+     - sign-off timing in func mode at every corner, with the tree built
+     - not run
+
+The first round also found that the clock tree must be estimated and built
+on M5 and above to reach the farthest SRAM clock pin within 350 ps, and that
+the SRAM inputs' hold needs room for several thousand buffers along the pin
+edges. Both are in the plan. It worked the memory word packing up to K = 3,
+the read-before-write order in every macro at 16, 17, 21, 1,000 and 2,000
+columns, the 16-bit channel range, the 24-bit normalizer dividend, the
+outline and the M6 pin counts by hand and found no fault in them.
