@@ -1,0 +1,137 @@
+Kingsnake-HBE integration notes
+===============================
+
+The chip places four copies of ``kingsnake_hbe`` side by side, west to east,
+one for each vertical stripe of the image. All four have the same orientation,
+so the east edge of one instance abuts the west edge of the next and every
+lane and scan pin meets its partner with no routing between them. Each
+instance is one flat hard macro with one clock, ``clk``, at 888 ps.
+
+Abutment and lanes
+------------------
+
+Each instance keeps its lane 0 and passes west lanes 1 to 3 east as lanes 0
+to 2, exactly two cycles later. Its east lane 3 is driven low. Instance k
+(0 at the west) therefore receives on its lane 0 the chip's lane k as driven
+at the west edge of instance 0, 2k cycles later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Connection
+   * - west of instance 0
+     - driven by the chip, lanes 0 to 3
+   * - west of instances 1 to 3
+     - abut the neighbour's east pins. West lane 3 sees the neighbour's
+       east lane 3, which is low.
+   * - east of instance 3
+     - every lane is low once the pass-through has filled (after 6 cycles
+       from power-up), so the pins may stay unconnected
+   * - ``scan_in``, ``scan_out``
+     - abut like the lanes, so each of the eight chains runs through all four
+       instances. The chip drives ``scan_in`` of instance 0 and reads
+       ``scan_out`` of instance 3.
+   * - ``clk``, ``rst_n``, ``res_*``
+     - south edge of each instance, ``clk`` at the middle
+   * - ``scan_en``, ``test_mode``
+     - north edge of each instance. Both low in functional mode, both high in
+       shift mode.
+
+Every east pin has the layer (M6) and offset of its west partner. The
+hand-off includes the pin check that compares all 132 lane pairs and 8 scan
+pairs. The length of each scan chain and whether it inverts are known only
+after stitching, and will be added to the hand-off then.
+
+Lane budgets and clock balancing
+--------------------------------
+
+The block's constraints put 505 ps outside every lane pin, in and out, which
+leaves each instance 356 ps inside (888 - 27 - 505). A lane hop between two
+instances then takes at most 356 + 356 + 27 = 739 ps of the 888 ps cycle.
+Both sides count from the mean clock arrival at the registers inside their
+own instance, not from the clock pin.
+
+* Setup holds as long as the west (launching) instance's register clock
+  arrives no more than 149 ps after the east (capturing) instance's.
+* Hold is the tighter direction. The block is checked with 0 ps outside on
+  every lane pin, so its constraints promise only about 8 ps (the hold
+  uncertainty of the launching side) for an east instance whose clock
+  arrives later than the west one's. The rest of the margin comes from the
+  real minimum delays in the Liberty views, and the chip must time the
+  boundary hops at the fast corner with its own clock arrivals.
+* The four instances are identical, with at most 350 ps of insertion delay and
+  80 ps of skew inside. A chip tree that brings ``clk`` to the four clock pins
+  at equal times aligns them up to on-chip variation.
+* The insertion delay cap also lets the chip balance the instances against
+  its own pipelines.
+
+The scan hops across the boundaries run at 10 ns in shift mode, where setup
+is easy and hold behaves as on the lanes. They need the chip's own shift-mode
+run, with ``scan_en`` and ``test_mode`` held at 1.
+
+Result port and reset
+---------------------
+
+``res_*`` and ``rst_n`` have 445 ps outside, counted the same way. The results
+come straight from registers.
+
+``rst_n`` is synchronous and active low, so the chip must bring it from a
+register on ``clk``. At power-up all four instances must be held in reset
+together for at least 8 cycles, with lane 0 of instance 0 idle. These cycles
+flush the six unreset pass-through registers in front of instance 3's lane 0.
+
+Note that a word the chip sends on west lane k (k = 1 to 3) reaches instance
+k 2k cycles later. A word sent in the last 2k cycles of the reset therefore
+arrives after that instance has left reset and is accepted. We keep all four
+west lanes idle for the whole reset to avoid it.
+
+One instance may also be reset alone, at any time. Its pass-through keeps
+running, so its neighbours see no change. It discards its own frames in
+flight, and every register returns to its reset value (``WIDTH`` 2000,
+``HEIGHT`` 8191, every coefficient 0). The chip must therefore write the
+configuration again and then start a new frame on that instance's lane. A
+lane-0 word is accepted in the first cycle in which ``rst_n`` is sampled high.
+
+Power and IR drop
+-----------------
+
+The supplies are the block's M9 straps, and the chip grid connects to them
+from above. Sign-off computes power and static drop at the typical corner
+(TT, 0.7 V). The block's own drop, from its M9 pins to every cell and macro,
+is held to 2% of the supply (14 mV) with 3 mW for each 256x256 SRAM and 1 mW
+for the 256x32, 22 mW of SRAM power per instance. The chip grid's drop to
+those pins comes on top, so the chip must budget its own grid for the
+difference between the chip-level limit and the block's figure. The block's
+measured drop and its cell power from the workload run will be added here
+once sign-off has run on the routed block.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - What it gives
+   * - LEF abstract
+     - outline, pins with layer and offset, routing obstructions on M1 to M7,
+       supply pins on M9
+   * - Liberty at SS, TT and FF
+     - setup and hold of every input and clock-to-output of every output
+       against ``clk``, with the clock tree's insertion delay inside the arcs
+   * - netlist, SPEF, SDC
+     - the routed flat netlist, parasitics for each corner, and the
+       constraints of the ``func`` and ``shift`` modes
+   * - GDS
+     - the full layout of the block
+
+The Liberty port timing must agree with the block's own timing within 10 ps.
+The block's own timing assumes a BUFx4 driver on every input and 4 fF on
+every output. Each corner's view must be written in a session that loads only
+that corner, because with several corners loaded the fast view takes the
+slow clock-to-output. The views must also be written from constraints without
+the driving cell, or the clock pin's driver is counted into every arc.
+
+The outline is an estimate of about 188 x 255 um of core until the RTL
+freeze, when it joins the locked limits.
