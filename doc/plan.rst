@@ -161,8 +161,8 @@ rows H, H+1 and so on, which carry no pixels.
 Each real input row gets a continuous row number that runs on across frames
 with no gap. Virtual rows get none. Row-store parity is this number mod 2,
 the ``u_flags`` field is the number mod 4, and the ``u_row_codes`` field is
-the number mod (K+1). A counter mod 12 covers every K from 1 to 3, since 12 is
-the least common multiple of 2, 4 and K+1.
+the number mod (K+1). A counter mod 12 covers every K from 1 to 3, because
+2, 4 and every K+1 divide 12.
 
 Schedule
 --------
@@ -275,7 +275,7 @@ second pass of row y reads, at its step j, the slot that the first pass of row
 y+1 writes at the same step, so one macro per iteration holds a row. Reads are
 issued one word ahead and writes one word behind.
 
-The 256x256 macro has no write mask. Writers collect a whole word in flops and
+The macros have no write mask. Writers collect a whole word in flops and
 write it once. A row's last word may be partial, and it is written when the
 row ends.
 
@@ -408,7 +408,7 @@ M1 to M4 over their whole area.
 
                  north: scan_en, test_mode
       +------------+------------------------+------------+
-      | u_row_a    | detector   u_flags     | it 1       |
+      | u_row_a    | u_flags    detector    | it 1       |
       |            |                        | u_forward  |
       +------------+                        +------------+
   W   | u_row_b    |=== lane pins, M6 ======| it 1       |   E
@@ -423,8 +423,10 @@ Each 256x256 macro needs a strip of spine along its pin edge for its wrapper's
 read register, the clients' word registers and the hold buffers of its 266
 inputs. With about 520 scan flops (0.365 um2 each) and five hold buffers an
 input (0.058 um2 each), that is about 270 um2 of cells, or about 450 um2 at
-60% local density. Along the 84 um pin edge this is a strip about 6 um wide,
-and we keep 10 um free of other logic.
+60% local density. Along the 84 um pin edge this is a strip about 6 um wide.
+The floorplan holds an 8 um strip at 60% placement density in front of every
+macro's pins, and leaves a 20 um channel between the west column and the
+two macros inside the spine for the west column's registers and buffers.
 
 Pins
 ~~~~
@@ -441,7 +443,7 @@ Pins
      - ``lane_in_data``, ``lane_in_valid``, ``scan_in``
      - 140
      - M6
-     - band centred at mid-height, every second track
+     - band centred at mid-height, every third track
    * - east
      - ``lane_out_data``, ``lane_out_valid``, ``scan_out``
      - 140
@@ -474,20 +476,21 @@ Lane crossing on M6
 The macro columns cover 252 of the 255 um of each side edge, so the lanes
 must cross them above M4. M5 runs vertically, and M6 is the lowest free
 horizontal layer. Its 0.064 um pitch gives 1,312 tracks per 84 um macro
-height. The 140 signals of each edge
-take every second track of a band about 18 um tall, which is 11% of the tracks
-over one macro. The capture registers sit at the west side of the spine and
-the launch registers at its east side, so a lane crosses each column once on
-M6 and the spine once. The via stacks of the M5 straps over the macros stay
-out of the pin band.
+height. The 140 signals of each edge take every third track (0.192 um) of a
+band about 27 um tall, which is 11% of the tracks over one macro. The capture
+registers sit at the west side of the spine and the launch registers at its
+east side, so a lane crosses each column once on M6 and the spine once. The
+grid's M6 straps and the cuts that reach M6 are left out of the pin band, so
+its tracks stay free for the lanes.
 
 Power grid
 ~~~~~~~~~~
 
-Signals use M1 to M7. M8 and M9 carry the grid, and the block's supply pins
-are on M9. Each SRAM has its power on horizontal M4 stripes across its full
-width, and vertical M5 straps over each macro reach them and join the grid
-above. The standard-cell rails join the grid through via stacks in the spine.
+Signals use M1 to M7. The main grid is a mesh on M8 and M9, and the block's
+supply pins are its M9 straps. The standard-cell rails on M1 and M2 join a
+sparse mesh on M5 to M7, which joins the main mesh. Each SRAM has its power
+on horizontal M4 stripes across its full width, and the vertical M5 straps
+cross them over the macro.
 
 Budgets and margins
 -------------------
