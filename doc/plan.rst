@@ -241,9 +241,9 @@ setup and hold close to the macro.
      - 256x256
      - {luma 10, index 8, confidence 8, g 6}, luma on top, lane l at bits
        32l+31 to 32l
-     - macro of row r-2: one read for iteration 1 (one word ahead) and one
-       write of row r (one word behind). Macro of row r-1: one read for the
-       gradient.
+     - one read of row r-2 for iteration 1 (one word ahead) and one write of
+       row r into the same macro (one word behind), one read of row r-1 for
+       the gradient from the other macro
    * - ``u_detector.u_flags``
      - 256x32
      - 4 fields of column-dilated flags, bit 4l+f, f = row mod 4
@@ -394,10 +394,12 @@ Macro columns and spine
 The fakeram signal pins all lie on one long edge on M4, and the macros block
 M1 to M4 over their whole area.
 
-* West column, flush with the west core edge and mirrored so that the pins
-  face east: ``u_row_a``, ``u_row_b``, ``u_row_codes``, north to south.
-* East column, flush with the east core edge, pins facing west: iteration 1's
-  ``u_forward`` and ``u_vertical``, then iteration 2's ``u_forward``.
+* The west column holds ``u_row_a``, ``u_row_b`` and ``u_row_codes``, north
+  to south, flush with the west core edge and mirrored so that the pins face
+  east.
+* The east column holds iteration 1's ``u_forward`` and ``u_vertical``, then
+  iteration 2's ``u_forward``, flush with the east core edge with the pins
+  facing west.
 * The spine between the columns is 188 - 2 x 33.25 = 121.5 um wide. The lane
   port and halo detector sit at its west side, iteration 1 in the middle,
   iteration 2 and the normalizer in the south near the result pins.
@@ -508,8 +510,10 @@ with 505 ps of input and output delay (888 - 27 - 356), which the
 specification's 356 ps minimum allows. Each instance then keeps its own part
 of a lane path within 356 ps.
 
-* West pin to capture register, setup included: 888 - 27 - 505 = 356 ps.
-* Launch register clock to east pin: 888 - 27 - 505 = 356 ps.
+* The path from a west pin to its capture register, setup included, gets
+  888 - 27 - 505 = 356 ps.
+* The path from a launch register's clock to its east pin gets the same
+  356 ps.
 * Between two abutted instances the path takes 356 + 356 + 27 = 739 ps, which
   leaves 149 ps of the 888 ps cycle for the clock offset between them.
 
@@ -540,8 +544,9 @@ Recursion loop
 Each pass step computes ``y = x + ((a x (p - x) + 512) >> 10)`` with p the
 previous output, so the loop runs from y back to y in two register stages.
 
-* Stage 1: the 17-bit difference p - x and the 17 x 10 multiply.
-* Stage 2: the rounding add and the add of x.
+* The first stage forms the 17-bit difference p - x and the 17 x 10
+  product.
+* The second stage adds the rounding constant and x.
 
 At SS a flop's clock-to-output is about 90 to 110 ps and its setup about
 20 to 30 ps. Each stage has 888 - 110 - 30 - 27 = 721 ps of logic, and the
@@ -555,10 +560,10 @@ first synthesis will replace.
 SRAM read and write
 ~~~~~~~~~~~~~~~~~~~
 
-* Read: the macro's clock-to-output is 218 ps, or 240 ps with the 10% derate.
+* The macro's read clock-to-output is 218 ps, or 240 ps with the 10% derate.
   The wrapper's read register beside the macro captures it with
   888 - 240 - 30 - 27 = 591 ps to spare for wire and clock offset.
-* Inputs: setup and hold are 50 ps each, 55 ps derated.
+* Setup and hold at the macro inputs are 50 ps each, 55 ps derated.
 * Hold at the fast corner needs 55 + 8 = 63 ps from the launching flop's
   clock. A flop beside the macro gives about 33 to 40 ps of clock-to-output,
   so 25 to 60 ps must be added, the upper figure where the SRAM clock arrives
