@@ -332,9 +332,11 @@ Reset
 -----
 
 ``rst_n`` is synchronous and active low. It must stay low for at least 8
-cycles. At chip level, lane 0 of the westmost instance must be idle for those
-8 cycles, so that the 6 unreset pass-through registers of three upstream
-instances are flushed before any instance leaves reset.
+cycles. At chip level, every lane of the westmost instance must be idle for
+those 8 cycles, with all four instances in reset together. A word on west lane
+k reaches instance k through 2k unreset pass-through registers, so an idle
+reset of 8 cycles flushes every register on the way before any instance
+leaves reset.
 
 While ``rst_n`` is low, lane-0 words are dropped, and ``res_valid`` is low
 from the first clock edge at which ``rst_n`` is sampled low. A reset discards
