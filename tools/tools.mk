@@ -1,3 +1,6 @@
+# Commands that CI needs on the path
+TOOL_COMMANDS = gatesyn laypnr eqcheck poppy
+
 # SYNTHESIS
 # $(SYNTHESIZE) OUT_DIR [FILE_LIST]
 SYNTHESIZE = gatesyn tools/synth.tcl

@@ -40,12 +40,11 @@ if grep -Eq '^(x|undriven|full_case|parallel_case)\b' "$synth/reference.findings
     echo "eqcheck: the RTL holds values that are left free, see $synth/reference.findings; golden_x is dont_care"
 fi
 
-# The scan netlist is compared in functional mode, with scan_out taken off both sides.
+# A netlist with scan is compared in functional mode, with scan_out taken off both sides.
 extra=""
 if [ "$scan" = scan ]; then
     gatesyn ref --top kingsnake_hbe --remove-port scan_out -o "$work/in/reference.v" $(cat "$synth/sources.txt")
-    extra="constants: {scan_en: 0}
-ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']"
+    extra="constants: {scan_en: 0}"
     python3 "$here/remove_port.py" "$work/in/netlist.v" scan_out
 else
     cp "$synth/reference.v" "$work/in/reference.v"
