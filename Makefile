@@ -1,0 +1,136 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+DESIGN := kingsnake_hbe
+FLOW_THREADS ?= 8
+
+# PATHS
+SYNTH_DIR := build/synth
+STAMPS := build/stamps
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
+CI_DIR := build/ci
+CI_WORK := $(CURDIR)/$(CI_DIR)/flow
+CI_RESULTS := $(CI_WORK)/results/asap7/$(DESIGN)/base
+VIEWS := build/views
+
+# SOURCES
+# rtl/files.f names the RTL, package first; paths count from the project root or from the list's folder.
+RTL_LIST := $(wildcard rtl/files.f)
+RTL_NAMES := $(if $(RTL_LIST),$(shell sed -e 's://.*$$::' -e 's:#.*$$::' $(RTL_LIST)),$(sort $(wildcard rtl/*.sv)))
+RTL := $(foreach name,$(RTL_NAMES),$(if $(wildcard $(name)),$(name),$(dir $(RTL_LIST))$(name)))
+FLOW_SDC := constraints/$(DESIGN)_flow.sdc
+SIGNOFF_SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+
+# Hook scripts by the stage that first reads them; any other file of flow/ counts for the floorplan.
+PLACE_HOOKS := $(wildcard flow/scan_stitch.tcl)
+CTS_HOOKS := $(wildcard flow/cts.tcl flow/post_cts.tcl)
+ROUTE_HOOKS := $(wildcard flow/global_route.tcl flow/detail_route.tcl)
+FINAL_HOOKS := $(wildcard flow/final.tcl flow/write_def.tcl)
+FLOORPLAN_HOOKS := $(filter-out $(PLACE_HOOKS) $(CTS_HOOKS) $(ROUTE_HOOKS) $(FINAL_HOOKS),$(sort $(wildcard flow/*)))
+TOOL_FILES := tools/tools.mk $(wildcard tools/flow.mk)
+
+# FLOW CALLS
+# The platform sets DONT_USE_CELLS itself, so DFFHQx4 (no scan twin) is barred on the command line.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+FLOW = $(FLOW_TOOL_VARS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(FLOW_THREADS) \
+	'DONT_USE_CELLS=$(FLOW_DONT_USE)'
+# The netlist comes from synthesis, so the flow's own synthesis outputs are held as made;
+# without this every flow call redoes every stage.
+HELD = -o $(1)/1_2_yosys.v -o $(1)/1_2_yosys.sdc
+
+.PHONY: all synth floorplan place cts route final views signoff ci check-tools model clean FORCE
+all: final
+
+# STAGE SUMS
+# A stage reruns when the sum of its inputs changes; touching a file is not enough.
+define stage_sum
+$(STAMPS)/$(1).sum: FORCE | $(2)
+	@mkdir -p $$(@D)
+	@sha256sum $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stage_sum,synth,,$(RTL) $(RTL_LIST) $(FLOW_SDC) tools/synth.tcl $(TOOL_FILES) scripts/vt_share.py))
+$(eval $(call stage_sum,floorplan,$(STAMPS)/synth.done,$(SYNTH_DIR)/$(DESIGN).v $(FLOW_SDC) $(FLOORPLAN_HOOKS) $(TOOL_FILES)))
+$(eval $(call stage_sum,place,$(STAMPS)/floorplan.done,$(STAMPS)/floorplan.sum $(PLACE_HOOKS)))
+$(eval $(call stage_sum,cts,$(STAMPS)/place.done,$(STAMPS)/place.sum $(CTS_HOOKS)))
+$(eval $(call stage_sum,route,$(STAMPS)/cts.done,$(STAMPS)/cts.sum $(ROUTE_HOOKS)))
+$(eval $(call stage_sum,final,$(STAMPS)/route.done,$(STAMPS)/route.sum $(FINAL_HOOKS)))
+
+# SYNTHESIS
+synth: $(STAMPS)/synth.done
+$(STAMPS)/synth.done: $(STAMPS)/synth.sum
+	$(SYNTHESIZE) $(SYNTH_DIR) $(RTL_LIST) > $(SYNTH_DIR).log 2>&1 || { tail -20 $(SYNTH_DIR).log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR).log
+	python3 scripts/vt_share.py $(SYNTH_DIR)/$(DESIGN).v | tee $(SYNTH_DIR)/vt_share.rpt
+	touch $@
+
+# LAYOUT
+floorplan: $(STAMPS)/floorplan.done
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum
+	$(FLOW) WORK_HOME=$(FLOW_WORK) clean_synth clean_floorplan
+	$(FLOW) WORK_HOME=$(FLOW_WORK) floorplan
+	touch $@
+
+place cts route: %: $(STAMPS)/%.done
+$(STAMPS)/place.done $(STAMPS)/cts.done $(STAMPS)/route.done: $(STAMPS)/%.done: $(STAMPS)/%.sum
+	$(FLOW) WORK_HOME=$(FLOW_WORK) $(call HELD,$(FLOW_RESULTS)) clean_$*
+	$(FLOW) WORK_HOME=$(FLOW_WORK) $(call HELD,$(FLOW_RESULTS)) $*
+	touch $@
+
+final: $(STAMPS)/final.done
+$(STAMPS)/final.done: $(STAMPS)/final.sum
+	$(FLOW) WORK_HOME=$(FLOW_WORK) $(call HELD,$(FLOW_RESULTS)) clean_finish
+	$(FLOW) WORK_HOME=$(FLOW_WORK) $(call HELD,$(FLOW_RESULTS)) finish
+	python3 scripts/vt_share.py $(FLOW_RESULTS)/6_final.v | tee $(FLOW_RESULTS)/vt_share.rpt
+	touch $@
+
+# HAND-OFF VIEWS
+views: $(STAMPS)/final.done
+	mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	cp $(SIGNOFF_SDC) $(VIEWS)/
+	for corner in slow fast; do \
+	    $(FLOW) WORK_HOME=$(FLOW_WORK) $(call HELD,$(FLOW_RESULTS)) CORNERS=$$corner do-generate_abstract; \
+	done
+	cp $(FLOW_RESULTS)/$(DESIGN).lef $(FLOW_RESULTS)/$(DESIGN)_slow.lib $(FLOW_RESULTS)/$(DESIGN)_fast.lib $(VIEWS)/
+
+# SIGN-OFF
+signoff: $(STAMPS)/final.done
+	signoff run signoff/$(DESIGN).toml
+
+# CONTINUOUS INTEGRATION
+# Mutants join the function checks once the bench passes on the RTL.
+CI_CHECKS ?= lock,design,bench
+check-tools:
+	@for tool in $(TOOL_COMMANDS) signoff verilator openroad klayout; do \
+	    command -v $$tool > /dev/null || { echo "not installed: $$tool"; exit 1; }; \
+	done
+
+ci: check-tools
+	rm -rf $(CI_DIR)
+	mkdir -p $(CI_DIR)
+	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out $(CI_DIR)/function
+	$(MAKE) --no-print-directory synth
+	$(FLOW) WORK_HOME=$(CI_WORK) $(CI_RESULTS)/3_3_place_gp.odb
+	PLACED_ODB=$(CI_RESULTS)/3_3_place_gp.odb FLOW_SDC=$(FLOW_SDC) OUT_DIR=$(CI_DIR)/placed \
+	    $(PNR_SCRIPT) scripts/check_placed.tcl > $(CI_DIR)/check_placed.log 2>&1 \
+	    || { grep -v "^read " $(CI_DIR)/check_placed.log | tail -40; exit 1; }
+	tail -1 $(CI_DIR)/check_placed.log
+	$(PROVE_EQUAL) $(SYNTH_DIR) $(CI_DIR)/placed/$(DESIGN).v $(CI_DIR)/equivalence scan
+	signoff run signoff/$(DESIGN).toml --early $(CI_DIR)/placed/$(DESIGN).def --out $(CI_DIR)/early
+	PLACED_ODB=$(CI_RESULTS)/3_3_place_gp.odb $(PNR_SCRIPT) scripts/check_floorplan.tcl
+
+# REFERENCE MODEL
+model:
+	verilator --lint-only -Wall -Wno-fatal model/hbe_model.sv
+
+clean:
+	rm -rf $(STAMPS) $(SYNTH_DIR) $(SYNTH_DIR).log $(FLOW_WORK) $(CI_DIR) $(VIEWS)
