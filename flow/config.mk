@@ -1,0 +1,55 @@
+export PLATFORM         = asap7
+export DESIGN_NAME      = kingsnake_hbe
+export DESIGN_NICKNAME  = kingsnake_hbe
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+
+# INPUTS
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/kingsnake_hbe.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/kingsnake_hbe_flow.sdc
+# The flow unsets SDC_FILE before the clock tree stage, where post_cts.tcl reads it again.
+export HBE_FLOW_SDC        ?= $(SDC_FILE)
+
+# LIBRARIES
+export ASAP7_USE_VT ?= LVT RVT SLVT
+export CORNER        = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
+
+# FLOORPLAN
+# Core 188.028 x 255.15 um (3482 sites by 945 rows) inside a 2.16 um margin.
+export DIE_AREA  = 0 0 192.348 259.47
+export CORE_AREA = 2.16 2.16 190.188 257.31
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/pdn_lane_band.tcl
+export PWR_NETS_VOLTAGES   = VDD 0.63
+export GND_NETS_VOLTAGES   = VSS 0.0
+
+# PLACEMENT
+export PLACE_DENSITY         = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# CLOCK TREE
+export MIN_CLK_ROUTING_LAYER  = M5
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
+# ROUTING
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
