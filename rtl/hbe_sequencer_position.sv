@@ -1,0 +1,54 @@
+// Row and column of one front-end stage, counted from its frame's restart.
+module hbe_sequencer_position (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [10:0] width,
+  input  logic [12:0] height,
+  input  logic        advance,
+  input  logic        restart,
+  input  logic [10:0] restart_column,
+  input  logic [3:0]  restart_row_number,
+  output logic        valid,              // the position is a real pixel of the frame
+  output logic [12:0] row,
+  output logic [10:0] column,
+  output logic [3:0]  row_number,         // continuous row number, mod 12
+  output logic        first_row,
+  output logic        second_row,
+  output logic        last_row,
+  output logic        next_to_last_row,
+  output logic        last_column
+);
+
+  // ROW FLAGS
+  assign first_row = row == 13'd0;
+  assign second_row = row == 13'd1;
+  assign last_row = row == height - 13'd1;
+  assign next_to_last_row = row == height - 13'd2;
+  assign last_column = column == width - 11'd1;
+
+  // COUNTER
+  // Positions past the frame's last pixel run on as virtual rows until the next restart.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= 1'b0;
+      row <= '0;
+      column <= '0;
+      row_number <= '0;
+    end else if (advance) begin
+      if (restart) begin
+        valid <= 1'b1;
+        row <= '0;
+        column <= restart_column;
+        row_number <= restart_row_number;
+      end else if (last_column) begin
+        valid <= valid && !last_row;
+        row <= (row == 13'h1fff) ? row : row + 13'd1;
+        column <= '0;
+        row_number <= (row_number == 4'd11) ? 4'd0 : row_number + 4'd1;
+      end else begin
+        column <= column + 11'd1;
+      end
+    end
+  end
+
+endmodule
