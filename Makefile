@@ -91,16 +91,22 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum
 	touch $@
 
 # HAND-OFF VIEWS
+# The timing models are written from the func SDC without its drivers, because a driver on
+# clk would be counted into every arc. Each corner has a session of its own.
 views: $(STAMPS)/final.done
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' constraints/$(DESIGN)_func.sdc > $(VIEWS)/model.sdc
+	for corner in SS TT FF; do \
+	    FINAL_ODB=$(FLOW_RESULTS)/6_final.odb FINAL_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    VIEW_SDC=$(VIEWS)/model.sdc CORNER=$$corner OUT_DIR=$(VIEWS) \
+	    $(PNR_SCRIPT) scripts/write_views.tcl > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
+	done
+	rm $(VIEWS)/model.sdc
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
 	cp $(SIGNOFF_SDC) $(VIEWS)/
-	for corner in slow fast; do \
-	    $(FLOW) WORK_HOME=$(FLOW_WORK) $(call HELD,$(FLOW_RESULTS)) CORNERS=$$corner do-generate_abstract; \
-	done
-	cp $(FLOW_RESULTS)/$(DESIGN).lef $(FLOW_RESULTS)/$(DESIGN)_slow.lib $(FLOW_RESULTS)/$(DESIGN)_fast.lib $(VIEWS)/
 
 # SIGN-OFF
 signoff: $(STAMPS)/final.done

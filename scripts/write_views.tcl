@@ -1,0 +1,30 @@
+# Environment: FINAL_ODB, FINAL_SPEF, VIEW_SDC, CORNER (SS, TT or FF), OUT_DIR
+
+set corner $::env(CORNER)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+    foreach group {SEQ:220123 INVBUF:220122 SIMPLE:211120 AO:211120 OA:211120} {
+        lassign [split $group :] name stamp
+        read_liberty [glob $lib_dir/asap7sc7p5t_${name}_${vt}_${corner}_nldm_${stamp}.lib*]
+    }
+}
+# The SRAMs have a typical view only, which the derates in the SDC allow for.
+read_liberty $lib_dir/fakeram7_256x256.lib
+read_liberty $lib_dir/fakeram7_256x32.lib
+
+read_db $::env(FINAL_ODB)
+read_spef $::env(FINAL_SPEF)
+
+# The port budgets count from the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+# The model adds the clock's source latency itself.
+set_clock_latency -source 0 [all_clocks]
+
+file mkdir $::env(OUT_DIR)
+write_timing_model -library_name kingsnake_hbe_[string tolower $corner] $::env(OUT_DIR)/kingsnake_hbe_[string tolower $corner].lib
+if {$corner eq "TT"} {
+    write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/kingsnake_hbe.lef
+}
