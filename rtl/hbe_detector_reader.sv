@@ -83,15 +83,19 @@ module hbe_detector_reader (
   assign request_address = slot_address[issue_slot];
 
   // LANE LOAD
+  function automatic logic [2:0] source_lane(input int i, input logic [2:0] offset);
+    return 3'(i) - offset;
+  endfunction
+
   assign position = slot_position[return_slot];
   assign length = slot_length[return_slot];
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      rotated[i] = read_data[4*int'(3'(i - int'(position[2:0]))) +: 4];
+      rotated[i] = read_data[4*source_lane(i, position[2:0]) +: 4];
     end
     for (int j = 0; j < LANES; j++) begin
-      load[j] = read_ready && 4'(j - int'(position)) < length;
+      load[j] = read_ready && 4'(4'(j) - position) < length;
     end
   end
 

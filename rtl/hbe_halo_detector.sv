@@ -298,7 +298,7 @@ module hbe_halo_detector (
 
   always_comb begin
     for (int f = 0; f < 4; f++) begin
-      case (2'(f - int'(stream_field)))
+      case (2'(2'(f) - stream_field))
         2'd0:    field_mask[f] = 1'b1;
         2'd1:    field_mask[f] = !stream_last_row;
         2'd2:    field_mask[f] = !stream_first_row && !stream_second_row;

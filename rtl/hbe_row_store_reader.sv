@@ -85,6 +85,10 @@ module hbe_row_store_reader #(
   end
 
   // LANE LOAD
+  function automatic logic [2:0] source_lane(input int i, input logic [2:0] offset);
+    return 3'(i) - offset;
+  endfunction
+
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       field[0][i] = read_data_a[32*i + LANE_LSB +: LANE_BITS];
@@ -92,12 +96,12 @@ module hbe_row_store_reader #(
     end
     for (int m = 0; m < 2; m++) begin
       for (int i = 0; i < 8; i++) begin
-        rotated[m][i] = field[m][3'(i - int'(position[m][2:0]))];
+        rotated[m][i] = field[m][source_lane(i, position[m][2:0])];
       end
     end
     for (int j = 0; j < LANES; j++) begin
-      from_b[j] = read_ready[1] && 4'(j - int'(position[1])) < length[1];
-      load[j] = from_b[j] || (read_ready[0] && 4'(j - int'(position[0])) < length[0]);
+      from_b[j] = read_ready[1] && 4'(4'(j) - position[1]) < length[1];
+      load[j] = from_b[j] || (read_ready[0] && 4'(4'(j) - position[0]) < length[0]);
     end
   end
 
