@@ -1,0 +1,29 @@
+{"top": "kingsnake_hbe",
+ "files": ["rtl/hbe_clock_gate.sv",
+           "rtl/hbe_sram_256x256.sv",
+           "rtl/hbe_sram_256x32.sv",
+           "rtl/hbe_port_arbiter.sv",
+           "rtl/hbe_lane_port.sv",
+           "rtl/hbe_config.sv",
+           "rtl/hbe_sequencer_position.sv",
+           "rtl/hbe_sequencer.sv",
+           "rtl/hbe_gradient.sv",
+           "rtl/hbe_row_store_reader.sv",
+           "rtl/hbe_row_store.sv",
+           "rtl/hbe_detector_reader.sv",
+           "rtl/hbe_halo_detector.sv",
+           "rtl/hbe_normalizer.sv",
+           "rtl/hbe_result_port.sv",
+           "rtl/kingsnake_hbe.sv"],
+ "inc": [],
+ "clocks": [{"port": "clk", "period_ns": 0.888, "target_ns": 0.888}],
+ "reset": {"port": "rst_n", "active": "low", "sync": true},
+ "bench": {"top": "kingsnake_hbe_tb", "files": ["model/hbe_model.sv", "tb/kingsnake_hbe_tb.sv"], "inc": [], "data": [],
+           "seconds": 40, "timescale": "1ns/1ps",
+           "plusargs": ["+test=workload", "+test=narrow", "+test=gaps", "+test=config", "+test=errors",
+                        "+test=reset", "+test=edges", "+test=drain_start", "+test=phases"]},
+ "spec": "doc/interface.rst", "model": "model/hbe_model.sv",
+ "macros": ["fakeram7_256x256", "fakeram7_256x32"], "platform": "asap7",
+ "flow": {"config": "flow/config.mk", "sdc": ["constraints/kingsnake_hbe_flow.sdc"]},
+ "goal": {"figure": "bench_cycles_per_pixel", "claimed": null},
+ "lineage": {"kind": "own", "documents": []}}
