@@ -29,16 +29,17 @@ module hbe_detector_reader (
   logic [3:0]       slot_length [2];
   logic             fill_slot;
   logic             issue_slot;
-  logic             return_slot;
   logic [1:0]       to_issue;
   logic [1:0]       to_issue_next;
   logic [1:0]       outstanding;
-  logic [3:0]       position;
+  logic [3:0]       position;           // of the word now being read
   logic [3:0]       length;
+  logic [LANES-1:0] window;
   logic [3:0]       rotated [8];
   logic [LANES-1:0] load;
   logic [3:0]       buffer [LANES];
   logic [LANES-1:0] filled;
+  logic             lane_filled;
 
   // REQUESTS
   assign word_start = ahead_step && ahead_column[2:0] == 3'd0;
@@ -51,7 +52,6 @@ module hbe_detector_reader (
       write_index <= '0;
       fill_slot <= 1'b0;
       issue_slot <= 1'b0;
-      return_slot <= 1'b0;
       to_issue <= '0;
       request <= 1'b0;
     end else begin
@@ -63,9 +63,6 @@ module hbe_detector_reader (
       end
       if (grant) begin
         issue_slot <= !issue_slot;
-      end
-      if (read_ready) begin
-        return_slot <= !return_slot;
       end
       to_issue <= to_issue_next;
       request <= to_issue_next != 2'd0;
@@ -87,15 +84,27 @@ module hbe_detector_reader (
     return 3'(i) - offset;
   endfunction
 
-  assign position = slot_position[return_slot];
-  assign length = slot_length[return_slot];
+  // Reads return in order, two cycles after their grant, so the granted slot is the next
+  // to return.
+  always_ff @(posedge clk) begin
+    if (grant) begin
+      position <= slot_position[issue_slot];
+      length <= slot_length[issue_slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < LANES; j++) begin
+      window[j] <= 4'(4'(j) - position) < length;
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       rotated[i] = read_data[4*source_lane(i, position[2:0]) +: 4];
     end
     for (int j = 0; j < LANES; j++) begin
-      load[j] = read_ready && 4'(4'(j) - position) < length;
+      load[j] = read_ready && window[j];
     end
   end
 
@@ -116,7 +125,9 @@ module hbe_detector_reader (
     end
   end
 
-  assign lane = buffer[read_index];
+  always_ff @(posedge clk) begin
+    lane <= buffer[read_index];
+  end
 
   // CHECKS
   always_ff @(posedge clk) begin
@@ -127,11 +138,12 @@ module hbe_detector_reader (
       filled <= (filled | load) & ~(LANES'(pop) << read_index);
       outstanding <= outstanding + 2'(word_start) - 2'(read_ready);
     end
+    lane_filled <= filled[read_index];
   end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(pop && !filled[read_index])) else $error("flag lane used before its word arrived");
+      assert (!(pop && !lane_filled)) else $error("flag lane used before its word arrived");
       assert (!(|(load & filled))) else $error("flag word overwrote a lane still in use");
       assert (!(word_start && outstanding == 2'd2 && !read_ready)) else $error("a third flag read before the first returned");
     end

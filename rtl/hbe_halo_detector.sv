@@ -109,7 +109,7 @@ module hbe_halo_detector (
   logic        stage_first_row;
   logic        stage_last_row;
   logic        stage_last_column;
-  logic [7:0]  stage_index;
+  logic [15:0] stage_w;
   logic [7:0]  stage_confidence;
   logic [5:0]  stage_code;
   logic        stage_flag;
@@ -354,7 +354,7 @@ module hbe_halo_detector (
       stage_first_row <= stream_first_row;
       stage_last_row <= stream_last_row;
       stage_last_column <= stream_last_column;
-      stage_index <= stream_index;
+      stage_w <= stream_index * stream_confidence;
       stage_confidence <= stream_confidence;
       stage_code <= stream_code;
       stage_flag <= stream_valid && dilated;
@@ -376,7 +376,7 @@ module hbe_halo_detector (
       s_last_col <= stage_last_column;
       s_first_row <= stage_first_row;
       s_last_row <= stage_last_row;
-      s_w <= stage_index * stage_confidence;
+      s_w <= stage_w;
       s_q <= {stage_confidence, 8'h00};
       s_flag <= stage_flag;
       s_g <= stage_code;

@@ -33,6 +33,7 @@ module hbe_row_store_reader #(
   logic                 word_start;
   logic [3:0]           position [2];       // buffer lane of each macro's outstanding word
   logic [3:0]           length [2];
+  logic [LANES-1:0]     window [2];         // buffer lanes of that word, set the cycle after
   logic [LANE_BITS-1:0] field [2][8];
   logic [LANE_BITS-1:0] rotated [2][8];
   logic [LANES-1:0]     load;
@@ -40,6 +41,7 @@ module hbe_row_store_reader #(
   logic [LANES-1:0]     lane_clock;
   logic [LANE_BITS-1:0] buffer [LANES];
   logic [LANES-1:0]     filled;             // for the checks only
+  logic                 lane_filled;
   logic [1:0]           waiting;
 
   // REQUESTS
@@ -89,6 +91,15 @@ module hbe_row_store_reader #(
     return 3'(i) - offset;
   endfunction
 
+  // The window is ready two cycles before the word can return.
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 2; m++) begin
+      for (int j = 0; j < LANES; j++) begin
+        window[m][j] <= 4'(4'(j) - position[m]) < length[m];
+      end
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       field[0][i] = read_data_a[32*i + LANE_LSB +: LANE_BITS];
@@ -100,8 +111,8 @@ module hbe_row_store_reader #(
       end
     end
     for (int j = 0; j < LANES; j++) begin
-      from_b[j] = read_ready[1] && 4'(4'(j) - position[1]) < length[1];
-      load[j] = from_b[j] || (read_ready[0] && 4'(4'(j) - position[0]) < length[0]);
+      from_b[j] = read_ready[1] && window[1][j];
+      load[j] = from_b[j] || (read_ready[0] && window[0][j]);
     end
   end
 
@@ -127,7 +138,10 @@ module hbe_row_store_reader #(
     end
   end
 
-  assign lane = buffer[read_index];
+  // The lane is registered off the buffer, so a word must be in one cycle before its step.
+  always_ff @(posedge clk) begin
+    lane <= buffer[read_index];
+  end
 
   // CHECKS
   always_ff @(posedge clk) begin
@@ -138,11 +152,12 @@ module hbe_row_store_reader #(
       filled <= (filled | load) & ~(LANES'(pop) << read_index);
       waiting <= (waiting | grant) & ~read_ready;
     end
+    lane_filled <= filled[read_index];
   end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(pop && !filled[read_index])) else $error("row store lane used before its word arrived");
+      assert (!(pop && !lane_filled)) else $error("row store lane used before its word arrived");
       assert (!(|(load & filled))) else $error("row store word overwrote a lane still in use");
       assert (!(word_start && (request[ahead_macro] || waiting[ahead_macro])))
         else $error("row store read asked again before the last one returned");

@@ -65,6 +65,8 @@ module hbe_sequencer (
   logic [12:0] next_row;
   logic [10:0] next_column;
   logic        next_last_column;
+  logic        next_last_row;
+  logic        next_ahead_column;      // WIDTH - 2
   logic        next_last_pixel;
   logic [3:0]  row_number;
   logic [3:0]  frame_row_number;
@@ -153,8 +155,9 @@ module hbe_sequencer (
   end
 
   // PIXEL POSITION
-  assign next_last_column = next_column == width - 11'd1;
-  assign next_last_pixel = next_last_column && next_row == height - 13'd1;
+  // The column and row flags of the next pixel are set one pixel early. The frame start
+  // clears them without the size, which may be applied in that cycle.
+  assign next_last_pixel = next_last_column && next_last_row;
   assign start_row_number = (row_number == 4'd11) ? 4'd0 : row_number + 4'd1;
 
   always_ff @(posedge clk) begin
@@ -162,12 +165,18 @@ module hbe_sequencer (
       receiving <= 1'b0;
       next_row <= '0;
       next_column <= '0;
+      next_last_column <= 1'b0;
+      next_last_row <= 1'b0;
+      next_ahead_column <= 1'b0;
       row_number <= '0;
       frame_row_number <= '0;
     end else if (frame_start) begin
       receiving <= 1'b1;
       next_row <= '0;
       next_column <= 11'd1;
+      next_last_column <= 1'b0;
+      next_last_row <= 1'b0;
+      next_ahead_column <= 1'b0;
       row_number <= start_row_number;
       frame_row_number <= start_row_number;
     end else if (pixel_accept) begin
@@ -177,8 +186,13 @@ module hbe_sequencer (
       if (next_last_column) begin
         next_row <= next_row + 13'd1;
         next_column <= '0;
+        next_last_column <= 1'b0;
+        next_last_row <= {1'b0, next_row} + 14'd2 == {1'b0, height};
+        next_ahead_column <= 1'b0;
       end else begin
         next_column <= next_column + 11'd1;
+        next_last_column <= {1'b0, next_column} + 12'd2 == {1'b0, width};
+        next_ahead_column <= {1'b0, next_column} + 12'd3 == {1'b0, width};
       end
       if (next_column == 11'd0) begin
         row_number <= start_row_number;
@@ -232,8 +246,7 @@ module hbe_sequencer (
   // The stream stage is at row 0 column 0 in the step of pixel (2, 4) of its frame, which is
   // when the live column flag of (2, 0) is ready. Its read-ahead runs six steps earlier.
   assign stream_restart = pixel_accept && !frame_start && next_row == 13'd2 && next_column == 11'd4;
-  assign stream_ahead_restart = pixel_accept && !frame_start && next_row == 13'd1
-                             && next_column == width - 11'd2;
+  assign stream_ahead_restart = pixel_accept && !frame_start && next_row == 13'd1 && next_ahead_column;
 
   hbe_sequencer_position u_stream_position (
     .clk                (clk),

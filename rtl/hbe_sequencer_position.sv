@@ -22,11 +22,11 @@ module hbe_sequencer_position (
   // ROW FLAGS
   assign first_row = row == 13'd0;
   assign second_row = row == 13'd1;
-  assign last_row = row == height - 13'd1;
-  assign next_to_last_row = row == height - 13'd2;
-  assign last_column = column == width - 11'd1;
 
   // COUNTER
+  // The end-of-row and end-of-frame flags are set one position early, from the new column or
+  // row. A restart clears them without looking at the size, since WIDTH is at least 16 and
+  // HEIGHT at least 8, and the size may be applied in that same cycle.
   // Positions past the frame's last pixel run on as virtual rows until the next restart.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -34,19 +34,29 @@ module hbe_sequencer_position (
       row <= '0;
       column <= '0;
       row_number <= '0;
+      last_column <= 1'b0;
+      last_row <= 1'b0;
+      next_to_last_row <= 1'b0;
     end else if (advance) begin
       if (restart) begin
         valid <= 1'b1;
         row <= '0;
         column <= restart_column;
         row_number <= restart_row_number;
+        last_column <= 1'b0;
+        last_row <= 1'b0;
+        next_to_last_row <= 1'b0;
       end else if (last_column) begin
         valid <= valid && !last_row;
         row <= (row == 13'h1fff) ? row : row + 13'd1;
         column <= '0;
         row_number <= (row_number == 4'd11) ? 4'd0 : row_number + 4'd1;
+        last_column <= 1'b0;
+        last_row <= {1'b0, row} + 14'd2 == {1'b0, height};
+        next_to_last_row <= {1'b0, row} + 14'd3 == {1'b0, height};
       end else begin
         column <= column + 11'd1;
+        last_column <= {1'b0, column} + 12'd2 == {1'b0, width};
       end
     end
   end

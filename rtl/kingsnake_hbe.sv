@@ -24,6 +24,7 @@ module kingsnake_hbe #(
   input  logic         test_mode
 );
 
+  logic         core_rst_n;
   logic         lane0_valid;
   logic [31:0]  lane0_word;
   logic         lane0_next_valid;
@@ -116,6 +117,14 @@ module kingsnake_hbe #(
   // The chains are stitched into the netlist after placement, so scan_in has no RTL load.
   assign scan_out = '0;
 
+  // RESET
+  // The core takes rst_n one cycle late, which gives the reset port a full cycle into the
+  // wide register banks. The lane port and result port take it directly, so lane-0 words
+  // and res_valid are cut at the first edge that samples it low.
+  always_ff @(posedge clk) begin
+    core_rst_n <= rst_n;
+  end
+
   // LANES AND CONFIGURATION
   hbe_lane_port u_lane_port (
     .clk              (clk),
@@ -132,7 +141,7 @@ module kingsnake_hbe #(
 
   hbe_config u_config (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (core_rst_n),
     .write                (config_write),
     .address              (config_address),
     .data                 (config_data),
@@ -150,7 +159,7 @@ module kingsnake_hbe #(
 
   hbe_sequencer u_sequencer (
     .clk                     (clk),
-    .rst_n                   (rst_n),
+    .rst_n                   (core_rst_n),
     .lane0_valid             (lane0_valid),
     .lane0_word              (lane0_word),
     .lane0_next_valid        (lane0_next_valid),
@@ -196,7 +205,7 @@ module kingsnake_hbe #(
     .TAG_BITS (16)
   ) u_gradient (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (core_rst_n),
     .step                (step),
     .gradient_shift      (gradient_shift),
     .pixel_valid         (pixel_valid),
@@ -220,7 +229,7 @@ module kingsnake_hbe #(
 
   hbe_row_store u_row_store (
     .clk                     (clk),
-    .rst_n                   (rst_n),
+    .rst_n                   (core_rst_n),
     .scan_en                 (scan_en),
     .test_mode               (test_mode),
     .step                    (step),
@@ -252,7 +261,7 @@ module kingsnake_hbe #(
 
   hbe_halo_detector u_detector (
     .clk                     (clk),
-    .rst_n                   (rst_n),
+    .rst_n                   (core_rst_n),
     .scan_en                 (scan_en),
     .test_mode               (test_mode),
     .step                    (step),
@@ -295,7 +304,7 @@ module kingsnake_hbe #(
     .ITERATIONS (ITERATIONS)
   ) u_smoother (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (core_rst_n),
     .scan_en              (scan_en),
     .test_mode            (test_mode),
     .step                 (step),
@@ -323,7 +332,7 @@ module kingsnake_hbe #(
 
   hbe_normalizer u_normalizer (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (core_rst_n),
     .in_valid       (o_valid),
     .in_w           (o_w),
     .in_q           (o_q),

@@ -423,6 +423,37 @@ module hbe_front_unit_tb;
         send_frame(0, 0);
         wait_idle();
       end
+      "reset": begin
+        configure(20, 8, 30, 100, 2, 2);
+        fork
+          send_frame(0, 0);
+          begin
+            repeat (150) @(negedge clk);
+            rst_n = 0;
+          end
+        join_any
+        disable fork;
+        lane_in_valid[0] = 0;
+        repeat (8) @(negedge clk);
+        expected.delete();
+        drain_steps.delete();
+        frames_in_flight = 0;
+        frames_started = 0;
+        frames_streamed = 0;
+        slot_row = 0;
+        slot_column = 0;
+        shadow.width = 2000;
+        shadow.height = 8191;
+        shadow.index_threshold = 64;
+        shadow.luma_threshold = 32;
+        shadow.gradient_shift = 3;
+        rst_n = 1;
+        last_word_cycle = -10;
+        configure(18, 8, 30, 100, 1, 0);
+        send_frame(0, 0);
+        send_frame(1, 0);
+        wait_idle();
+      end
       default: fail({"unknown test ", test_name});
     endcase
     repeat (20) @(negedge clk);
