@@ -43,7 +43,10 @@ fi
 # A netlist with scan is compared in functional mode, with scan_out taken off both sides.
 extra=""
 if [ "$scan" = scan ]; then
-    gatesyn ref --top kingsnake_hbe --remove-port scan_out -o "$work/in/reference.v" $(cat "$synth/sources.txt")
+    gatesyn ref --top kingsnake_hbe --lib "$lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" \
+        --lib "$lib_dir/fakeram7_256x256.lib" --lib "$lib_dir/fakeram7_256x32.lib" \
+        --remove-port scan_out -o "$work/in/reference.v" $(cat "$synth/sources.txt") 2> "$work/reference.log" \
+        || { cat "$work/reference.log" >&2; exit 5; }
     extra="constants: {scan_en: 0}"
     python3 "$here/remove_port.py" "$work/in/netlist.v" scan_out
 else
