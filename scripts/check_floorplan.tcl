@@ -1,0 +1,524 @@
+set failures {}
+proc fail { text } {
+  global failures
+  lappend failures $text
+  puts "FAIL: $text"
+}
+
+proc env_or { name default } {
+  if { [info exists ::env($name)] } {
+    return $::env($name)
+  }
+  return $default
+}
+
+# DESIGN
+# A laypnr database, or a DEF with the kit's LEFs for any OpenROAD.
+if { [info exists ::env(PLACED_DEF)] } {
+  set platform $::env(FLOW_HOME)/platforms/asap7
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram7_256x256.lef
+  read_lef $platform/lef/fakeram7_256x32.lef
+  read_def $::env(PLACED_DEF)
+} else {
+  read_db $::env(PLACED_ODB)
+}
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um { value } {
+  return [expr {$value / double($::dbu)}]
+}
+
+# FLOW SETTINGS
+set settings {}
+set config [open [env_or FLOW_CONFIG flow/config.mk]]
+foreach line [split [read $config] "\n"] {
+  if { [regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value] } {
+    dict set settings $name $value
+  }
+}
+close $config
+foreach {name expected} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7 MIN_CLK_ROUTING_LAYER M5} {
+  if { ![dict exists $settings $name] || [dict get $settings $name] ne $expected } {
+    fail "flow setting $name is not $expected"
+  }
+}
+
+# OUTLINE
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set aspect [expr {$core_height / $core_width}]
+puts [format "outline: core %.3f x %.3f um, height over width %.3f" $core_width $core_height $aspect]
+if { $aspect < 1.2 || $aspect > 1.5 } {
+  fail [format "core height over width %.3f lies outside 1.2 to 1.5" $aspect]
+}
+
+# UTILIZATION
+# Starting utilization counts the synthesized cells and the macros over the core. The netlist is
+# read for its instance masters only, and their areas come from the loaded LEFs.
+set core_area [expr {$core_width * $core_height}]
+set netlist_name [env_or SYNTH_NETLIST build/synth/kingsnake_hbe.v]
+set netlist [open $netlist_name]
+set synth_area 0.0
+set synth_cells 0
+foreach line [split [read $netlist] "\n"] {
+  if { ![regexp {^\s*([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\(} $line -> master_name] } {
+    continue
+  }
+  if { $master_name eq "module" } {
+    continue
+  }
+  set master [$db findMaster $master_name]
+  if { $master eq "NULL" } {
+    fail "netlist master $master_name is not in the loaded LEFs"
+    continue
+  }
+  set synth_area [expr {$synth_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  incr synth_cells
+}
+close $netlist
+if { $synth_cells == 0 } {
+  fail "no cell read from $netlist_name"
+}
+set start_utilization [expr {100.0 * $synth_area / $core_area}]
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] ne "CORE_WELLTAP" && ![string match TAPCELL* [$master getName]] } {
+    set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set placed_utilization [expr {100.0 * $placed_area / $core_area}]
+puts [format "utilization: %.1f%% at synthesis (%d cells and macros, %.0f um2), %.1f%% placed" \
+  $start_utilization $synth_cells $synth_area $placed_utilization]
+if { abs($start_utilization - 54.0) > 1.0 } {
+  fail [format "starting utilization %.1f%% is not 54%% within a point" $start_utilization]
+}
+
+# MACROS
+# Each is found by master and instance path. West column pins face east (MY), east column pins
+# face west (R0), the two spine macros face east. Columns are flush with the core edges.
+set iteration_1 u_smoother.g_iteration\[0\].u_iteration
+set iteration_2 u_smoother.g_iteration\[1\].u_iteration
+set expected [list \
+  u_row_store.u_row_a.u_macro fakeram7_256x256 MY west 0 \
+  u_row_store.u_row_b.u_macro fakeram7_256x256 MY west 1 \
+  u_smoother.u_row_codes.u_macro fakeram7_256x256 MY west 2 \
+  $iteration_1.u_forward.u_macro fakeram7_256x256 R0 east 0 \
+  $iteration_1.u_vertical.u_macro fakeram7_256x256 R0 east 1 \
+  $iteration_2.u_forward.u_macro fakeram7_256x256 R0 east 2 \
+  $iteration_2.u_vertical.u_macro fakeram7_256x256 MY spine south \
+  u_detector.u_flags.u_macro fakeram7_256x32 MY spine north]
+set macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    dict set macros [string map {\\ ""} [$inst getName]] $inst
+  }
+}
+if { [dict size $macros] != 8 } {
+  fail "[dict size $macros] macros placed, 8 expected"
+}
+set flush_tolerance [expr {round(0.5 * $dbu)}]
+foreach {path master_name orientation place slot} $expected {
+  if { ![dict exists $macros $path] } {
+    fail "no macro at $path"
+    continue
+  }
+  set inst [dict get $macros $path]
+  set box [$inst getBBox]
+  if { [[$inst getMaster] getName] ne $master_name } {
+    fail "$path is [[$inst getMaster] getName], not $master_name"
+  }
+  if { [$inst getOrient] ne $orientation } {
+    fail "$path has orientation [$inst getOrient], not $orientation"
+  }
+  if { [$inst getPlacementStatus] ni {FIRM LOCKED} } {
+    fail "$path is [$inst getPlacementStatus], not fixed"
+  }
+  set height [$box dy]
+  switch $place {
+    west {
+      if { abs([$box xMin] - [$core xMin]) > $flush_tolerance } {
+        fail "$path is not flush with the west core edge"
+      }
+    }
+    east {
+      if { abs([$box xMax] - [$core xMax]) > $flush_tolerance } {
+        fail "$path is not flush with the east core edge"
+      }
+    }
+    spine {
+      if { [$box xMin] <= [$core xMin] + $flush_tolerance || [$box xMax] >= [$core xMax] - $flush_tolerance } {
+        fail "$path is not inside the spine"
+      }
+    }
+  }
+  if { $place ne "spine" } {
+    set top [expr {[$core yMax] - $slot * $height}]
+    if { abs([$box yMax] - $top) > $flush_tolerance } {
+      fail "$path is not macro [expr {$slot + 1}] of its column from the north"
+    }
+  } elseif { $slot eq "south" && abs([$box yMin] - [$core yMin]) > $flush_tolerance } {
+    fail "$path is not at the south core edge"
+  } elseif { $slot eq "north" && abs([$box yMax] - [$core yMax]) > $flush_tolerance } {
+    fail "$path is not at the north core edge"
+  }
+}
+
+# PIN CHANNELS
+# No macro may stand within the channel in front of another's pin edge.
+set channel [expr {round([env_or PIN_CHANNEL 15.0] * $dbu)}]
+dict for {path inst} $macros {
+  set box [$inst getBBox]
+  if { [$inst getOrient] eq "MY" } {
+    set front [list [$box xMax] [$box yMin] [expr {[$box xMax] + $channel}] [$box yMax]]
+  } else {
+    set front [list [expr {[$box xMin] - $channel}] [$box yMin] [$box xMin] [$box yMax]]
+  }
+  dict for {other_path other} $macros {
+    if { $other eq $inst } {
+      continue
+    }
+    set other_box [$other getBBox]
+    if { [$other_box xMin] < [lindex $front 2] && [$other_box xMax] > [lindex $front 0] \
+        && [$other_box yMin] < [lindex $front 3] && [$other_box yMax] > [lindex $front 1] } {
+      fail "$other_path stands in the pin channel of $path"
+    }
+  }
+}
+
+# KEEP-OUTS
+# No row may reach into the halo of a macro, so no legal cell can. Cells of a global placement may
+# still sit between rows. A density-capped strip runs along every pin edge.
+set halo [expr {round([dict get $settings MACRO_ROWS_HALO_X] * $dbu) - 1}]
+set close_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict for {path macro} $macros {
+    set macro_box [$macro getBBox]
+    if { [$box xMin] < [$macro_box xMax] + $halo && [$box xMax] > [$macro_box xMin] - $halo \
+        && [$box yMin] < [$macro_box yMax] + $halo && [$box yMax] > [$macro_box yMin] - $halo } {
+      incr close_rows
+    }
+  }
+}
+if { $close_rows > 0 } {
+  fail "$close_rows rows reach into a macro halo"
+}
+set strips 0
+foreach blockage [$block getBlockages] {
+  if { [$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100 } {
+    incr strips
+  }
+}
+if { $strips < [dict size $macros] } {
+  fail "$strips density-capped pin-edge strips, one for each of [dict size $macros] macros expected"
+}
+
+# PINS
+# Lanes and scan on M6 on the west and east edges around mid-height, the rest on the edges that
+# the specification names.
+proc pin_box { bterm } {
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend boxes $box
+    }
+  }
+  return $boxes
+}
+proc pin_side { box } {
+  set die [$::block getDieArea]
+  if { [$box xMin] == [$die xMin] } { return west }
+  if { [$box xMax] == [$die xMax] } { return east }
+  if { [$box yMin] == [$die yMin] } { return south }
+  if { [$box yMax] == [$die yMax] } { return north }
+  return inside
+}
+set band_low ""
+set band_high ""
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  switch -glob $name {
+    lane_in_* - scan_in* { set side west }
+    lane_out_* - scan_out* { set side east }
+    res_* - clk - rst_n { set side south }
+    scan_en - test_mode { set side north }
+    default {
+      fail "port $name has no planned edge"
+      continue
+    }
+  }
+  set boxes [pin_box $bterm]
+  if { [llength $boxes] != 1 } {
+    fail "port $name has [llength $boxes] pin shapes"
+    continue
+  }
+  set box [lindex $boxes 0]
+  if { [pin_side $box] ne $side } {
+    fail "port $name is on the [pin_side $box] edge, not $side"
+  }
+  if { $side in {west east} } {
+    if { [[$box getTechLayer] getName] ne "M6" } {
+      fail "port $name is on [[$box getTechLayer] getName], not M6"
+    }
+    if { $band_low eq "" || [$box yMin] < $band_low } { set band_low [$box yMin] }
+    if { $band_high eq "" || [$box yMax] > $band_high } { set band_high [$box yMax] }
+  }
+  if { $name eq "clk" } {
+    set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+    if { abs(([$box xMin] + [$box xMax]) / 2 - $middle) > $dbu } {
+      fail "clk is not at the middle of the south edge"
+    }
+  }
+}
+if { $band_low ne "" } {
+  set middle [expr {([$die yMin] + [$die yMax]) / 2.0}]
+  set band_middle [expr {($band_low + $band_high) / 2.0}]
+  puts [format "lane band: %.3f to %.3f um" [um $band_low] [um $band_high]]
+  if { abs($band_middle - $middle) > 0.05 * [$die dy] } {
+    fail "the lane band is not at mid-height"
+  }
+  # No supply shape on M6, and no V5 or V6 cut, may stand in the band.
+  set blocked 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if { $net eq "NULL" } {
+      fail "no supply net $net_name"
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if { [$sbox yMax] < $band_low || [$sbox yMin] > $band_high } {
+          continue
+        }
+        if { [$sbox isVia] } {
+          set via [$sbox getTechVia]
+          if { $via eq "NULL" } {
+            set via [$sbox getBlockVia]
+          }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$sbox getTechLayer] getName]]
+        }
+        if { [lsearch $layers M6] >= 0 } {
+          incr blocked
+        }
+      }
+    }
+  }
+  if { $blocked > 0 } {
+    fail "$blocked supply shapes on M6 or its cuts stand in the lane band"
+  }
+}
+
+# SUPPLY PINS
+foreach net_name {VDD VSS} {
+  set bterm [$block findBTerm $net_name]
+  if { $bterm eq "NULL" } {
+    fail "no supply port $net_name"
+    continue
+  }
+  set layers {}
+  foreach box [pin_box $bterm] {
+    lappend layers [[$box getTechLayer] getName]
+  }
+  if { [llength $layers] == 0 || [llength [lsearch -all -inline -not $layers M9]] > 0 } {
+    fail "supply port $net_name is on [lsort -unique $layers], not M9 alone"
+  }
+}
+
+# SIGNAL LAYERS
+# Only supply wires may use M8 and M9. Before routing there is nothing to find here.
+set high_wires 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    continue
+  }
+  foreach shape [$wire getShapes] {
+    if { [$shape isVia] } {
+      continue
+    }
+    if { [[$shape getTechLayer] getName] in {M8 M9} } {
+      incr high_wires
+      break
+    }
+  }
+}
+if { $high_wires > 0 } {
+  fail "$high_wires signal nets are routed on M8 or M9"
+}
+
+# SCAN CHAINS
+# Each chain runs from scan_in[i] through SI and QN of its flops to scan_out[i], directly or through
+# one port buffer. Every scan flop lies on exactly one chain.
+proc net_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Buffers, inverters and delay cells that repair puts on scan and enable nets: {kind output_net}.
+proc repeater { inst } {
+  if { ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] kind] } {
+    return {}
+  }
+  foreach output [$inst getITerms] {
+    if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+      return [list $kind [$output getNet]]
+    }
+  }
+  return {}
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    incr scan_flops
+  }
+}
+set on_chain 0
+set lengths {}
+set column_width [expr {round(5.0 * $dbu)}]
+for {set chain 0} {$chain < 8} {incr chain} {
+  set scan_in [$block findBTerm scan_in\[$chain\]]
+  set scan_out [$block findBTerm scan_out\[$chain\]]
+  if { $scan_in eq "NULL" || $scan_out eq "NULL" || [$scan_in getNet] eq "NULL" || [$scan_out getNet] eq "NULL" } {
+    fail "chain $chain has an open scan port"
+    lappend lengths 0
+    continue
+  }
+  # The chain ends where the last QN meets the scan output's net or the input of its port buffer.
+  set end_nets [list [$scan_out getNet]]
+  foreach iterm [[$scan_out getNet] getITerms] {
+    if { [$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      lappend end_nets [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  set net [$scan_in getNet]
+  set length 0
+  set inversions 0
+  set last_column -1
+  set backward 0
+  while { true } {
+    # Search the net and the repeaters behind it for the next SI.
+    set next ""
+    set found {}
+    set at_end 0
+    set search [list $net 0]
+    while { [llength $search] > 0 } {
+      set search [lassign $search here parity]
+      if { $here in $end_nets } {
+        set at_end 1
+        set end_parity $parity
+      }
+      foreach iterm [net_loads $here] {
+        if { [[$iterm getMTerm] getName] eq "SI" } {
+          lappend found [$iterm getInst] $parity
+        } elseif { [llength [set onward [repeater [$iterm getInst]]]] > 0 } {
+          lappend search [lindex $onward 1] [expr {$parity + ([lindex $onward 0] eq "INV")}]
+        }
+      }
+    }
+    if { [llength $found] > 2 } {
+      fail "chain $chain forks at net [$net getName]"
+    }
+    if { [llength $found] == 0 && $at_end } {
+      incr inversions $end_parity
+      break
+    }
+    if { [llength $found] == 0 } {
+      fail "chain $chain stops at net [$net getName] after $length flops"
+      break
+    }
+    lassign $found next parity
+    incr inversions $parity
+    # Legalization and repair move flops by a few microns, so a step back of two 5 um columns passes.
+    if { [$next isPlaced] } {
+      set box [$next getBBox]
+      set column [expr {([$box xMin] + [$box xMax]) / 2 / $column_width}]
+      if { $column < $last_column - 2 } {
+        incr backward
+      }
+      set last_column $column
+    }
+    incr length
+    incr inversions
+    if { $length > $scan_flops } {
+      fail "chain $chain loops"
+      break
+    }
+    set net [[$next findITerm QN] getNet]
+    if { $net eq "NULL" } {
+      fail "chain $chain ends at an open QN of [$next getName]"
+      break
+    }
+  }
+  if { $backward > 0 } {
+    fail "chain $chain steps west $backward times"
+  }
+  lappend lengths $length
+  incr on_chain $length
+  puts "chain $chain: $length flops, $inversions inversions"
+}
+if { $on_chain != $scan_flops } {
+  fail "$on_chain flops on chains, $scan_flops scan flops placed"
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+if { $longest - $shortest > 1 } {
+  fail "chains range from $shortest to $longest flops"
+}
+
+# Every SE pin hangs on scan_en through buffers and pairs of inverters.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set reached [dict create $scan_enable 0]
+set queue [list $scan_enable]
+while { [llength $queue] > 0 } {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    set onward [repeater $inst]
+    if { [llength $onward] == 0 } {
+      continue
+    }
+    dict set reached [lindex $onward 1] [expr {[dict get $reached $net] ^ ([lindex $onward 0] eq "INV")}]
+    lappend queue [lindex $onward 1]
+  }
+}
+set loose 0
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set net [[$inst findITerm SE] getNet]
+  if { $net eq "NULL" || ![dict exists $reached $net] || [dict get $reached $net] != 0 } {
+    incr loose
+  }
+}
+if { $loose > 0 } {
+  fail "$loose scan flops have SE off the scan_en tree or inverted"
+}
+
+if { [llength $failures] > 0 } {
+  puts "check_floorplan: [llength $failures] failures"
+  exit 1
+}
+puts "check_floorplan: PASS"
