@@ -1,0 +1,383 @@
+// Unit bench of the smoother against a behavioural model of the three passes.
+`timescale 1ns / 1ps
+
+module hbe_smoother_unit_tb;
+
+  parameter int ITERATIONS = 2;
+
+  localparam int MAX_WIDTH = 2000;
+
+  // CLOCK AND DUT
+  logic clk = 1'b0;
+  always #0.444 clk = ~clk;
+
+  logic         rst_n;
+  logic         step;
+  logic [10:0]  width;
+  logic [639:0] coefficients;
+  logic [9:0]   override_coefficient;
+  logic         s_valid;
+  logic [10:0]  s_col;
+  logic         s_first_col;
+  logic         s_last_col;
+  logic         s_first_row;
+  logic         s_last_row;
+  logic [15:0]  s_w;
+  logic [15:0]  s_q;
+  logic         s_flag;
+  logic [5:0]   s_g;
+  logic         o_valid;
+  logic [10:0]  o_col;
+  logic [15:0]  o_w;
+  logic [15:0]  o_q;
+  logic         o_flag;
+  logic         o_first;
+  logic         o_last;
+
+  hbe_smoother #(
+    .ITERATIONS (ITERATIONS)
+  ) dut (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .scan_en              (1'b0),
+    .test_mode            (1'b0),
+    .step                 (step),
+    .width                (width),
+    .coefficients         (coefficients),
+    .override_coefficient (override_coefficient),
+    .s_valid              (s_valid),
+    .s_col                (s_col),
+    .s_first_col          (s_first_col),
+    .s_last_col           (s_last_col),
+    .s_first_row          (s_first_row),
+    .s_last_row           (s_last_row),
+    .s_w                  (s_w),
+    .s_q                  (s_q),
+    .s_flag               (s_flag),
+    .s_g                  (s_g),
+    .o_valid              (o_valid),
+    .o_col                (o_col),
+    .o_w                  (o_w),
+    .o_q                  (o_q),
+    .o_flag               (o_flag),
+    .o_first              (o_first),
+    .o_last               (o_last)
+  );
+
+  // REFERENCE MODEL
+  typedef struct packed {
+    logic [10:0] col;
+    logic [15:0] w;
+    logic [15:0] q;
+    logic        flag;
+    logic        first;
+    logic        last;
+  } result_t;
+
+  result_t expected [$];
+  int      errors = 0;
+  int      checked = 0;
+
+  int unsigned table_value [64];
+  int unsigned override_value;
+
+  function automatic int blend(int x, int p, int a);
+    int product = a * (p - x);
+    return x + ((product + 512) >>> 10);
+  endfunction
+
+  function automatic int link(int code);
+    return (code & 64) != 0 ? int'(override_value) : int'(table_value[code & 63]);
+  endfunction
+
+  // Fills the expected results of one frame from its input planes.
+  task automatic model_frame(input int frame_width, input int frame_height,
+                             ref int w_plane [][], ref int q_plane [][], ref int code_plane [][]);
+    int w_now [][];
+    int q_now [][];
+    int h1_w [];
+    int h1_q [];
+    int h2_w [];
+    int h2_q [];
+    int state_w [];
+    int state_q [];
+    result_t result;
+    w_now = new[frame_height];
+    q_now = new[frame_height];
+    for (int r = 0; r < frame_height; r++) begin
+      w_now[r] = w_plane[r];
+      q_now[r] = q_plane[r];
+    end
+    h1_w = new[frame_width];
+    h1_q = new[frame_width];
+    h2_w = new[frame_width];
+    h2_q = new[frame_width];
+    state_w = new[frame_width];
+    state_q = new[frame_width];
+    for (int k = 1; k <= ITERATIONS; k++) begin
+      bit first_east = (k % 2) == 1;
+      for (int r = 0; r < frame_height; r++) begin
+        // first pass
+        if (first_east) begin
+          for (int c = 0; c < frame_width; c++) begin
+            h1_w[c] = (c == 0) ? w_now[r][c] : blend(w_now[r][c], h1_w[c-1], link(code_plane[r][c]));
+            h1_q[c] = (c == 0) ? q_now[r][c] : blend(q_now[r][c], h1_q[c-1], link(code_plane[r][c]));
+          end
+          for (int c = frame_width - 1; c >= 0; c--) begin
+            h2_w[c] = (c == frame_width - 1) ? h1_w[c] : blend(h1_w[c], h2_w[c+1], link(code_plane[r][c+1]));
+            h2_q[c] = (c == frame_width - 1) ? h1_q[c] : blend(h1_q[c], h2_q[c+1], link(code_plane[r][c+1]));
+          end
+        end else begin
+          for (int c = frame_width - 1; c >= 0; c--) begin
+            h1_w[c] = (c == frame_width - 1) ? w_now[r][c] : blend(w_now[r][c], h1_w[c+1], link(code_plane[r][c+1]));
+            h1_q[c] = (c == frame_width - 1) ? q_now[r][c] : blend(q_now[r][c], h1_q[c+1], link(code_plane[r][c+1]));
+          end
+          for (int c = 0; c < frame_width; c++) begin
+            h2_w[c] = (c == 0) ? h1_w[c] : blend(h1_w[c], h2_w[c-1], link(code_plane[r][c]));
+            h2_q[c] = (c == 0) ? h1_q[c] : blend(h1_q[c], h2_q[c-1], link(code_plane[r][c]));
+          end
+        end
+        // vertical pass
+        for (int c = 0; c < frame_width; c++) begin
+          state_w[c] = (r == 0) ? h2_w[c] : blend(h2_w[c], state_w[c], link(code_plane[r][c]));
+          state_q[c] = (r == 0) ? h2_q[c] : blend(h2_q[c], state_q[c], link(code_plane[r][c]));
+          w_now[r][c] = state_w[c];
+          q_now[r][c] = state_q[c];
+        end
+      end
+    end
+    for (int r = 0; r < frame_height; r++) begin
+      for (int i = 0; i < frame_width; i++) begin
+        int c = (ITERATIONS % 2 == 0) ? i : frame_width - 1 - i;
+        result.col = 11'(c);
+        result.w = 16'(w_now[r][c]);
+        result.q = 16'(q_now[r][c]);
+        result.flag = (code_plane[r][c] & 64) != 0;
+        result.first = r == 0 && i == 0;
+        result.last = r == frame_height - 1 && i == frame_width - 1;
+        expected.push_back(result);
+      end
+    end
+  endtask
+
+  // RESULT CHECK
+  int last_result_cycle = -10;
+  int cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (rst_n && o_valid) begin
+      result_t got;
+      result_t want;
+      got = {o_col, o_w, o_q, o_flag, o_first, o_last};
+      if (cycle - last_result_cycle < 2) begin
+        $display("ERROR cycle %0d: results one cycle apart", cycle);
+        errors++;
+      end
+      last_result_cycle <= cycle;
+      if (expected.size() == 0) begin
+        $display("ERROR cycle %0d: unexpected result col %0d", cycle, o_col);
+        errors++;
+      end else begin
+        want = expected.pop_front();
+        checked++;
+        if (got !== want) begin
+          if (errors < 20) begin
+            $display("ERROR cycle %0d result %0d: got col %0d w %0d q %0d flag %0d first %0d last %0d, want col %0d w %0d q %0d flag %0d first %0d last %0d",
+                     cycle, checked, got.col, got.w, got.q, got.flag, got.first, got.last,
+                     want.col, want.w, want.q, want.flag, want.first, want.last);
+          end
+          errors++;
+        end
+      end
+    end
+  end
+
+  // STIMULUS
+  int unsigned seed = 1;
+  string       test = "mixed";
+  int          spacing_extra = 0;
+
+  task automatic pulse_step(input bit valid, input int col, input bit first_col, input bit last_col,
+                            input bit first_row, input bit last_row, input int w, input int q, input int code);
+    int gap;
+    gap = 1 + (($urandom % 100) < spacing_extra ? ($urandom % 4) : 0);
+    repeat (gap) @(negedge clk);
+    step <= 1'b1;
+    s_valid <= valid;
+    s_col <= 11'(col);
+    s_first_col <= first_col;
+    s_last_col <= last_col;
+    s_first_row <= first_row;
+    s_last_row <= last_row;
+    s_w <= 16'(w);
+    s_q <= 16'(q);
+    s_flag <= code[6];
+    s_g <= code[5:0];
+    @(negedge clk);
+    step <= 1'b0;
+  endtask
+
+  task automatic idle_steps(input int count);
+    for (int i = 0; i < count; i++) begin
+      pulse_step(1'b0, 0, 1'b0, 1'b0, 1'b0, 1'b0, 0, 0, 0);
+    end
+  endtask
+
+  task automatic drain();
+    int guard = 0;
+    while (expected.size() != 0 && guard < 200000) begin
+      idle_steps(1);
+      guard++;
+    end
+  endtask
+
+  task automatic set_coefficients(input int style);
+    for (int g = 0; g < 64; g++) begin
+      case (style)
+        0: table_value[g] = $urandom % 1024;
+        1: table_value[g] = (g < 32) ? 1023 : 0;
+        default: table_value[g] = 1023 - 16 * g;
+      endcase
+      coefficients[10*g +: 10] = 10'(table_value[g]);
+    end
+    override_value = (style == 1) ? 1023 : $urandom % 1024;
+    override_coefficient = 10'(override_value);
+  endtask
+
+  task automatic send_frame(input int frame_width, input int frame_height, input int content);
+    int w_plane [][];
+    int q_plane [][];
+    int code_plane [][];
+    w_plane = new[frame_height];
+    q_plane = new[frame_height];
+    code_plane = new[frame_height];
+    for (int r = 0; r < frame_height; r++) begin
+      w_plane[r] = new[frame_width];
+      q_plane[r] = new[frame_width];
+      code_plane[r] = new[frame_width];
+      for (int c = 0; c < frame_width; c++) begin
+        int index = $urandom % 256;
+        int confidence = $urandom % 256;
+        if (content == 1) begin
+          index = (c < frame_width / 2) ? 16 : 240;
+          confidence = 255;
+        end
+        if (content == 2) begin
+          index = 255;
+          confidence = 255;
+        end
+        w_plane[r][c] = index * confidence;
+        q_plane[r][c] = confidence << 8;
+        code_plane[r][c] = (($urandom % 100) < 10 ? 64 : 0) | ($urandom % 64);
+      end
+    end
+    model_frame(frame_width, frame_height, w_plane, q_plane, code_plane);
+    for (int r = 0; r < frame_height; r++) begin
+      for (int c = 0; c < frame_width; c++) begin
+        pulse_step(1'b1, c, c == 0, c == frame_width - 1, r == 0, r == frame_height - 1,
+                   w_plane[r][c], q_plane[r][c], code_plane[r][c]);
+      end
+    end
+  endtask
+
+  // Width and coefficients change only while no result is outstanding, as at a frame start
+  // that finds the block idle.
+  task automatic reconfigure(input int frame_width, input int style);
+    drain();
+    idle_steps($urandom % 3);
+    repeat (4) @(negedge clk);
+    width = 11'(frame_width);
+    set_coefficients(style);
+    repeat (2) @(negedge clk);
+  endtask
+
+  int frame_widths [] = '{16, 17, 21, 24, 25, 31, 32, 33, 40, 47, 63, 64, 65};
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($value$plusargs("test=%s", test));
+    void'($urandom(seed));
+    rst_n = 1'b0;
+    step = 1'b0;
+    s_valid = 1'b0;
+    width = 11'd16;
+    set_coefficients(0);
+    repeat (10) @(negedge clk);
+    rst_n <= 1'b1;
+    repeat (3) @(negedge clk);
+
+    case (test)
+      "edge": begin
+        // a luma step across the row: no index may leak across it in either direction
+        reconfigure(21, 1);
+        send_frame(21, 8, 1);
+        idle_steps(5);
+        send_frame(21, 8, 1);
+      end
+      "wide": begin
+        reconfigure(2000, 0);
+        send_frame(2000, 3, 0);
+        reconfigure(1999, 0);
+        send_frame(1999, 2, 0);
+      end
+      "slow": begin
+        spacing_extra = 60;
+        foreach (frame_widths[i]) begin
+          reconfigure(frame_widths[i], 0);
+          send_frame(frame_widths[i], 4 + $urandom % 6, 0);
+          send_frame(frame_widths[i], 1 + $urandom % 3, 0);
+        end
+      end
+      default: begin
+        foreach (frame_widths[i]) begin
+          reconfigure(frame_widths[i], i % 3);
+          send_frame(frame_widths[i], 8, 0);
+          send_frame(frame_widths[i], 9, 2);
+          idle_steps($urandom % 40);
+          send_frame(frame_widths[i], 8 + $urandom % 4, 0);
+        end
+      end
+    endcase
+
+    drain();
+    idle_steps(20);
+    repeat (20) @(posedge clk);
+    if (expected.size() != 0) begin
+      $display("ERROR %0d results never came", expected.size());
+      errors++;
+    end
+    $display("checked %0d results, %0d errors", checked, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $display("ERROR watchdog");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
+
+// Corrected kit model: a write replaces the word.
+module fakeram7_256x256 (
+  output logic [255:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+  logic [255:0] memory [256];
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) memory[addr_in] <= wd_in;
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+endmodule
