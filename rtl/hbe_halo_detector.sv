@@ -109,7 +109,8 @@ module hbe_halo_detector (
   logic        stage_first_row;
   logic        stage_last_row;
   logic        stage_last_column;
-  logic [15:0] stage_w;
+  logic [11:0] stage_w_high;               // index x confidence[7:4]
+  logic [11:0] stage_w_low;                // index x confidence[3:0]
   logic [7:0]  stage_confidence;
   logic [5:0]  stage_code;
   logic        stage_flag;
@@ -354,7 +355,8 @@ module hbe_halo_detector (
       stage_first_row <= stream_first_row;
       stage_last_row <= stream_last_row;
       stage_last_column <= stream_last_column;
-      stage_w <= stream_index * stream_confidence;
+      stage_w_high <= stream_index * stream_confidence[7:4];
+      stage_w_low <= stream_index * stream_confidence[3:0];
       stage_confidence <= stream_confidence;
       stage_code <= stream_code;
       stage_flag <= stream_valid && dilated;
@@ -376,7 +378,7 @@ module hbe_halo_detector (
       s_last_col <= stage_last_column;
       s_first_row <= stage_first_row;
       s_last_row <= stage_last_row;
-      s_w <= stage_w;
+      s_w <= {stage_w_high, 4'h0} + {4'h0, stage_w_low};
       s_q <= {stage_confidence, 8'h00};
       s_flag <= stage_flag;
       s_g <= stage_code;
