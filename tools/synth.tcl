@@ -54,13 +54,18 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# HIERARCHY
+# Logic is optimised across the module borders, which only group the cells, so that the flat
+# netlist names each cell by its module.
+set_keep_hierarchy -all -across
+
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff constraints/kingsnake_hbe_flow.sdc
 
 # SYNTHESIS
 file delete -force $out/stages
 synthesize -stages $out/stages
-write_netlist $out/kingsnake_hbe.v
+write_netlist -flat -paths $out/kingsnake_hbe.v
 write_reference -findings $out/reference.findings $out/reference.v
 write_register_record $out/registers.tsv
 
