@@ -36,7 +36,7 @@ TOOL_FILES := tools/tools.mk $(wildcard tools/flow.mk)
 # FLOW CALLS
 # The platform sets DONT_USE_CELLS itself, so DFFHQx4 (no scan twin) is barred on the command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
-FLOW = $(FLOW_TOOL_VARS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+FLOW = env $(FLOW_TOOL_VARS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(FLOW_THREADS) \
 	'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 # The netlist comes from synthesis, so the flow's own synthesis outputs are held as made;
@@ -67,7 +67,8 @@ synth: $(STAMPS)/synth.done
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 	$(SYNTHESIZE) $(SYNTH_DIR) $(RTL_LIST) > $(SYNTH_DIR).log 2>&1 || { tail -20 $(SYNTH_DIR).log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR).log
-	python3 scripts/vt_share.py $(SYNTH_DIR)/$(DESIGN).v | tee $(SYNTH_DIR)/vt_share.rpt
+	python3 scripts/vt_share.py --depth 3 $(SYNTH_DIR)/$(DESIGN).v > $(SYNTH_DIR)/vt_share.rpt || { cat $(SYNTH_DIR)/vt_share.rpt; exit 1; }
+	tail -1 $(SYNTH_DIR)/vt_share.rpt
 	touch $@
 
 # LAYOUT
@@ -113,8 +114,13 @@ signoff: $(STAMPS)/final.done
 	signoff run signoff/$(DESIGN).toml
 
 # CONTINUOUS INTEGRATION
+# The function checks and the layout checks both run, whichever fails first.
 # Mutants join the function checks once the bench passes on the RTL.
 CI_CHECKS ?= lock,design,bench
+CI_NETLIST := $(CURDIR)/$(CI_DIR)/synth/$(DESIGN).v
+CI_ODB := $(CI_RESULTS)/3_3_place_gp.odb
+
+.PHONY: ci-function ci-layout
 check-tools:
 	@for tool in $(TOOL_COMMANDS) signoff verilator openroad klayout; do \
 	    command -v $$tool > /dev/null || { echo "not installed: $$tool"; exit 1; }; \
@@ -123,16 +129,22 @@ check-tools:
 ci: check-tools
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory -k ci-function ci-layout
+
+ci-function:
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out $(CI_DIR)/function
-	$(MAKE) --no-print-directory synth
-	$(FLOW) WORK_HOME=$(CI_WORK) $(CI_RESULTS)/3_3_place_gp.odb
-	PLACED_ODB=$(CI_RESULTS)/3_3_place_gp.odb FLOW_SDC=$(FLOW_SDC) OUT_DIR=$(CI_DIR)/placed \
+
+ci-layout:
+	$(SYNTHESIZE) $(CI_DIR)/synth $(RTL_LIST) > $(CI_DIR)/synth.log 2>&1 || { tail -20 $(CI_DIR)/synth.log; exit 1; }
+	python3 scripts/vt_share.py $(CI_NETLIST)
+	$(FLOW) WORK_HOME=$(CI_WORK) SYNTH_NETLIST_FILES=$(CI_NETLIST) $(CI_ODB)
+	PLACED_ODB=$(CI_ODB) FLOW_SDC=$(FLOW_SDC) OUT_DIR=$(CI_DIR)/placed \
 	    $(PNR_SCRIPT) scripts/check_placed.tcl > $(CI_DIR)/check_placed.log 2>&1 \
 	    || { grep -v "^read " $(CI_DIR)/check_placed.log | tail -40; exit 1; }
 	tail -1 $(CI_DIR)/check_placed.log
-	$(PROVE_EQUAL) $(SYNTH_DIR) $(CI_DIR)/placed/$(DESIGN).v $(CI_DIR)/equivalence scan
+	$(PROVE_EQUAL) $(CI_DIR)/synth $(CI_DIR)/placed/$(DESIGN).v $(CI_DIR)/equivalence scan
 	signoff run signoff/$(DESIGN).toml --early $(CI_DIR)/placed/$(DESIGN).def --out $(CI_DIR)/early
-	PLACED_ODB=$(CI_RESULTS)/3_3_place_gp.odb $(PNR_SCRIPT) scripts/check_floorplan.tcl
+	PLACED_ODB=$(CI_ODB) $(PNR_SCRIPT) scripts/check_floorplan.tcl
 
 # REFERENCE MODEL
 model:

@@ -10,9 +10,10 @@ NAMES = {'L': 'LVT', 'R': 'RVT', 'SL': 'SLVT', 'SRAM': 'SRAM'}
 KEYWORDS = {'module', 'input', 'output', 'inout', 'wire', 'assign', 'reg', 'supply0', 'supply1', 'endmodule'}
 
 
-def count(path, macros):
+def count(path, macros, depth):
     flavours = Counter()
     others = Counter()
+    modules_by_instance = Counter()
     modules = 0
     with open(path) as handle:
         text = handle.read()
@@ -31,16 +32,20 @@ def count(path, macros):
         if not match or statement.count('(') != statement.count(')'):
             sys.exit(f'vt_share: cannot read this statement of {path}: {statement[:80]}')
         master = match.group(1)
+        instance = match.group(2).lstrip('\\')
         flavour = FLAVOUR.search(master)
         if flavour:
             flavours[NAMES[flavour.group(1)]] += 1
+            parts = instance.split('.')
+            owner = '.'.join(parts[:min(depth, len(parts) - 1)]) or 'top level'
+            modules_by_instance[owner] += 1
         elif any(re.fullmatch(pattern.replace('*', '.*'), master) for pattern in macros):
             others[master] += 1
         else:
             sys.exit(f'vt_share: {master} is neither an ASAP7 cell nor a listed macro')
     if modules != 1:
         sys.exit(f'vt_share: {path} holds {modules} modules; a flat netlist is needed')
-    return flavours, others
+    return flavours, others, modules_by_instance
 
 
 def main():
@@ -48,9 +53,10 @@ def main():
     parser.add_argument('netlist')
     parser.add_argument('--max-slvt', type=float, default=28.0, help='largest SLVT share, percent of cells')
     parser.add_argument('--macro', action='append', default=['fakeram7_*'])
+    parser.add_argument('--depth', type=int, default=1, help='levels of instance names to group the cells by')
     args = parser.parse_args()
 
-    flavours, others = count(args.netlist, args.macro)
+    flavours, others, owners = count(args.netlist, args.macro, args.depth)
     cells = sum(flavours.values())
     if cells == 0:
         sys.exit(f'vt_share: no standard cells in {args.netlist}')
@@ -61,6 +67,12 @@ def main():
     print(f'{"total":8} {cells:8d}')
     for master, number in sorted(others.items()):
         print(f'{master:8} {number:8d} (macro, not counted)')
+    print()
+    width = max(len(owner) for owner in owners)
+    print(f'{"instance":{width}} {"cells":>8}')
+    for owner, number in owners.most_common():
+        print(f'{owner:{width}} {number:8d}')
+    print()
 
     share = 100.0 * flavours['SLVT'] / cells
     if share > args.max_slvt:
