@@ -84,9 +84,13 @@ module hbe_row_store (
       .gated_clock (collect_clock[j])
     );
 
+    logic [31:0] stored;
+
     always_ff @(posedge collect_clock[j]) begin
-      collect[j] <= column_word;
+      stored <= column_word;
     end
+
+    assign collect[j] = stored;
   end
 
   hbe_clock_gate u_write_gate (

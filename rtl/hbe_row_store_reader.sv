@@ -124,9 +124,13 @@ module hbe_row_store_reader #(
       .gated_clock (lane_clock[j])
     );
 
+    logic [LANE_BITS-1:0] stored;
+
     always_ff @(posedge lane_clock[j]) begin
-      buffer[j] <= from_b[j] ? rotated[1][j % 8] : rotated[0][j % 8];
+      stored <= from_b[j] ? rotated[1][j % 8] : rotated[0][j % 8];
     end
+
+    assign buffer[j] = stored;
   end
 
   // CONSUMER
