@@ -24,9 +24,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
 
 # FLOORPLAN
-# Core 188.028 x 255.15 um (3482 sites by 945 rows) inside a 2.16 um margin.
-export DIE_AREA  = 0 0 192.348 259.47
-export CORE_AREA = 2.16 2.16 190.188 257.31
+# Core 188.784 x 255.15 um (3496 sites by 945 rows) inside a 2.16 um margin: 54.0% of it holds the
+# 26,010 um2 of cells and macros of the first full synthesis.
+export DIE_AREA  = 0 0 193.104 259.47
+export CORE_AREA = 2.16 2.16 190.944 257.31
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl

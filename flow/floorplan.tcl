@@ -19,7 +19,10 @@ proc find_macro { block path master_name } {
   error "floorplan: no $master_name instance at $path"
 }
 
+# place_macro rounds y to the 0.048 um M4 pitch to put the SRAM pins on track. Rounding down here
+# first keeps a macro that is flush with the north edge inside the core.
 proc place_at { inst x y orientation } {
+  set y [expr {floor($y / 0.048 + 1e-6) * 0.048}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
 }
