@@ -26,14 +26,16 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Lanes
-# The lanes get 505 ps outside (888 - 27 - 356), so each abutted instance keeps its own side within 356 ps.
-set lane_inputs [get_ports {lane_in_data[*] lane_in_valid[*]}]
-set lane_outputs [get_ports {lane_out_data[*] lane_out_valid[*]}]
-set_input_delay {*}$outside -max 505 $lane_inputs
-set_input_delay {*}$outside -min 0 $lane_inputs
-set_output_delay {*}$outside -max 505 $lane_outputs
-set_output_delay {*}$outside -min 0 $lane_outputs
+# Lanes and scan ports, west and east
+# These get 505 ps outside (888 - 27 - 356), so each abutted instance keeps its own side within 356 ps.
+# The stitched chains leave the scan ports timed in this mode too, and they abut their neighbour
+# as the lanes do.
+set west_inputs [get_ports {lane_in_data[*] lane_in_valid[*] scan_in[*]}]
+set east_outputs [get_ports {lane_out_data[*] lane_out_valid[*] scan_out[*]}]
+set_input_delay {*}$outside -max 505 $west_inputs
+set_input_delay {*}$outside -min 0 $west_inputs
+set_output_delay {*}$outside -max 505 $east_outputs
+set_output_delay {*}$outside -min 0 $east_outputs
 
 # Result port and reset
 set_input_delay {*}$outside -max 445 [get_ports rst_n]

@@ -20,30 +20,30 @@ sdc = ["constraints/kingsnake_hbe_func.sdc"]
 name = "shift"
 sdc = ["constraints/kingsnake_hbe_shift.sdc"]
 
-# The neighbour's input buffer and the short abutment wire, as the SDCs set them.
+# Every port is driven by a BUFx4 and loads 4 fF, a neighbour's input buffer and the short
+# wire across the abutment, as the SDCs set them.
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# Shift mode keeps the functional budgets; the scan ports take the lanes' budget.
+# The scan ports abut their neighbour as the lanes do and take the lanes' budget in both modes.
+# Shift mode keeps the functional budgets.
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.356]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.356]
+
 [[timing.port]]
 name = "lane_in_*"
 modes = ["shift"]
 input_ns = [0.0, 0.356]
 
 [[timing.port]]
-name = "scan_in*"
-modes = ["shift"]
-input_ns = [0.0, 0.356]
-
-[[timing.port]]
 name = "lane_out_*"
-modes = ["shift"]
-output_ns = [0.0, 0.356]
-
-[[timing.port]]
-name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 0.356]
 
