@@ -72,24 +72,3 @@ place_at $vertical_2 $spine_left $core_bottom MY
 
 # The flag macro sits at the north edge above the detector, pins east into the spine.
 place_at $flags $spine_left [expr {$core_top - $small_height}] MY
-
-# PIN EDGE STRIPS
-# Partial blockages along every pin edge keep the placer from packing them, so the hold buffers and
-# word registers of each macro can sit next to its pins.
-# The strips start past the row halo and the end caps, which a blockage must not cover.
-set strip_gap 2.0
-set strip_width 8.0
-set strip_density 60
-foreach inst [list $row_a $row_b $row_codes $forward_1 $vertical_1 $forward_2 $vertical_2 $flags] {
-  set box [$inst getBBox]
-  set x_low  [expr {[$box xMin] / double($dbu)}]
-  set x_high [expr {[$box xMax] / double($dbu)}]
-  set y_low  [expr {[$box yMin] / double($dbu)}]
-  set y_high [expr {[$box yMax] / double($dbu)}]
-  if { [$inst getOrient] eq "MY" } {
-    set strip [list [expr {$x_high + $strip_gap}] $y_low [expr {$x_high + $strip_gap + $strip_width}] $y_high]
-  } else {
-    set strip [list [expr {$x_low - $strip_gap - $strip_width}] $y_low [expr {$x_low - $strip_gap}] $y_high]
-  }
-  create_blockage -region $strip -max_density $strip_density
-}

@@ -195,7 +195,7 @@ dict for {path inst} $macros {
 
 # KEEP-OUTS
 # No row may reach into the halo of a macro, so no legal cell can. Cells of a global placement may
-# still sit between rows. A density-capped strip runs along every pin edge.
+# still sit between rows.
 set halo [expr {round([dict get $settings MACRO_ROWS_HALO_X] * $dbu) - 1}]
 set close_rows 0
 foreach row [$block getRows] {
@@ -211,16 +211,6 @@ foreach row [$block getRows] {
 if { $close_rows > 0 } {
   fail "$close_rows rows reach into a macro halo"
 }
-set strips 0
-foreach blockage [$block getBlockages] {
-  if { [$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100 } {
-    incr strips
-  }
-}
-if { $strips < [dict size $macros] } {
-  fail "$strips density-capped pin-edge strips, one for each of [dict size $macros] macros expected"
-}
-
 # PINS
 # Lanes and scan on M6 on the west and east edges around mid-height, the rest on the edges that
 # the specification names.
