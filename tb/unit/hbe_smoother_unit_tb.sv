@@ -193,6 +193,167 @@ module hbe_smoother_unit_tb;
     end
   end
 
+
+  // ACCESS PLAN
+  // Each macro must see exactly the accesses of its plan, and every prefetched word must be in
+  // place before its first use. The result check alone misses a wasted access or a word that
+  // arrives with no time to spare.
+  longint rows_sent = 0;
+  longint plan_forward_writes = 0;
+  longint plan_forward_reads = 0;
+  longint plan_vertical_accesses = 0;
+  longint plan_code_words = 0;
+  longint code_writes = 0;
+  longint forward_writes [ITERATIONS];
+  longint forward_reads [ITERATIONS];
+  longint vertical_writes [ITERATIONS];
+  longint vertical_reads [ITERATIONS];
+  longint code_reads [ITERATIONS];
+  int     margin_vertical = 1000;
+  int     margin_forward = 1000;
+  int     margin_code = 1000;
+
+  task automatic plan_frame(input int frame_width, input int frame_height);
+    int forward_words = (frame_width - 1) / 8 + 1;
+    int vertical_words = (frame_width - 1 + 4 - (frame_width % 8) / 2) / 8 + 1;
+    int code_words = (frame_width - 1 + 16 - (frame_width % 32) / 2) / 32 + 1;
+    rows_sent += frame_height;
+    plan_forward_writes += frame_height * (forward_words - 1);
+    plan_forward_reads += frame_height * (forward_words - 2);
+    plan_vertical_accesses += frame_height * vertical_words;
+    plan_code_words += frame_height * code_words;
+  endtask
+
+  always @(posedge clk) begin
+    if (rst_n && dut.code_enable && dut.code_write) code_writes++;
+  end
+
+  for (genvar k = 0; k < ITERATIONS; k++) begin : g_monitor
+    int refill_cycle [2] = '{-100, -100};
+    int done_cycle [2] = '{-200, -200};
+    int fetch_return_cycle = -100;
+    bit fetch_returned = 1'b0;
+    bit store_pending [2] = '{1'b0, 1'b0};
+    int store_cycle [2] = '{-100, -100};
+    int next_load_cycle = -100;
+    bit next_loaded = 1'b0;
+    bit next_from_turn = 1'b0;
+
+    initial begin
+      forward_writes[k] = 0;
+      forward_reads[k] = 0;
+      vertical_writes[k] = 0;
+      vertical_reads[k] = 0;
+      code_reads[k] = 0;
+    end
+
+    always @(posedge clk) begin
+      if (rst_n) begin
+        if (dut.g_iteration[k].u_iteration.forward_enable) begin
+          if (dut.g_iteration[k].u_iteration.forward_write) forward_writes[k]++;
+          else forward_reads[k]++;
+        end
+        if (dut.g_iteration[k].u_iteration.vertical_enable) begin
+          if (dut.g_iteration[k].u_iteration.vertical_write) vertical_writes[k]++;
+          else vertical_reads[k]++;
+        end
+        if (dut.code_grant[k+1]) code_reads[k]++;
+
+        // vertical: a held word is refilled after its last use and before the next one
+        if (dut.g_iteration[k].u_iteration.u_vertical_pass.refill) begin
+          refill_cycle[dut.g_iteration[k].u_iteration.u_vertical_pass.pending_bank] = cycle;
+        end
+        if (dut.g_iteration[k].u_iteration.u_vertical_pass.word_done) begin
+          done_cycle[dut.g_iteration[k].u_iteration.u_vertical_pass.word_bank] = cycle;
+        end
+        if (dut.g_iteration[k].u_iteration.u_vertical_pass.fetch_state && !dut.g_iteration[k].u_iteration.first_row_4) begin
+          automatic int bank = dut.g_iteration[k].u_iteration.u_vertical_pass.state_bank;
+          if (refill_cycle[bank] < done_cycle[bank]) begin
+            $display("ERROR cycle %0d: iteration %0d reads vertical bank %0d before its refill", cycle, k + 1, bank);
+            errors++;
+          end else if (cycle - refill_cycle[bank] < margin_vertical) begin
+            margin_vertical = cycle - refill_cycle[bank];
+          end
+        end
+
+        // forward: a fetched word has returned before it is taken, and a stored collecting
+        // register has been written before its lanes load again (its own last lane loads in
+        // the cycle after the store request)
+        if (dut.g_iteration[k].u_iteration.u_forward_buffer.grant[1]) begin
+          fetch_returned = 1'b0;
+        end
+        if (dut.g_iteration[k].u_iteration.u_forward_buffer.read_ready[1]) begin
+          fetch_returned = 1'b1;
+          fetch_return_cycle = cycle;
+        end
+        if (dut.g_iteration[k].u_iteration.u_forward_buffer.take) begin
+          if (!fetch_returned) begin
+            $display("ERROR cycle %0d: iteration %0d takes a forward word that has not returned", cycle, k + 1);
+            errors++;
+          end else if (cycle - fetch_return_cycle < margin_forward) begin
+            margin_forward = cycle - fetch_return_cycle;
+          end
+        end
+        if (dut.g_iteration[k].u_iteration.u_forward_buffer.collect &&
+            store_pending[dut.g_iteration[k].u_iteration.u_forward_buffer.collect_lane[3]] &&
+            cycle > store_cycle[dut.g_iteration[k].u_iteration.u_forward_buffer.collect_lane[3]] + 1) begin
+          $display("ERROR cycle %0d: iteration %0d overwrites a forward word before its write", cycle, k + 1);
+          errors++;
+        end
+        if (dut.g_iteration[k].u_iteration.u_forward_buffer.grant[0]) begin
+          store_pending[dut.g_iteration[k].u_iteration.u_forward_buffer.write_address[0]] = 1'b0;
+        end
+        if (dut.g_iteration[k].u_iteration.u_forward_buffer.store) begin
+          store_pending[dut.g_iteration[k].u_iteration.u_forward_buffer.store_address[0]] = 1'b1;
+          store_cycle[dut.g_iteration[k].u_iteration.u_forward_buffer.store_address[0]] = cycle;
+        end
+
+        // codes: the next word is loaded before the pass enters it; the turn word of iteration
+        // 1 arrives by design in the cycle before
+        if (dut.g_iteration[k].u_iteration.u_code_reader.next_load) begin
+          next_loaded = 1'b1;
+          next_load_cycle = cycle;
+          next_from_turn = !dut.g_iteration[k].u_iteration.u_code_reader.read_ready;
+        end
+        if (dut.g_iteration[k].u_iteration.u_code_reader.enter) begin
+          if (!next_loaded) begin
+            $display("ERROR cycle %0d: iteration %0d enters a code word that has not arrived", cycle, k + 1);
+            errors++;
+          end else if (!next_from_turn && cycle - next_load_cycle < margin_code) begin
+            margin_code = cycle - next_load_cycle;
+          end
+          next_loaded = 1'b0;
+        end
+      end
+    end
+  end
+
+  // The margins are the cycles from a load to the first use. The vertical refill is planned
+  // to land three cycles ahead at full rate, the others a word ahead.
+  task automatic check_plan();
+    if (code_writes != plan_code_words) begin
+      $display("ERROR u_row_codes writes %0d, plan %0d", code_writes, plan_code_words);
+      errors++;
+    end
+    for (int k = 0; k < ITERATIONS; k++) begin
+      longint plan_code_reads = (k == 0) ? plan_code_words - rows_sent : plan_code_words;
+      if (forward_writes[k] != plan_forward_writes || forward_reads[k] != plan_forward_reads ||
+          vertical_writes[k] != plan_vertical_accesses || vertical_reads[k] != plan_vertical_accesses ||
+          code_reads[k] != plan_code_reads) begin
+        $display("ERROR iteration %0d accesses: forward %0d/%0d writes %0d/%0d reads, vertical %0d/%0d writes %0d/%0d reads, codes %0d/%0d reads",
+                 k + 1, forward_writes[k], plan_forward_writes, forward_reads[k], plan_forward_reads,
+                 vertical_writes[k], plan_vertical_accesses, vertical_reads[k], plan_vertical_accesses,
+                 code_reads[k], plan_code_reads);
+        errors++;
+      end
+    end
+    $display("margins: vertical refill %0d, forward word %0d, code word %0d cycles", margin_vertical, margin_forward, margin_code);
+    if (margin_vertical < 3 || margin_forward < 8 || margin_code < 8) begin
+      $display("ERROR margin below plan");
+      errors++;
+    end
+  endtask
+
   // STIMULUS
   int unsigned seed = 1;
   string       test = "mixed";
@@ -273,6 +434,7 @@ module hbe_smoother_unit_tb;
       end
     end
     model_frame(frame_width, frame_height, w_plane, q_plane, code_plane);
+    plan_frame(frame_width, frame_height);
     for (int r = 0; r < frame_height; r++) begin
       for (int c = 0; c < frame_width; c++) begin
         pulse_step(1'b1, c, c == 0, c == frame_width - 1, r == 0, r == frame_height - 1,
@@ -347,6 +509,7 @@ module hbe_smoother_unit_tb;
       $display("ERROR %0d results never came", expected.size());
       errors++;
     end
+    check_plan();
     $display("checked %0d results, %0d errors", checked, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
