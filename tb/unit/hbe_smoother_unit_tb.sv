@@ -166,6 +166,10 @@ module hbe_smoother_unit_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (rst_n && $isunknown(o_valid)) begin
+      $display("ERROR cycle %0d: o_valid unknown after reset", cycle);
+      errors++;
+    end
     if (rst_n && o_valid) begin
       result_t got;
       result_t want;
