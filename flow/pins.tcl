@@ -15,7 +15,7 @@ set m5_pitch  0.048
 # LANE AND SCAN BAND
 # West and east pins share one list of track numbers, so every east pin lands on the layer and
 # offset of its west partner. Lane k's valid leads its 32 data bits. Scan pins flank the lanes.
-set band_pitch 3
+set band_pitch 2
 set west_pins {}
 set east_pins {}
 for {set i 0} {$i < 4} {incr i} {
