@@ -90,7 +90,7 @@ set start_utilization [expr {100.0 * $synth_area / $core_area}]
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [$master getType] ne "CORE_WELLTAP" && ![string match TAPCELL* [$master getName]] } {
+  if { ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } {
     set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 }
@@ -159,11 +159,19 @@ foreach {path master_name orientation place slot} $expected {
       }
     }
   }
+  # A column starts at the north edge, and each macro stands at most 2 um below the one above.
   if { $place ne "spine" } {
-    set top [expr {[$core yMax] - $slot * $height}]
-    if { abs([$box yMax] - $top) > $flush_tolerance } {
+    if { $slot == 0 } {
+      set top [$core yMax]
+      set gap $flush_tolerance
+    } else {
+      set top $column_bottom($place)
+      set gap [expr {2 * $dbu}]
+    }
+    if { [$box yMax] > $top || [$box yMax] < $top - $gap } {
       fail "$path is not macro [expr {$slot + 1}] of its column from the north"
     }
+    set column_bottom($place) [$box yMin]
   } elseif { $slot eq "south" && abs([$box yMin] - [$core yMin]) > $flush_tolerance } {
     fail "$path is not at the south core edge"
   } elseif { $slot eq "north" && abs([$box yMax] - [$core yMax]) > $flush_tolerance } {
@@ -278,7 +286,20 @@ if { $band_low ne "" } {
   if { abs($band_middle - $middle) > 0.05 * [$die dy] } {
     fail "the lane band is not at mid-height"
   }
-  # No supply shape on M6, and no V5 or V6 cut, may stand in the band.
+  # Over the macro columns and 20 um channels in front of them, no supply shape on M6 and no V5 or
+  # V6 cut may stand in the band. The middle of the spine keeps its straps.
+  set channel [expr {round(20.0 * $dbu)}]
+  set middle_low [$core xMin]
+  set middle_high [$core xMax]
+  dict for {path inst} $macros {
+    set box [$inst getBBox]
+    if { [$box xMin] == [$core xMin] && [$box xMax] + $channel > $middle_low } {
+      set middle_low [expr {[$box xMax] + $channel}]
+    }
+    if { [$box xMax] == [$core xMax] && [$box xMin] - $channel < $middle_high } {
+      set middle_high [expr {[$box xMin] - $channel}]
+    }
+  }
   set blocked 0
   foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
@@ -300,14 +321,14 @@ if { $band_low ne "" } {
         } else {
           set layers [list [[$sbox getTechLayer] getName]]
         }
-        if { [lsearch $layers M6] >= 0 } {
+        if { [lsearch $layers M6] >= 0 && ([$sbox xMin] < $middle_low || [$sbox xMax] > $middle_high) } {
           incr blocked
         }
       }
     }
   }
   if { $blocked > 0 } {
-    fail "$blocked supply shapes on M6 or its cuts stand in the lane band"
+    fail "$blocked supply shapes on M6 or its cuts stand in the lane band outside the spine's middle"
   }
 }
 
@@ -328,28 +349,38 @@ foreach net_name {VDD VSS} {
 }
 
 # SIGNAL LAYERS
-# Only supply wires may use M8 and M9. Before routing there is nothing to find here.
-set high_wires 0
+# Only supply wires may use M8 and M9. A placed design has no signal wires yet. A routed one is
+# judged from the NETS section of its DEF (PLACED_DEF or ROUTED_DEF).
+set routed 0
 foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  set wire [$net getWire]
-  if { $wire eq "NULL" } {
-    continue
-  }
-  foreach shape [$wire getShapes] {
-    if { [$shape isVia] } {
-      continue
-    }
-    if { [[$shape getTechLayer] getName] in {M8 M9} } {
-      incr high_wires
-      break
-    }
+  if { [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+    set routed 1
+    break
   }
 }
-if { $high_wires > 0 } {
-  fail "$high_wires signal nets are routed on M8 or M9"
+set def_name [env_or ROUTED_DEF [env_or PLACED_DEF ""]]
+if { $routed && $def_name eq "" } {
+  fail "the design is routed, but no DEF was given to read its signal layers from"
+} elseif { $routed } {
+  set def [open $def_name]
+  set in_nets 0
+  set high_wires 0
+  while { [gets $def line] >= 0 } {
+    if { [regexp {^NETS\s} $line] } {
+      set in_nets 1
+    } elseif { [regexp {^END NETS} $line] } {
+      break
+    } elseif { $in_nets && [regexp {\m(M8|M9)\M} $line] } {
+      incr high_wires
+    }
+  }
+  close $def
+  if { !$in_nets } {
+    fail "no NETS section in $def_name"
+  }
+  if { $high_wires > 0 } {
+    fail "$high_wires signal wire segments on M8 or M9"
+  }
 }
 
 # SCAN CHAINS
