@@ -1,0 +1,107 @@
+Layout runs
+===========
+
+Every run below takes the netlist of the first full synthesis (40,542 cells,
+26,010 um2 with the eight macros) through the flow of ``flow/config.mk`` with
+the flow SDC, at eight threads. Slack is the flow's own at its last repair,
+with both corners loaded and the SRAMs on their typical-only model, so every
+timing figure here is an estimate until sign-off. Hold counts endpoints that
+miss the 10 ps margin. Area is the design area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold misses
+     - Overflow (edges)
+     - DRC
+     - Area (um2)
+     - Record
+   * - P1
+     - first placement, RVT clock tree
+     - clock tree
+     - -4.4
+     - -19.1
+     - 0
+     - not run
+     - not run
+     - not read
+     - :doc:`clock_tree`
+   * - P2
+     - LVT clock tree
+     - clock tree
+     - +1.7
+     - 0
+     - 0
+     - not run
+     - not run
+     - not read
+     - :doc:`clock_tree`
+   * - G1
+     - density-capped strips at the SRAM pin edges
+     - global route
+     - +9.6
+     - 0
+     - 0
+     - 1
+     - not run
+     - not read
+     - :doc:`pin_edge_strips`
+   * - G2
+     - no strips
+     - global route
+     - +16.0
+     - 0
+     - 0
+     - 0
+     - not run
+     - not read
+     - :doc:`pin_edge_strips`
+   * - R1
+     - first detailed route, abutted macro stacks
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 1
+     - 4
+     - not read
+     - :doc:`first_route`
+   * - R2
+     - stacked macros 1.2 um apart, sparse grid
+     - GDS
+     - not read
+     - not read
+     - not read
+     - 1
+     - 0
+     - not read
+     - :doc:`first_route`
+   * - R3
+     - dense grid, spine straps kept in the lane band, band 18 um
+     - GDS
+     - not read
+     - not read
+     - not read
+     - 2
+     - 0
+     - not read
+     - :doc:`power_grid`
+   * - R4
+     - M5 straps every 1.08 um
+     - GDS
+     - 0 (worst +14.6)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 28,218
+     - :doc:`power_grid`
+
+Overflow is the count of global-route edges over the adjusted capacity. In G1,
+R1 and R2 those edges still had free tracks. No run has been through sign-off
+yet.
