@@ -46,7 +46,7 @@ the tree LVT buffers (BUFx4 to BUFx16f, BUFx24 at the root)::
 On the routed layout of R4, with extracted wires, the report gave 243.7 to
 289.2 ps and 45.5 ps of skew at SS, and 148.7 to 176.1 ps and 27.4 ps at FF.
 The extraction has one set of rules for both corners, so the fast figures use
-the same wires as the slow ones. The SRAM clock buffers still arrive last
-(up to 289 ps against a register median near 265 ps), which costs hold
-buffers at the SRAM inputs. A tap one level higher in the tree for the far
+the same wires as the slow ones. The SRAM clock pins are still among the
+latest sinks (up to 289 ps, against 244 ps for the earliest register), which
+costs hold buffers at the SRAM inputs. A tap one level higher in the tree for the far
 pins was not tried.

@@ -15,7 +15,7 @@ each column 1.2 um apart, which still fits three of them in the 255 um core.
 R2 routed with no fault and went on to GDS.
 
 R2 then showed the grid to be far too weak. The flow's drop analysis at SS,
-with its default activity (126 mW, 24.4 mW of it in the SRAMs)::
+with its default activity (126 mW, 25.4 mW of it in the SRAMs)::
 
   Worstcase IR drop: 3.21e-01 V
   Percentage drop  : 50.90 %

@@ -3,8 +3,9 @@ Power grid density (R2 to R4)
 
 The first grid had M5 straps every 10.8 um and M6 straps every 21.6 um below
 the M7 to M9 mesh, and took the M6 straps and V5 and V6 cuts out of the whole
-27 um lane band. Trials on the placed database of R2 (grid rebuilt, drop
-analysed from placement estimates) showed where the drop came from:
+27 um lane band. Trials on a placed database (the first three rows on that of
+R2, the others on that of R3, with the grid rebuilt and the drop analysed from
+placement estimates) showed where the drop came from:
 
 .. list-table::
    :header-rows: 1
