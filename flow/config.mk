@@ -39,7 +39,7 @@ export PWR_NETS_VOLTAGES   = VDD 0.63
 export GND_NETS_VOLTAGES   = VSS 0.0
 
 # PLACEMENT
-export PLACE_DENSITY         = 0.55
+export PLACE_DENSITY         = 0.45
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # CLOCK TREE

@@ -101,6 +101,16 @@ miss the 10 ps margin. Area is the design area without fill.
      - 0
      - 28,218
      - :doc:`power_grid`
+   * - R5
+     - placement density 0.45 (0.55 before)
+     - GDS
+     - 0 (worst +20.1)
+     - 0
+     - 0
+     - 1
+     - 0
+     - 28,226
+     - :doc:`power_grid`
 
 Overflow is the count of global-route edges over the adjusted capacity. In G1,
 R1 and R2 those edges still had free tracks. No run has been through sign-off

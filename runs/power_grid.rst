@@ -68,9 +68,40 @@ activity, every M9 strap fed:
      - 2.12
      - 4,715,341
 
-R4 still misses 2% on VSS in this analysis. The worst points lie under the
+R4 still misses 2% on VSS in this analysis, and 2.3% on both rails with the
+sources of ``scripts/bump_sources.tcl`` (16 um pads on a 25 um checkerboard)
+in place of every M9 strap. The worst points lie under the
 densest smoother logic (x 100 to 160 um), which draws about three times the
-average current at the default activity. Sign-off measures the drop at the
+average current at the default activity. R5 lowers the placement density from 0.55 to 0.45. The spine has room for
+it, since the cells take about a third of it, and the densest logic spreads
+out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R4
+     - R5
+   * - worst drop VDD, M9 fed (mV)
+     - 12.3
+     - 9.6
+   * - worst drop VSS, M9 fed (mV)
+     - 13.4
+     - 11.3
+   * - worst drop VDD and VSS, bumps (mV)
+     - 14.5 and 14.1
+     - 12.0 and 12.0
+   * - setup slack (ps)
+     - +14.6
+     - +20.1
+   * - wire length at global route (um)
+     - 473,755
+     - 491,786
+   * - hold buffers, tree and global route
+     - 4,590 + 1,876
+     - 4,521 + 2,299
+
+Sign-off measures the drop at the
 power of the workload on the typical corner, fed from the M9 pins or from
 the bumps given as sources, with the kit's resistances, so its figure will
 differ in both directions. That run has not been made.
