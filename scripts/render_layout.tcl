@@ -27,7 +27,12 @@ proc draw_layout { } {
   }
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  set pixels 1000
+  if { [info exists ::env(LAYOUT_PIXELS)] } {
+    set pixels $::env(LAYOUT_PIXELS)
+  }
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-  save_image -resolution [expr {$height / 1000.0}] $::env(LAYOUT_IMAGE)
+  save_image -resolution [expr {$height / double($pixels)}] $::env(LAYOUT_IMAGE)
 }
 gui::show draw_layout false
