@@ -66,8 +66,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # SCAN OUT
-  # Synthesis drives each scan output from a constant, possibly through a port buffer. A buffer
-  # is kept and fed from the chain. Otherwise the port moves onto the chain's last net.
+  # Synthesis drives each scan output from a constant through a port buffer, which the floorplan's
+  # repair may remove. A buffer that is still there is fed from the chain. Otherwise the port gets
+  # a new buffer in front of its pin, so that no scan output meets the logic of the last flop.
   set scan_out [$block findBTerm scan_out\[$chain\]]
   if { $scan_out eq "NULL" } {
     error "scan_stitch: no port scan_out\[$chain\]"
@@ -81,14 +82,34 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       }
     }
   }
-  if { $port_buffer ne "" } {
-    [$port_buffer findITerm A] connect $net
-  } else {
+  if { $port_buffer eq "" } {
     if { $port_net ne "NULL" } {
       $scan_out disconnect
+      if { [llength [$port_net getITerms]] == 0 && [llength [$port_net getBTerms]] == 0 } {
+        odb::dbNet_destroy $port_net
+      }
     }
-    $scan_out connect $net
+    set port_net [odb::dbNet_create $block [$scan_out getName]]
+    if { $port_net eq "NULL" } {
+      set port_net [odb::dbNet_create $block scan_out_port_$chain]
+    }
+    $scan_out connect $port_net
+    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_out_buffer_$chain]
+    [$port_buffer findITerm Y] connect $port_net
+    # The buffer goes to the spine side of the macro column that stands in front of the pin.
+    set pin_box [$scan_out getBBox]
+    set buffer_x [expr {[$pin_box xMin] - round(3.0 * $dbu)}]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if { [[$inst getMaster] isBlock] && [$box yMin] <= [$pin_box yMin] && [$box yMax] >= [$pin_box yMin] \
+          && [$box xMax] > $buffer_x } {
+        set buffer_x [expr {min($buffer_x, [$box xMin] - round(3.0 * $dbu))}]
+      }
+    }
+    $port_buffer setLocation $buffer_x [$pin_box yMin]
+    $port_buffer setPlacementStatus PLACED
   }
+  [$port_buffer findITerm A] connect $net
 
   set length [llength $names]
   puts $report "chain $chain scan_in\[$chain\] scan_out\[$chain\] length $length inversions $length"
@@ -118,3 +139,5 @@ foreach inst [$block getInsts] {
     odb::dbNet_destroy $output_net
   }
 }
+
+global_connect
