@@ -19,5 +19,7 @@ PNR_SCRIPT = $(PNR_EXE) -exit -no_init
 # SIMULATION
 # Four-state simulation: $(SIMULATE_4STATE) WORDS
 SIMULATE_4STATE = poppy sim
+# A gate netlist in four states, cells without delays: $(call GATE_SIM,TOP,FILE_LIST,PLUSARGS)
+GATE_SIM = poppy sim -nospecify -f $(2) --top $(1) $(3)
 
 -include tools/flow.mk
