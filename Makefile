@@ -109,6 +109,27 @@ views: $(STAMPS)/final.done
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
 	cp $(SIGNOFF_SDC) $(VIEWS)/
 
+# SCAN SHIFT
+# Shifts random bits through every chain of a netlist and checks each scan output. The chain
+# report gives the lengths; every scan flop must be in one of them.
+# $(call scan_shift,NETLIST,CHAIN_REPORT,WORK_DIR)
+define scan_shift
+	mkdir -p $(3)
+	python3 scripts/cell_models.py $(3)/cells
+	(cat $(3)/cells/cells.f; ls $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x{256,32}.v; \
+	    echo $(1); echo tests/scan_shift/scan_shift_tb.sv) > $(3)/scan_shift.f
+	flops=$$(grep -cE '^\s*SDFH' $(1)); chained=$$(awk '/^chain/ {sum += $$6} END {print sum + 0}' $(2)); \
+	    [ "$$flops" -gt 0 ] && [ "$$flops" -eq "$$chained" ] \
+	    || { echo "scan: $$flops scan flops in $(1), $$chained in the chains of $(2)"; exit 1; }
+	$(call GATE_SIM,scan_shift_tb,$(3)/scan_shift.f,$$(awk '/^chain/ {printf "+length%s=%s ", $$2, $$6}' $(2))) \
+	    > $(3)/scan_shift.log 2>&1 || { tail -20 $(3)/scan_shift.log; exit 1; }
+	tail -1 $(3)/scan_shift.log
+endef
+
+.PHONY: scan-shift
+scan-shift: $(STAMPS)/final.done
+	$(call scan_shift,$(FLOW_RESULTS)/6_final.v,$(FLOW_WORK)/reports/asap7/$(DESIGN)/base/scan_chains.rpt,build/scan_shift)
+
 # SIGN-OFF
 signoff: $(STAMPS)/final.done
 	signoff run signoff/$(DESIGN).toml
@@ -143,6 +164,7 @@ ci-layout:
 	    || { grep -v "^read " $(CI_DIR)/check_placed.log | tail -40; exit 1; }
 	tail -1 $(CI_DIR)/check_placed.log
 	$(PROVE_EQUAL) $(CI_DIR)/synth $(CI_DIR)/placed/$(DESIGN).v $(CI_DIR)/equivalence scan
+	$(call scan_shift,$(CI_DIR)/placed/$(DESIGN).v,$(CI_WORK)/reports/asap7/$(DESIGN)/base/scan_chains.rpt,$(CI_DIR)/scan_shift)
 	signoff run signoff/$(DESIGN).toml --early $(CI_DIR)/placed/$(DESIGN).def --out $(CI_DIR)/early
 	PLACED_ODB=$(CI_ODB) $(PNR_SCRIPT) scripts/check_floorplan.tcl
 
