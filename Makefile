@@ -88,7 +88,6 @@ final: $(STAMPS)/final.done
 $(STAMPS)/final.done: $(STAMPS)/final.sum
 	$(FLOW) WORK_HOME=$(FLOW_WORK) $(call HELD,$(FLOW_RESULTS)) clean_finish
 	$(FLOW) WORK_HOME=$(FLOW_WORK) $(call HELD,$(FLOW_RESULTS)) finish
-	python3 scripts/vt_share.py $(FLOW_RESULTS)/6_final.v | tee $(FLOW_RESULTS)/vt_share.rpt
 	touch $@
 
 # HAND-OFF VIEWS
@@ -131,8 +130,25 @@ scan-shift: $(STAMPS)/final.done
 	$(call scan_shift,$(FLOW_RESULTS)/6_final.v,$(FLOW_WORK)/reports/asap7/$(DESIGN)/base/scan_chains.rpt,build/scan_shift)
 
 # SIGN-OFF
+# The sign-off command, then the project's own checks of what it does not measure; all of
+# them run, whichever fails.
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+.PHONY: signoff-command clock-report slvt-share
 signoff: $(STAMPS)/final.done
+	$(MAKE) --no-print-directory -k signoff-command scan-shift clock-report slvt-share
+
+signoff-command:
 	signoff run signoff/$(DESIGN).toml
+
+clock-report: signoff-command
+	CLOCK_DEF=$(FLOW_RESULTS)/6_final.def CLOCK_SDC=constraints/$(DESIGN)_func.sdc \
+	    CLOCK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/SS.spef CLOCK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/FF.spef \
+	    $(PNR_SCRIPT) scripts/clock_report.tcl
+
+slvt-share:
+	python3 scripts/vt_share.py --depth 3 $(FLOW_RESULTS)/6_final.v > $(FLOW_RESULTS)/vt_share.rpt \
+	    || { cat $(FLOW_RESULTS)/vt_share.rpt; exit 1; }
+	tail -1 $(FLOW_RESULTS)/vt_share.rpt
 
 # CONTINUOUS INTEGRATION
 # The function checks and the layout checks both run, whichever fails first.
