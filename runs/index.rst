@@ -111,7 +111,17 @@ miss the 10 ps margin. Area is the design area without fill.
      - 0
      - 28,226
      - :doc:`power_grid`
+   * - R6
+     - a port buffer for every scan output
+     - GDS
+     - 0 (worst +13.7)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 28,174
+     - :doc:`scan_outputs`
 
 Overflow is the count of global-route edges over the adjusted capacity. In G1,
-R1 and R2 those edges still had free tracks. No run has been through sign-off
-yet.
+R1, R2, R3 and R5 those edges still had free tracks. R5 and R6 went through
+part of sign-off, as their record says. No run has been through all of it.
