@@ -10,8 +10,8 @@ Slack and clocks passed. Electrical failed on one port::
 
 Synthesis drives every scan output from a tie cell through a BUFx2, and the
 floorplan's repair removes such buffers. The stitch then moved each scan
-output onto the net of its chain's last QN. Seven of them later got a buffer
-from repair, but ``scan_out[4]`` stayed on a net that also feeds logic.
+output onto the net of its chain's last QN. The check passed the other
+seven, but ``scan_out[4]`` sat on a net that also feeds logic.
 ``flow/scan_stitch.tcl`` now places a BUFx4 in front of every scan output
 that has none, on the spine side of the macro column at the pin.
 
