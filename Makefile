@@ -169,9 +169,11 @@ ci: check-tools
 	$(MAKE) --no-print-directory -k ci-function ci-layout
 
 ci-function:
+	mkdir -p $(CI_DIR)
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out $(CI_DIR)/function
 
 ci-layout:
+	mkdir -p $(CI_DIR)
 	$(SYNTHESIZE) $(CI_DIR)/synth $(RTL_LIST) > $(CI_DIR)/synth.log 2>&1 || { tail -20 $(CI_DIR)/synth.log; exit 1; }
 	python3 scripts/vt_share.py $(CI_NETLIST)
 	$(FLOW) WORK_HOME=$(CI_WORK) SYNTH_NETLIST_FILES=$(CI_NETLIST) $(CI_ODB)
