@@ -125,3 +125,6 @@ miss the 10 ps margin. Area is the design area without fill.
 Overflow is the count of global-route edges over the adjusted capacity. In G1,
 R1, R2, R3 and R5 those edges still had free tracks. R5 and R6 went through
 part of sign-off, as their record says. No run has been through all of it.
+
+The own layout checks were each seen to fail on a broken layout
+(:doc:`own_checks`).
