@@ -252,7 +252,13 @@ module hbe_smoother_unit_tb;
     end
 
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (!rst_n) begin
+        fetch_returned = 1'b0;
+        store_pending = '{1'b0, 1'b0};
+        next_loaded = 1'b0;
+        refill_cycle = '{-100, -100};
+        done_cycle = '{-200, -200};
+      end else begin
         if (dut.g_iteration[k].u_iteration.forward_enable) begin
           if (dut.g_iteration[k].u_iteration.forward_write) forward_writes[k]++;
           else forward_reads[k]++;
@@ -335,11 +341,13 @@ module hbe_smoother_unit_tb;
   // The margins are the cycles from a load to the first use. The vertical refill is planned
   // to land three cycles ahead at full rate, the others a word ahead.
   task automatic check_plan();
-    if (code_writes != plan_code_words) begin
+    if (!plan_valid) begin
+      $display("access counts not checked after a reset");
+    end else if (code_writes != plan_code_words) begin
       $display("ERROR u_row_codes writes %0d, plan %0d", code_writes, plan_code_words);
       errors++;
     end
-    for (int k = 0; k < ITERATIONS; k++) begin
+    for (int k = 0; k < ITERATIONS && plan_valid; k++) begin
       longint plan_code_reads = (k == 0) ? plan_code_words - rows_sent : plan_code_words;
       if (forward_writes[k] != plan_forward_writes || forward_reads[k] != plan_forward_reads ||
           vertical_writes[k] != plan_vertical_accesses || vertical_reads[k] != plan_vertical_accesses ||
@@ -410,7 +418,8 @@ module hbe_smoother_unit_tb;
     override_coefficient = 10'(override_value);
   endtask
 
-  task automatic send_frame(input int frame_width, input int frame_height, input int content);
+  task automatic send_frame(input int frame_width, input int frame_height, input int content,
+                            input int pixels = -1);
     int w_plane [][];
     int q_plane [][];
     int code_plane [][];
@@ -441,6 +450,7 @@ module hbe_smoother_unit_tb;
     plan_frame(frame_width, frame_height);
     for (int r = 0; r < frame_height; r++) begin
       for (int c = 0; c < frame_width; c++) begin
+        if (pixels >= 0 && r * frame_width + c >= pixels) return;
         pulse_step(1'b1, c, c == 0, c == frame_width - 1, r == 0, r == frame_height - 1,
                    w_plane[r][c], q_plane[r][c], code_plane[r][c]);
       end
@@ -456,6 +466,26 @@ module hbe_smoother_unit_tb;
     width = 11'(frame_width);
     set_coefficients(style);
     repeat (2) @(negedge clk);
+  endtask
+
+  // A reset discards every frame in flight. No result may appear while rst_n is low, and the
+  // access counts of the discarded frame no longer follow the plan.
+  bit plan_valid = 1'b1;
+
+  task automatic reset_block(input int cycles);
+    @(negedge clk);
+    rst_n <= 1'b0;
+    step <= 1'b0;
+    repeat (cycles) begin
+      @(negedge clk);
+      if (o_valid !== 1'b0) begin
+        $display("ERROR cycle %0d: o_valid %b during reset", cycle, o_valid);
+        errors++;
+      end
+    end
+    expected.delete();
+    plan_valid = 1'b0;
+    rst_n <= 1'b1;
   endtask
 
   int frame_widths [] = '{16, 17, 21, 24, 25, 31, 32, 33, 40, 47, 63, 64, 65};
@@ -486,6 +516,18 @@ module hbe_smoother_unit_tb;
         send_frame(2000, 3, 0);
         reconfigure(1999, 0);
         send_frame(1999, 2, 0);
+      end
+      "reset": begin
+        // resets at several points of a frame and of its drain, each followed by fresh frames
+        reconfigure(33, 0);
+        for (int i = 0; i < 6; i++) begin
+          send_frame(33, 8, 0, 33 * (i + 1) + 5 * i);
+          idle_steps(i * 7);
+          reset_block(8);
+          send_frame(33, 8, 0);
+          if (i % 2 == 1) drain();
+        end
+        send_frame(33, 8, 0);
       end
       "slow": begin
         spacing_extra = 60;
