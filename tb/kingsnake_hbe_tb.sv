@@ -587,7 +587,7 @@ class hbe_bench;
 
   task test_narrow();
     int widths[4] = '{16, 17, 21, 33};
-    int heights[4] = '{8, 9, 11, 10};
+    int heights[4] = '{8, 13, 14, 12};
     for (int shape = 0; shape < 4; shape++) begin
       load_set(random_set(widths[shape], heights[shape]));
       wait_idle();
@@ -610,7 +610,7 @@ class hbe_bench;
         default: wait_idle();
       endcase
       if (frame % 3 == 2) begin
-        load_set(random_set(widths[pick(0, 3)], pick(8, 10)));
+        load_set(random_set(widths[pick(0, 3)], pick(8, 15)));
         if (chance(50)) idle(pick(0, 6));
       end
       case (frame % 3)
@@ -953,6 +953,42 @@ class hbe_bench;
     finish_run();
   endtask
 
+  // Frames of random shape and content, started at random points of the drain, with random
+  // gaps, writes, protocol errors and resets in between.
+  task test_mixed();
+    style_t styles[4] = '{STYLE_SCENE, STYLE_NOISE, STYLE_ROW_ENDS, STYLE_CORNERS};
+    load_set(random_set(pick(16, 40), pick(8, 20)));
+    for (int frame = 0; frame < 14; frame++) begin
+      case (pick(0, 5))
+        0: wait_idle();
+        1: idle(pick(0, 11));
+        2: if (model.outstanding() > 8) wait_outstanding(pick(0, 8));
+        3: idle(pick(12, 300));
+        default: ;
+      endcase
+      case (pick(0, 9))
+        0: load_set(random_set(pick(16, 70), pick(8, 20)));
+        1: write(pick(0, 69) == 0 ? ADDRESS_HEIGHT : ADDRESS_WIDTH, pick(0, 1) ? pick(16, 48) : 3);
+        2: begin
+          send(pixel_word(0, 1, 2, 3));
+          idle(pick(1, 12));
+          write(ADDRESS_ERROR_CLEAR, 0);
+        end
+        3: write(pick(71, 127), pick(0, 65535));
+        default: ;
+      endcase
+      lane_load = pick(0, 100);
+      if (chance(15)) begin
+        send_frame(styles[pick(0, 3)], 2, 3, 5, pick(1, 300));
+        if (chance(50)) idle(pick(0, 3 * int'(model.active.width)));
+        reset_block(pick(8, 12));
+        load_set(random_set(pick(16, 50), pick(8, 20)));
+      end
+      send_frame(styles[pick(0, 3)], 2, chance(70) ? 2 : pick(3, 7), 4);
+    end
+    finish_run();
+  endtask
+
   // DISPATCH
   task run(string name, int seed);
     test_name = name;
@@ -970,6 +1006,7 @@ class hbe_bench;
       "edges":       test_edges();
       "drain_start": test_drain_start();
       "phases":      test_phases();
+      "mixed":       test_mixed();
       default:       fail({"unknown test ", test_name});
     endcase
     fail("test ended without a verdict");
