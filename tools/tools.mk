@@ -19,6 +19,10 @@ PNR_SCRIPT = $(PNR_EXE) -exit -no_init
 # SIMULATION
 # Four-state simulation: $(SIMULATE_4STATE) WORDS
 SIMULATE_4STATE = poppy sim
+# RTL in four states from an unknown start: $(call FOUR_STATE_SIM,TOP,SEED) SOURCES
+FOUR_STATE_SIM = poppy sim --top $(1) --seed $(2)
+# The same from a random two-state start of one module: $(call FOUR_STATE_SIM_RANDOM,TOP,SEED,MODULE) SOURCES
+FOUR_STATE_SIM_RANDOM = poppy sim --top $(1) --seed $(2) --two-state=random:$(2) --two-state-module $(3)
 # A gate netlist in four states, cells without delays: $(call GATE_SIM,TOP,FILE_LIST,PLUSARGS)
 GATE_SIM = poppy sim -nospecify -f $(2) --top $(1) $(3)
 
