@@ -133,9 +133,9 @@ scan-shift: $(STAMPS)/final.done
 # The sign-off command, then the project's own checks of what it does not measure; all of
 # them run, whichever fails.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-.PHONY: signoff-command clock-report slvt-share
+.PHONY: signoff-command clock-report slvt-share four-state
 signoff: $(STAMPS)/final.done
-	$(MAKE) --no-print-directory -k signoff-command scan-shift clock-report slvt-share
+	$(MAKE) --no-print-directory -k signoff-command scan-shift clock-report slvt-share four-state
 
 signoff-command:
 	signoff run signoff/$(DESIGN).toml
@@ -144,6 +144,9 @@ clock-report: signoff-command
 	CLOCK_DEF=$(FLOW_RESULTS)/6_final.def CLOCK_SDC=constraints/$(DESIGN)_func.sdc \
 	    CLOCK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/SS.spef CLOCK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/FF.spef \
 	    $(PNR_SCRIPT) scripts/clock_report.tcl
+
+four-state:
+	$(MAKE) --no-print-directory -f tests/four_state/four_state.mk four_state
 
 slvt-share:
 	python3 scripts/vt_share.py --depth 3 $(FLOW_RESULTS)/6_final.v > $(FLOW_RESULTS)/vt_share.rpt \
