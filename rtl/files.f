@@ -11,6 +11,14 @@ rtl/hbe_row_store_reader.sv
 rtl/hbe_row_store.sv
 rtl/hbe_detector_reader.sv
 rtl/hbe_halo_detector.sv
+rtl/hbe_smoother_coefficient.sv
+rtl/hbe_blend_step.sv
+rtl/hbe_horizontal_pass.sv
+rtl/hbe_vertical_pass.sv
+rtl/hbe_smoother_code_reader.sv
+rtl/hbe_iteration_forward.sv
+rtl/hbe_iteration.sv
+rtl/hbe_smoother.sv
 rtl/hbe_normalizer.sv
 rtl/hbe_result_port.sv
 rtl/kingsnake_hbe.sv
