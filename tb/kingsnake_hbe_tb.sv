@@ -515,10 +515,14 @@ class hbe_bench;
   endtask
 
   // RUN FRAME
-  task start_run();
+  function new(string name, int seed);
+    test_name = name;
+    random_state = 32'h9e3779b9 ^ seed;
+    watchdog_cycles = (name == "workload" || name == "drain_start") ? 200000 : 150000;
     cycle = 0;
     commits = 0;
     failed = 0;
+    done = 0;
     checking = 0;
     reset_sampled = 0;
     previous_res_valid = 0;
@@ -532,8 +536,7 @@ class hbe_bench;
     rst_n = 1'b0;
     lane_in_valid = '0;
     drive_defaults();
-    reset_block(8);
-  endtask
+  endfunction
 
   // Last frame followed by idle lanes: every result must come out, and no more.
   task finish_run();
@@ -990,12 +993,8 @@ class hbe_bench;
   endtask
 
   // DISPATCH
-  task run(string name, int seed);
-    test_name = name;
-    random_state = 32'h9e3779b9 ^ seed;
-    watchdog_cycles = 150000;
-    if (test_name == "workload" || test_name == "drain_start") watchdog_cycles = 200000;
-    start_run();
+  task run();
+    reset_block(8);
     case (test_name)
       "workload":    test_workload();
       "narrow":      test_narrow();
@@ -1097,11 +1096,9 @@ module kingsnake_hbe_tb;
     void'($value$plusargs("seed=%d", seed));
     scan_en = 1'b0;
     test_mode = 1'b0;
-    bench = new();
-    fork
-      bench.run(test_name, seed);
-    join_none
-    #(period_ns / 4.0) apply_inputs();
+    bench = new(test_name, seed);
+    apply_inputs();
+    bench.run();
   end
 
 endmodule
