@@ -155,8 +155,7 @@ slvt-share:
 
 # CONTINUOUS INTEGRATION
 # The function checks and the layout checks both run, whichever fails first.
-# Mutants join the function checks once the bench passes on the RTL.
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 CI_NETLIST := $(CURDIR)/$(CI_DIR)/synth/$(DESIGN).v
 CI_ODB := $(CI_RESULTS)/3_3_place_gp.odb
 
