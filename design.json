@@ -16,8 +16,8 @@
            "rtl/hbe_blend_step.sv",
            "rtl/hbe_horizontal_pass.sv",
            "rtl/hbe_vertical_pass.sv",
-           "rtl/hbe_iteration_forward.sv",
            "rtl/hbe_smoother_code_reader.sv",
+           "rtl/hbe_iteration_forward.sv",
            "rtl/hbe_iteration.sv",
            "rtl/hbe_smoother.sv",
            "rtl/hbe_normalizer.sv",
