@@ -25,6 +25,7 @@ module hbe_sequencer (
   output logic [7:0]  pixel_index,
   output logic [7:0]  pixel_confidence,
   output logic [10:0] pixel_column,
+  output logic        pixel_first_column,
   output logic        pixel_first_row,
   output logic        pixel_last_column,
   output logic [3:0]  pixel_row_number,
@@ -215,6 +216,7 @@ module hbe_sequencer (
       pixel_index <= lane0_word[15:8];
       pixel_confidence <= lane0_word[7:0];
       pixel_column <= frame_start ? 11'd0 : next_column;
+      pixel_first_column <= frame_start || next_column == 11'd0;
       pixel_first_row <= frame_start || next_row == 13'd0;
       pixel_last_column <= !frame_start && next_last_column;
       pixel_row_number <= (frame_start || next_column == 11'd0) ? start_row_number : row_number;

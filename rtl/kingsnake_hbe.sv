@@ -50,6 +50,7 @@ module kingsnake_hbe #(
   logic [7:0]   pixel_index;
   logic [7:0]   pixel_confidence;
   logic [10:0]  pixel_column;
+  logic         pixel_first_column;
   logic         pixel_first_row;
   logic         pixel_last_column;
   logic [3:0]   pixel_row_number;
@@ -178,6 +179,7 @@ module kingsnake_hbe #(
     .pixel_index             (pixel_index),
     .pixel_confidence        (pixel_confidence),
     .pixel_column            (pixel_column),
+    .pixel_first_column      (pixel_first_column),
     .pixel_first_row         (pixel_first_row),
     .pixel_last_column       (pixel_last_column),
     .pixel_row_number        (pixel_row_number),
@@ -213,7 +215,7 @@ module kingsnake_hbe #(
     .pixel_index         (pixel_index),
     .pixel_confidence    (pixel_confidence),
     .pixel_first_row     (pixel_first_row),
-    .pixel_first_column  (pixel_column == 11'd0),
+    .pixel_first_column  (pixel_first_column),
     .pixel_tag           (pixel_tag),
     .above_luma          (above_luma),
     .above_index         (above_index),

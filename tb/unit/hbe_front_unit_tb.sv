@@ -98,6 +98,7 @@ module hbe_front_unit_tb;
   logic [7:0]   pixel_index;
   logic [7:0]   pixel_confidence;
   logic [10:0]  pixel_column;
+  logic         pixel_first_column;
   logic         pixel_first_row;
   logic         pixel_last_column;
   logic [3:0]   pixel_row_number;
@@ -152,7 +153,7 @@ module hbe_front_unit_tb;
 
   hbe_gradient #(.TAG_BITS (16)) u_gradient (
     .clk, .rst_n, .step, .gradient_shift, .pixel_valid, .pixel_luma, .pixel_index, .pixel_confidence,
-    .pixel_first_row, .pixel_first_column (pixel_column == 11'd0),
+    .pixel_first_row, .pixel_first_column,
     .pixel_tag ({pixel_row_number, pixel_last_column, pixel_column}),
     .above_luma, .above_index, .gradient_valid, .gradient_luma, .gradient_index, .gradient_confidence,
     .luma_gradient, .index_gradient, .gradient_code, .gradient_tag
