@@ -19,6 +19,7 @@ module hbe_detector_reader (
 
   localparam int LANES = 16;
 
+  logic             reset_n;
   logic [3:0]       write_index;
   logic [3:0]       read_index;
   logic [10:0]      remaining;
@@ -41,6 +42,13 @@ module hbe_detector_reader (
   logic [LANES-1:0] filled;
   logic             lane_filled;
 
+  // RESET
+  // The reset is retimed here, so the reset port only reaches a few flops. The checks
+  // below go by the port itself, which is low from the first edge of a reset.
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // REQUESTS
   assign word_start = ahead_step && ahead_column[2:0] == 3'd0;
   assign remaining = width - ahead_column;
@@ -48,7 +56,7 @@ module hbe_detector_reader (
   assign to_issue_next = to_issue + 2'(word_start) - 2'(grant);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       write_index <= '0;
       fill_slot <= 1'b0;
       issue_slot <= 1'b0;
@@ -118,7 +126,7 @@ module hbe_detector_reader (
 
   // CONSUMER
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       read_index <= '0;
     end else if (pop) begin
       read_index <= read_index + 4'd1;
@@ -131,7 +139,7 @@ module hbe_detector_reader (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       filled <= '0;
       outstanding <= '0;
     end else begin

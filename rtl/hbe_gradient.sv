@@ -27,6 +27,7 @@ module hbe_gradient #(
   output logic [TAG_BITS-1:0] gradient_tag
 );
 
+  logic                reset_n;
   logic                step_delayed;
   logic [9:0]          left_luma;
   logic [7:0]          left_index;
@@ -57,8 +58,14 @@ module hbe_gradient #(
     return (a > b) ? a - b : b - a;
   endfunction
 
+  // RESET
+  // The reset is retimed here, so the reset port only reaches a few flops.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       step_delayed <= 1'b0;
     end else begin
       step_delayed <= step;
@@ -81,7 +88,7 @@ module hbe_gradient #(
 
   // ABSOLUTE DIFFERENCES
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       difference_valid <= 1'b0;
     end else if (step) begin
       difference_valid <= pixel_valid;
@@ -107,7 +114,7 @@ module hbe_gradient #(
   assign shifted_sum = luma_sum >> gradient_shift;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       gradient_valid <= 1'b0;
     end else if (step_delayed) begin
       gradient_valid <= difference_valid;

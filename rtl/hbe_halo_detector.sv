@@ -47,6 +47,7 @@ module hbe_halo_detector (
   localparam int MERGE = 1;
   localparam int STREAM = 2;
 
+  logic        reset_n;
   logic        step_delayed;
 
   logic        raw_flag;
@@ -115,8 +116,15 @@ module hbe_halo_detector (
   logic [5:0]  stage_code;
   logic        stage_flag;
 
+  // RESET
+  // The reset is retimed here, so the reset port only reaches a few flops. The checks
+  // below go by the port itself, which is low from the first edge of a reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       step_delayed <= 1'b0;
     end else begin
       step_delayed <= step;
@@ -128,7 +136,7 @@ module hbe_halo_detector (
   assign raw_flag = gradient_valid && index_gradient >= index_threshold && luma_gradient < luma_threshold;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       raw_history <= '0;
       tag_valid <= '0;
     end else if (step) begin
@@ -163,7 +171,7 @@ module hbe_halo_detector (
                       || (raw_history[0] && !center_last_column && !center_next_to_last_column);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       column_valid <= 1'b0;
     end else if (step_delayed) begin
       column_valid <= tag_valid[2];
@@ -195,7 +203,7 @@ module hbe_halo_detector (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       read_wanted <= 1'b0;
       read_request <= 1'b0;
       read_busy <= 1'b0;
@@ -318,7 +326,7 @@ module hbe_halo_detector (
     .CLIENTS (3)
   ) u_arbiter (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .request         (request),
     .request_write   (3'b001),
     .request_address ({stream_address, read_address, write_address}),
@@ -342,7 +350,7 @@ module hbe_halo_detector (
 
   // STREAM STAGE
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       stage_valid <= 1'b0;
     end else if (step) begin
       stage_valid <= stream_valid;
@@ -364,7 +372,7 @@ module hbe_halo_detector (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       s_valid <= 1'b0;
     end else if (step_delayed) begin
       s_valid <= stage_valid;

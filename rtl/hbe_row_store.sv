@@ -39,6 +39,7 @@ module hbe_row_store (
   localparam int ABOVE = 1;
   localparam int STREAM = 2;
 
+  logic         reset_n;
   logic [31:0]  column_word;
   logic [2:0]   gradient_lane;
   logic         word_done;
@@ -66,6 +67,13 @@ module hbe_row_store (
   logic         sram_write [2];
   logic [7:0]   sram_address [2];
   logic [255:0] read_data [2];
+
+  // RESET
+  // The reset is retimed here, so the reset port only reaches a few flops. The checks
+  // below go by the port itself, which is low from the first edge of a reset.
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   // WRITER
   // Columns are collected into a word, which is copied out with its last column at the
@@ -107,7 +115,7 @@ module hbe_row_store (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       write_pending <= 1'b0;
     end else if (word_done) begin
       write_pending <= 1'b1;
@@ -186,7 +194,7 @@ module hbe_row_store (
       .CLIENTS (3)
     ) u_arbiter (
       .clk             (clk),
-      .rst_n           (rst_n),
+      .rst_n           (reset_n),
       .request         (request[m]),
       .request_write   (3'b001),
       .request_address (request_address[m]),

@@ -26,6 +26,7 @@ module hbe_row_store_reader #(
 
   localparam int LANES = 16;
 
+  logic                 reset_n;
   logic [3:0]           write_index;
   logic [3:0]           read_index;
   logic [10:0]          remaining;
@@ -44,6 +45,13 @@ module hbe_row_store_reader #(
   logic                 lane_filled;
   logic [1:0]           waiting;
 
+  // RESET
+  // The reset is retimed here, so the reset port only reaches a few flops. The checks
+  // below go by the port itself, which is low from the first edge of a reset.
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // REQUESTS
   // Each word is asked for when the read-ahead enters it, so it is due six steps later.
   // A short last word only takes its own columns, to leave the next row's lanes alone.
@@ -52,7 +60,7 @@ module hbe_row_store_reader #(
   assign word_length = (remaining > 11'd8) ? 4'd8 : remaining[3:0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       write_index <= '0;
     end else if (ahead_step) begin
       write_index <= write_index + 4'd1;
@@ -60,7 +68,7 @@ module hbe_row_store_reader #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       request <= '0;
     end else begin
       for (int m = 0; m < 2; m++) begin
@@ -135,7 +143,7 @@ module hbe_row_store_reader #(
 
   // CONSUMER
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       read_index <= '0;
     end else if (pop) begin
       read_index <= read_index + 4'd1;
@@ -149,7 +157,7 @@ module hbe_row_store_reader #(
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       filled <= '0;
       waiting <= '0;
     end else begin

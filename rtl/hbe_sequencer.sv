@@ -49,6 +49,7 @@ module hbe_sequencer (
   output logic [3:0]  stream_ahead_row_number
 );
 
+  logic        reset_n;
   logic        previous_valid;
   logic        word_taken;
   logic        word_is_pixel;
@@ -88,10 +89,17 @@ module hbe_sequencer (
   logic        unused_ahead_next_to_last_row;
   logic        unused_ahead_last_column;
 
+  // RESET
+  // The reset is retimed here, so the reset port only reaches a few flops. The checks
+  // below go by the port itself, which is low from the first edge of a reset.
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // DECODE
   // A word one cycle after another valid cycle is dropped, whether or not that one was kept.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       previous_valid <= 1'b0;
     end else begin
       previous_valid <= lane0_valid;
@@ -116,7 +124,7 @@ module hbe_sequencer (
   assign step_now = pixel_accept || internal_step;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       step <= 1'b0;
     end else begin
       step <= step_now;
@@ -126,7 +134,7 @@ module hbe_sequencer (
   // CONFIGURATION AND ERRORS
   // Writes, errors and apply leave together one cycle after decode, so they keep lane order.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       config_write <= 1'b0;
       config_apply <= 1'b0;
       error_event <= 1'b0;
@@ -146,7 +154,7 @@ module hbe_sequencer (
 
   // FRAMES IN FLIGHT
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       frames_in_flight <= '0;
     end else if (frame_start && !result_last) begin
       frames_in_flight <= (frames_in_flight == 2'd3) ? frames_in_flight : frames_in_flight + 2'd1;
@@ -162,7 +170,7 @@ module hbe_sequencer (
   assign start_row_number = (row_number == 4'd11) ? 4'd0 : row_number + 4'd1;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       receiving <= 1'b0;
       next_row <= '0;
       next_column <= '0;
@@ -203,7 +211,7 @@ module hbe_sequencer (
 
   // PIXEL STAGE
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       pixel_valid <= 1'b0;
     end else begin
       pixel_valid <= pixel_accept;
@@ -226,7 +234,7 @@ module hbe_sequencer (
   // FETCH POSITION
   hbe_sequencer_position u_fetch_position (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .width              (width),
     .height             (height),
     .advance            (pixel_accept),
@@ -252,7 +260,7 @@ module hbe_sequencer (
 
   hbe_sequencer_position u_stream_position (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .width              (width),
     .height             (height),
     .advance            (step_now),
@@ -272,7 +280,7 @@ module hbe_sequencer (
 
   hbe_sequencer_position u_stream_ahead_position (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .width              (width),
     .height             (height),
     .advance            (step_now),

@@ -119,9 +119,10 @@ module kingsnake_hbe #(
   assign scan_out = '0;
 
   // RESET
-  // The core takes rst_n one cycle late, which gives the reset port a full cycle into the
-  // wide register banks. The lane port and result port take it directly, so lane-0 words
-  // and res_valid are cut at the first edge that samples it low.
+  // The configuration, smoother and normalizer take rst_n one cycle late, which gives the
+  // reset port a full cycle into their register banks. The front-end units retime it
+  // themselves. The lane port and result port take it directly, so lane-0 words and
+  // res_valid are cut at the first edge that samples it low.
   always_ff @(posedge clk) begin
     core_rst_n <= rst_n;
   end
@@ -160,7 +161,7 @@ module kingsnake_hbe #(
 
   hbe_sequencer u_sequencer (
     .clk                     (clk),
-    .rst_n                   (core_rst_n),
+    .rst_n                   (rst_n),
     .lane0_valid             (lane0_valid),
     .lane0_word              (lane0_word),
     .lane0_next_valid        (lane0_next_valid),
@@ -207,7 +208,7 @@ module kingsnake_hbe #(
     .TAG_BITS (16)
   ) u_gradient (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (rst_n),
     .step                (step),
     .gradient_shift      (gradient_shift),
     .pixel_valid         (pixel_valid),
@@ -231,7 +232,7 @@ module kingsnake_hbe #(
 
   hbe_row_store u_row_store (
     .clk                     (clk),
-    .rst_n                   (core_rst_n),
+    .rst_n                   (rst_n),
     .scan_en                 (scan_en),
     .test_mode               (test_mode),
     .step                    (step),
@@ -263,7 +264,7 @@ module kingsnake_hbe #(
 
   hbe_halo_detector u_detector (
     .clk                     (clk),
-    .rst_n                   (core_rst_n),
+    .rst_n                   (rst_n),
     .scan_en                 (scan_en),
     .test_mode               (test_mode),
     .step                    (step),
