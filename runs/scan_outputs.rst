@@ -56,6 +56,18 @@ R6 is R5 with that change. The same three checks of sign-off::
      - 140 pairs, PASS
      - ``scripts/check_pins.py``, ``scripts/check_floorplan.tcl``
 
+A second sign-off run on R6 took the layout checks placement, grid, macros,
+routing, antenna and drc. All passed (antenna is not applicable on this kit),
+in 14 minutes::
+
+  PASS  drc          3 of 3 items passed, 653 s
+          note: the deck ran on 104 of the die's 520 windows; --seed draws others
+          note: 155356 markers lie in 13 rules that stock blocks break too, and are not judged
+  PASS  routing      6 of 6 items passed, 822 s
+
+The DRC deck sampled a fifth of the die, so the other windows are unchecked.
+LVS, power and IR were not run.
+
 The timing figures rest on the typical-only SRAM model and are estimates.
 With the bump sources, VDD drops 12.3 mV, within the 12.6 mV of 2% by
 0.3 mV, in the flow's analysis at SS with its default activity. Sign-off's
