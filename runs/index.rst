@@ -30,7 +30,7 @@ miss the 10 ps margin. Area is the design area without fill.
      - not run
      - not run
      - not read
-     - :doc:`clock_tree`
+     - :doc:`outline`, :doc:`clock_tree`
    * - P2
      - LVT clock tree
      - clock tree
