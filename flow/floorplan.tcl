@@ -46,19 +46,23 @@ set big_height  [expr {[[$row_a getMaster] getHeight] / double($dbu)}]
 set small_width [expr {[[$flags getMaster] getWidth] / double($dbu)}]
 set small_height [expr {[[$flags getMaster] getHeight] / double($dbu)}]
 
-# WEST COLUMN
-# Mirrored about the y axis, so the pins that the macro has on its left edge face the spine.
-set y $core_top
+# COLUMNS
+# A macro's first pin sits 48 nm above its bottom edge. Abutted, the router could not reach it past
+# the obstruction of the macro below (four M4 spacing faults), so the stacked macros stand 1.2 um apart.
+set stack_gap 1.2
+
+# West column, mirrored about the y axis so that the pins on the macro's left edge face the spine
+set y [expr {$core_top + $stack_gap}]
 foreach inst [list $row_a $row_b $row_codes] {
-  set y [expr {$y - $big_height}]
+  set y [expr {$y - $stack_gap - $big_height}]
   place_at $inst $core_left $y MY
 }
 
-# EAST COLUMN
+# East column, pins facing west
 set east_x [expr {$core_right - $big_width}]
-set y $core_top
+set y [expr {$core_top + $stack_gap}]
 foreach inst [list $forward_1 $vertical_1 $forward_2] {
-  set y [expr {$y - $big_height}]
+  set y [expr {$y - $stack_gap - $big_height}]
   place_at $inst $east_x $y R0
 }
 
