@@ -157,9 +157,9 @@ module hbe_sequencer (
     if (!reset_n) begin
       frames_in_flight <= '0;
     end else if (frame_start && !result_last) begin
-      frames_in_flight <= (frames_in_flight == 2'd3) ? frames_in_flight : frames_in_flight + 2'd1;
+      frames_in_flight <= frames_in_flight + 2'd1;
     end else if (result_last && !frame_start) begin
-      frames_in_flight <= (frames_in_flight == 2'd0) ? frames_in_flight : frames_in_flight - 2'd1;
+      frames_in_flight <= frames_in_flight - 2'd1;
     end
   end
 

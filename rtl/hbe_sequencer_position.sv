@@ -28,6 +28,8 @@ module hbe_sequencer_position (
   // row. A restart clears them without looking at the size, since WIDTH is at least 16 and
   // HEIGHT at least 8, and the size may be applied in that same cycle.
   // Positions past the frame's last pixel run on as virtual rows until the next restart.
+  // Their row count may wrap after a frame of 8,191 rows, which is harmless because valid
+  // is only set again by a restart.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= 1'b0;
@@ -48,7 +50,7 @@ module hbe_sequencer_position (
         next_to_last_row <= 1'b0;
       end else if (last_column) begin
         valid <= valid && !last_row;
-        row <= (row == 13'h1fff) ? row : row + 13'd1;
+        row <= row + 13'd1;
         column <= '0;
         row_number <= (row_number == 4'd11) ? 4'd0 : row_number + 4'd1;
         last_column <= 1'b0;
