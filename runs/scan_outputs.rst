@@ -43,6 +43,9 @@ R6 is R5 with that change. The same three checks of sign-off::
    * - insertion at FF, every sink (ps)
      - 136.8 to 166.7, skew 29.9
      - ``scripts/clock_report.tcl``, extracted
+   * - insertion at SS and FF, every sink, sign-off's SPEF (ps)
+     - 229.9 to 266.9 (skew 37.0), 139.4 to 172.8 (skew 33.4)
+     - ``scripts/clock_report.tcl`` on the DEF, func SDC
    * - worst drop VDD / VSS, M9 fed (mV)
      - 10.2 / 11.8
      - the flow's drop analysis, SS, default activity
