@@ -325,7 +325,9 @@ module hbe_front_unit_tb;
   end
 
   // STREAM CHECK
+  // In a four-state run an unknown control after reset is an error of its own.
   always @(posedge clk) begin
+    if (rst_n && $isunknown({step, s_valid})) fail("step or s_valid unknown");
     if (rst_n && step && s_valid) begin
       frame_t f;
       int p;
@@ -336,16 +338,16 @@ module hbe_front_unit_tb;
       end else begin
         f = expected[0];
         p = slot_row * f.width + slot_column;
-        if (s_col != 11'(slot_column)) fail($sformatf("column %0d, expected %0d (row %0d)", s_col, slot_column, slot_row));
-        if (s_first_col != (slot_column == 0)) fail("s_first_col");
-        if (s_last_col != (slot_column == f.width - 1)) fail("s_last_col");
-        if (s_first_row != (slot_row == 0)) fail("s_first_row");
-        if (s_last_row != (slot_row == f.height - 1)) fail("s_last_row");
-        if (s_w != 16'(f.index[p] * f.confidence[p])) fail($sformatf("s_w at (%0d, %0d)", slot_row, slot_column));
-        if (s_q != 16'(f.confidence[p] << 8)) fail("s_q");
-        if (s_g != 6'(f.code[p])) fail($sformatf("s_g %0d, expected %0d at (%0d, %0d)", s_g, f.code[p], slot_row, slot_column));
+        if (s_col !== 11'(slot_column)) fail($sformatf("column %0d, expected %0d (row %0d)", s_col, slot_column, slot_row));
+        if (s_first_col !== (slot_column == 0)) fail("s_first_col");
+        if (s_last_col !== (slot_column == f.width - 1)) fail("s_last_col");
+        if (s_first_row !== (slot_row == 0)) fail("s_first_row");
+        if (s_last_row !== (slot_row == f.height - 1)) fail("s_last_row");
+        if (s_w !== 16'(f.index[p] * f.confidence[p])) fail($sformatf("s_w at (%0d, %0d)", slot_row, slot_column));
+        if (s_q !== 16'(f.confidence[p] << 8)) fail("s_q");
+        if (s_g !== 6'(f.code[p])) fail($sformatf("s_g %0d, expected %0d at (%0d, %0d)", s_g, f.code[p], slot_row, slot_column));
         if (s_flag) flagged_slots++;
-        if (s_flag != f.flag[p]) fail($sformatf("s_flag %0d, expected %0d at (%0d, %0d)", s_flag, f.flag[p], slot_row, slot_column));
+        if (s_flag !== f.flag[p]) fail($sformatf("s_flag %0d, expected %0d at (%0d, %0d)", s_flag, f.flag[p], slot_row, slot_column));
         slot_column++;
         if (slot_column == f.width) begin
           slot_column = 0;
@@ -358,7 +360,7 @@ module hbe_front_unit_tb;
           drain_steps.push_back(drain_length);
         end
       end
-    end else if (rst_n && step && !s_valid && (slot_row != 0 || slot_column != 0)) begin
+    end else if (rst_n && step && !s_valid && (slot_row !== 0 || slot_column !== 0)) begin
       fail("gap inside a frame's stream");
     end
   end
