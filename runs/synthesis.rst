@@ -39,8 +39,8 @@ Runs
 S1 is the netlist that sized the core and that the layout runs P1 onwards take.
 The eight macros are 19,607 um2 of the area, so the standard cells come to
 about 6,400 um2, close to the plan's 6,000. The flops are about twice the plan's
-6,000: most of them are the smoother's word registers and the coefficient table
-with its shadow copy.
+6,000. In S2 the smoother holds 6,558 of them, the row store 1,898 and the
+configuration registers 1,395.
 
 Cells by instance
 -----------------
