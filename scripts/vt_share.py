@@ -7,6 +7,7 @@ from collections import Counter
 CELL = re.compile(r'^\s*([A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\(')
 FLAVOUR = re.compile(r'_ASAP7_75t_(L|R|SL|SRAM)$')
 NAMES = {'L': 'LVT', 'R': 'RVT', 'SL': 'SLVT', 'SRAM': 'SRAM'}
+PHYSICAL = re.compile(r'^(TAPCELL|FILLER|DECAP)')
 KEYWORDS = {'module', 'input', 'output', 'inout', 'wire', 'assign', 'reg', 'supply0', 'supply1', 'endmodule'}
 
 
@@ -34,7 +35,9 @@ def count(path, macros, depth):
         master = match.group(1)
         instance = match.group(2).lstrip('\\')
         flavour = FLAVOUR.search(master)
-        if flavour:
+        if flavour and PHYSICAL.match(master):
+            others['tap, fill and decap'] += 1
+        elif flavour:
             flavours[NAMES[flavour.group(1)]] += 1
             parts = instance.split('.')
             owner = '.'.join(parts[:min(depth, len(parts) - 1)]) or 'top level'
@@ -66,7 +69,7 @@ def main():
         print(f'{name:8} {flavours[name]:8d} {100.0 * flavours[name] / cells:6.1f}%')
     print(f'{"total":8} {cells:8d}')
     for master, number in sorted(others.items()):
-        print(f'{master:8} {number:8d} (macro, not counted)')
+        print(f'{master:8} {number:8d} (not counted)')
     print()
     width = max(len(owner) for owner in owners)
     print(f'{"instance":{width}} {"cells":>8}')
