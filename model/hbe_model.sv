@@ -362,7 +362,7 @@ package hbe_model;
     longint pixels_taken;
     int frames_started;
     int outcome_count[OUTCOMES];
-    string puzzle;                               // why the last word could not be predicted
+    string open_case;                            // why the last word could not be predicted
 
     function new();
       frames_started = 0;
@@ -383,17 +383,17 @@ package hbe_model;
       results_owed = 0;
       results_sent = 0;
       pixels_taken = 0;
-      puzzle = "";
+      open_case = "";
     endfunction
 
     function longint outstanding();
       return results_owed - results_sent;
     endfunction
 
-    // Results still due are at least two cycles apart, so five or more put the last one
-    // at least eight cycles ahead.
+    // Results still due are at least two cycles apart, so the last of n comes 2n - 1 or
+    // more cycles after the cycle at hand, and five or more make a start not idle.
     function bit free_window();
-      return receiving == null && outstanding() >= 1 && outstanding() <= 4;
+      return receiving == null && outstanding() >= 1 && 2 * outstanding() - 1 < IDLE_MARGIN;
     endfunction
 
     function bit start_unpredictable();
@@ -418,7 +418,7 @@ package hbe_model;
         previous_valid = valid;
       end else begin
         if (in_reset && valid && previous_valid)
-          puzzle = "lane-0 words in the last reset cycle and the first cycle after it";
+          open_case = "lane-0 words in the last reset cycle and the first cycle after it";
         if (in_reset)
           previous_valid = 0;
         in_reset = 0;
@@ -471,7 +471,7 @@ package hbe_model;
           outcome = WORD_FRAME_START_DEFERRED;
         else begin
           if (shadow != active)
-            puzzle = "frame start inside the free window with a pending shadow set";
+            open_case = "frame start inside the free window with a pending shadow set";
           outcome = WORD_FRAME_START_EITHER;
         end
         receiving = new(active, frames_started);

@@ -155,7 +155,8 @@ class hbe_bench;
     bit reset_entry;
     reset_entry = !rst_n && !model.in_reset;
     last_outcome = model.cycle(!rst_n, lane_in_valid[0], lane_in_data[31:0]);
-    if (model.puzzle != "") fail({"test drives a case the specification leaves open: ", model.puzzle});
+    if (model.open_case != "")
+      fail({"test drives a case the specification leaves open: ", model.open_case});
     if (reset_entry) cut_results();
     while (model.finished.size() > 0) queue_results(model.finished.pop_front(), 1 << 30);
     compare_results();
