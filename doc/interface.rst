@@ -126,7 +126,10 @@ Lane 0 words
 ------------
 
 Any two lane-0 words are at least two cycles apart. A word whose previous cycle
-also had ``lane_in_valid[0]`` high is dropped and sets ``res_error``.
+also had ``lane_in_valid[0]`` high, with ``rst_n`` sampled high in both cycles,
+is dropped and sets ``res_error``. A word presented while ``rst_n`` is low does
+not count, so the first word after a reset is accepted even if the last cycle
+of the reset carried a word.
 
 A word with bit 31 clear is a pixel, and a word with bit 31 set is a
 configuration write.
