@@ -91,3 +91,18 @@ proof are worth knowing:
 - The reference holds one x (``x Const in kingsnake_hbe`` in
   ``reference.findings``), so the job lets the netlist take any value there
   (``golden_x: dont_care``). We have not found which RTL line makes it.
+
+The sign-off command's own netlist checks ran on the same placed netlist (its
+DEF standing in for the final layout): ``signoff run --only
+equiv,rtl,structure`` passed all three. The rtl check is not a full proof:
+
+::
+
+  note: not a full proof: 217 of 36041 compare points rest on 20000 random
+  cycles (u_detector.stage_w_high[5], u_detector.stage_w_high[6],
+  u_detector.stage_w_high[7] and 214 more)
+
+The same checks on the trial layout of the physical runs, whose netlist is
+older than the RTL, failed rtl on 71 registers of the sequencer, as expected
+for a layout behind its RTL. Size, structure (with the 33 listed constant
+outputs of east lane 3), equiv and crossings passed there.
