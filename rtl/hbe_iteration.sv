@@ -160,7 +160,7 @@ module hbe_iteration #(
   logic        second_walk_up;          // the first pass of this row walked upward
   logic        second_first_row;
   logic        second_last_row;
-  logic [1:0]   second_field;
+  logic [1:0]  second_field;
   logic [10:0] second_column;
   logic [10:0] forward_slot;
   logic [10:0] code_slot;
