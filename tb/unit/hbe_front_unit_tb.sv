@@ -265,7 +265,12 @@ module hbe_front_unit_tb;
     frame_t f;
     int luma_base;
     int outlier;
-    f = new;
+    int gap;
+
+    // The set is chosen in the cycle the start word goes out, which is when the block
+    // decides between idle and in flight.
+    gap = 2 + $urandom_range(0, max_gap);
+    while (cycle - last_word_cycle < gap) @(negedge clk);
     if (frames_in_flight == 0) begin
       active = new;
       active.width = shadow.width;
@@ -274,6 +279,8 @@ module hbe_front_unit_tb;
       active.luma_threshold = shadow.luma_threshold;
       active.gradient_shift = shadow.gradient_shift;
     end
+
+    f = new;
     f.width = active.width;
     f.height = active.height;
     f.index_threshold = active.index_threshold;
@@ -295,12 +302,12 @@ module hbe_front_unit_tb;
     expected.push_back(f);
     frames_in_flight++;
     frames_started++;
-    last_start_cycle = cycle;
+
     for (int p = 0; p < f.width * f.height; p++) begin
       bit first;
       first = (p == 0) || (start_error && p == f.width + 3);
-      send(pixel_word(first, f.luma[p], f.index[p], f.confidence[p]), 2 + $urandom_range(0, max_gap));
-      if (p == 0) last_start_cycle = cycle - 1;
+      if (p == 0) last_start_cycle = cycle;
+      send(pixel_word(first, f.luma[p], f.index[p], f.confidence[p]), (p == 0) ? 0 : 2 + $urandom_range(0, max_gap));
     end
   endtask
 
@@ -477,6 +484,29 @@ module hbe_front_unit_tb;
         configure(18, 8, 30, 100, 1, 0);
         send_frame(0, 0);
         send_frame(1, 0);
+        wait_idle();
+      end
+      "random": begin
+        // Frames of random size start idle, back to back or at a random point of the
+        // previous frame's drain, with configuration written at random times.
+        configure(16, 8, 30, 100, 2, 2);
+        for (int n = 0; n < 24; n++) begin
+          int choice;
+          choice = $urandom_range(0, 3);
+          if (choice == 0) begin
+            wait_idle();
+            configure($urandom_range(16, 70), $urandom_range(8, 14), $urandom_range(0, 120),
+                      $urandom_range(0, 400), $urandom_range(0, 5), 2 + $urandom_range(0, 20));
+          end else if (choice == 1) begin
+            configure($urandom_range(16, 70), $urandom_range(8, 14), $urandom_range(0, 120),
+                      $urandom_range(0, 400), $urandom_range(0, 5), 2);
+          end else if (choice == 2) begin
+            repeat ($urandom_range(0, 400)) @(negedge clk);
+          end
+          // Within the drain of a real smoother, so that a frame leaves before the next but one starts.
+          drain_length = $urandom_range(16, 64);
+          send_frame($urandom_range(0, 3), 0);
+        end
         wait_idle();
       end
       default: fail({"unknown test ", test_name});
