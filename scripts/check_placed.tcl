@@ -22,7 +22,7 @@ set block [ord::get_db_block]
 
 # CONSTRAINTS
 # Each query that the SDC makes itself must find something. Queries made inside the
-# sign-off helper's procedures run deeper and may come back empty.
+# procedures of /opt/signoff/sdc.tcl run deeper and may come back empty.
 set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 foreach query $queries {
     rename $query unchecked_$query
