@@ -1,5 +1,3 @@
-# Environment: PLACED_ODB, FLOW_SDC, OUT_DIR
-
 set failures {}
 proc fail {text} {
     global failures

@@ -1,5 +1,3 @@
-# Environment: FINAL_ODB, FINAL_SPEF, VIEW_SDC, CORNER (SS, TT or FF), OUT_DIR
-
 set corner $::env(CORNER)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {LVT RVT SLVT} {
