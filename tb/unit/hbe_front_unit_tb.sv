@@ -230,6 +230,18 @@ module hbe_front_unit_tb;
   endfunction
 
   // FRAMES AND EXPECTED STREAM
+  bit edge_spikes = 0;
+
+  function automatic int edge_row(int size);
+    case ($urandom_range(0, 4))
+      0: return 0;
+      1: return 1;
+      2: return size - 1;
+      3: return size - 2;
+      default: return $urandom_range(0, size - 1);
+    endcase
+  endfunction
+
   frame_t shadow;
   frame_t expected [$];
   int     frames_in_flight = 0;
@@ -296,6 +308,23 @@ module hbe_front_unit_tb;
         f.luma[r * f.width + c] = (($urandom_range(0, 7) == 0) ? $urandom_range(0, 1023) : luma_base + $urandom_range(0, 40)) % 1024;
         f.index[r * f.width + c] = ($urandom_range(1, outlier) == 1) ? $urandom_range(0, 255) : 100 + $urandom_range(0, 10);
         f.confidence[r * f.width + c] = $urandom_range(0, 255);
+      end
+    end
+
+    // Isolated flags at the frame edges: a flat frame with a few index spikes on the first,
+    // second, last and next-to-last rows and columns, so that any window tap or row field
+    // that reaches past an edge shows as an extra flag.
+    if (edge_spikes) begin
+      for (int p = 0; p < f.width * f.height; p++) begin
+        f.luma[p] = luma_base;
+        f.index[p] = 100;
+      end
+      for (int k = 0; k < 3; k++) begin
+        int row;
+        int column;
+        row = edge_row(f.height);
+        column = edge_row(f.width);
+        f.index[row * f.width + column] = 200;
       end
     end
     f.compute();
@@ -506,6 +535,18 @@ module hbe_front_unit_tb;
           // Within the drain of a real smoother, so that a frame leaves before the next but one starts.
           drain_length = $urandom_range(16, 64);
           send_frame($urandom_range(0, 3), 0);
+        end
+        wait_idle();
+      end
+      "edges": begin
+        edge_spikes = 1;
+        for (int n = 0; n < 30; n++) begin
+          if (n % 6 == 0) begin
+            wait_idle();
+            configure((n % 12 == 0) ? 16 : 17 + n, 8 + n % 7, 50, 2047, n % 6, 2);
+          end
+          drain_length = $urandom_range(16, 64);
+          send_frame(0, 0);
         end
         wait_idle();
       end
