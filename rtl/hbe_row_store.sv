@@ -34,7 +34,9 @@ module hbe_row_store (
   output logic [5:0]  stream_code
 );
 
-  // Arbiter clients of each macro, in priority order.
+  // Arbiter clients of each macro, in priority order. The writer must stay first: a
+  // one-column last word finishes one step after the word before it, so that word's write
+  // has to be taken in the cycle after its request.
   localparam int WRITER = 0;
   localparam int ABOVE = 1;
   localparam int STREAM = 2;
