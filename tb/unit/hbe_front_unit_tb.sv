@@ -18,7 +18,7 @@ module hbe_front_unit_tb;
     int code[];
     bit flag[];
 
-    function int at(int values[], int row, int column);
+    function int at(const ref int values[], input int row, input int column);
       return values[row * width + column];
     endfunction
 
