@@ -17,7 +17,7 @@ module hbe_detector_reader (
   input  logic [31:0] read_data
 );
 
-  localparam int LANES = 16;   // six lanes of lead and one word in flight
+  localparam int LANES = 16;   // six lanes of read-ahead and one word in flight
 
   logic             reset_n;
   logic [3:0]       write_index;

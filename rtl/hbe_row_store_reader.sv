@@ -24,7 +24,7 @@ module hbe_row_store_reader #(
   input  logic [255:0]         read_data_b
 );
 
-  localparam int LANES = 16;   // six lanes of lead and one word in flight
+  localparam int LANES = 16;   // six lanes of read-ahead and one word in flight
 
   logic                 reset_n;
   logic [3:0]           write_index;
