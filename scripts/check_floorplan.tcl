@@ -13,7 +13,7 @@ proc env_or { name default } {
 }
 
 # DESIGN
-# A laypnr database, or a DEF with the kit's LEFs for any OpenROAD.
+# A database from the router, or a DEF with the kit's LEFs for any OpenROAD.
 if { [info exists ::env(PLACED_DEF)] } {
   set platform $::env(FLOW_HOME)/platforms/asap7
   read_lef $platform/lef/asap7_tech_1x_201209.lef
