@@ -130,17 +130,22 @@ scan-shift: $(STAMPS)/final.done
 	$(call scan_shift,$(FLOW_RESULTS)/6_final.v,$(FLOW_WORK)/reports/asap7/$(DESIGN)/base/scan_chains.rpt,build/scan_shift)
 
 # SIGN-OFF
-# The sign-off command, then the project's own checks of what it does not measure; all of
-# them run, whichever fails.
+# The sign-off command, then the project's own checks of what it does not measure. The own
+# checks run whatever the verdict, and the clock report reads the parasitics that the command
+# has just extracted, so it comes after it. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
+SIGNOFF_FLAGS ?=
 .PHONY: signoff-command clock-report slvt-share four-state
 signoff: $(STAMPS)/final.done
-	$(MAKE) --no-print-directory -k signoff-command scan-shift clock-report slvt-share four-state
+	status=0; \
+	$(MAKE) --no-print-directory signoff-command || status=1; \
+	$(MAKE) --no-print-directory -k scan-shift clock-report slvt-share four-state || status=1; \
+	exit $$status
 
 signoff-command:
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 
-clock-report: signoff-command
+clock-report:
 	CLOCK_DEF=$(FLOW_RESULTS)/6_final.def CLOCK_SDC=constraints/$(DESIGN)_func.sdc \
 	    CLOCK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/SS.spef CLOCK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/FF.spef \
 	    $(PNR_SCRIPT) scripts/clock_report.tcl
