@@ -29,7 +29,7 @@
  "bench": {"top": "kingsnake_hbe_tb", "files": ["model/hbe_model.sv", "tb/kingsnake_hbe_tb.sv"], "inc": [], "data": [],
            "seconds": 40, "timescale": "1ns/1ps",
            "plusargs": ["+test=workload", "+test=narrow", "+test=gaps", "+test=config", "+test=errors",
-                        "+test=reset", "+test=edges", "+test=drain_start", "+test=phases",
+                        "+test=reset +verilator+rand+reset+2", "+test=edges", "+test=drain_start", "+test=phases",
                         "+test=mixed +seed=1", "+test=mixed +seed=2"]},
  "spec": "doc/interface.rst", "model": "model/hbe_model.sv",
  "macros": ["fakeram7_256x256", "fakeram7_256x32"], "platform": "asap7",
