@@ -415,12 +415,10 @@ package hbe_model;
         end
         in_reset = 1;
         if (valid) outcome = WORD_IN_RESET;
-        previous_valid = valid;
+
+        // a word during reset does not count, so the next one is never back to back
+        previous_valid = 0;
       end else begin
-        if (in_reset && valid && previous_valid)
-          open_case = "lane-0 words in the last reset cycle and the first cycle after it";
-        if (in_reset)
-          previous_valid = 0;
         in_reset = 0;
         if (valid) begin
           if (previous_valid) begin

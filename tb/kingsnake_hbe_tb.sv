@@ -805,20 +805,20 @@ class hbe_bench;
     load_set(random_set(33, 10));
     idle(2);
 
-    // mid-row, with lane-0 words during the reset
+    // mid-row, with lane-0 words during the reset, the last in its last cycle
     send_frame(STYLE_SCENE, 2, 2, 0, 5 * 33 + 11);
     lane_load = 100;
     rst_n = 1'b0;
     for (int count = 0; count < 8; count++) begin
-      if (count == 1 || count == 4) begin
-        send(pixel_word(count == 1, 1, 1, 1));
+      if (count == 1 || count == 4 || count == 7) begin
+        send(pixel_word(count != 4, 1, 1, 1));
         expect_outcome(WORD_IN_RESET, "word in reset");
       end else
         idle(1);
     end
     rst_n = 1'b1;
     send(config_word(ADDRESS_WIDTH, 19));
-    expect_outcome(WORD_WRITE, "first word after reset");
+    expect_outcome(WORD_WRITE, "word right after a word in the last reset cycle");
     idle(1);
     write(ADDRESS_HEIGHT, 8);
     send_frame(STYLE_SCENE);
