@@ -15,6 +15,10 @@ whole picosecond. The behaviour at the ports is set by the Kingsnake-HBE
 interface specification, and where the two documents differ, the interface
 specification holds.
 
+Measured figures in this plan come from the first whole sign-off
+(``make signoff``) unless another run is named. The earlier runs are recorded
+in the layout runs and the synthesis record.
+
 Data flow
 ---------
 
@@ -59,15 +63,21 @@ column number, so an odd K (east to west) needs no change at the result port.
 * The gradient unit forms ``dl``, ``di`` and the 6-bit code ``g`` of each
   pixel of row r, reading row r-1 from the row store for the vertical
   differences.
-* The halo detector sets the raw flag, dilates it over five columns in flops
-  (two steps behind the front) and over five rows through ``u_flags``. The
-  dilated flag of pixel (r-2, c-2) is known when input pixel (r, c) arrives.
+* The halo detector sets the raw flag and dilates it over five columns in
+  flops. The column-dilated flag of a pixel is ready four steps after the
+  pixel, and it is written to ``u_flags``.
+* The row store's stream reader delivers index, confidence and ``g`` of row
+  r-2. The detector's stream stage dilates over five rows (four rows from
+  ``u_flags`` and the live column flag of row r), forms w and q, and hands
+  each pixel to the smoother. Stream slot (R, C) reaches the smoother at
+  step(R, C) + 2W + 5, where step(R, C) is the step of input pixel (R, C).
 * Each smoother iteration runs three passes on the two 16-bit channels (w, q).
-  Iteration 1 reads its input from the row store, and iteration k > 1 takes
-  the output stream of iteration k-1 with the 7-bit code of each pixel
-  carried along.
-* The normalizer divides w by q and passes the result, the dilated flag and
-  the column number to the registered result port.
+  Iteration 1 takes the stream of the detector, and iteration k > 1 takes the
+  output stream of iteration k-1 with the 7-bit code of each pixel carried
+  along.
+* The normalizer divides w by q in a restoring divider of two quotient bits a
+  stage, with a fixed latency of 6 cycles. The registered result port adds one
+  more cycle.
 
 The formulas, rounding and frame-edge rules are those of the interface
 specification (section Arithmetic). The coefficient belongs to the link that a
@@ -92,22 +102,28 @@ The flow finds macros and regions by these instance names.
      - shadow and active registers, coefficient table, ``res_error``
    * - ``u_sequencer``
      - ``hbe_sequencer``
-     - lane-0 decode, protocol errors, frames in flight, steps, drain
+     - lane-0 decode, protocol errors, frames in flight, steps, drain, and the
+       stage positions (``hbe_sequencer_position``)
    * - ``u_row_store``
      - ``hbe_row_store``
      - ``u_row_a``, ``u_row_b``, the row writer and its two readers
+       (``hbe_row_store_reader``)
    * - ``u_gradient``
      - ``hbe_gradient``
      - luma and index gradients, code ``g``
    * - ``u_detector``
      - ``hbe_halo_detector``
-     - raw flag, column and row dilation, ``u_flags``
+     - raw flag, column and row dilation, ``u_flags``, the dilation reader
+       (``hbe_detector_reader``), the stream stage
    * - ``u_smoother``
      - ``hbe_smoother``
-     - ``u_row_codes``, ``g_iteration[k].u_iteration`` (k = 0 for iteration 1)
+     - ``u_row_codes`` and its writer, ``g_iteration[k].u_iteration``
+       (k = 0 for iteration 1)
    * - ``g_iteration[k].u_iteration``
      - ``hbe_iteration``
-     - the three passes, ``u_forward``, ``u_vertical``
+     - the three passes, ``u_forward`` with its buffer
+       (``hbe_iteration_forward``), ``u_vertical``, the code reader
+       (``hbe_smoother_code_reader``)
    * - ``u_normalizer``
      - ``hbe_normalizer``
      - pipelined divider, fixed latency
@@ -116,7 +132,8 @@ The flow finds macros and regions by these instance names.
      - registered ``res_*`` outputs
 
 Every SRAM sits behind ``hbe_sram_256x256`` or ``hbe_sram_256x32``, whose
-macro instance is ``u_macro``. Clock gates are ``hbe_clock_gate`` (cell
+macro instance is ``u_macro``, and each wrapper has a fixed-priority
+``hbe_port_arbiter`` in front of it. Clock gates are ``hbe_clock_gate`` (cell
 instance ``u_icg``).
 
 Steps and frames
@@ -132,14 +149,39 @@ The sequencer issues a one-cycle step pulse of one of two kinds.
 
 Internal steps are never issued while a frame is receiving, so a gap in the
 lane-0 stream inside a frame stops every unit. Every register that holds
-per-pixel state loads only on a step, or belongs to a fixed pipeline of at
-most two cycles between two steps. The design has no multicycle paths.
+per-pixel state loads on a step or at a fixed number of cycles after one. The
+design has no multicycle paths.
 
 The lookahead matters because lane 0 promises only that two words are at
 least two cycles apart. Without it, an internal step could fall in the cycle
 before a pixel, and that pixel would arrive one cycle after a step, which the
 two-cycle recursion loops cannot take. With the lookahead, an internal step at
 cycle t guarantees that no pixel reaches the decoder at t+1.
+
+Stages inside an iteration
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each iteration delays its input step by one cycle per stage and runs every
+stage at a fixed cycle after that step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle after the step
+     - Stage
+   * - +1, +2
+     - first pass, recursion stages 1 and 2
+   * - +3, +4
+     - second pass, recursion stages 1 and 2
+   * - +5, +6
+     - vertical pass, recursion stages 1 and 2
+   * - +7
+     - step of the next iteration, or the normalizer input after iteration K
+
+A horizontal recursion closes from its stage 2 of one step to its stage 1 of
+the next. Steps are at least two cycles apart, so stage 2 always loads at least
+one cycle before the next stage 1, and the loop keeps its two cycles whatever
+the step rate.
 
 Frames in flight
 ~~~~~~~~~~~~~~~~
@@ -150,19 +192,20 @@ pixel position. After the frame's last pixel the front runs on into virtual
 rows H, H+1 and so on, which carry no pixels.
 
 * The older frame's drain lasts about K+2 rows of steps plus the pipeline tail
-  of the smoother and normalizer (a few steps). HEIGHT is at least 8 rows, so
-  the older frame has left flight before the newer one sends its last pixel,
-  and a third frame is never needed.
+  of the front end, the iterations and the normalizer. HEIGHT is at least 8
+  rows, so the older frame has left flight before the newer one sends its
+  last pixel, and a third frame is never needed.
 * A frame leaves flight when its last result is on the result port
   (``result_last``). The sequencer frees it no later than the next cycle.
 * A frame that starts before the block is idle keeps the active register set,
   so one active set serves both frames in flight.
 
 Each real input row gets a continuous row number that runs on across frames
-with no gap. Virtual rows get none. Row-store parity is this number mod 2,
-the ``u_flags`` field is the number mod 4, and the ``u_row_codes`` field is
-the number mod (K+1). A counter mod 12 covers every K from 1 to 3, because
-2, 4 and every K+1 divide 12.
+with no gap. Virtual rows get none. The sequencer counts it mod 12, which
+covers every K from 1 to 3, because 2, 4 and every K+1 divide 12. Row-store
+parity is this number mod 2 and the ``u_flags`` field is the number mod 4.
+The smoother keeps its own field counter mod (K+1), advanced at the end of
+every real row of its input stream.
 
 Schedule
 --------
@@ -181,22 +224,29 @@ frame has a real row, so each stage serves one frame at a time.
      - the front's column c
    * - 0
      - column dilation, ``u_flags`` write
-     - c-2, wrapping into the first two steps of the next row
+     - four steps behind the pixel, wrapping into the first steps of the next
+       row
    * - 2
-     - row dilation, iteration 1 first pass, ``u_row_codes`` write
-     - c-2
+     - row dilation, stream stage, iteration 1 first pass, ``u_row_codes``
+       write
+     - slot (R, C) at step(R, C) + 2W + 5
    * - 2+k
      - iteration k second and vertical passes
      - starts exactly W steps after the first pass of the same row started
    * - 1+k (k > 1)
      - iteration k first pass
-     - follows iteration k-1's output stream
+     - follows iteration k-1's output stream, 7 cycles behind it
    * - 2+K
      - normalizer, result port
      - follows iteration K's output stream
 
-The second pass of a row needs no token from the front end. A countdown kept
-in each iteration starts it W steps after its first pass began.
+The second pass of a row needs no token from the front end. It starts at the
+step after the first pass took the row's last pixel.
+
+The row-store readers and the dilation reader of ``u_flags`` request each word
+six steps before their consumer needs its first column. Each has a buffer of
+16 lanes, which holds six columns of read-ahead and one 8-column word in
+flight.
 
 Drain
 ~~~~~
@@ -223,77 +273,123 @@ the new frame writes at its own. We handle this with three rules.
 Memories
 --------
 
-Every macro is single-port with one access a cycle. A row of 2,000 columns
-fills 250 words of 8 columns, and column c sits in word c/8, lane c mod 8. The
-wrapper registers the read data beside the macro, so a read is used two cycles
-after its address. Clients drive enable, write, address and write data from
-flops with at most one mux level in between, because the macro needs its input
-setup and hold close to the macro.
+Every macro is single-port with one access a cycle. The wrapper registers the
+read data beside the macro, so a read is used two cycles after its address.
+Clients drive enable, write, address and write data from flops with at most
+one mux level in between, because the macro needs its input setup and hold
+close to the macro. The macros have no write mask, so writers collect a whole
+word in flops and write it once.
 
 .. list-table::
    :header-rows: 1
 
    * - Instance
      - Macro
-     - Field per column
-     - Accesses per 8 steps
+     - Word
+     - Accesses
    * - ``u_row_store.u_row_a``, ``u_row_b``
      - 256x256
-     - {luma 10, index 8, confidence 8, g 6}, luma on top, lane l at bits
-       32l+31 to 32l
-     - one read of row r-2 for iteration 1 (one word ahead) and one write of
-       row r into the same macro (one word behind), one read of row r-1 for
-       the gradient from the other macro
+     - 8 columns of {luma 10, index 8, confidence 8, g 6}, luma on top, column
+       c in word c/8 at bits 32l+31 to 32l, l = c mod 8
+     - per 8 steps, one write of row r and one read of row r-2 in the same
+       macro, and one read of row r-1 in the other
    * - ``u_detector.u_flags``
      - 256x32
-     - 4 fields of column-dilated flags, bit 4l+f, f = row mod 4
-     - one read-modify-write, whose read also feeds the row dilation
+     - 8 columns of 4 fields of column-dilated flags, bit 4l+f, f = row mod 4
+     - per 8 steps, the writer's read and write of its own field, and one read
+       by the row dilation
    * - ``u_smoother.u_row_codes``
      - 256x256
-     - K+1 codes {flag, g} of 7 bits, field f = row mod (K+1) at bits
-       7(l(K+1)+f)+6 to 7(l(K+1)+f)
-     - one read-modify-write by iteration 1's first pass, one read by each
-       iteration's second pass in its own direction
+     - 32 codes {flag, g} of 7 bits on bits 223 to 0, address {field, word}
+       with 64 words a field, field = row mod (K+1)
+     - per 32 steps, one write and one read by each second pass, about K+1
+       in all
    * - ``g_iteration[k].u_iteration.u_forward``
      - 256x256
-     - first-pass result {w 16, q 16}, w on top
-     - one write, one read
+     - 8 slots of first-pass results {w 16, q 16}, w on top
+     - per row, (words - 1) writes and (words - 2) reads
    * - ``g_iteration[k].u_iteration.u_vertical``
      - 256x256
-     - vertical state {w 16, q 16} of each column
-     - one read-modify-write in the second pass's direction
+     - 8 columns of vertical state {w 16, q 16}
+     - per word, one write and one read
 
-The row store keeps rows r-1 and r-2 whole, and of older rows only the 7-bit
-code that the later passes still need. Space in the macro of row r-2 frees
-once its slowest reader, iteration 1's first pass, has read a word. A code
-field of row y is written at lag 2 and last read at lag 2+K. It is overwritten
-by row y+K+1, which reaches lag 2 when row y is at lag 3+K, one row after the
-last read.
+Row store
+~~~~~~~~~
 
-The forward buffer walks its slots upward and downward on alternate rows. The
+A row of 2,000 columns fills 250 words. The row store keeps rows r-1 and r-2
+whole, and the smoother keeps of older rows only the 7-bit code that the later
+passes still need. Space in the macro of row r-2 frees once its reader has
+read a word. The writer copies each complete word out of its collecting lanes
+at the next step, so the write can wait for its grant while the next word
+fills. A short last word only takes its own columns.
+
+The writer is the first client of each row macro's arbiter. A one-column last
+word finishes one step after the word before it, so that word's write must be
+granted in the cycle after its request.
+
+Flag macro
+~~~~~~~~~~
+
+``u_flags`` has three clients, in priority order: the writer's write, the
+writer's read, and the read of the row dilation. The writer reads a word at
+its first column, replaces the field of its own row once the word is complete,
+and writes it back. The row dilation of stream row R reads the fields of rows
+R-2 to R+1, masked to the frame, and adds the live column flag of row R+2.
+
+Row codes
+~~~~~~~~~
+
+``u_row_codes`` has no read-modify-write. Each row field owns 64 words, so a
+write never has to keep codes of other rows. Column c sits at slot
+c + (16 - floor((W mod 32) / 2)), which centres the row in its words and
+leaves at least 16 codes in the first and last word of every row. A reader
+then always has at least 16 steps to fetch its next word. A row of W columns
+takes floor(W / 32) + 1 words, 63 at 2,000 columns.
+
+A code field of row y is written at lag 2 and last read at lag 2+K. It is
+overwritten by row y+K+1, which reaches lag 2 when row y is at lag 3+K, one
+row after the last read. Iteration 1's second pass starts at the end of the
+row that the writer has just finished, so it takes the row's last word from
+the writer's collecting register instead of the macro.
+
+Forward buffer
+~~~~~~~~~~~~~~
+
+The first pass walks its slots upward and downward on alternate rows. The
 second pass of row y reads, at its step j, the slot that the first pass of row
-y+1 writes at the same step, so one macro per iteration holds a row. Reads are
-issued one word ahead and writes one word behind.
+y+1 writes at the same step, so one macro per iteration holds a row. The
+first pass fills two collecting registers, chosen by word parity. At the turn
+of a row the second pass reads the row's last two words straight from those
+registers, and the row's last word is never written. A row of ``words`` words
+thus takes (words - 1) writes and (words - 2) reads, and the reads that go to
+the macro are issued one word ahead.
 
-The macros have no write mask. Writers collect a whole word in flops and
-write it once. A row's last word may be partial, and it is written when the
-row ends.
+Vertical state
+~~~~~~~~~~~~~~
+
+Column c sits at slot c + (4 - floor((W mod 8) / 2)), so no word at a row end
+holds fewer than 4 columns. The vertical pass works on two held words in
+place. When a held word is finished it is written back, and the same register
+is refilled with the word two ahead, wrapping into the next row, which uses
+the same words. Each word thus takes one write and one read per row, and the
+refill lands well before the pass enters that word.
 
 Port load and ordering
 ~~~~~~~~~~~~~~~~~~~~~~
 
-At full rate 8 steps take 16 cycles. The busiest macro is ``u_row_codes``
-with 4 accesses (2 for the read-modify-write and one read for each of the two
-second passes), and ``u_flags`` reaches 3 while a draining frame reads at its
-own position. Every other macro needs 1 or 2. Each client asks at most once
-per 8 steps and fetches one word ahead, so the fixed-priority arbiter in front
-of each wrapper can delay a grant by a few cycles without effect.
+At full rate 8 steps take 16 cycles. The busiest macro is ``u_flags`` with 3
+accesses per 8 steps. The row macro of row r and ``u_vertical`` take 2,
+``u_forward`` at most 2, and ``u_row_codes`` about K+1 per 32 steps. Each
+client asks at most once per word and fetches ahead, so the fixed-priority
+arbiter can delay a grant by a few cycles without effect.
 
 Where two clients meet on one word, a read always comes first. Readers run at
-least one word ahead of the writer of the same word, a read-modify-write holds
-its word in its own register between the read and the write, and every macro
-has exactly one writer. The order among reads is free, because reads do not
-change the macro.
+least one word ahead of the writer of the same word, the ``u_flags`` writer
+holds its word in its own register between the read and the write, and every
+macro has exactly one writer. Where a read would fall too close behind the
+write of the same word (the last words of a row in ``u_forward`` and
+``u_row_codes``), the reader takes the word from the writer's register. The
+order among reads is free, because reads do not change the macro.
 
 Configuration, errors and reset
 -------------------------------
@@ -309,13 +405,24 @@ does not reach the lane pass-through, so a reset of one instance never touches
 its neighbours' traffic. SRAM contents are not cleared, and the row counters
 say which words are valid.
 
+Only the lane port and the result port take ``rst_n`` directly, so lane-0
+words and ``res_valid`` are cut at the first edge that samples it low. Every
+other unit takes it one cycle late. The configuration registers, smoother and
+normalizer share one retiming flop at the top, and each front-end unit retimes
+it locally. We retime because a first synthesis of the front end missed the
+clock by 147 ps on the paths from the reset port into the configuration
+registers. A lane-0 word presented in the first cycle after reset reaches the
+decode register one cycle after its capture, when the sequencer has already
+left its retimed reset.
+
 The minimum reset length is 8 cycles. After power-up, the eastmost instance's
 lane 0 is fed through the six unreset pass-through registers of the three
 instances west of it, and each of them may hold a random valid word. Six
 cycles flush those into its lane-0 input while it is still in reset, and the
-8 cycles also cover its own capture and decode registers. The interface
-specification asks for lane 0 of the westmost instance to be idle during the
-reset, and the integration notes say what this means for the other lanes.
+8 cycles also cover its own capture and decode registers and the retimed
+reset. The interface specification asks for lane 0 of the westmost instance
+to be idle during the reset, and the integration notes say what this means
+for the other lanes.
 
 Clocking and modes
 ------------------
@@ -345,48 +452,57 @@ There is one clock, ``clk``, with its pin at the middle of the south edge.
   nets carry a 5% early and late derate, and the SRAMs 10%, because their
   Liberty view is typical only.
 * The sign-off SDC of each mode holds ``scan_en`` and ``test_mode`` by case
-  analysis. The SDC that the flow repairs with leaves them free. An ICG whose
-  test enable is held at 1 passes no clock edge in the timer, so the shift
-  paths through gated registers would otherwise get no hold repair.
+  analysis. These four case settings are the only timing exceptions. The SDC
+  that the flow repairs with leaves them free. An ICG whose test enable is
+  held at 1 passes no clock edge in the timer, so the shift paths through
+  gated registers would otherwise get no hold repair.
 * Clock gates (``hbe_clock_gate``, test enable on ``scan_en``) sit on the
-  SRAM read registers and on the client word registers, which load once every
-  8 steps. Small registers are not gated.
+  SRAM read registers, on the client word registers and on each lane of the
+  collecting and held words. The final netlist of the first whole sign-off
+  holds 121 of them. Small registers are not gated.
 * Insertion delay is at most 350 ps and skew at most 80 ps to every sink, the
   SRAM clock pins and gated registers included, at every corner. The project's
   own clock report checks both.
-* The tree is estimated and routed on M5 and above. The SRAM clock pins hang
-  on the register tree, not on a separate macro tree, so that each SRAM is
-  clocked close to the flops that launch its inputs.
-* Eight scan chains of about equal length (about 750 flops each at 6,000
-  flops) are stitched west to east by location after the first global
+* The tree is built from LVT buffers and routed on M5 and above. The SRAM
+  clock pins are taken off the tree while it is built, and each then gets its
+  own buffer fed from the input of the nearest register leaf buffer, so that
+  each SRAM is clocked close to the flops that launch its inputs. With RVT
+  buffers three SRAM clock pins in the north half missed 350 ps (clock tree
+  record, P1).
+* Eight scan chains are stitched west to east by location after global
   placement. ``scan_in[i]`` enters west and ``scan_out[i]`` leaves east at the
-  matching offset.
+  matching offset. Each scan output has a BUFx4 of its own in front of the
+  pin. In the first whole sign-off the 11,330 flops form chains of 1,416 or
+  1,417.
 
 Floorplan
 ---------
 
-The outline below is the estimate of the plan and will be replaced by the
-figure from the first synthesis.
-
 Outline
 ~~~~~~~
+
+The outline was derived from the first full synthesis (synthesis record, S1)
+and is frozen with the RTL.
 
 * The 256x256 macro is 33.25 x 84.00 um (2,793 um2), and the 256x32 is 8.36 x
   42.00 um (351 um2). Seven of the first and one of the second take
   19,902 um2.
-* Standard cells are estimated at 6,000 um2 after synthesis.
-* At 54% starting utilization the core is (19,902 + 6,000) / 0.54 =
-  47,967 um2.
-* Each macro column stacks three 84 um macros, so the core must be at least
-  252 um tall. We take 255 um, and the width is 47,967 / 255 = 188 um.
-* The core is 188 x 255 um, with an aspect ratio of 1.36 inside the required
-  1.2 to 1.5.
+* S1 gave 26,010 um2 with the macros, so the standard cells take 6,108 um2,
+  close to the estimate of 6,000 um2 that this plan started from.
+* At 54% starting utilization the core needs 26,010 / 0.54 = 48,167 um2.
+* Each macro column stacks three 84 um macros with two gaps of 1.2 um, so the
+  core must be at least 254.4 um tall. We take 945 rows, or 255.15 um.
+* The width is 48,167 / 255.15 = 188.78 um, rounded to 3,496 sites of
+  0.054 um, or 188.784 um.
+* The core is 188.784 x 255.15 um (48,168 um2, 54.0%), with height over width
+  1.352, inside the required 1.2 to 1.5. The die adds 2.16 um on each side and
+  is 193.104 x 259.47 um.
 
-The height stays at 255 um while the cells take between 3,500 and 9,400 um2.
-Below that range the aspect ratio would pass 1.5, and above it the ratio would
-fall under 1.2 and the outline must grow taller than the macro columns need.
-Each further 1,000 um2 of cells widens the core by about 7.3 um. The die adds
-the flow's core margin on each side.
+The netlist of the first whole sign-off (40,732 cells, 26,021 um2) still
+fills 54.0% of that core. Sign-off reports a core of 120.2 x 255.15 um, which
+is the row region between the macro columns, because the macros lie outside
+the rows. Its utilization figure of 92% is taken over that region and is not
+the starting utilization.
 
 Macro columns and spine
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -400,11 +516,16 @@ M1 to M4 over their whole area.
 * The east column holds iteration 1's ``u_forward`` and ``u_vertical``, then
   iteration 2's ``u_forward``, flush with the east core edge with the pins
   facing west.
-* The spine between the columns is 188 - 2 x 33.25 = 121.5 um wide. The lane
-  port and halo detector sit at its west side, iteration 1 in the middle,
+* The macros of a column stand 1.2 um apart. A macro's first signal pin is
+  48 nm above its bottom edge, and with abutted macros the router left four M4
+  spacing faults against the obstruction of the macro below (first route
+  record, R1).
+* The spine between the columns is 188.784 - 2 x 33.25 = 122.3 um wide. The
+  lane port and halo detector sit at its west side, iteration 1 in the middle,
   iteration 2 and the normalizer in the south near the result pins.
-* Iteration 2's ``u_vertical`` and ``u_flags`` stand inside the spine beside
-  the logic that uses them, with a channel on their pin side.
+* Iteration 2's ``u_vertical`` (south) and ``u_flags`` (north) stand inside
+  the spine, 20 um east of the west column with their pins facing east. The
+  20 um channel holds the west column's word registers and hold buffers.
 
 ::
 
@@ -421,14 +542,14 @@ M1 to M4 over their whole area.
       +------------+------------------------+------------+
                  south: rst_n, clk (middle), res_*
 
-Each 256x256 macro needs a strip of spine along its pin edge for its wrapper's
-read register, the clients' word registers and the hold buffers of its 266
-inputs. With about 520 scan flops (0.365 um2 each) and five hold buffers an
-input (0.058 um2 each), that is about 270 um2 of cells, or about 450 um2 at
-60% local density. Along the 84 um pin edge this is a strip about 6 um wide.
-The floorplan holds an 8 um strip at 60% placement density in front of every
-macro's pins, and leaves a 20 um channel between the west column and the
-two macros inside the spine for the west column's registers and buffers.
+Each 256x256 macro needs room along its pin edge for its wrapper's read
+register, the clients' word registers and the hold buffers of its 266 inputs.
+With about 520 scan flops (0.365 um2 each) and five hold buffers an input
+(0.058 um2 each), that is about 270 um2 of cells, or a strip about 6 um wide
+at 60% local density along the 84 um edge. The first floorplan reserved an
+8 um strip at 60% density, but the placer kept it nearly empty and the strips
+cost wire and slack (pin-edge strip record, G1 and G2). The floorplan now
+leaves the pin edges to the placer, at a placement density of 0.45.
 
 Pins
 ~~~~
@@ -445,7 +566,7 @@ Pins
      - ``lane_in_data``, ``lane_in_valid``, ``scan_in``
      - 140
      - M6
-     - band centred at mid-height, every third track
+     - band centred at mid-height, every second track
    * - east
      - ``lane_out_data``, ``lane_out_valid``, ``scan_out``
      - 140
@@ -460,7 +581,7 @@ Pins
      - ``rst_n``, ``res_*``
      - 32
      - M5
-     - beside ``clk``
+     - ``rst_n`` west of ``clk``, ``res_*`` east of it
    * - north
      - ``scan_en``, ``test_mode``
      - 2
@@ -469,8 +590,9 @@ Pins
 
 The partners are ``lane_out_data[i]`` with ``lane_in_data[i]``,
 ``lane_out_valid[k]`` with ``lane_in_valid[k]`` and ``scan_out[i]`` with
-``scan_in[i]``, 132 lane pairs and 8 scan pairs in all. The hand-off pin
-check compares every pair.
+``scan_in[i]``, 132 lane pairs and 8 scan pairs in all. Both edges take one
+list of track numbers. Lane k's valid leads its 32 data bits, and the scan
+pins flank the lanes. The hand-off pin check compares every pair.
 
 Lane crossing on M6
 ~~~~~~~~~~~~~~~~~~~
@@ -478,28 +600,57 @@ Lane crossing on M6
 The macro columns cover 252 of the 255 um of each side edge, so the lanes
 must cross them above M4. M5 runs vertically, and M6 is the lowest free
 horizontal layer. Its 0.064 um pitch gives 1,312 tracks per 84 um macro
-height. The 140 signals of each edge take every third track (0.192 um) of a
-band about 27 um tall, which is 11% of the tracks over one macro. The capture
+height. The 140 signals of each edge take every second track (0.128 um) of a
+band 17.8 um tall, which is 11% of the tracks over one macro. The capture
 registers sit at the west side of the spine and the launch registers at its
-east side, so a lane crosses each column once on M6 and the spine once. The
-grid's M6 straps and the cuts that reach M6 are left out of the pin band, so
-its tracks stay free for the lanes.
+east side, so a lane crosses each column once on M6 and the spine once.
+
+The grid's M6 straps and the V5 and V6 cuts are taken out of the band over the
+macro columns and the 20 um channels in front of them, where the lanes cross.
+Over the middle of the spine the straps stay, because the cells under the band
+draw their current through them (power grid record, R3).
 
 Power grid
 ~~~~~~~~~~
 
 Signals use M1 to M7. The main grid is a mesh on M8 and M9, and the block's
-supply pins are its M9 straps. The standard-cell rails on M1 and M2 join a
-sparse mesh on M5 to M7, which joins the main mesh. Each SRAM has its power
-on horizontal M4 stripes across its full width, and the vertical M5 straps
-cross them over the macro.
+supply pins are its M9 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Pitch (um)
+   * - M1, M2
+     - standard-cell rails
+     - 0.54
+   * - M5
+     - vertical straps
+     - 1.08
+   * - M6
+     - horizontal straps
+     - 4.32
+   * - M7
+     - vertical straps
+     - 10.8
+   * - M8, M9
+     - main mesh, supply pins on M9
+     - 10.8
+
+Each SRAM has its power on horizontal M4 stripes across its full width, and
+the M5 straps cross them over the macro. The first grid had M5 straps every
+10.8 um and M6 every 21.6 um, and the flow's analysis gave 311 mV of drop. The
+resistance lay in the rails and the stacks from M2 to M5, which is why M5 is
+so dense (power grid record, R2 to R4).
 
 Budgets and margins
 -------------------
 
 There is one level, so flat timing is the block's own timing, and the
-sign-off timing run sees every path. Figures in this section are estimates
-from the kit's Liberty and LEF data unless a run is named.
+sign-off timing run sees every path. The derivations below use the kit's
+Liberty and LEF data. The measured figures follow each derivation. Timing of
+paths that touch an SRAM rests on its typical-only view and is an estimate.
 
 Lane ports
 ~~~~~~~~~~
@@ -518,25 +669,23 @@ of a lane path within 356 ps.
   leaves 149 ps of the 888 ps cycle for the clock offset between them.
 
 The port delays count from the mean clock arrival at the block's registers
-(the reference pin that sign-off's helper gives once the tree is built), not
-from the clock pin. Counted from the pin, the output delay would share the
+(the reference that sign-off's SDC procedure ``at_mean_arrival`` gives once
+the tree is built), not from the clock pin. Counted from the pin, the output delay would share the
 cycle with up to 350 ps of insertion delay, and the launch side would keep
 888 - 27 - 505 - 350 = 6 ps. The flow sources the SDC again after the tree is
 built so that repair sees the real reference.
 
-The lanes carry no logic between pin and register. The input side is a buffer
-and about 35 um of M6, and the output side a clock-to-output of about 100 ps
-at SS plus a buffer, so both should sit well inside 356 ps.
+The lanes carry no logic between pin and register. In the first whole
+sign-off every port path met its budget in both modes at every corner, and
+the registers on port paths sat within 6.7 ps of the mean clock arrival.
 
 Result port and reset
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``res_*`` and ``rst_n`` have 445 ps outside, which leaves 888 - 27 - 445 =
 416 ps inside. The results leave straight from registers in the south of the
-spine. ``rst_n`` fans out to the synchronous reset of several thousand flops
-across the core and is the longest input path. Its 416 ps must hold a buffer
-tree of about five stages and the wire across the core, which the first timed
-placement will show.
+spine. ``rst_n`` drives only the lane port, the result port and the retiming
+flops, and the retimed reset gets a whole cycle to reach the register banks.
 
 Recursion loop
 ~~~~~~~~~~~~~~
@@ -546,16 +695,18 @@ previous output, so the loop runs from y back to y in two register stages.
 
 * The first stage forms the 17-bit difference p - x and the 17 x 10
   product.
-* The second stage adds the rounding constant and x.
+* The second stage adds the rounding bit and x.
 
 At SS a flop's clock-to-output is about 90 to 110 ps and its setup about
 20 to 30 ps. Each stage has 888 - 110 - 30 - 27 = 721 ps of logic, and the
-loop 1,442 ps in all. Neither stage can borrow from the other. A radix-4
-multiplier of this size with its final carry-propagate add, after a 17-bit
-subtract, comes to about 500 ps at SS, and the two adds of stage 2 to about
-250 ps. The coefficient is looked up one step ahead and registered, so the
-64-entry table mux stays out of the loop. These delays are estimates that the
-first synthesis will replace.
+loop 1,442 ps in all. Neither stage can borrow from the other. The coefficient
+is looked up when the pixel loads and registered, so the 64-entry table mux
+stays out of the loop.
+
+The synthesis of the first whole sign-off met the clock with 7 ps to spare by
+its own estimate. Its latest path runs from the second pass's result into the
+vertical pass's multiplier in iteration 1. After routing, the worst setup
+slack of the block was +30.9 ps at SS.
 
 SRAM read and write
 ~~~~~~~~~~~~~~~~~~~
@@ -569,9 +720,9 @@ SRAM read and write
   so 25 to 60 ps must be added, the upper figure where the SRAM clock arrives
   up to 30 ps after the launching flop. At about 12 ps each, that is 2 to 5
   hold buffers an input.
-* The eight macros have 7 x 266 + 42 = 1,904 inputs, so we expect 3,800 to
-  9,500 hold buffers. At SS five buffers add about 175 ps to an input path
-  that has about 670 ps to spare without them.
+* The eight macros have 7 x 266 + 42 = 1,904 inputs, so we expected 3,800 to
+  9,500 hold buffers. The final netlist of the first whole sign-off holds
+  6,169 of them, counted by their instance names.
 
 Clock insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -585,17 +736,37 @@ the clock pin, so about 315 um of Manhattan wire.
   wire (51.4 ohm/um, 0.145 fF/um) it is 369 ps, so the tree is estimated and
   routed on M5 and above.
 * Split by repeaters into four segments, the M5 wire adds about 40 ps.
-* About 6,000 flops in leaf clusters of 20 to 30, plus the clock gates, need
+* About 11,300 flops in leaf clusters of 20 to 30, plus the clock gates, need
   about eight buffer stages from the pin to a sink. An LVT BUFx12f at SS with
   20 to 46 fF of load takes 30 to 40 ps, which gives 240 to 320 ps.
 * The total is about 280 to 360 ps against 350 ps. The 5% late derate adds up
   to 18 ps at SS.
 
 The cap is met only with LVT clock buffers, the M5 estimate and no long
-detour, so insertion delay is the tightest of the clock targets. Skew within
-80 ps follows from balancing the gated and free branches and from hanging the
-SRAM clock pins on the register tree. Sign-off also holds the clock-pin slew
-to 60 ps at the typical corner. The clock tree run gives the real figures.
+detour, so insertion delay is the tightest of the clock targets. Sign-off also
+holds the clock-pin slew to 60 ps at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - clock latency and skew at SS, sign-off clocks
+     - 268 ps, 16 ps
+     - first whole sign-off
+   * - clock-pin slew, sign-off clocks
+     - 25 ps
+     - first whole sign-off
+   * - insertion to every sink at SS, own clock report
+     - 229.9 to 266.9 ps, skew 37.0 ps
+     - R6, on sign-off's parasitics
+   * - insertion to every sink at FF, own clock report
+     - 139.4 to 172.8 ps, skew 33.4 ps
+     - R6, on sign-off's parasitics
+
+The own clock report did not run in the first whole sign-off, so its every-sink
+figures are those of R6. The SRAM clock pins are still among the latest sinks.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -604,31 +775,35 @@ Sign-off computes power and drop at the typical corner by default, which for
 ASAP7 is TT at 0.7 V. The limit there is 2% of 0.7 V, or 14 mV per rail. The
 requirement's slow corner is 0.63 V, where 2% is 12.6 mV.
 
-* The macros draw 7 x 3 mW + 1 mW = 22 mW, or 31.4 mA at 0.7 V.
+* The macros draw 7 x 3 mW + 1 mW = 22 mW by the specification's figures, or
+  31.4 mA at 0.7 V.
 * For the macros alone, the grid's effective resistance from the M9 pins to
   the macros' M4 stripes must stay below 14 mV / 31.4 mA = 0.45 ohm, and lower
-  in proportion once the cells' power from the workload run is added.
+  in proportion once the cells' power is added.
 * The percentage drop is P x R / V squared. Cell switching power scales with
   V squared, so its share of the percentage is the same at 0.63 V. The
-  macros' fixed 22 mW gives 1.23 times the percentage at 0.63 V. We aim for
+  macros' fixed power gives 1.23 times the percentage at 0.63 V. We aimed for
   1.6% at TT so that the macro share also holds 2% at the slow supply.
 
-The figure comes from sign-off's ir check on the routed block.
+In the first whole sign-off the power on the workload at TT was 64.2 mW, of
+which 47.4 mW in the macros, and the worst static drop was 0.24% (1.66 mV)
+with the supplies fed at the M9 pins. Sign-off notes that the macro power is
+only what Liberty and the specification's figures give, so the power and the
+drop are estimates. The flow's own analysis at SS with its default activity,
+which is far harsher, gave 10.2 mV on VDD and 11.8 mV on VSS in R6.
 
 Cells, threshold voltage and macro count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Synthesis is expected to give 25,000 to 40,000 cells at K = 2, with about
-  6,000 flops, most of them in SRAM word registers and the two copies of the
-  coefficient table (2 x 64 x 10 = 1,280). Hold buffers, the clock tree and
-  repair bring the placed count towards 50,000.
-* Scan flops alone take about 6,000 x 0.365 = 2,200 um2 of the 6,000 um2
-  estimate.
-* SLVT cells must stay at or below 28% of all cells, which is 14,000 at
-  50,000 placed cells. LVT is unrestricted. The project's own script counts
-  the share on every netlist.
+* Synthesis gave 40,732 cells with 11,330 registers at K = 2. That is about
+  twice the 6,000 flops that this plan first estimated. The smoother holds
+  6,558 of them (synthesis record, S2). Hold buffers, the clock tree and
+  repair bring the placed count to 51,784.
+* SLVT cells must stay at or below 28% of all cells. LVT is unrestricted. The
+  project's own script counts the share, and it was 8.8% after synthesis and
+  6.4% on the final netlist.
 * The macro count is 3 + 1 + 2K, which is 8 at K = 2. An iteration count of 1
-  or 3 would give 6 or 10 macros and a new floorplan.
+  or 3 would give 6 or 10 macros and a new floorplan (iteration count record).
 
 Throughput
 ~~~~~~~~~~
@@ -638,38 +813,83 @@ exactly one step. No unit stalls, because the lanes have no back-pressure, the
 drain uses only idle lane-0 cycles, and a new frame needs no gap. Each step
 gives at most one result. Frames sent back to back at full rate therefore give
 one result every two cycles in steady state, which is 2.0 cycles a pixel. The
-workload run of the testbench measures the figure.
+workload run of the testbench measured 2.0 in the first whole sign-off.
 
-Figures that wait for a run
----------------------------
+Estimates and measured figures
+------------------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Estimate here
-     - Replaced by
-   * - standard-cell area and count
-     - 6,000 um2, 25,000 to 40,000 cells
-     - first synthesis
+     - Estimate
+     - Measured
+     - Run
+   * - standard-cell area
+     - 6,000 um2
+     - 6,108 um2
+     - S1
+   * - cells after synthesis
+     - 25,000 to 40,000
+     - 40,732
+     - first whole sign-off
+   * - registers
+     - 6,000
+     - 11,330
+     - first whole sign-off
    * - core outline
      - 188 x 255 um
-     - first synthesis, then frozen with the RTL
+     - 188.784 x 255.15 um, frozen
+     - S1
+   * - placed cells
+     - towards 50,000
+     - 51,784
+     - first whole sign-off
    * - hold buffers
      - 3,800 to 9,500
-     - hold repair after the clock tree
-   * - insertion delay and skew
-     - 280 to 360 ps, 80 ps target
-     - clock tree run and the clock report at every corner
-   * - lane, result and reset paths
-     - within 356 and 416 ps
-     - sign-off timing in func mode at every corner
+     - 6,169
+     - first whole sign-off
+   * - clock latency and skew at SS
+     - 280 to 360 ps, within 80 ps
+     - 268 ps, 16 ps
+     - first whole sign-off
+   * - insertion to every sink at SS
+     - 280 to 360 ps, within 80 ps
+     - 229.9 to 266.9 ps, skew 37.0 ps
+     - R6
+   * - worst setup and hold slack
+     - not estimated
+     - +30.9 ps at SS, +7.9 ps at FF
+     - first whole sign-off
    * - static IR drop
-     - below 0.45 ohm effective for the macros alone
-     - sign-off ir on the routed block
+     - 1.6% at TT
+     - 0.24% (1.66 mV), fed at the M9 pins
+     - first whole sign-off
    * - SLVT share
      - at most 28%
-     - the SLVT count on the final netlist
+     - 6.4%
+     - first whole sign-off
    * - cycles a pixel
      - 2.0
-     - the testbench workload run
+     - 2.0
+     - first whole sign-off, workload run
+
+RTL freeze
+----------
+
+The RTL is frozen as of the commit that adds this section. A later change to
+``rtl/`` needs a reason from a run record, a review finding or a failing
+test, and its commit message names that reason. The outline is frozen with
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen value
+   * - die
+     - 193.104 x 259.47 um
+   * - core
+     - 188.784 x 255.15 um, from (2.16, 2.16)
+   * - iteration count
+     - 2, eight SRAM macros
