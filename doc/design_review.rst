@@ -6,15 +6,18 @@ first, reviewers who had no part in the plan and had only the statement of
 work and the plan worked concrete cases through it, one kind of failure each
 (full-rate operation, limits and errors, budgets), and recomputed its
 budgets. The second round (rows S1 to S4) was a reading of the revised plan,
-and nothing was run in it. Every finding below
-is fixed in the plan and the interface specification except R10.
+and nothing was run in it. Every finding below is fixed in the plan and the
+interface specification except R10.
 
-No row has a result yet. Each names the testbench run (by its ``+test=``
-plusarg) or the flow and sign-off run that will show it.
+Each row names the testbench run (by its ``+test=`` plusarg) or the flow and
+sign-off run that covers it. The result is that of the design at RTL freeze
+in the first whole sign-off (``make signoff``) unless another run is named.
+All 11 bench runs passed there, on the RTL and on the synthesized and final
+netlists.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 20 7
+   :widths: 5 25 7 25 18 20
 
    * - ID
      - Failing case
@@ -33,7 +36,7 @@ plusarg) or the flow and sign-off run that will show it.
        override follows the same column.
      - ``test=edges`` with a vertical luma step at K = 2, checked against the
        model
-     - not run
+     - pass (``test=edges``)
    * - R2
      - K = 2, WIDTH 21, HEIGHT 8. The drain stopped after a fixed K+2 rows at
        step 251, while the last result needed step 259, so the last eight
@@ -42,7 +45,7 @@ plusarg) or the flow and sign-off run that will show it.
      - The drain runs until the frame's last result has been sent.
      - every run counts exactly WIDTH x HEIGHT results a frame,
        ``test=narrow`` ends on idle lanes
-     - not run
+     - pass, every run and ``test=narrow``
    * - R3
      - A frame started two cycles after the previous one ended, fell inside
        the drain, was taken as a protocol error and dropped. With the drain
@@ -54,7 +57,7 @@ plusarg) or the flow and sign-off run that will show it.
        shadow set applies only at a start that finds the block idle.
      - ``test=workload`` (back to back, 2.000 cycles a pixel),
        ``test=config`` (applied and deferred)
-     - not run
+     - pass, 2.0 cycles a pixel in ``test=workload``, ``test=config`` passes
    * - R4
      - Each instance passed its own check with 500 ps inside a lane path, but
        two abutted instances need 500 + 500 + 27 = 1,027 ps against 888.
@@ -63,7 +66,8 @@ plusarg) or the flow and sign-off run that will show it.
        (888 - 27 - 356). The pair takes 739 ps and leaves 149 ps for clock
        offset.
      - sign-off timing in func mode at every corner
-     - not run
+     - pass, func setup slack +30.9 ps at SS, +147.9 ps at TT, +197.2 ps at FF,
+       and sign-off's sdc check passes the 356 ps budgets
    * - R5
      - Row 0 read row -1 from a never-cleared row-store macro, so the first
        frame after reset was X in four-state simulation. Column 0 read the
@@ -74,7 +78,8 @@ plusarg) or the flow and sign-off run that will show it.
        windows are clipped to the row and the frame.
      - ``test=edges`` (rows that differ at their ends), the four-state
        simulation from a random start state
-     - not run
+     - pass, ``test=edges``, and the four-state simulation from an unknown
+       start and three random starts
    * - R6
      - Instance 1 reset alone for 4 cycles mid-row lost 2 to 3 words a lane
        of the traffic for instances 2 and 3, which then placed every later
@@ -85,7 +90,7 @@ plusarg) or the flow and sign-off run that will show it.
        ``res_error`` without a reset.
      - ``test=reset`` (reset mid-traffic with lanes 1 to 3 busy, every
        pass-through word checked)
-     - not run
+     - pass, ``test=reset`` from a random start
    * - R7
      - The west lane 3 of instances 1 to 3 faces an edge with no driver, so
        99 floating inputs were passed east with a floating valid.
@@ -93,7 +98,8 @@ plusarg) or the flow and sign-off run that will show it.
      - East lane 3 is driven low at the offsets of west lane 3.
      - every run checks east lane 3 idle, the pin-match check covers all 132
        lane pairs and 8 scan pairs
-     - not run
+     - pass, every run, and the pin check matches all 140 pairs on the final
+       DEF of the first whole sign-off
    * - R8
      - The macros block M1 to M4 and cover 252 of 255 um of each side edge, so
        an M4 lane route to the spine needs a 250 um detour.
@@ -102,7 +108,8 @@ plusarg) or the flow and sign-off run that will show it.
        the power via stacks kept out of the pin band.
      - the CI floorplan check (pin layers and band), global route with no
        overflow in the band
-     - not run
+     - pass, the floorplan check passes (R6), no global-route overflow in R6
+       and in the first whole sign-off, routing with 0 violations
    * - R9
      - With ``scan_en`` held at 1, the timer passes no edge through the ICGs
        of about 3,400 word-register flops, so the flow repairs no hold on
@@ -111,7 +118,8 @@ plusarg) or the flow and sign-off run that will show it.
      - The flow's SDC leaves ``scan_en`` and ``test_mode`` free. Only the
        sign-off mode SDCs hold them by case analysis.
      - sign-off timing in shift mode at the fast corner
-     - not run
+     - pass, slack in shift mode at every corner, worst hold slack +7.9 ps at
+       FF over both modes
    * - R10
      - The statement of work shares the IR-drop limit between levels, so the
        block should leave part of its 2% to the chip grid.
@@ -120,7 +128,8 @@ plusarg) or the flow and sign-off run that will show it.
        from its M9 supply pins. The chip grid's drop is the chip's budget,
        and the integration notes give the block's figure for it.
      - sign-off ir
-     - not run
+     - pass, 0.24% (1.66 mV) fed at the M9 pins, an estimate because the SRAM
+       power is the specification's figure
    * - S1
      - A lane promises only two cycles between words, and internal steps run
        every two cycles. An internal step could fall one cycle before a new
@@ -130,7 +139,7 @@ plusarg) or the flow and sign-off run that will show it.
        only when neither this cycle nor the next brings a pixel.
      - ``test=phases`` (frame starts in both cycle phases after a drain
        step), ``test=gaps``
-     - not run
+     - pass, ``test=phases`` and ``test=gaps``
    * - S2
      - A frame that starts part-way through a drain row needs reads of
        ``u_flags`` and ``u_row_codes`` at the draining frame's position as
@@ -140,7 +149,7 @@ plusarg) or the flow and sign-off run that will show it.
        macro. The draining frame only reads, and the older frame is always
        ahead.
      - ``test=drain_start`` (a start 704 steps into a drain at WIDTH 2000)
-     - not run
+     - pass, ``test=drain_start``
    * - S3
      - The minimum reset length counted only the instance's own two
        pass-through stages. The eastmost instance's lane 0 comes through six
@@ -151,16 +160,18 @@ plusarg) or the flow and sign-off run that will show it.
        the westmost instance idle.
      - ``test=reset`` (minimum length from a random start state), the
        four-state simulation
-     - not run
+     - pass, ``test=reset`` at minimum length from a random start, and the
+       four-state simulation
    * - S4
      - A 505 ps lane output delay counted from the clock pin leaves about
        6 ps inside after 350 ps of insertion delay.
      - high
      - Port delays count from the mean clock arrival at the registers, taken
-       from sign-off's helper as a reference pin once the tree is built. Each
+       from sign-off's ``at_mean_arrival`` once the tree is built. Each
        side keeps 356 ps from its own register clock.
      - sign-off timing in func mode at every corner, with the tree built
-     - not run
+     - pass, func slack at every corner with the tree built, registers on port
+       paths within 6.7 ps of the mean arrival
 
 The first round also found that the clock tree must be estimated and built
 on M5 and above to reach the farthest SRAM clock pin within 350 ps, and that
@@ -169,3 +180,10 @@ edges. Both are in the plan. It worked the memory word packing up to K = 3,
 the read-before-write order in every macro at 16, 17, 21, 1,000 and 2,000
 columns, the 16-bit channel range, the 24-bit normalizer dividend, the
 outline and the M6 pin counts by hand and found no fault in them.
+
+Three changes made while the RTL was written have had no review round: the
+``u_row_codes`` layout with one region a row field and no read-modify-write,
+the forward buffer that keeps a row's last two words in its collecting
+registers, and the reset retimed one cycle inside every unit but the lane and
+result ports. The plan describes them (sections Memories and Configuration,
+errors and reset), and the bench runs above pass with them.
