@@ -92,21 +92,48 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum
 
 # HAND-OFF VIEWS
 # The timing models are written from the func SDC without its drivers, because a driver on
-# clk would be counted into every arc. Each corner has a session of its own.
+# clk would be counted into every arc. Each corner has a session of its own. They read the
+# parasitics that sign-off extracted, which is also the SPEF handed off; with the flow's own
+# SPEF the lane inputs came out up to 9.9 ps away from sign-off's timing. Run make signoff first.
 views: $(STAMPS)/final.done
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	grep -v '^set_driving_cell' constraints/$(DESIGN)_func.sdc > $(VIEWS)/model.sdc
 	for corner in SS TT FF; do \
-	    FINAL_ODB=$(FLOW_RESULTS)/6_final.odb FINAL_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    FINAL_ODB=$(FLOW_RESULTS)/6_final.odb FINAL_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
 	    VIEW_SDC=$(VIEWS)/model.sdc CORNER=$$corner OUT_DIR=$(VIEWS) \
 	    $(PNR_SCRIPT) scripts/write_views.tcl > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
 	done
 	rm $(VIEWS)/model.sdc
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	cp $(SIGNOFF_OUT)/parasitics/SS.spef $(VIEWS)/$(DESIGN).spef
 	cp $(SIGNOFF_SDC) $(VIEWS)/
+
+# HAND-OFF CHECKS
+# Each timing model is timed in a wrapper and held within 10 ps of the routed block at its
+# corner, on the parasitics that sign-off extracted, so make signoff comes first. The pin
+# check reads the final DEF and the abstract.
+VIEW_CHECK := build/views_check
+lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+.PHONY: check-views check-pins
+check-views: check-views-SS check-views-TT check-views-FF
+
+check-views-%:
+	mkdir -p $(VIEW_CHECK)
+	grep -v '^set_driving_cell' constraints/$(DESIGN)_func.sdc > $(VIEW_CHECK)/model.sdc
+	python3 scripts/check_views.py wrapper $(VIEWS)/$(DESIGN)_$(call lower,$*).lib $(VIEW_CHECK)/wrapper_$*.v
+	CORNER=$* PORT_DEF=$(FLOW_RESULTS)/6_final.def PORT_SPEF=$(SIGNOFF_OUT)/parasitics/$*.spef \
+	    PORT_SDC=$(VIEW_CHECK)/model.sdc PORT_TABLE=$(VIEW_CHECK)/block_$*.tsv \
+	    $(PNR_SCRIPT) scripts/port_timing.tcl > $(VIEW_CHECK)/block_$*.log 2>&1 || { tail -20 $(VIEW_CHECK)/block_$*.log; exit 1; }
+	CORNER=$* PORT_MODEL=$(VIEWS)/$(DESIGN)_$(call lower,$*).lib PORT_WRAPPER=$(VIEW_CHECK)/wrapper_$*.v \
+	    PORT_SDC=$(VIEW_CHECK)/model.sdc PORT_TABLE=$(VIEW_CHECK)/model_$*.tsv \
+	    $(PNR_SCRIPT) scripts/port_timing.tcl > $(VIEW_CHECK)/model_$*.log 2>&1 || { tail -20 $(VIEW_CHECK)/model_$*.log; exit 1; }
+	python3 scripts/check_views.py compare $(VIEW_CHECK)/block_$*.tsv $(VIEW_CHECK)/model_$*.tsv
+
+check-pins:
+	python3 scripts/check_pins.py $(FLOW_RESULTS)/6_final.def
+	python3 scripts/check_pins.py $(VIEWS)/$(DESIGN).lef
 
 # SCAN SHIFT
 # Shifts random bits through every chain of a netlist and checks each scan output. The chain
@@ -198,4 +225,4 @@ model:
 	verilator --lint-only -Wall -Wno-fatal model/hbe_model.sv
 
 clean:
-	rm -rf $(STAMPS) $(SYNTH_DIR) $(SYNTH_DIR).log $(FLOW_WORK) $(CI_DIR) $(VIEWS)
+	rm -rf $(STAMPS) $(SYNTH_DIR) $(SYNTH_DIR).log $(FLOW_WORK) $(CI_DIR) $(VIEWS) $(VIEW_CHECK)

@@ -1,0 +1,121 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+
+HEADER = ["port", "direction", "edge", "late", "early"]
+GROUPS = ("lane_in_data[", "lane_in_valid[", "lane_out_data[", "lane_out_valid[", "res_", "rst_n")
+
+
+def write_wrapper(liberty, netlist):
+    with open(liberty) as handle:
+        text = handle.read()
+    cell = re.search(r'^\s*cell\s*\(\s*"?(\w+)"?\s*\)', text, re.M)
+    if not cell:
+        raise ValueError(f"{liberty} has no cell")
+    widths = {}
+    directions = {}
+    for match in re.finditer(r'^\s*pin\s*\(\s*"?([\w\[\]]+)"?\s*\)\s*\{\s*direction\s*:\s*(\w+)', text, re.M):
+        name, direction = match.groups()
+        bit = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+        base = bit.group(1) if bit else name
+        if bit:
+            widths[base] = max(widths.get(base, 0), int(bit.group(2)) + 1)
+        else:
+            widths.setdefault(base, 0)
+        directions[base] = direction
+    if not directions:
+        raise ValueError(f"{liberty} has no pin")
+    lines = [f"module {cell.group(1)}_wrapper ({', '.join(directions)});"]
+    for base, direction in directions.items():
+        width = f"[{widths[base] - 1}:0] " if widths[base] else ""
+        lines.append(f"  {direction} {width}{base};")
+    connections = ", ".join(f".{base}({base})" for base in directions)
+    lines.append(f"  {cell.group(1)} u_block ({connections});")
+    lines.append("endmodule")
+    with open(netlist, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"check_views: {len(directions)} ports of {cell.group(1)} written to {netlist}")
+
+
+def read_table(path):
+    timing = {}
+    ports = set()
+    with open(path) as handle:
+        if handle.readline().split() != HEADER:
+            raise ValueError(f"{path} does not start with the port table header")
+        for number, line in enumerate(handle, 2):
+            fields = line.split()
+            if len(fields) != 5 or fields[2] not in ("rise", "fall"):
+                raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
+            port, direction, edge, late, early = fields
+            ports.add(port)
+            for column, value in (("late", late), ("early", early)):
+                if value != "none":
+                    timing[(port, direction, edge, column)] = float(value)
+    return ports, timing
+
+
+def compare(block_table, model_table, tolerance):
+    block_ports, block = read_table(block_table)
+    model_ports, model = read_table(model_table)
+    failures = []
+    for port in sorted(block_ports ^ model_ports):
+        failures.append(f"{port} is in only one of the two tables")
+    for prefix in GROUPS:
+        if not any(port.startswith(prefix) for port in block_ports):
+            failures.append(f"no port {prefix}* in {block_table}")
+    compared = 0
+    worst = (0.0, "none")
+    for key in sorted(set(block) | set(model)):
+        port, _, edge, column = key
+        name = f"{port} {edge} {'setup or latest' if column == 'late' else 'hold or earliest'}"
+        if key not in model:
+            failures.append(f"{name}: the block is timed, the model has no arc")
+            continue
+        if key not in block:
+            failures.append(f"{name}: the model has an arc, the block has no path")
+            continue
+        difference = model[key] - block[key]
+        compared += 1
+        if abs(difference) > abs(worst[0]):
+            worst = (difference, name)
+        if abs(difference) > tolerance:
+            failures.append(f"{name}: model {model[key]:.2f} ps, block {block[key]:.2f} ps ({difference:+.2f})")
+    if compared == 0:
+        failures.append("no value compared")
+    print(f"check_views: {model_table} against {block_table}: {compared} values of "
+          f"{len(block_ports)} ports, largest difference {worst[0]:+.2f} ps at {worst[1]}")
+    for failure in failures[:40]:
+        print(f"FAIL: {failure}")
+    if len(failures) > 40:
+        print(f"FAIL: {len(failures) - 40} more")
+    return not failures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    wrapper = commands.add_parser("wrapper", help="a netlist that holds one instance of the model")
+    wrapper.add_argument("liberty")
+    wrapper.add_argument("netlist")
+    check = commands.add_parser("compare", help="the model's port timing against the block's")
+    check.add_argument("block_table")
+    check.add_argument("model_table")
+    check.add_argument("--tolerance", type=float, default=10.0, help="ps")
+    options = parser.parse_args()
+
+    try:
+        if options.command == "wrapper":
+            write_wrapper(options.liberty, options.netlist)
+            return 0
+        passed = compare(options.block_table, options.model_table, options.tolerance)
+    except (OSError, ValueError) as error:
+        print(f"check_views: FAIL, {error}")
+        return 1
+    print(f"check_views: PASS within {options.tolerance:g} ps" if passed else "check_views: FAIL")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
