@@ -40,8 +40,28 @@ at the west edge of instance 0, 2k cycles later.
 
 Every east pin has the layer (M6) and offset of its west partner. The
 hand-off includes the pin check that compares all 132 lane pairs and 8 scan
-pairs. The length of each scan chain and whether it inverts are known only
-after stitching, and will be added to the hand-off then.
+pairs, and it passed on the final DEF of the first whole sign-off.
+
+The chains are stitched after placement, so their lengths belong to one
+layout. The kit's scan flops have only an inverted output, so a chain inverts
+once for each of its flops. In the layout of the first whole sign-off the chains
+are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Inverting
+   * - 0, 1, 2, 4, 5, 6
+     - 1,416
+     - no (even count)
+   * - 3, 7
+     - 1,417
+     - yes (odd count)
+
+A chain through all four instances holds four times these counts, so it never
+inverts as a whole.
 
 Lane budgets and clock balancing
 --------------------------------
@@ -61,8 +81,9 @@ own instance, not from the clock pin.
   real minimum delays in the Liberty views, and the chip must time the
   boundary hops at the fast corner with its own clock arrivals.
 * The four instances are identical, with at most 350 ps of insertion delay and
-  80 ps of skew inside. A chip tree that brings ``clk`` to the four clock pins
-  at equal times aligns them up to on-chip variation.
+  80 ps of skew inside. In the first whole sign-off the clock latency was
+  268 ps at SS with 16 ps of skew. A chip tree that brings ``clk`` to the four
+  clock pins at equal times aligns them up to on-chip variation.
 * The insertion delay cap also lets the chip balance the instances against
   its own pipelines.
 
@@ -74,7 +95,8 @@ Result port and reset
 ---------------------
 
 ``res_*`` and ``rst_n`` have 445 ps outside, counted the same way. The results
-come straight from registers.
+come straight from registers. Inside the block ``rst_n`` drives only the lane
+port, the result port and the flops that retime it for the other units.
 
 ``rst_n`` is synchronous and active low, so the chip must bring it from a
 register on ``clk``. At power-up all four instances must be held in reset
@@ -102,9 +124,21 @@ from above. Sign-off computes power and static drop at the typical corner
 is held to 2% of the supply (14 mV) with 3 mW for each 256x256 SRAM and 1 mW
 for the 256x32, 22 mW of SRAM power per instance. The chip grid's drop to
 those pins comes on top, so the chip must budget its own grid for the
-difference between the chip-level limit and the block's figure. The block's
-measured drop and its cell power from the workload run will be added here
-once sign-off has run on the routed block.
+difference between the chip-level limit and the block's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, first whole sign-off, TT
+     - Value
+   * - power on the workload
+     - 64.2 mW, 47.4 mW of it in the SRAMs
+   * - worst static drop, fed at the M9 pins
+     - 1.66 mV (0.24%)
+
+Both figures are estimates, because the SRAM power is only what its Liberty
+view and the figures above give. With the supplies fed at every M9 strap, the
+block leaves nearly all of the 2% to the chip grid.
 
 Views
 -----
@@ -133,5 +167,7 @@ that corner, because with several corners loaded the fast view takes the
 slow clock-to-output. The views must also be written from constraints without
 the driving cell, or the clock pin's driver is counted into every arc.
 
-The outline is an estimate of about 188 x 255 um of core until the RTL
-freeze, when it joins the locked limits.
+The outline is frozen with the RTL. The die is 193.104 x 259.47 um, with a
+core of 188.784 x 255.15 um inside a margin of 2.16 um. The views have not yet
+been built from the final layout, and the agreement of their Liberty port
+timing with the block's own timing has not been checked.
