@@ -135,6 +135,18 @@ check-pins:
 	python3 scripts/check_pins.py $(FLOW_RESULTS)/6_final.def
 	python3 scripts/check_pins.py $(VIEWS)/$(DESIGN).lef
 
+# LAYOUT PICTURE
+# The viewer's image is cut down to opaque RGB, so that doc/layout.png stays near 600 px and
+# below 300 kB.
+PICTURE_DIR := build/picture
+.PHONY: picture
+picture: $(STAMPS)/final.done
+	mkdir -p $(PICTURE_DIR)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_IMAGE=$(PICTURE_DIR)/layout.png \
+	    LAYOUT_PIXELS=560 openroad -exit -no_init scripts/render_layout.tcl > $(PICTURE_DIR)/render.log 2>&1 \
+	    || { tail -20 $(PICTURE_DIR)/render.log; exit 1; }
+	python3 scripts/shrink_png.py $(PICTURE_DIR)/layout.png doc/layout.png
+
 # SCAN SHIFT
 # Shifts random bits through every chain of a netlist and checks each scan output. The chain
 # report gives the lengths; every scan flop must be in one of them.
@@ -225,4 +237,4 @@ model:
 	verilator --lint-only -Wall -Wno-fatal model/hbe_model.sv
 
 clean:
-	rm -rf $(STAMPS) $(SYNTH_DIR) $(SYNTH_DIR).log $(FLOW_WORK) $(CI_DIR) $(VIEWS) $(VIEW_CHECK)
+	rm -rf $(STAMPS) $(SYNTH_DIR) $(SYNTH_DIR).log $(FLOW_WORK) $(CI_DIR) $(VIEWS) $(VIEW_CHECK) $(PICTURE_DIR)
