@@ -68,6 +68,7 @@ def main():
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--bits", type=int, default=6, help="bits kept of each colour channel")
+    parser.add_argument("--note", default="", help="a tEXt Comment, such as the command that made it")
     options = parser.parse_args()
     try:
         width, height, step, rows = read_png(options.source)
@@ -83,7 +84,9 @@ def main():
         for x in range(0, len(line), step):
             pixels.extend(value & mask for value in line[x:x + 3])
     header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
-    image = SIGNATURE + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(bytes(pixels), 9)) + chunk(b"IEND", b"")
+    note = chunk(b"tEXt", b"Comment\0" + options.note.encode("latin-1")) if options.note else b""
+    image = (SIGNATURE + chunk(b"IHDR", header) + note + chunk(b"IDAT", zlib.compress(bytes(pixels), 9))
+             + chunk(b"IEND", b""))
     with open(options.target, "wb") as handle:
         handle.write(image)
     print(f"shrink_png: {options.target}, {width} x {height}, {len(image)} bytes")
