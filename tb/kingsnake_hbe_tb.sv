@@ -519,7 +519,8 @@ class hbe_bench;
   function new(string name, int seed);
     test_name = name;
     random_state = 32'h9e3779b9 ^ seed;
-    watchdog_cycles = (name == "workload" || name == "drain_start") ? 200000 : 150000;
+    watchdog_cycles = (name == "errors" || name == "reset") ? 400000
+                    : (name == "workload" || name == "drain_start") ? 200000 : 150000;
     cycle = 0;
     commits = 0;
     failed = 0;
@@ -796,6 +797,14 @@ class hbe_bench;
     write(ADDRESS_WIDTH, 17);
     wait_idle();
     send_frame(STYLE_NOISE);
+
+    // a whole frame on a clamped height, which truncation would make 0 and a signed compare 8
+    write(ADDRESS_WIDTH, 16);
+    write(ADDRESS_HEIGHT, 16'hc000);
+    expect_outcome(WORD_WRITE_CLAMPED, "height with bit 15 set");
+    wait_idle();
+    send_frame(STYLE_NOISE);
+    if (model.active.height != 8191) fail("height 8191 not active");
     finish_run();
   endtask
 
@@ -845,12 +854,13 @@ class hbe_bench;
     send_frame(STYLE_NOISE);
     expect_start(WORD_FRAME_START_APPLIED, "frame on reset values");
 
-    // longer, while idle, with light through traffic
+    // longer, while idle, with light through traffic, then a whole frame on the reset height
     wait_idle();
     lane_load = 30;
     reset_block(13);
-    load_set(random_set(16, 8));
+    load_set(random_set(16, 8191));
     send_frame(STYLE_SCENE);
+    if (model.active.height != 8191) fail("reset height not active");
     finish_run();
   endtask
 
