@@ -1,4 +1,6 @@
 // Unit bench of the front end: lane-0 decode to the smoother stream, against a frame model.
+`timescale 1ns / 1ps
+
 module hbe_front_unit_tb;
 
   function automatic int abs(int value);

@@ -216,6 +216,7 @@ module hbe_smoother_unit_tb;
   int     margin_vertical = 1000;
   int     margin_forward = 1000;
   int     margin_code = 1000;
+  bit     plan_valid = 1'b1;               // cleared by a reset inside a frame
 
   task automatic plan_frame(input int frame_width, input int frame_height);
     int forward_words = (frame_width - 1) / 8 + 1;
@@ -470,8 +471,6 @@ module hbe_smoother_unit_tb;
 
   // A reset discards every frame in flight. No result may appear while rst_n is low, and the
   // access counts of the discarded frame no longer follow the plan.
-  bit plan_valid = 1'b1;
-
   task automatic reset_block(input int cycles);
     @(negedge clk);
     rst_n <= 1'b0;
@@ -537,7 +536,7 @@ module hbe_smoother_unit_tb;
           send_frame(frame_widths[i], 1 + $urandom % 3, 0);
         end
       end
-      default: begin
+      "mixed": begin
         foreach (frame_widths[i]) begin
           reconfigure(frame_widths[i], i % 3);
           send_frame(frame_widths[i], 8, 0);
@@ -545,6 +544,10 @@ module hbe_smoother_unit_tb;
           idle_steps($urandom % 40);
           send_frame(frame_widths[i], 8 + $urandom % 4, 0);
         end
+      end
+      default: begin
+        $display("ERROR unknown test %s", test);
+        errors++;
       end
     endcase
 
@@ -557,7 +560,7 @@ module hbe_smoother_unit_tb;
     end
     check_plan();
     $display("checked %0d results, %0d errors", checked, errors);
-    if (errors == 0) $display("BENCH PASS");
+    if (errors == 0 && checked > 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
   end
