@@ -1,0 +1,64 @@
+include tools/tools.mk
+
+UNIT_DIR ?= build/unit
+UNIT_RTL ?= rtl
+UNIT_SEED ?= 1
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# BENCHES
+# The front bench carries its own macro and clock gate models. The other two carry macro
+# models and take the clock gate from the kit.
+FRONT_TOP := hbe_front_unit_tb
+FRONT_SOURCES := tb/unit/hbe_front_unit_tb.sv \
+	$(addprefix $(UNIT_RTL)/,hbe_clock_gate.sv hbe_sram_256x256.sv hbe_sram_256x32.sv hbe_port_arbiter.sv \
+	hbe_lane_port.sv hbe_config.sv hbe_sequencer_position.sv hbe_sequencer.sv hbe_gradient.sv \
+	hbe_row_store_reader.sv hbe_row_store.sv hbe_detector_reader.sv hbe_halo_detector.sv)
+FRONT_TESTS := frames errors reset wide random edges
+
+PERIPHERY_TOP := hbe_periphery_unit_tb
+PERIPHERY_SOURCES := tb/unit/hbe_periphery_unit_tb.sv \
+	$(addprefix $(UNIT_RTL)/,hbe_sram_256x256.sv hbe_sram_256x32.sv hbe_clock_gate.sv hbe_port_arbiter.sv \
+	hbe_lane_port.sv hbe_config.sv hbe_normalizer.sv hbe_result_port.sv) \
+	$(CELL_MODELS)
+PERIPHERY_TESTS := port lane config normalizer
+
+# The smoother bench runs at its default of two iterations, as built.
+SMOOTHER_TOP := hbe_smoother_unit_tb
+SMOOTHER_SOURCES := tb/unit/hbe_smoother_unit_tb.sv \
+	$(addprefix $(UNIT_RTL)/,hbe_smoother.sv hbe_iteration.sv hbe_iteration_forward.sv hbe_vertical_pass.sv \
+	hbe_horizontal_pass.sv hbe_blend_step.sv hbe_smoother_coefficient.sv hbe_smoother_code_reader.sv \
+	hbe_port_arbiter.sv hbe_sram_256x256.sv hbe_clock_gate.sv) \
+	$(CELL_MODELS)
+SMOOTHER_TESTS := mixed edge wide slow reset
+
+BENCHES := FRONT PERIPHERY SMOOTHER
+bench_name = $(shell echo $(1) | tr A-Z a-z)
+UNIT_RUNS := $(foreach bench,$(BENCHES),$(foreach test,$($(bench)_TESTS),unit-$(call bench_name,$(bench))-$(test)))
+
+# RUNS
+# The simulator exits 0 on a bench that prints BENCH FAIL, so a run passes only on a zero
+# exit, BENCH PASS as the last line and no failure line before it.
+define unit_run
+.PHONY: unit-$(call bench_name,$(1))-$(2)
+unit-$(call bench_name,$(1))-$(2):
+	@mkdir -p $(UNIT_DIR)
+	$$(if $$(value FOUR_STATE_SIM),,$$(error tools/tools.mk defines no FOUR_STATE_SIM))
+	@log=$(UNIT_DIR)/$(call bench_name,$(1))_$(2).log; \
+	    $$(call FOUR_STATE_SIM,$($(1)_TOP),$(UNIT_SEED)) $($(1)_SOURCES) +test=$(2) > $$$$log 2>&1 \
+	    || { tail -20 $$$$log; echo "unit $(call bench_name,$(1)) $(2): simulator failed"; exit 1; }; \
+	    if [ "$$$$(tail -1 $$$$log)" != "BENCH PASS" ] || grep -q -e "BENCH FAIL" -e "^ERROR" $$$$log; then \
+	        tail -20 $$$$log; echo "unit $(call bench_name,$(1)) $(2): FAIL"; exit 1; \
+	    fi; \
+	    echo "unit $(call bench_name,$(1)) $(2): PASS"
+
+endef
+
+$(foreach bench,$(BENCHES),$(foreach test,$($(bench)_TESTS),$(eval $(call unit_run,$(bench),$(test)))))
+
+# Every run goes ahead whichever fails.
+.PHONY: unit unit-runs
+unit:
+	$(if $(wildcard $(CELL_MODELS)),,$(error cell models not found: $(CELL_MODELS)))
+	@$(MAKE) --no-print-directory -k -f tests/unit/unit.mk unit-runs
+
+unit-runs: $(UNIT_RUNS)
