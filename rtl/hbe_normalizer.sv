@@ -96,12 +96,6 @@ module hbe_normalizer (
     first_division.confidence = rounded_confidence[8] ? 8'd255 : rounded_confidence[7:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (valid[0]) begin
-      stage[2] <= first_division;
-    end
-  end
-
   // QUOTIENT BITS
   always_comb begin
     for (int s = 2; s < STAGES; s++) begin
@@ -109,7 +103,12 @@ module hbe_normalizer (
     end
   end
 
+  // All stages load in this one block. The loop index makes the whole array the target of the
+  // loop, so a second always_ff writing stage[2] would give the array two writers.
   always_ff @(posedge clk) begin
+    if (valid[0]) begin
+      stage[2] <= first_division;
+    end
     for (int s = 3; s < STAGES; s++) begin
       if (valid[s - 2]) begin
         stage[s] <= stage_next[s - 1];
