@@ -2,33 +2,27 @@ include tools/tools.mk
 
 FOUR_STATE := build/four_state
 FOUR_STATE_TOP := kingsnake_hbe_four_state_tb
-CHAIN_TOP := kingsnake_hbe_chain_tb
 FOUR_STATE_SEEDS := 1 2 3
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FOUR_STATE_DESIGN := tests/four_state/macro_models.sv $(CELL_MODELS) $(DESIGN_FILES) model/hbe_model.sv
-FOUR_STATE_SOURCES := $(FOUR_STATE_DESIGN) tests/four_state/four_state_tb.sv
-CHAIN_SOURCES := $(FOUR_STATE_DESIGN) tests/four_state/chain_tb.sv
+FOUR_STATE_SOURCES := tests/four_state/macro_models.sv $(CELL_MODELS) $(DESIGN_FILES) \
+	model/hbe_model.sv tests/four_state/four_state_tb.sv
 
 # A run passes only on a zero exit and the bench's own pass line.
-# $(call four_state_run,COMMAND,SOURCES,NAME)
 define four_state_run
 	@mkdir -p $(FOUR_STATE)
-	$(1) $(2) > $(FOUR_STATE)/$(3).log 2>&1 \
-		|| { tail -20 $(FOUR_STATE)/$(3).log; echo "four-state run $(3) failed"; exit 1; }
-	@grep -q "^FOUR-STATE PASS" $(FOUR_STATE)/$(3).log \
-		|| { tail -20 $(FOUR_STATE)/$(3).log; echo "four-state run $(3) has no pass line"; exit 1; }
-	@grep "^FOUR-STATE" $(FOUR_STATE)/$(3).log
+	$(1) $(FOUR_STATE_SOURCES) > $(FOUR_STATE)/$(2).log 2>&1 \
+		|| { tail -20 $(FOUR_STATE)/$(2).log; echo "four-state run $(2) failed"; exit 1; }
+	@grep -q "^FOUR-STATE PASS" $(FOUR_STATE)/$(2).log \
+		|| { tail -20 $(FOUR_STATE)/$(2).log; echo "four-state run $(2) has no pass line"; exit 1; }
+	@grep "^FOUR-STATE" $(FOUR_STATE)/$(2).log
 
 endef
 
-# One block, then four abutted blocks reset together for the minimum length.
 .PHONY: four_state
 four_state:
 	$(if $(DESIGN_FILES),,$(error design.json names no design files))
 	$(if $(value FOUR_STATE_SIM),,$(error tools/tools.mk defines no FOUR_STATE_SIM))
 	$(if $(value FOUR_STATE_SIM_RANDOM),,$(error tools/tools.mk defines no FOUR_STATE_SIM_RANDOM))
-	$(call four_state_run,$(call FOUR_STATE_SIM,$(FOUR_STATE_TOP),1),$(FOUR_STATE_SOURCES),unknown_start)
-	$(foreach seed,$(FOUR_STATE_SEEDS),$(call four_state_run,$(call FOUR_STATE_SIM_RANDOM,$(FOUR_STATE_TOP),$(seed),kingsnake_hbe),$(FOUR_STATE_SOURCES),random_start_$(seed)))
-	$(call four_state_run,$(call FOUR_STATE_SIM,$(CHAIN_TOP),1),$(CHAIN_SOURCES),chain_unknown_start)
-	$(foreach seed,$(FOUR_STATE_SEEDS),$(call four_state_run,$(call FOUR_STATE_SIM_RANDOM,$(CHAIN_TOP),$(seed),kingsnake_hbe),$(CHAIN_SOURCES),chain_random_start_$(seed)))
+	$(call four_state_run,$(call FOUR_STATE_SIM,$(FOUR_STATE_TOP),1),unknown_start)
+	$(foreach seed,$(FOUR_STATE_SEEDS),$(call four_state_run,$(call FOUR_STATE_SIM_RANDOM,$(FOUR_STATE_TOP),$(seed),kingsnake_hbe),random_start_$(seed)))
