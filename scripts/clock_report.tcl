@@ -4,12 +4,14 @@ set corners {slow SS fast FF}
 set failures {}
 
 # LIBRARIES
+# The kit holds a second SIMPLE RVT FF library (250407), so the sets are named as the flow reads them.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 define_corners {*}[dict keys $corners]
 dict for {corner tag} $corners {
   foreach vt {LVT RVT SLVT} {
-    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*]] {
-      read_liberty -corner $corner $lib
+    foreach group {SEQ:220123 INVBUF:220122 SIMPLE:211120 AO:211120 OA:211120} {
+      lassign [split $group :] name stamp
+      read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${name}_${vt}_${tag}_nldm_${stamp}.lib*]
     }
   }
   read_liberty -corner $corner $lib_dir/fakeram7_256x256.lib

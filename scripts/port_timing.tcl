@@ -8,10 +8,12 @@ if { [info exists ::env(PORT_MODEL)] } {
   read_verilog $::env(PORT_WRAPPER)
   link_design kingsnake_hbe_wrapper
 } else {
+  # The kit holds a second SIMPLE RVT FF library (250407), so the sets are named as the flow reads them.
   set lib_dir $platform/lib/NLDM
   foreach vt {LVT RVT SLVT} {
-    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
-      read_liberty $lib
+    foreach group {SEQ:220123 INVBUF:220122 SIMPLE:211120 AO:211120 OA:211120} {
+      lassign [split $group :] name stamp
+      read_liberty [glob $lib_dir/asap7sc7p5t_${name}_${vt}_${corner}_nldm_${stamp}.lib*]
     }
   }
   read_liberty $lib_dir/fakeram7_256x256.lib
