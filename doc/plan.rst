@@ -16,8 +16,10 @@ interface specification, and where the two documents differ, the interface
 specification holds.
 
 Measured figures in this plan come from the first whole sign-off
-(``make signoff``) unless another run is named. The earlier runs are recorded
-in the layout runs and the synthesis record.
+(``make signoff``) unless another run is named. The second whole sign-off,
+which wrote ``runs/signoff.csv``, ran on the same layout and gave the same
+figures. The earlier runs are recorded in the layout runs and the synthesis
+record.
 
 Data flow
 ---------
@@ -759,14 +761,18 @@ holds the clock-pin slew to 60 ps at the typical corner.
      - 25 ps
      - first whole sign-off
    * - insertion to every sink at SS, own clock report
-     - 229.9 to 266.9 ps, skew 37.0 ps
-     - R6, on sign-off's parasitics
+     - 251.7 to 301.5 ps, skew 49.8 ps
+     - final layout, on the parasitics of the second whole sign-off
    * - insertion to every sink at FF, own clock report
-     - 139.4 to 172.8 ps, skew 33.4 ps
-     - R6, on sign-off's parasitics
+     - 153.9 to 183.4 ps, skew 29.5 ps
+     - final layout, on the parasitics of the second whole sign-off
 
-The own clock report did not run in the first whole sign-off, so its every-sink
-figures are those of R6. The SRAM clock pins are still among the latest sinks.
+The own clock report did not run in the first whole sign-off. The figures
+above come from ``make clock-report`` on the final layout after the second
+whole sign-off, over 11,338 sinks. The SRAM clock pins are the latest sinks at
+SS, up to 301.5 ps at iteration 1's ``u_forward``, and they cost hold buffers
+at the SRAM inputs. The extraction has one set of rules for both corners, so
+the fast figures use the same wires as the slow ones.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -855,8 +861,8 @@ Estimates and measured figures
      - first whole sign-off
    * - insertion to every sink at SS
      - 280 to 360 ps, within 80 ps
-     - 229.9 to 266.9 ps, skew 37.0 ps
-     - R6
+     - 251.7 to 301.5 ps, skew 49.8 ps
+     - own clock report on the final layout
    * - worst setup and hold slack
      - not estimated
      - +30.9 ps at SS, +7.9 ps at FF
