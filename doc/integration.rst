@@ -82,7 +82,8 @@ own instance, not from the clock pin.
   boundary hops at the fast corner with its own clock arrivals.
 * The four instances are identical, with at most 350 ps of insertion delay and
   80 ps of skew inside. In the first whole sign-off the clock latency was
-  268 ps at SS with 16 ps of skew. A chip tree that brings ``clk`` to the four
+  268 ps at SS with 16 ps of skew. Over every sink the own clock report gave
+  251.7 to 301.5 ps at SS and 153.9 to 183.4 ps at FF on the final layout. A chip tree that brings ``clk`` to the four
   clock pins at equal times aligns them up to on-chip variation.
 * The insertion delay cap also lets the chip balance the instances against
   its own pipelines.
