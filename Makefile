@@ -199,8 +199,9 @@ slvt-share:
 	tail -1 $(FLOW_RESULTS)/vt_share.rpt
 
 # CONTINUOUS INTEGRATION
-# The function checks and the layout checks both run, whichever fails first.
-CI_CHECKS ?= lock,design,bench,mutants
+# The function checks and the layout checks both run, whichever fails first. Coverage is
+# judged from RTL freeze on.
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_NETLIST := $(CURDIR)/$(CI_DIR)/synth/$(DESIGN).v
 CI_ODB := $(CI_RESULTS)/3_3_place_gp.odb
 
