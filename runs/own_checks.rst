@@ -38,6 +38,15 @@ The bad inputs were temporary copies and are not kept.
      - a synthesized netlist with one XOR2 swapped for XNOR2
      - exit 1, not equivalent, the swapped gate named first among the
        suspects
+   * - view check (``make check-views``)
+     - the SS model with the rising setup of ``rst_n`` at zero slew raised
+       by 12 ps
+     - exit 1, ``FAIL: rst_n rise setup or latest: model 37.88 ps, block
+       25.88 ps (+12.00)``
+   * - view check (``make check-views``)
+     - the FF model against the SS block
+     - exit 1, 1,020 of the 1,052 values more than 10 ps apart
 
 The placed-database cases were made on a scratch layout of a small stand-in
 netlist; the scan shift cases on the first placed netlist of the full design.
+The view check cases used the block tables of R7 on sign-off's parasitics.
