@@ -135,6 +135,11 @@ check-pins:
 	python3 scripts/check_pins.py $(FLOW_RESULTS)/6_final.def
 	python3 scripts/check_pins.py $(VIEWS)/$(DESIGN).lef
 
+# The views with both acceptance checks.
+.PHONY: handoff
+handoff: views
+	$(MAKE) --no-print-directory -k check-views check-pins
+
 # LAYOUT PICTURE
 # The viewer's image is cut down to opaque RGB, so that doc/layout.png stays near 600 px and
 # below 300 kB.
@@ -177,16 +182,17 @@ scan-shift: $(STAMPS)/final.done
 	$(call scan_shift,$(FLOW_RESULTS)/6_final.v,$(FLOW_WORK)/reports/asap7/$(DESIGN)/base/scan_chains.rpt,build/scan_shift)
 
 # SIGN-OFF
-# The sign-off command, then the project's own checks of what it does not measure. The own
-# checks run whatever the verdict, and the clock report reads the parasitics that the command
-# has just extracted, so it comes after it. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The sign-off command, then the project's own checks of what it does not measure and the
+# hand-off views with their checks. These run whatever the verdict, and the clock report and
+# the views read the parasitics that the command has just extracted, so they come after it.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-command clock-report slvt-share four-state
 signoff: $(STAMPS)/final.done
 	status=0; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
-	$(MAKE) --no-print-directory -k scan-shift clock-report slvt-share four-state || status=1; \
+	$(MAKE) --no-print-directory -k scan-shift clock-report slvt-share four-state handoff || status=1; \
 	exit $$status
 
 signoff-command:
