@@ -121,10 +121,28 @@ miss the 10 ps margin. Area is the design area without fill.
      - 0
      - 28,174
      - :doc:`scan_outputs`
+   * - R7
+     - RTL at freeze (40,732 cells), first whole sign-off
+     - sign-off PASS
+     - 0 (worst +30.9)
+     - 0
+     - 0 (worst +7.9)
+     - 4
+     - 0
+     - 28,221
+     - :doc:`first_signoff`
+
+R7 takes the netlist of the RTL at freeze instead, and its slack and hold are
+sign-off's, at SS and FF, on extracted parasitics.
 
 Overflow is the count of global-route edges over the adjusted capacity. In G1,
-R1, R2, R3 and R5 those edges still had free tracks. R5 and R6 went through
-part of sign-off, as their record says. No run has been through all of it.
+R1, R2, R3, R5 and R7 those edges still had free tracks. R5 and R6 went through
+part of sign-off, as their record says. R7 went through all of it, on commits
+b6d8587, 2470ecc and 3772fbe, and the figures of 2470ecc stand in
+``runs/signoff.csv``.
+
+The synthesis runs have their own record (:doc:`synthesis`), and the
+iteration count its own (:doc:`iteration_count`).
 
 The own layout checks were each seen to fail on a broken layout
 (:doc:`own_checks`).
