@@ -188,11 +188,11 @@ scan-shift: $(STAMPS)/final.done
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-command clock-report slvt-share four-state
+.PHONY: signoff-command clock-report slvt-share four-state chain
 signoff: $(STAMPS)/final.done
 	status=0; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
-	$(MAKE) --no-print-directory -k scan-shift clock-report slvt-share four-state handoff || status=1; \
+	$(MAKE) --no-print-directory -k scan-shift clock-report slvt-share four-state chain handoff || status=1; \
 	exit $$status
 
 signoff-command:
@@ -205,6 +205,9 @@ clock-report:
 
 four-state:
 	$(MAKE) --no-print-directory -f tests/four_state/four_state.mk four_state
+
+chain:
+	$(MAKE) --no-print-directory -f tests/chain/chain.mk chain
 
 slvt-share:
 	python3 scripts/vt_share.py --depth 3 $(FLOW_RESULTS)/6_final.v > $(FLOW_RESULTS)/vt_share.rpt \
