@@ -93,8 +93,8 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum
 # HAND-OFF VIEWS
 # The timing models are written from the func SDC without its drivers, because a driver on
 # clk would be counted into every arc. Each corner has a session of its own. They read the
-# parasitics that sign-off extracted, which is also the SPEF handed off; with the flow's own
-# SPEF the lane inputs came out up to 9.9 ps away from sign-off's timing. Run make signoff first.
+# parasitics that sign-off extracted, which is also the SPEF handed off, because with the
+# flow's own SPEF the lane inputs came out up to 9.9 ps away from sign-off's timing.
 views: $(STAMPS)/final.done
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
