@@ -11,9 +11,11 @@ interface specification except R10.
 
 Each row names the testbench run (by its ``+test=`` plusarg) or the flow and
 sign-off run that covers it. The result is that of the design at RTL freeze
-in the first whole sign-off (``make signoff``) unless another run is named.
-All 11 bench runs passed there, on the RTL and on the synthesized and final
-netlists.
+in the last whole sign-off (``make signoff`` on layout run R7 of
+``runs/index.rst``)
+unless another run is named. All 11 bench runs passed there, on the RTL and
+on the synthesized and final netlists, with the reset run started from a
+random state.
 
 .. list-table::
    :header-rows: 1
@@ -156,12 +158,15 @@ netlists.
        unreset registers of three upstream instances, whose random words
        arrived after its reset had ended.
      - high
-     - Reset lasts at least 8 cycles on all four instances, with lane 0 of
-       the westmost instance idle.
-     - ``test=reset`` (minimum length from a random start state), the
-       four-state simulation
+     - Reset lasts at least 8 cycles on all four instances together, with
+       every west lane of the westmost instance idle.
+     - ``test=reset`` (minimum length from a random start state), and the
+       chain simulation of four abutted instances (``make chain``), which
+       alone can show the upstream registers
      - pass, ``test=reset`` at minimum length from a random start, and the
-       four-state simulation
+       chain simulation from random starts (seeds 1 to 5, and 6 to 30 once).
+       The chain simulation fails, as it must, with a 2-cycle reset or with
+       words on the west lanes during reset.
    * - S4
      - A 505 ps lane output delay counted from the clock pin leaves about
        6 ps inside after 350 ps of insertion delay.
