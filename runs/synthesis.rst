@@ -37,7 +37,8 @@ Runs
      - 8.9%
 
 S1 is the netlist that sized the core and that the layout runs P1 onwards take.
-The eight macros are 19,607 um2 of the area, so the standard cells come to
+The eight macros are 19,607 um2 of the area by their Liberty area (19,902 um2
+by their LEF outlines), so the standard cells come to
 about 6,400 um2, close to the plan's 6,000. The flops are about twice the plan's
 6,000. In S2 the smoother holds 6,558 of them, the row store 1,898 and the
 configuration registers 1,395.
@@ -90,7 +91,14 @@ proof are worth knowing:
   about register names. The sign-off netlist check pairs them.
 - The reference holds one x (``x Const in kingsnake_hbe`` in
   ``reference.findings``), so the job lets the netlist take any value there
-  (``golden_x: dont_care``). We have not found which RTL line makes it.
+  (``golden_x: dont_care``). It comes from the ``frames_in_flight`` update in
+  ``rtl/hbe_sequencer.sv``, whose two arms (a frame start without its last
+  result, a last result without a frame start) exclude each other, so the
+  parallel mux gets an x default. That default is chosen only when neither
+  arm is taken, and then the register's load enable is low, so the x reaches
+  no register. The job passed with ``golden_x: free`` on a netlist of the
+  frozen RTL as well (exit 0), and a copy of the reference with that enable
+  forced high failed with ``free``, so the free setting does test the x.
 
 The sign-off command's own netlist checks ran on the same placed netlist (its
 DEF standing in for the final layout): ``signoff run --only
