@@ -89,16 +89,16 @@ proof are worth knowing:
 
 - Registers are matched freely, not one to one, so the proof says nothing
   about register names. The sign-off netlist check pairs them.
-- The reference holds one x (``x Const in kingsnake_hbe`` in
-  ``reference.findings``), so the job lets the netlist take any value there
-  (``golden_x: dont_care``). It comes from the ``frames_in_flight`` update in
-  ``rtl/hbe_sequencer.sv``, whose two arms (a frame start without its last
-  result, a last result without a frame start) exclude each other, so the
-  parallel mux gets an x default. That default is chosen only when neither
-  arm is taken, and then the register's load enable is low, so the x reaches
-  no register. The job passed with ``golden_x: free`` on a netlist of the
-  frozen RTL as well (exit 0), and a copy of the reference with that enable
-  forced high failed with ``free``, so the free setting does test the x.
+- The reference holds one constant x in the top, so the equivalence job
+  lets the netlist take any value there. It comes from the
+  ``frames_in_flight`` update in ``rtl/hbe_sequencer.sv``, whose two arms (a
+  frame start without its last result, a last result without a frame start)
+  exclude each other, so the parallel mux gets an x default. That default is
+  chosen only when neither arm is taken, and then the register's load enable
+  is low, so the x reaches no register. The job also passed with the x taken
+  as a free input on a netlist of the frozen RTL, and a copy of the reference
+  with that enable forced high failed that way, so the free setting does test
+  the x. The job's settings are in ``tools/``.
 
 The sign-off command's own netlist checks ran on the same placed netlist (its
 DEF standing in for the final layout): ``signoff run --only
