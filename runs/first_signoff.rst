@@ -11,12 +11,15 @@ they are estimates.
 Runs
 ----
 
-We ran the whole sign-off three times on the same layout:
+We ran the whole sign-off four times on the same layout:
 
 * run 1 on b6d8587, by ``make signoff``
 * run 2 on 2470ecc, by ``make signoff SIGNOFF_FLAGS=--record``, which wrote
   ``runs/signoff.csv``
 * run 3 on 3772fbe, by ``make signoff``, with the IR drop fed from the bumps
+* run 4 on f7cea73, by ``make signoff`` in a fresh clone with an empty
+  ``build/``, which made synthesis and the layout anew and then ran the
+  sign-off, the own checks, the views and both acceptance checks
 
 Run 1 failed only the record check, because ``runs/signoff.csv`` did not exist
 yet::
@@ -89,6 +92,15 @@ and the record check compared its figures with those of run 2::
   SIGNOFF PASS kingsnake_hbe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Its own checks passed with the same lines as in run 2.
+
+Run 4 rebuilt the final netlist bit for bit (the same SHA-256 as the layout of
+runs 1 to 3), gave the same figures and verdict as run 3, and passed every
+own check, the four-instance bench, the view check and the pin check. It took
+1,606 s from the clone to the last check::
+
+  SIGNOFF PASS kingsnake_hbe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  check_views: PASS within 10 ps
+  check_pins: PASS, 140 pairs match in layer and offset
 
 Before and after
 ----------------

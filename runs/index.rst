@@ -138,8 +138,8 @@ sign-off's, at SS and FF, on extracted parasitics.
 Overflow is the count of global-route edges over the adjusted capacity. In G1,
 R1, R2, R3, R5 and R7 those edges still had free tracks. R5 and R6 went through
 part of sign-off, as their record says. R7 went through all of it, on commits
-b6d8587, 2470ecc and 3772fbe, and the figures of 2470ecc stand in
-``runs/signoff.csv``.
+b6d8587, 2470ecc, 3772fbe and f7cea73 (the last from a fresh clone), and the
+figures of 2470ecc stand in ``runs/signoff.csv``.
 
 The synthesis runs have their own record (:doc:`synthesis`), and the
 iteration count its own (:doc:`iteration_count`).
