@@ -4,6 +4,8 @@ TOOL_COMMANDS = gatesyn laypnr eqcheck poppy
 # SYNTHESIS
 # $(SYNTHESIZE) OUT_DIR [FILE_LIST]
 SYNTHESIZE = gatesyn tools/synth.tcl
+# The cell count, estimated slack and self-check lines of a synthesis log: $(SYNTH_SUMMARY) LOG
+SYNTH_SUMMARY = grep -h "FLOW-040\|PROOF-001"
 
 # EQUIVALENCE
 # $(PROVE_EQUAL) SYNTH_DIR NETLIST WORK_DIR [scan]
