@@ -66,7 +66,7 @@ $(eval $(call stage_sum,final,$(STAMPS)/route.done,$(STAMPS)/route.sum $(FINAL_H
 synth: $(STAMPS)/synth.done
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 	$(SYNTHESIZE) $(SYNTH_DIR) $(RTL_LIST) > $(SYNTH_DIR).log 2>&1 || { tail -20 $(SYNTH_DIR).log; exit 1; }
-	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR).log
+	$(SYNTH_SUMMARY) $(SYNTH_DIR).log
 	python3 scripts/vt_share.py --depth 3 $(SYNTH_DIR)/$(DESIGN).v > $(SYNTH_DIR)/vt_share.rpt || { cat $(SYNTH_DIR)/vt_share.rpt; exit 1; }
 	tail -1 $(SYNTH_DIR)/vt_share.rpt
 	touch $@
@@ -230,7 +230,12 @@ check-tools:
 ci: check-tools
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
-	$(MAKE) --no-print-directory -k ci-function ci-layout
+	$(MAKE) --no-print-directory -k ci-function ci-layout unit
+
+# UNIT BENCHES
+.PHONY: unit
+unit:
+	$(MAKE) --no-print-directory -f tests/unit/unit.mk unit UNIT_DIR=$(CI_DIR)/unit
 
 ci-function:
 	mkdir -p $(CI_DIR)
