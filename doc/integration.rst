@@ -130,16 +130,21 @@ difference between the chip-level limit and the block's figure.
 .. list-table::
    :header-rows: 1
 
-   * - Figure, first whole sign-off, TT
+   * - Figure, whole sign-off on a fresh clone, TT
      - Value
    * - power on the workload
      - 64.2 mW, 47.4 mW of it in the SRAMs
-   * - worst static drop, fed at the M9 pins
+   * - worst static drop, fed from bumps on M9
+     - 2.61 mV (0.37%), VDD 2.58 mV and VSS 2.61 mV
+   * - worst static drop, fed at every M9 pin
      - 1.66 mV (0.24%)
 
 Both figures are estimates, because the SRAM power is only what its Liberty
-view and the figures above give. With the supplies fed at every M9 strap, the
-block leaves nearly all of the 2% to the chip grid.
+view and the figures above give. The sign-off figure takes bump feed points
+on the M9 straps, 16 um pads on a 25 um checkerboard, 50 um apart on each
+rail (``make bump-sources`` writes them from the final layout). A chip whose
+bumps stand farther apart, or off the block, must add the drop of its own
+grid to these figures.
 
 Views
 -----
@@ -156,8 +161,9 @@ Views
      - setup and hold of every input and clock-to-output of every output
        against ``clk``, with the clock tree's insertion delay inside the arcs
    * - netlist, SPEF, SDC
-     - the routed flat netlist, parasitics for each corner, and the
-       constraints of the ``func`` and ``shift`` modes
+     - the routed flat netlist, one SPEF from sign-off's extraction (ASAP7
+       has one RC set, so it serves every corner), and the constraints of
+       the ``func`` and ``shift`` modes
    * - GDS
      - the full layout of the block
 
@@ -176,3 +182,10 @@ block on sign-off's parasitics. On the final layout every setup, hold and
 output delay of the lane, result and reset ports agreed within 0.73 ps at SS,
 0.43 ps at TT and 0.33 ps at FF. ``make check-pins`` found all 140 pairs
 matched in the final DEF and in the LEF abstract.
+
+The Liberty models keep the 5% on-chip variation in their setup and hold
+values but not in their output delays. A chip that times the block without
+a 5% late derate on the instance sees its outputs about 5% early (at SS,
+``res_error`` at 417.8 ps without the derate against 439.6 ps in the block's
+own timing), so the chip must derate the instance as the block's sign-off
+does.
