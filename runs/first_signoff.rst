@@ -11,7 +11,7 @@ they are estimates.
 Runs
 ----
 
-We ran the whole sign-off four times on the same layout:
+We ran the whole sign-off five times on the same layout:
 
 * run 1 on b6d8587, by ``make signoff``
 * run 2 on 2470ecc, by ``make signoff SIGNOFF_FLAGS=--record``, which wrote
@@ -20,6 +20,13 @@ We ran the whole sign-off four times on the same layout:
 * run 4 on f7cea73, by ``make signoff`` in a fresh clone with an empty
   ``build/``, which made synthesis and the layout anew and then ran the
   sign-off, the own checks, the views and both acceptance checks
+* run 5 on f4dac4e, again in a fresh clone with an empty ``build/``, after
+  the last changes to the make files (the unit benches in CI, the synthesis
+  summary from the make include). It rebuilt the same layout and ended
+  ``SIGNOFF PASS kingsnake_hbe: 30 passed; not applicable: frozen, antenna,
+  rebuilt, levels``, with the same figures, the record check passing (15 of
+  15), and every own check after it passing (scan shift, clock report,
+  SLVT count, four-state, chain, views and pin match)
 
 Run 1 failed only the record check, because ``runs/signoff.csv`` did not exist
 yet::
