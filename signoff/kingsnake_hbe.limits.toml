@@ -48,3 +48,7 @@ input_ns = [0.0, 0.445]
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 50105
