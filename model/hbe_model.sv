@@ -1,7 +1,10 @@
 package hbe_model;
 
   // BUILD
-  localparam int ITERATIONS = 2;
+`ifndef HBE_ITERATIONS
+`define HBE_ITERATIONS 2
+`endif
+  localparam int ITERATIONS = `HBE_ITERATIONS;   // smoother iterations, 1 to 3
   localparam int ERROR_DELAY = 8;                // cycles from an offending word to res_error
   localparam int IDLE_MARGIN = 8;                // a start this far before the last result is not idle
 

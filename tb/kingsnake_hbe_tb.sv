@@ -1045,7 +1045,9 @@ module kingsnake_hbe_tb;
   logic scan_en;
   logic test_mode;
 
-  kingsnake_hbe dut (
+  kingsnake_hbe #(
+    .ITERATIONS(ITERATIONS)
+  ) dut (
     .clk(clk),
     .rst_n(rst_n),
     .lane_in_data(lane_in_data),
