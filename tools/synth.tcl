@@ -1,6 +1,6 @@
 set out [file normalize [lindex $argv 0]]
 set file_list [lindex $argv 1]
-if {$out eq ""} { error "usage: gatesyn tools/synth.tcl OUT_DIR \[FILE_LIST\]" }
+if {$out eq ""} { error "usage: gatesyn tools/synth.tcl OUT_DIR \[FILE_LIST\] \[NAME=VALUE ...\]" }
 file mkdir $out
 
 set_thread_count 4
@@ -41,7 +41,13 @@ if {[file exists $file_list]} {
 } else {
     set sources [lmap source [lsort [glob rtl/*.sv]] { file normalize $source }]
 }
-read_rtl -top kingsnake_hbe {*}$sources
+# Parameters of the top after the file list, such as ITERATIONS=3
+set parameters {}
+foreach parameter [lrange $argv 2 end] {
+    if {![regexp {^\w+=\S+$} $parameter]} { error "parameter not NAME=VALUE: $parameter" }
+    lappend parameters -parameter $parameter
+}
+read_rtl -top kingsnake_hbe {*}$parameters {*}$sources
 set handle [open $out/sources.txt w]
 puts $handle [join $sources \n]
 close $handle
