@@ -811,6 +811,34 @@ Cells, threshold voltage and macro count
 * The macro count is 3 + 1 + 2K, which is 8 at K = 2. An iteration count of 1
   or 3 would give 6 or 10 macros and a new floorplan (iteration count record).
 
+Synthesis of the whole block at each accepted count gave the sizes below
+(iteration range record). Cells and area include the macros. No layout is made
+at 1 or 3 iterations in this release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - K
+     - Cells
+     - Registers
+     - Area (um2)
+     - Macros
+   * - 1
+     - 29,575
+     - 8,289
+     - 18,705
+     - 6
+   * - 2
+     - 40,732
+     - 11,330
+     - 26,021
+     - 8
+   * - 3
+     - 52,963
+     - 14,368
+     - 33,335
+     - 10
+
 Throughput
 ~~~~~~~~~~
 
