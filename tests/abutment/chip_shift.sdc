@@ -1,0 +1,54 @@
+# CLOCK
+# The chip's clock net is taken as ideal, with one port for the clk pin of each instance, all on
+# one clock. A source latency on one port then moves exactly one instance.
+create_clock -name clk -period 10000 [get_ports {clk_0 clk_1 clk_2 clk_3}]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# DERATES
+# The Liberty model keeps the 5% in its setup and hold values but not in its delays, so the cell
+# derate below also applies to the model's clock-to-output arcs.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM models are characterized at the typical corner only, so they get 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram7_256x32}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram7_256x32}]
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {rst_n scan_en test_mode lane_in_* scan_in*}]
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+# The block counts its budgets from the mean clock arrival at its own registers, and every clk
+# pin sees the edge at 0 ps, so the chip's ports add that arrival to the block's figures. The flat
+# run measures it. The model run has no registers and is given the flat run's value.
+source /opt/signoff/sdc.tcl
+if {[info exists ::block_clock_arrival]} {
+  set ::chip_clock_arrival $::block_clock_arrival
+} else {
+  set ::chip_clock_arrival [mean_clock_arrival clk]
+}
+set arrival $::chip_clock_arrival
+if {$arrival <= 0} {
+  error "chip SDC: no register clock arrival to count the port budgets from"
+}
+
+# Lanes and scan, west of instance 0 and east of instance 3
+set west_inputs [get_ports {lane_in_data[*] lane_in_valid[*] scan_in[*]}]
+set east_outputs [get_ports {lane_out_data[*] lane_out_valid[*] scan_out[*]}]
+set_input_delay -clock clk -max [expr {505 + $arrival}] $west_inputs
+set_input_delay -clock clk -min $arrival $west_inputs
+set_output_delay -clock clk -max [expr {505 - $arrival}] $east_outputs
+set_output_delay -clock clk -min [expr {-$arrival}] $east_outputs
+
+# Reset to all four, results of all four
+set_input_delay -clock clk -max [expr {445 + $arrival}] [get_ports rst_n]
+set_input_delay -clock clk -min $arrival [get_ports rst_n]
+set_output_delay -clock clk -max [expr {445 - $arrival}] [get_ports res_*]
+set_output_delay -clock clk -min [expr {-$arrival}] [get_ports res_*]
