@@ -30,7 +30,8 @@
            "seconds": 40, "timescale": "1ns/1ps",
            "plusargs": ["+test=workload", "+test=narrow", "+test=gaps", "+test=config", "+test=errors",
                         "+test=reset +verilator+rand+reset+2", "+test=edges", "+test=drain_start", "+test=phases",
-                        "+test=mixed +seed=1", "+test=mixed +seed=2"]},
+                        "+test=mixed +seed=1", "+test=mixed +seed=2",
+                        "+test=narrow +verilator+rand+reset+0"]},
  "spec": "doc/interface.rst", "model": "model/hbe_model.sv",
  "macros": ["fakeram7_256x256", "fakeram7_256x32"], "platform": "asap7",
  "flow": {"config": "flow/config.mk", "sdc": ["constraints/kingsnake_hbe_flow.sdc"]},
