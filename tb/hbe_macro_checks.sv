@@ -1,0 +1,81 @@
+`timescale 1ns / 1ps
+
+// FLAG MACRO
+// The writer of u_flags has one word in flight. It reads the word at its first column, holds
+// it while the word completes, and writes it back before it reads the next word. Every write
+// to an address therefore follows a read of that address since the write before it. The row
+// dilation reads the same words, so a read by it can also satisfy the check.
+module hbe_flag_macro_check (
+  input logic       clk,
+  input logic       ce_in,
+  input logic       we_in,
+  input logic [7:0] addr_in
+);
+
+  logic [255:0] read_since_write;
+
+  always @(posedge clk) begin
+    if (!kingsnake_hbe_tb.rst_n) begin
+      read_since_write <= '0;
+    end else if (ce_in && !we_in) begin
+      read_since_write[addr_in] <= 1'b1;
+    end else if (ce_in && we_in) begin
+      assert (read_since_write[addr_in])
+        else $error("u_flags word %0d written without a read of it since the last write", addr_in);
+      read_since_write <= '0;
+    end
+  end
+
+endmodule
+
+// FORWARD MACRO
+// A row writes each of its words once, when the word is complete, and never its last word.
+// The next row starts in that last word and walks back, so two writes in a row never go to
+// the same word. The check only arms in the u_forward instances.
+// A new width takes effect only while the block is idle, and the first write of the next
+// frame can then hit the last word of the frame before. The drain keeps the macro free of
+// writes for far longer than 32 cycles, so the last word is forgotten after 32 quiet cycles.
+module hbe_forward_macro_check (
+  input logic       clk,
+  input logic       ce_in,
+  input logic       we_in,
+  input logic [7:0] addr_in
+);
+
+  bit         armed;
+  logic       written;
+  logic [7:0] last_address;
+  int         quiet_cycles;
+
+  initial armed = 0;
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    for (int i = 0; i + 9 <= path.len(); i++)
+      if (path.substr(i, i + 8) == "u_forward") armed = 1;
+  end
+
+  always @(posedge clk) begin
+    if (!kingsnake_hbe_tb.rst_n) begin
+      written <= 1'b0;
+      quiet_cycles <= 0;
+    end else if (armed && ce_in && we_in) begin
+      assert (!written || addr_in != last_address)
+        else $error("u_forward word %0d written twice in a row", addr_in);
+      written <= 1'b1;
+      last_address <= addr_in;
+      quiet_cycles <= 0;
+    end else if (quiet_cycles < 32) begin
+      quiet_cycles <= quiet_cycles + 1;
+    end else begin
+      written <= 1'b0;
+    end
+  end
+
+endmodule
+
+// BINDS
+// The block bench may not reach inside the design, so this file stays out of the bench that
+// sign-off runs and is compiled only into own runs of the block bench.
+bind fakeram7_256x32 hbe_flag_macro_check u_flag_check (.*);
+bind fakeram7_256x256 hbe_forward_macro_check u_forward_check (.*);
