@@ -1,5 +1,3 @@
-"""Judges the chip timing tables of the abutted instances and prints their slacks."""
-
 import csv
 import sys
 

@@ -1,5 +1,3 @@
-"""Writes the chip netlist of four abutted kingsnake_hbe instances, west to east."""
-
 import re
 import sys
 

@@ -1,10 +1,7 @@
-"""Splits the block's SPEF for the chip: the block's own nets, read once per instance, and
-one SPEF of the chip's nets, each joined through the instance pins it crosses."""
-
 import re
 import sys
 
-from chip_netlist import INSTANCES, chip_net
+from chip_netlist import EAST, INSTANCES, WEST, chip_net
 
 PORT = re.compile(r"^(\w+)(\[\d+\])?$")
 
@@ -92,10 +89,16 @@ def join(chip, pieces, names, chip_ports):
     return text + ["*END\n\n"]
 
 
+def header_design(header):
+    for line in header:
+        if line.startswith("*DESIGN "):
+            return line.split('"')[1]
+    sys.exit("chip_spef: the block SPEF has no *DESIGN line")
+
+
 def main():
     block, inner, chip = sys.argv[1:4]
     header, names, ports = read_nets(block, inner)
-    directions = {"I": "I", "O": "O"}
     pieces, chip_ports = {}, {}
     for port, (number, lines) in ports.items():
         match = PORT.match(port)
@@ -105,9 +108,9 @@ def main():
         direction = [fields[2] for fields in map(str.split, lines) if fields[:1] == ["*P"]][0]
         for k in range(INSTANCES):
             name = chip_net(k, base)
-            # A chip net named as the block port it comes from is a chip port.
-            if name == base or name.startswith("clk_") or re.match(r"res_\w+_%d$" % k, name):
-                chip_ports[name + bit] = directions[direction]
+            # Every net but an abutment is on a port of the chip.
+            if not ((base in WEST and k > 0) or (base in EAST and k < INSTANCES - 1)):
+                chip_ports[name + bit] = direction
             pieces.setdefault(name + bit, []).append((k, number, port, lines))
     with open(chip, "w") as out:
         for line in header:
@@ -120,13 +123,6 @@ def main():
         for name in sorted(pieces):
             out.writelines(join(name, pieces[name], names, chip_ports))
     print("chip_spef: %d chip nets from %d port nets of the block" % (len(pieces), len(ports)))
-
-
-def header_design(header):
-    for line in header:
-        if line.startswith("*DESIGN "):
-            return line.split('"')[1]
-    sys.exit("chip_spef: the block SPEF has no *DESIGN line")
 
 
 if __name__ == "__main__":
