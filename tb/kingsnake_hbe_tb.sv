@@ -1045,14 +1045,7 @@ module kingsnake_hbe_tb;
   logic scan_en;
   logic test_mode;
 
-  // A netlist has no parameter, so the count is passed only when a size is asked for.
-`ifdef HBE_ITERATIONS
-  kingsnake_hbe #(
-    .ITERATIONS(ITERATIONS)
-  ) dut (
-`else
   kingsnake_hbe dut (
-`endif
     .clk(clk),
     .rst_n(rst_n),
     .lane_in_data(lane_in_data),

@@ -10,8 +10,10 @@ BENCH_TOP := kingsnake_hbe_tb
 
 # The count reaches the model and the design through a define file read ahead of the model.
 define_file = $(ITERATIONS_DIR)/$(1)/iterations.svh
+bench_copy = $(ITERATIONS_DIR)/$(1)/kingsnake_hbe_tb.sv
 iteration_sources = $(call define_file,$(1)) tests/four_state/macro_models.sv $(CELL_MODELS) \
-	$(DESIGN_FILES) $(BENCH_FILES) tests/iterations/iterations_report.sv
+	$(DESIGN_FILES) $(patsubst tb/kingsnake_hbe_tb.sv,$(call bench_copy,$(1)),$(BENCH_FILES)) \
+	tests/iterations/iterations_report.sv
 
 # RUNS
 # Every test of the block bench, mixed at two seeds. The runs take about half a minute a size.
@@ -28,7 +30,7 @@ ITERATION_MISSES := iterations-1-config
 # failure line before it.
 define iteration_run
 .PHONY: iterations-$(1)-$(2)
-iterations-$(1)-$(2): $(call define_file,$(1))
+iterations-$(1)-$(2): $(call define_file,$(1)) $(call bench_copy,$(1))
 	$$(if $$(value FOUR_STATE_SIM),,$$(error tools/tools.mk defines no FOUR_STATE_SIM))
 	@log=$(ITERATIONS_DIR)/$(1)/$(2).log; \
 	    $$(call FOUR_STATE_SIM,$(BENCH_TOP),$(ITERATIONS_SEED)) $(call iteration_sources,$(1)) \
@@ -48,6 +50,15 @@ $(ITERATIONS_DIR)/%/iterations.svh: FORCE
 	@mkdir -p $(@D)
 	@echo '`define HBE_ITERATIONS $*' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The sign-off bench may not set the design's parameters, so each size runs a copy of the bench
+# whose design instance takes the model's count.
+$(ITERATIONS_DIR)/%/kingsnake_hbe_tb.sv: tb/kingsnake_hbe_tb.sv
+	@mkdir -p $(@D)
+	@sed 's/^\( *\)kingsnake_hbe dut (/\1kingsnake_hbe #(.ITERATIONS(ITERATIONS)) dut (/' $< > $@.new
+	@[ "$$(grep -c '^ *kingsnake_hbe #(.ITERATIONS(ITERATIONS)) dut ($$' $@.new)" -eq 1 ] \
+	    || { rm $@.new; echo "iterations: no single design instance found in $<"; exit 1; }
+	@mv $@.new $@
 
 $(foreach count,$(ITERATION_COUNTS),$(foreach test,$(ITERATION_TESTS),$(eval $(call iteration_run,$(count),$(test)))))
 
