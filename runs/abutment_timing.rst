@@ -9,7 +9,7 @@ eight chains run through the three abutments. ``rst_n``, ``scan_en`` and
 reads the east pins of instance 3 and the ``res_*`` ports of every instance.
 ``tests/abutment/chip_netlist.py`` writes the netlist from the block's ports.
 
-We ran ``make -f tests/abutment/abutment.mk abutment`` on commit 03dd69a, once
+We ran ``make -f tests/abutment/abutment.mk abutment`` on commit d51652b, once
 with the make variables set to a frozen copy of the signed-off layout (its
 final netlist, sign-off's SS and FF parasitics and the hand-off views), and
 once on the default paths under ``build/``. Both gave the same report, and the
