@@ -631,7 +631,7 @@ class hbe_bench;
     register_set_t first_set;
     register_set_t second_set;
     register_set_t third_set;
-    first_set = random_set(17, 8);
+    first_set = random_set(32, 8);
     second_set = random_set(21, 9);
     third_set = random_set(16, 10);
 
@@ -641,6 +641,8 @@ class hbe_bench;
     expect_start(WORD_FRAME_START_APPLIED, "first set");
 
     // written during the drain, deferred while five results are still due
+    // The first frame is 32 columns wide, so that its results are still due when these writes
+    // end at one iteration too (45 then, against none at 17 columns).
     load_set(second_set);
     wait_outstanding(5);
     send_frame(STYLE_SCENE);

@@ -21,9 +21,7 @@ ITERATION_TESTS := workload narrow gaps config errors reset edges drain_start ph
 test_plusargs = +test=$(firstword $(subst -, ,$(1)))$(if $(word 2,$(subst -, ,$(1))), +seed=$(word 2,$(subst -, ,$(1))))
 
 # Known misses
-# config at 1: the first frame (17 x 8) has left by the time the second set is written, so the
-# bench finds no five results still due (cycle 526). The bench assumes the latency of two.
-ITERATION_MISSES := iterations-1-config
+ITERATION_MISSES :=
 
 # The simulator exits 0 on a bench that prints BENCH FAIL, so a run passes only on a zero exit,
 # the count asked for in both the design and the model, BENCH PASS as the last line and no
