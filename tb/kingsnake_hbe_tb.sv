@@ -166,6 +166,11 @@ class hbe_bench;
       error_level[age] = error_level[age - 1];
     error_level[0] = checking ? int'(model.error) : -1;
 
+    // A reset clears res_error at once, so the levels from before it are no longer allowed.
+    if (!rst_n)
+      for (int age = 0; age < ERROR_DELAY; age++)
+        error_level[age] = 0;
+
     sent_data[1] = sent_data[0];
     sent_valid[1] = sent_valid[0];
     sent_data[0] = lane_in_data;
@@ -222,6 +227,10 @@ class hbe_bench;
     else
       quiet_cycles++;
     previous_res_valid = (res_valid === 1'b1);
+
+    // res_error low in reset
+    if (reset_sampled && res_error !== 1'b0)
+      fail($sformatf("res_error %b after an edge with rst_n low", res_error));
 
     // res_error may show the model's level after any of the last ERROR_DELAY edges
     error_allowed = 0;
@@ -719,6 +728,8 @@ class hbe_bench;
     idle(12);
 
     // a start word inside a frame, an adjacent pixel, and stray pixels after the frame
+    // The first frame is 16 x 9 and the next starts right after it. With an odd height the
+    // first pass must not restart its walk direction at that start.
     send_frame(STYLE_SCENE);
     expect_start(WORD_FRAME_START_APPLIED, "frame on the dropped-word set");
     send(pixel_word(1, 10, 20, 30));
@@ -848,7 +859,7 @@ class hbe_bench;
     send_frame(STYLE_ROW_ENDS);
     send_frame(STYLE_SCENE);
 
-    // right after a last pixel, then on the reset values alone
+    // right after a last pixel with the error still set, then on the reset values alone
     reset_block(8);
     send(config_word(ADDRESS_HEIGHT, 9));
     idle(1);
