@@ -92,6 +92,69 @@ def compare(block_table, model_table, tolerance):
         print(f"FAIL: {len(failures) - 40} more")
     return not failures
 
+SDC_GROUPS = GROUPS + ("scan_in[", "scan_out[")
+SDC_MARKER = "check_handoff_sdc: "
+SDC_MESSAGE = re.compile(r"warning|error|not found|ignored|unknown|invalid", re.I)
+
+
+# The warnings and errors of read_sdc in a session log
+def read_session(path):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    starts = [number for number, line in enumerate(lines) if line.startswith(SDC_MARKER + "reading ")]
+    ends = [number for number, line in enumerate(lines) if line.startswith(SDC_MARKER + "read ")]
+    if len(starts) != 1 or len(ends) != 1 or ends[0] < starts[0]:
+        raise ValueError(f"{path} does not show one read_sdc")
+    if not any(line.startswith(SDC_MARKER) and " ports of " in line for line in lines[ends[0]:]):
+        raise ValueError(f"{path} has no port table line")
+    return [line for line in lines[starts[0] + 1:ends[0]] if SDC_MESSAGE.search(line)]
+
+
+def compare_sdc(folder, case, tolerance, untimed):
+    failures = []
+    for side in ("signoff", "handoff"):
+        for message in read_session(f"{folder}/{case}_{side}.log"):
+            failures.append(f"{side.replace('off', '-off')} SDC: {message.strip()}")
+    signoff_ports, signoff = read_table(f"{folder}/{case}_signoff.tsv")
+    handoff_ports, handoff = read_table(f"{folder}/{case}_handoff.tsv")
+    for port in sorted(signoff_ports ^ handoff_ports):
+        failures.append(f"{port} is in only one of the two tables")
+    listed = [prefix for mode, prefix in untimed if case.startswith(mode + "_")]
+    for prefix in SDC_GROUPS:
+        timed = any(port.startswith(prefix) for port, _, _, _ in signoff)
+        if prefix in listed and timed:
+            failures.append(f"{prefix}* is listed as untimed but has a slack")
+        elif prefix in listed:
+            print(f"check_views: {case.replace('_', ' ')}: {prefix}* untimed with either SDC, as listed")
+        elif not timed:
+            failures.append(f"no timed port {prefix}* in the sign-off table")
+    compared = 0
+    worst = (0.0, "none")
+    for key in sorted(set(signoff) | set(handoff)):
+        port, _, edge, column = key
+        name = f"{port} {edge} {'setup' if column == 'late' else 'hold'}"
+        if key not in handoff:
+            failures.append(f"{name}: timed with the sign-off SDC only")
+            continue
+        if key not in signoff:
+            failures.append(f"{name}: timed with the hand-off SDC only")
+            continue
+        difference = handoff[key] - signoff[key]
+        compared += 1
+        if compared == 1 or abs(difference) > abs(worst[0]):
+            worst = (difference, name)
+        if abs(difference) > tolerance:
+            failures.append(f"{name}: hand-off {handoff[key]:.3f} ps, sign-off {signoff[key]:.3f} ps ({difference:+.3f})")
+    if compared == 0:
+        failures.append("no slack compared")
+    print(f"check_views: {case.replace('_', ' ')}: {compared} slacks of {len(signoff_ports)} ports, "
+          f"largest difference {worst[0]:+.3f} ps at {worst[1]}")
+    for failure in failures[:20]:
+        print(f"FAIL: {case} {failure}")
+    if len(failures) > 20:
+        print(f"FAIL: {case} {len(failures) - 20} more")
+    return not failures
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -103,12 +166,26 @@ def main():
     check.add_argument("block_table")
     check.add_argument("model_table")
     check.add_argument("--tolerance", type=float, default=10.0, help="ps")
+    sdc = commands.add_parser("sdc", help="port slacks with the hand-off SDC against the sign-off SDC")
+    sdc.add_argument("folder", help="holds CASE_signoff.tsv, CASE_handoff.tsv and their logs")
+    sdc.add_argument("cases", nargs="+", help="MODE_CORNER")
+    sdc.add_argument("--tolerance", type=float, default=1.0, help="ps")
+    sdc.add_argument("--untimed", action="append", default=[], help="MODE:PREFIX, a port group without slack in that mode")
     options = parser.parse_args()
 
     try:
         if options.command == "wrapper":
             write_wrapper(options.liberty, options.netlist)
             return 0
+        if options.command == "sdc":
+            untimed = [tuple(entry.split(":", 1)) for entry in options.untimed]
+            if any(len(entry) != 2 for entry in untimed):
+                raise ValueError("--untimed takes MODE:PREFIX")
+            results = [compare_sdc(options.folder, case, options.tolerance, untimed) for case in options.cases]
+            passed = all(results)
+            print(f"check_views: {'PASS' if passed else 'FAIL'}, hand-off SDC against sign-off SDC in "
+                  f"{sum(results)} of {len(results)} modes and corners within {options.tolerance:g} ps")
+            return 0 if passed else 1
         passed = compare(options.block_table, options.model_table, options.tolerance)
     except (OSError, ValueError) as error:
         print(f"check_views: FAIL, {error}")
