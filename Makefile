@@ -95,20 +95,37 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum
 # clk would be counted into every arc. Each corner has a session of its own. They read the
 # parasitics that sign-off extracted, which is also the SPEF handed off, because with the
 # flow's own SPEF the lane inputs came out up to 9.9 ps away from sign-off's timing.
+# Sign-off picks the reference pin of the port budgets at each corner on its own, so each
+# mode and corner gets a hand-off SDC with that pin written out. These sessions run in
+# openroad, as sign-off does, because the router's session picks other pins from the same SDC.
+HANDOFF_RESULTS ?= $(FLOW_RESULTS)
+HANDOFF_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_RUN = make views at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
 views: $(STAMPS)/final.done
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	grep -v '^set_driving_cell' constraints/$(DESIGN)_func.sdc > $(VIEWS)/model.sdc
 	for corner in SS TT FF; do \
-	    FINAL_ODB=$(FLOW_RESULTS)/6_final.odb FINAL_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	    FINAL_ODB=$(HANDOFF_RESULTS)/6_final.odb FINAL_SPEF=$(HANDOFF_PARASITICS)/$$corner.spef \
 	    VIEW_SDC=$(VIEWS)/model.sdc CORNER=$$corner OUT_DIR=$(VIEWS) \
 	    $(PNR_SCRIPT) scripts/write_views.tcl > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
 	done
 	rm $(VIEWS)/model.sdc
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
-	cp $(SIGNOFF_OUT)/parasitics/SS.spef $(VIEWS)/$(DESIGN).spef
-	cp $(SIGNOFF_SDC) $(VIEWS)/
+	cp $(HANDOFF_RESULTS)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(VIEWS)/$(DESIGN).v
+	for corner in $(HANDOFF_CORNERS); do \
+	    cp $(HANDOFF_PARASITICS)/$$corner.spef $(VIEWS)/$(DESIGN)_$$(echo $$corner | tr A-Z a-z).spef; \
+	done
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    log=$(VIEWS)/sdc_$${mode}_$$corner.log; \
+	    CORNER=$$corner FINAL_DEF=$(HANDOFF_RESULTS)/6_final.def FINAL_SPEF=$(HANDOFF_PARASITICS)/$$corner.spef \
+	    SIGNOFF_SDC=constraints/$(DESIGN)_$$mode.sdc HANDOFF_RUN="$(HANDOFF_RUN)" \
+	    HANDOFF_SDC=$(VIEWS)/$(DESIGN)_$${mode}_$$(echo $$corner | tr A-Z a-z).sdc \
+	    openroad -exit -no_init -threads 1 scripts/write_handoff_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    tail -1 $$log; \
+	done; done
 
 # HAND-OFF CHECKS
 # Each timing model is timed in a wrapper and held within 10 ps of the routed block at its
@@ -116,14 +133,14 @@ views: $(STAMPS)/final.done
 # check reads the final DEF and the abstract.
 VIEW_CHECK := build/views_check
 lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
-.PHONY: check-views check-pins
+.PHONY: check-views check-pins check-sdc
 check-views: check-views-SS check-views-TT check-views-FF
 
 check-views-%:
 	mkdir -p $(VIEW_CHECK)
 	grep -v '^set_driving_cell' constraints/$(DESIGN)_func.sdc > $(VIEW_CHECK)/model.sdc
 	python3 scripts/check_views.py wrapper $(VIEWS)/$(DESIGN)_$(call lower,$*).lib $(VIEW_CHECK)/wrapper_$*.v
-	CORNER=$* PORT_DEF=$(FLOW_RESULTS)/6_final.def PORT_SPEF=$(SIGNOFF_OUT)/parasitics/$*.spef \
+	CORNER=$* PORT_DEF=$(HANDOFF_RESULTS)/6_final.def PORT_SPEF=$(HANDOFF_PARASITICS)/$*.spef \
 	    PORT_SDC=$(VIEW_CHECK)/model.sdc PORT_TABLE=$(VIEW_CHECK)/block_$*.tsv \
 	    $(PNR_SCRIPT) scripts/port_timing.tcl > $(VIEW_CHECK)/block_$*.log 2>&1 || { tail -20 $(VIEW_CHECK)/block_$*.log; exit 1; }
 	CORNER=$* PORT_MODEL=$(VIEWS)/$(DESIGN)_$(call lower,$*).lib PORT_WRAPPER=$(VIEW_CHECK)/wrapper_$*.v \
@@ -132,13 +149,34 @@ check-views-%:
 	python3 scripts/check_views.py compare $(VIEW_CHECK)/block_$*.tsv $(VIEW_CHECK)/model_$*.tsv
 
 check-pins:
-	python3 scripts/check_pins.py $(FLOW_RESULTS)/6_final.def
+	python3 scripts/check_pins.py $(HANDOFF_RESULTS)/6_final.def
 	python3 scripts/check_pins.py $(VIEWS)/$(DESIGN).lef
 
-# The views with both acceptance checks.
+# Every hand-off SDC and its sign-off SDC are read in fresh sessions on the final netlist and
+# sign-off's parasitics, and each port's setup and hold slack must agree within 1 ps.
+# In shift mode the timer passes no clock edge through a clock gate whose SE is held at 1, so
+# the gated scan flops and every scan output are untimed with either SDC. The check lists
+# scan_out[*] as untimed there and fails if it ever gets a slack.
+SDC_CHECK := $(VIEW_CHECK)/sdc
+SDC_CASES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+check-sdc:
+	mkdir -p $(SDC_CHECK)
+	for case in $(SDC_CASES); do mode=$${case%_*}; corner=$${case#*_}; \
+	    for side in signoff handoff; do \
+	        sdc=constraints/$(DESIGN)_$$mode.sdc; \
+	        [ $$side = signoff ] || sdc=$(VIEWS)/$(DESIGN)_$${mode}_$$(echo $$corner | tr A-Z a-z).sdc; \
+	        log=$(SDC_CHECK)/$${case}_$$side.log; \
+	        CORNER=$$corner FINAL_NETLIST=$(HANDOFF_RESULTS)/6_final.v FINAL_SPEF=$(HANDOFF_PARASITICS)/$$corner.spef \
+	        SDC=$$sdc PORT_TABLE=$(SDC_CHECK)/$${case}_$$side.tsv \
+	        openroad -exit -no_init -threads 1 scripts/check_handoff_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    done; \
+	done
+	python3 scripts/check_views.py sdc $(SDC_CHECK) $(SDC_CASES) --untimed 'shift:scan_out['
+
+# The views with their acceptance checks.
 .PHONY: handoff
 handoff: views
-	$(MAKE) --no-print-directory -k check-views check-pins
+	$(MAKE) --no-print-directory -k check-views check-pins check-sdc
 
 # LAYOUT PICTURE
 # The viewer's image is cut down to opaque RGB, so that doc/layout.png stays near 600 px and
