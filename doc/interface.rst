@@ -341,10 +341,12 @@ k reaches instance k through 2k unreset pass-through registers, so an idle
 reset of 8 cycles flushes every register on the way before any instance
 leaves reset.
 
-While ``rst_n`` is low, lane-0 words are dropped, and ``res_valid`` is low
-from the first clock edge at which ``rst_n`` is sampled low. A reset discards
-every frame in flight, clears ``res_error`` and sets every register to its
-reset value. SRAM contents are not cleared. The lane pass-through keeps
+While ``rst_n`` is low, lane-0 words are dropped, and ``res_valid`` and
+``res_error`` are low from the first clock edge at which ``rst_n`` is sampled
+low. ``res_error`` stays low after the reset until a new error. An error
+whose word is presented fewer than 8 cycles before that edge may be lost. A
+reset discards every frame in flight and sets every register to its reset
+value. SRAM contents are not cleared. The lane pass-through keeps
 running. A lane-0 word presented in the first cycle in which ``rst_n`` is
 sampled high is accepted.
 

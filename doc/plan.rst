@@ -352,7 +352,9 @@ A code field of row y is written at lag 2 and last read at lag 2+K. It is
 overwritten by row y+K+1, which reaches lag 2 when row y is at lag 3+K, one
 row after the last read. Iteration 1's second pass starts at the end of the
 row that the writer has just finished, so it takes the row's last word from
-the writer's collecting register instead of the macro.
+the writer's collecting register instead of the macro. It copies the whole
+register at the turn, in one step, because the next row's first codes land in
+the same register positions whenever W mod 32 is not 0.
 
 Forward buffer
 ~~~~~~~~~~~~~~
@@ -365,6 +367,14 @@ of a row the second pass reads the row's last two words straight from those
 registers, and the row's last word is never written. A row of ``words`` words
 thus takes (words - 1) writes and (words - 2) reads, and the reads that go to
 the macro are issued one word ahead.
+
+The walk direction toggles at every row end of the iteration's input and is
+never restarted at a frame start. With an odd HEIGHT and frames back to back,
+a restart would let a frame's last row and the next frame's first row walk
+the same way, and the new row would overwrite a collecting register before
+the second pass had read it. At the turn the second pass reads each register
+lane in the same step in which the next row's first pass replaces it, so the
+lane is loaded only after the read.
 
 Vertical state
 ~~~~~~~~~~~~~~
