@@ -13,6 +13,9 @@ module hbe_flag_macro_check (
 );
 
   logic [255:0] read_since_write;
+  int           writes_checked;
+
+  initial writes_checked = 0;
 
   always @(posedge clk) begin
     if (!kingsnake_hbe_tb.rst_n) begin
@@ -23,15 +26,20 @@ module hbe_flag_macro_check (
       assert (read_since_write[addr_in])
         else $error("u_flags word %0d written without a read of it since the last write", addr_in);
       read_since_write <= '0;
+      writes_checked <= writes_checked + 1;
     end
   end
+
+  // A run with the checks passes only where each check reports writes.
+  final $display("MACRO CHECK u_flags %m: %0d writes checked", writes_checked);
 
 endmodule
 
 // FORWARD MACRO
 // A row writes each of its words once, when the word is complete, and never its last word.
 // The next row starts in that last word and walks back, so two writes in a row never go to
-// the same word. The check only arms in the u_forward instances.
+// the same word. The check only arms in the u_forward instances, whose path holds
+// "u_forward." (the name of the check itself also starts with u_forward).
 // A new width takes effect only while the block is idle, and the first write of the next
 // frame can then hit the last word of the frame before. The drain keeps the macro free of
 // writes for far longer than 32 cycles, so the last word is forgotten after 32 quiet cycles.
@@ -46,13 +54,15 @@ module hbe_forward_macro_check (
   logic       written;
   logic [7:0] last_address;
   int         quiet_cycles;
+  int         writes_checked;
 
   initial armed = 0;
+  initial writes_checked = 0;
   initial begin
     string path;
     path = $sformatf("%m");
-    for (int i = 0; i + 9 <= path.len(); i++)
-      if (path.substr(i, i + 8) == "u_forward") armed = 1;
+    for (int i = 0; i + 10 <= path.len(); i++)
+      if (path.substr(i, i + 9) == "u_forward.") armed = 1;
   end
 
   always @(posedge clk) begin
@@ -65,12 +75,15 @@ module hbe_forward_macro_check (
       written <= 1'b1;
       last_address <= addr_in;
       quiet_cycles <= 0;
+      writes_checked <= writes_checked + 1;
     end else if (quiet_cycles < 32) begin
       quiet_cycles <= quiet_cycles + 1;
     end else begin
       written <= 1'b0;
     end
   end
+
+  final if (armed) $display("MACRO CHECK u_forward %m: %0d writes checked", writes_checked);
 
 endmodule
 
