@@ -40,8 +40,11 @@ Testbench
 Every test of the block testbench ran at each size, with ``mixed`` at bench
 seeds 1 and 2 and the other tests at the default seed of 1. The simulator runs
 in four states from an unknown start (seed 1), with the four-state macro models
-of ``tests/four_state`` and the kit's cell models for the clock gate. The 22
-runs took 31 s in one job.
+of ``tests/four_state`` and the kit's cell models for the clock gate. The table
+is from a run of the make include at commit 4822ee0, where all 22 runs passed
+in about 15 s with two jobs. The first run, at 71f4de2, had config at one
+iteration as a listed miss (see below), and every other figure of the table is
+the same in both runs.
 
 .. list-table::
    :header-rows: 1
@@ -59,8 +62,8 @@ runs took 31 s in one job.
      - pass, 3,668 results, 50,201 cycles
      - pass, 3,302 results, 39,369 cycles
    * - config
-     - **fail** at cycle 526 (listed miss)
-     - pass, 1,131 results, 3,720 cycles
+     - pass, 1,371 results, 3,950 cycles
+     - pass, 1,371 results, 4,500 cycles
    * - errors
      - pass, 147,736 results, 308,359 cycles
      - pass, 147,736 results, 316,689 cycles
@@ -92,30 +95,49 @@ model at three, edges failed at cycle 456 on the first result (column 0 where
 the model expects column 20). With the define file left out, a run at three
 failed the count check (design 2, model 2).
 
-Miss: config at one iteration
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Config at one iteration
+~~~~~~~~~~~~~~~~~~~~~~~
 
-::
+The first run failed here::
 
    BENCH FAIL config cycle 526: missed 5 outstanding results
 
-Test ``config``, bench seed 1, simulator seed 1. After the first frame
-(17 x 8, 136 results) the test writes the second register set and then waits
+After its first frame the test writes the second register set and then waits
 until exactly five results are still due, to start a frame that must keep the
-first set. At one iteration all 136 results have left by cycle 526, when the
-writes end, so the wait finds none due. At the same cycle 20 results are still
-due at two iterations and 41 at three (from a copy of the bench that prints the
-count, not committed). The interface leaves result latency unspecified, so
-neither the design nor the model is at fault. The test's set-up assumes the
-latency of two or more iterations.
+first set. With a first frame of 17 x 8, all 136 results had left by cycle 526
+at one iteration, when the writes end, so the wait found none due. The
+interface leaves result latency unspecified, so neither the design nor the
+model was at fault. The test assumed the latency of two or more iterations.
 
-A copy of the bench without that deferred start (not committed) passed the rest
-of ``config`` at one iteration (995 results, 2,902 cycles). Deferred starts were
-counted at one iteration in every other test, but we did not check whether any
-of them held back a shadow set that differed from the active one, which is what
-the missed step checks. The fix belongs to the test (a first frame whose
-results are still due when the writes end), and the run stays in the target as
-a listed miss until then.
+We made the first frame 32 x 8. A copy of the bench that prints the results
+still due when the writes end (not committed) gave the counts below. The
+deferred start now takes place at every size, and config passes at one, two
+and three iterations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First frame
+     - 1 iteration
+     - 2 iterations
+     - 3 iterations
+   * - 17 x 8
+     - 0
+     - 20
+     - 41
+   * - 24 x 8
+     - 21
+     - 48
+     - 76
+   * - 32 x 8
+     - 45
+     - 80
+     - 116
+
+At two iterations, the size that sign-off runs, config now takes 4,225
+cycles instead of 3,505 in the simulator, and it passed in sign-off's bench
+in Verilator (``signoff run ... --only design,bench,mutants,coverage`` at
+4822ee0). The make include lists no miss.
 
 Synthesis
 ---------
