@@ -137,7 +137,7 @@ and three iterations.
 At two iterations, the size that sign-off runs, config now takes 4,225
 cycles instead of 3,505 in the simulator, and it passed in sign-off's bench
 in Verilator (``signoff run ... --only design,bench,mutants,coverage`` at
-4822ee0). The make include lists no miss.
+a072b82). The make include lists no miss.
 
 Synthesis
 ---------
