@@ -79,19 +79,25 @@ Results
    * - Figure
      - Before (last whole sign-off)
      - After (run 3)
+     - Run 5 (a072b82)
    * - mutants over all modules
+     - 30 of 30 caught, 100%
      - 30 of 30 caught, 100%
      - 30 of 30 caught, 100%
    * - mutants in control logic
      - 19 of 20 caught, 95%
      - 19 of 20 caught, 95%
+     - 19 of 20 caught, 95%
    * - mutant 90 caught by
      - ``test=reset`` (random start)
+     - ``test=narrow,verilator+rand+reset+0``
      - ``test=narrow,verilator+rand+reset+0``
    * - mutant 104
      - survived
      - survived in sign-off, caught by the macro checks
+     - survived in sign-off, caught by the macro checks
    * - coverage, lines and branches
+     - 100%, 99.76%
      - 100%, 99.76%
      - 100%, 99.76%
 
@@ -119,6 +125,20 @@ shows the new run and the scores, not the bench as committed. Run 4, with
   PASS  bench        15 of 15 items passed, 28 s
   PASS  coverage     3 of 3 items passed, 30 s
 
+Run 5 is the same command in the checkout at a072b82, with the bench as
+committed (no parameter on the design instance, the 32-column first frame of
+config and the res_error checks at reset)::
+
+  PASS  design       14 of 14 items passed, 18 s
+  PASS  bench        15 of 15 items passed, 49 s
+  PASS  coverage     3 of 3 items passed, 49 s
+  PASS  mutants      2 of 2 items passed, 148 s
+          note: survivor 104 (control): rtl/hbe_halo_detector.sv:227: u_detector.read_busy inverted in 'read_busy <= 1'b0;', in the logic of u_detector.read_busy
+  SIGNOFF PARTIAL kingsnake_hbe (not signed off): 4 passed; not run: lock, gatesim, ...
+
+Of 55 mutants, 49 were caught, 5 proved equivalent and 1 survived. The
+branch left uncovered is ``hbe_normalizer.sv`` line 96.
+
 The macro checks were run by hand in Verilator, built as sign-off builds the
 bench with ``tb/hbe_macro_checks.sv`` added, with every run of ``design.json``:
 
@@ -130,6 +150,100 @@ bench with ``tb/hbe_macro_checks.sv`` added, with every run of ``design.json``:
   Without the checks its reset run passed here, so the random start alone did
   not catch it either.
 
-In the simulator, the narrow run with the macro checks passed on the RTL and
-exited 1 on mutant 104 with the same assertion. The other runs were not run
-there with the checks.
+Those runs were made with a forward check that armed in every 256x256 macro,
+not only in ``u_forward``, because the name of the check instance itself
+(``u_forward_check``) matched the path test. The check now looks for
+``u_forward.`` in its path (65c3c91), so the passes above on the RTL were
+stricter than the rule, and the failures of mutant 90 were not rerun in
+Verilator with the narrower check.
+
+Macro checks target
+-------------------
+
+``make -f tests/macro_checks/macro_checks.mk macro_checks`` runs every run of
+``design.json`` in the simulator with ``tb/hbe_macro_checks.sv`` added, once
+from an unknown start and once from a random start of the design (seed 1).
+``MACRO_CHECKS_RTL`` points the design files to another folder. A run passes
+only on a zero exit, a ``BENCH PASS`` line, no failure line, and an end report
+of checked writes from the ``u_flags`` check and from at least one
+``u_forward`` check. The random start is there for mutant 90, whose
+``first_store_1`` never leaves its start value. From an unknown start it stays
+unknown and the bench fails on unknown result bits before the forward check
+can see a write twice.
+
+The 24 runs took 101 s with two jobs at a072b82.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design files
+     - Unknown start
+     - Random start
+     - First failing line
+   * - RTL
+     - 12 of 12 pass
+     - 12 of 12 pass
+     -
+   * - mutant 104
+     - 7 of 12 fail
+     - 7 of 12 fail
+     - ``u_flags word 0 written without a read of it since the last write``
+   * - mutant 90
+     - 12 of 12 fail
+     - 12 of 12 fail
+     - unknown start: ``BENCH FAIL narrow cycle 1242: unknown bits in a
+       result``, random start: ``u_forward word 0 written twice in a row``
+
+Both mutants were applied by hand to copies of the RTL, and neither is the
+netlist mutant of sign-off. Mutant 104 got an ``else read_busy <= !read_busy``
+after the ``read_ready`` branch, and it passed in workload, config,
+drain_start and the two mixed runs. Mutant 90 kept the load of
+``first_store_1`` off in iteration 2 only (``INDEX == 1``), with
+``first_slot_1`` still loaded. A run without ``tb/hbe_macro_checks.sv`` in its
+sources fails the report check (``checks missing or without writes``), and a
+missing design folder stops the target before any run.
+
+Review-round cases
+------------------
+
+Two cases were added to the review of the plan, and each was checked with a
+mutant applied by hand to a copy of the RTL and run in the simulator with all
+12 runs of the bench, from an unknown start.
+
+The first pass's walk direction (``walk_up`` in ``hbe_iteration.sv``) must
+carry on across a frame start. The mutant forces ``walk_up`` to 1 at the first
+row start of a frame and holds it there for that row. ``test=errors`` sends a
+16 x 9 frame (its width write is dropped as a back-to-back word) with the next
+frame start right after its last pixel, and fails on the last row of that
+frame::
+
+  BENCH FAIL errors cycle 687: result mismatch, expected frame 0 row 8 column 4:
+  index 93 confidence 117 flag 1 first 0, got column 4: index 105 confidence 135 flag 1 first 0
+
+``test=gaps`` and both ``test=mixed`` runs failed as well. ``test=narrow``
+(17 x 13) and ``test=edges`` (17 x 9) send odd heights back to back at 17
+columns and passed on the mutant, so the 16-column case in ``test=errors`` is
+the one that shows it. No run was added.
+
+``res_error`` must be low from the first edge at which ``rst_n`` is sampled
+low, and stay low after the reset until a new error. The bench allowed it to
+keep the level from before the reset for up to 8 edges (the error delay), so a
+result port whose ``res_error`` takes no reset passed every run. The bench now
+fails on ``res_error`` high after an edge with ``rst_n`` low, and drops the
+levels from before a reset from what it allows (551cfe0). With the mutant,
+from an unknown start, every run fails at cycle 2 on the first reset. With
+the mutant and a zero start of ``res_error`` and of the sticky error, the
+second reset of ``test=reset``, which cuts a drain with the error set, fails::
+
+  BENCH FAIL reset cycle 868: res_error 1 after an edge with rst_n low
+
+``test=mixed`` with seed 1 failed too. The old bench passed all 12 runs on
+this mutant. A second mutant, a sticky error in ``u_config`` that takes no
+reset, with a zero start, fails in the third reset of ``test=reset``, which
+follows a last pixel with the error still set and sends no error for a while
+after it::
+
+  BENCH FAIL reset cycle 1672: res_error 1, model has been 0 for 8 cycles
+
+The old bench caught it there too. On the design all 12 runs passed with the
+new bench, in the simulator and in sign-off's bench.
