@@ -1,13 +1,16 @@
 Kingsnake-HBE design review
 ===========================
 
-The plan was read against the statement of work in two rounds. In the
+The plan was read against the statement of work in three rounds. In the
 first, reviewers who had no part in the plan and had only the statement of
 work and the plan worked concrete cases through it, one kind of failure each
 (full-rate operation, limits and errors, budgets), and recomputed its
 budgets. The second round (rows S1 to S4) was a reading of the revised plan,
-and nothing was run in it. Every finding below is fixed in the plan and the
-interface specification except R10.
+and nothing was run in it. The third round (rows C1 to C4) took the three
+changes made while the RTL was written, with a reviewer who had no part in
+them and had only the statement of work, the plan and the interface
+specification. Every finding below is fixed in the plan and the interface
+specification except R10.
 
 Each row names the testbench run (by its ``+test=`` plusarg) or the flow and
 sign-off run that covers it. The result is that of the design at RTL freeze
@@ -177,6 +180,55 @@ random state.
      - sign-off timing in func mode at every corner, with the tree built
      - pass, func slack at every corner with the tree built, registers on port
        paths within 6.7 ps of the mean arrival
+   * - C1
+     - The plan did not say what sets the first pass's walk direction. If it
+       restarted at a frame start, then with WIDTH 16, HEIGHT 9 and frames
+       back to back, row 8 of one frame and row 0 of the next would both walk
+       upward, the new row would overwrite collecting register 0 at steps 0
+       to 7 before the old row's second pass read it at steps 8 to 15, and
+       columns 7 to 0 of the last row would come out wrong.
+     - low
+     - The design toggles the direction at every row end of the iteration's
+       input and never restarts it at a frame start. The plan now says so
+       (section Forward buffer).
+     - ``test=errors`` (a 16 x 9 frame followed at once by the next start),
+       also ``test=gaps`` and ``test=mixed``
+     - pass. With the walk restarted at a frame's first row, in a copy of the
+       RTL, ``test=errors`` failed at cycle 687 on row 8, column 4.
+   * - C2
+     - The interface gave the reset timing of ``res_valid`` but not of
+       ``res_error``, nor what becomes of an error whose word comes in the
+       last cycles before a reset.
+     - low
+     - ``res_error`` is low from the first edge that samples ``rst_n`` low and
+       stays low until a new error, and an error whose word comes fewer than
+       8 cycles before that edge may be lost. The interface now says so
+       (section Reset), and the bench checks ``res_error`` after every edge
+       with ``rst_n`` low.
+     - ``test=reset`` (a reset that cuts a drain with the error set)
+     - pass. With ``res_error`` taking no reset, in a copy of the RTL,
+       ``test=reset`` failed at cycle 868.
+   * - C3
+     - Not a fault. Row y+1's first row codes land in the register positions
+       of row y's last word whenever W mod 32 is not 0 (at WIDTH 2000, column
+       0 of row y+1 takes position 8 of word 62), so iteration 1's second
+       pass must take the whole collecting register at the turn. The plan
+       did not say so.
+     - low
+     - The plan now says that the register is copied whole in one step at
+       the turn (section Row codes).
+     - every run at its own widths, from 16 columns (``test=errors``) to
+       2,000 (``test=drain_start``)
+     - pass. No mutation was tried for this case.
+   * - C4
+     - Not a fault. At the turn the second pass reads each lane of the
+       forward collecting register in the same step in which the next row's
+       first pass replaces it, so the lane must be loaded after the read. The
+       plan did not say so.
+     - low
+     - The plan now says so (section Forward buffer).
+     - ``test=narrow`` and ``test=edges`` (16 and 17 columns), ``test=errors``
+     - pass. No mutation was tried for this case.
 
 The first round also found that the clock tree must be estimated and built
 on M5 and above to reach the farthest SRAM clock pin within 350 ps, and that
@@ -186,9 +238,10 @@ the read-before-write order in every macro at 16, 17, 21, 1,000 and 2,000
 columns, the 16-bit channel range, the 24-bit normalizer dividend, the
 outline and the M6 pin counts by hand and found no fault in them.
 
-Three changes made while the RTL was written have had no review round: the
-``u_row_codes`` layout with one region a row field and no read-modify-write,
-the forward buffer that keeps a row's last two words in its collecting
-registers, and the reset retimed one cycle inside every unit but the lane and
-result ports. The plan describes them (sections Memories and Configuration,
-errors and reset), and the bench runs above pass with them.
+The third round found no fault in the design. Its four findings are gaps in
+the documents, now closed in the plan and the interface specification, and
+the bench runs that cover them pass on the design at RTL freeze. The reviewer
+worked the row-code layout at 16, 31, 32, 33, 63, 1,984, 1,999 and 2,000
+columns, the forward buffer at 16, 17, 24, 1,993 and 2,000 columns, back to
+back and with a start during a drain, and the retimed reset in mid-row, in
+mid-configuration and with a first word in the first cycle after reset.
