@@ -142,7 +142,11 @@ b6d8587, 2470ecc, 3772fbe and f7cea73 (the last from a fresh clone), and the
 figures of 2470ecc stand in ``runs/signoff.csv``.
 
 The synthesis runs have their own record (:doc:`synthesis`), and the
-iteration count its own (:doc:`iteration_count`).
+iteration count its own (:doc:`iteration_count`). The bench and synthesis at
+one and three iterations are in :doc:`iteration_range`, the two weak mutants
+in :doc:`mutants`, the stand-alone hand-off constraints in
+:doc:`handoff_constraints` and the timing of four abutted instances in
+:doc:`abutment_timing`.
 
 The own layout checks were each seen to fail on a broken layout
 (:doc:`own_checks`).
