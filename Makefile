@@ -95,8 +95,8 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum
 # clk would be counted into every arc. Each corner has a session of its own. They read the
 # parasitics that sign-off extracted, which is also the SPEF handed off, because with the
 # flow's own SPEF the lane inputs came out up to 9.9 ps away from sign-off's timing.
-# Sign-off picks the reference pin of the port budgets at each corner on its own, so each
-# mode and corner gets a hand-off SDC with that pin written out. These sessions run in
+# Each mode gets one hand-off SDC for every corner, whose port delays count from the register
+# clock pin nearest the mean arrival at SS, TT and FF alike. The arrivals are measured in
 # openroad, as sign-off does, because the router's session picks other pins from the same SDC.
 HANDOFF_RESULTS ?= $(FLOW_RESULTS)
 HANDOFF_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
@@ -118,14 +118,19 @@ views: $(STAMPS)/final.done
 	for corner in $(HANDOFF_CORNERS); do \
 	    cp $(HANDOFF_PARASITICS)/$$corner.spef $(VIEWS)/$(DESIGN)_$$(echo $$corner | tr A-Z a-z).spef; \
 	done
-	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	    log=$(VIEWS)/sdc_$${mode}_$$corner.log; \
-	    CORNER=$$corner FINAL_DEF=$(HANDOFF_RESULTS)/6_final.def FINAL_SPEF=$(HANDOFF_PARASITICS)/$$corner.spef \
-	    SIGNOFF_SDC=constraints/$(DESIGN)_$$mode.sdc HANDOFF_RUN="$(HANDOFF_RUN)" \
-	    HANDOFF_SDC=$(VIEWS)/$(DESIGN)_$${mode}_$$(echo $$corner | tr A-Z a-z).sdc \
-	    openroad -exit -no_init -threads 1 scripts/write_handoff_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	    tail -1 $$log; \
-	done; done
+	for mode in $(HANDOFF_MODES); do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        log=$(VIEWS)/arrivals_$${mode}_$$corner.log; \
+	        CORNER=$$corner FINAL_DEF=$(HANDOFF_RESULTS)/6_final.def FINAL_SPEF=$(HANDOFF_PARASITICS)/$$corner.spef \
+	        SIGNOFF_SDC=constraints/$(DESIGN)_$$mode.sdc ARRIVAL_TABLE=$(VIEWS)/arrivals_$${mode}_$$corner.tsv \
+	        openroad -exit -no_init -threads 1 scripts/clock_arrivals.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    done; \
+	    python3 scripts/pick_reference_pin.py $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(VIEWS)/arrivals_$${mode}_$(corner).tsv) \
+	        > $(VIEWS)/reference_$$mode.txt; \
+	    SIGNOFF_SDC=constraints/$(DESIGN)_$$mode.sdc REFERENCE=$(VIEWS)/reference_$$mode.txt \
+	    FINAL_DEF=$(HANDOFF_RESULTS)/6_final.def HANDOFF_RUN="$(HANDOFF_RUN)" HANDOFF_SDC=$(VIEWS)/$(DESIGN)_$$mode.sdc \
+	    tclsh scripts/write_handoff_sdc.tcl; \
+	done
 
 # HAND-OFF CHECKS
 # Each timing model is timed in a wrapper and held within 10 ps of the routed block at its
@@ -164,7 +169,7 @@ check-sdc:
 	for case in $(SDC_CASES); do mode=$${case%_*}; corner=$${case#*_}; \
 	    for side in signoff handoff; do \
 	        sdc=constraints/$(DESIGN)_$$mode.sdc; \
-	        [ $$side = signoff ] || sdc=$(VIEWS)/$(DESIGN)_$${mode}_$$(echo $$corner | tr A-Z a-z).sdc; \
+	        [ $$side = signoff ] || sdc=$(VIEWS)/$(DESIGN)_$$mode.sdc; \
 	        log=$(SDC_CHECK)/$${case}_$$side.log; \
 	        CORNER=$$corner FINAL_NETLIST=$(HANDOFF_RESULTS)/6_final.v FINAL_SPEF=$(HANDOFF_PARASITICS)/$$corner.spef \
 	        SDC=$$sdc PORT_TABLE=$(SDC_CHECK)/$${case}_$$side.tsv \

@@ -1,0 +1,39 @@
+set corner $::env(CORNER)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# LAYOUT
+set lib_dir $platform/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+    foreach group {SEQ:220123 INVBUF:220122 SIMPLE:211120 AO:211120 OA:211120} {
+        lassign [split $group :] name stamp
+        read_liberty [glob $lib_dir/asap7sc7p5t_${name}_${vt}_${corner}_nldm_${stamp}.lib*]
+    }
+}
+read_liberty $lib_dir/fakeram7_256x256.lib
+read_liberty $lib_dir/fakeram7_256x32.lib
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_256x256.lef
+read_lef $platform/lef/fakeram7_256x32.lef
+read_def $::env(FINAL_DEF)
+read_spef $::env(FINAL_SPEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(SIGNOFF_SDC)
+
+# ARRIVALS
+# The clock arrival at every register clock pin, midway between early and late, as the sign-off
+# SDC's port budgets measure it, and the mean over them.
+lassign [::clock_arrival::measure clk] clock pins means
+if {![dict size $means]} {
+    error "no clock arrival at the registers: is the clock tree built?"
+}
+set table [open $::env(ARRIVAL_TABLE) w]
+puts $table "# mean\t[format %.4f [expr {[lindex [dict values $means] 0] * 1e12}]]"
+dict for {pin corners} $pins {
+    puts $table "[get_full_name $pin]\t[format %.4f [expr {[lindex [dict values $corners] 0] * 1e12}]]"
+}
+close $table
+puts "clock_arrivals: $corner, [dict size $pins] register clock pins written to $::env(ARRIVAL_TABLE)"
