@@ -226,16 +226,18 @@ scan-shift: $(STAMPS)/final.done
 
 # SIGN-OFF
 # The sign-off command, then the project's own checks of what it does not measure and the
-# hand-off views with their checks. These run whatever the verdict, and the clock report and
-# the views read the parasitics that the command has just extracted, so they come after it.
+# hand-off views with their checks, and the timing of four abutted instances, which reads the
+# views. These run whatever the verdict, and the clock report and the views read the
+# parasitics that the command has just extracted, so they come after it.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-command clock-report slvt-share four-state chain
+.PHONY: signoff-command clock-report slvt-share four-state chain abutment
 signoff: $(STAMPS)/final.done
 	status=0; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
-	$(MAKE) --no-print-directory -k scan-shift clock-report slvt-share four-state chain handoff || status=1; \
+	$(MAKE) --no-print-directory -k scan-shift clock-report slvt-share four-state chain macro-checks handoff || status=1; \
+	$(MAKE) --no-print-directory abutment || status=1; \
 	exit $$status
 
 signoff-command:
@@ -251,6 +253,9 @@ four-state:
 
 chain:
 	$(MAKE) --no-print-directory -f tests/chain/chain.mk chain
+
+abutment:
+	$(MAKE) --no-print-directory -f tests/abutment/abutment.mk abutment
 
 slvt-share:
 	python3 scripts/vt_share.py --depth 3 $(FLOW_RESULTS)/6_final.v > $(FLOW_RESULTS)/vt_share.rpt \
@@ -273,12 +278,22 @@ check-tools:
 ci: check-tools
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
-	$(MAKE) --no-print-directory -k ci-function ci-layout unit
+	$(MAKE) --no-print-directory -k ci-function ci-layout unit iterations macro-checks
 
 # UNIT BENCHES
 .PHONY: unit
 unit:
 	$(MAKE) --no-print-directory -f tests/unit/unit.mk unit UNIT_DIR=$(CI_DIR)/unit
+
+# ITERATION RANGE AND MACRO-PIN CHECKS
+# The block bench at one and three iterations, and at two with the checks of the u_flags and
+# u_forward write order on the macro pins, which sign-off's bench may not hold.
+.PHONY: iterations macro-checks
+iterations:
+	$(MAKE) --no-print-directory -f tests/iterations/iterations.mk iterations ITERATIONS_DIR=$(CI_DIR)/iterations
+
+macro-checks:
+	$(MAKE) --no-print-directory -f tests/macro_checks/macro_checks.mk macro_checks MACRO_CHECKS_DIR=$(CI_DIR)/macro_checks
 
 ci-function:
 	mkdir -p $(CI_DIR)

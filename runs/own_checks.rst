@@ -46,7 +46,38 @@ The bad inputs were temporary copies and are not kept.
    * - view check (``make check-views``)
      - the FF model against the SS block
      - exit 1, 1,020 of the 1,052 values more than 10 ps apart
+   * - hand-off SDC check (``make check-sdc``)
+     - a hand-off SDC with a lane budget of 503 ps instead of 505
+     - exit 1, ``check_views: FAIL``, the 2.001 ps difference named
+   * - hand-off SDC check (``make check-sdc``)
+     - a hand-off SDC that names a port ``res_spare``
+     - exit 1, the unmatched object named although every slack agreed
+   * - hand-off SDC check (``make check-sdc``)
+     - a hand-off SDC whose reference pin does not exist
+     - exit 1, the session stops on the error
+   * - abutment timing (``make abutment``)
+     - the chip SDC with a lane budget of 640 ps instead of 505
+     - exit 1, ``chip_west setup -63.30``
+   * - abutment timing (``make abutment``)
+     - every instance offset 3 ps beyond the skew budget
+     - each session fails at its offset, as the target requires
+   * - iteration runs (``make iterations``)
+     - the design at two iterations against the model at three
+     - exit 1, ``edges`` fails at cycle 456 and the count check names the
+       two counts
+   * - macro-pin checks (``make macro-checks``)
+     - the bench without the checks file
+     - exit 1, ``checks missing or without writes``
+   * - macro-pin checks (``make macro-checks``)
+     - the RTL with mutant 104 (``read_busy``) and with mutant 90
+       (``first_load``)
+     - exit 1, 7 and 12 of the 12 runs fail, with ``u_flags word 0 written
+       without a read of it since the last write`` and ``u_forward word 0
+       written twice in a row``
 
 The placed-database cases were made on a scratch layout of a small stand-in
 netlist; the scan shift cases on the first placed netlist of the full design.
 The view check cases used the block tables of R7 on sign-off's parasitics.
+The hand-off SDC, abutment, iteration and macro-pin cases ran on the layout of
+the first whole sign-off, and their records say more (``handoff_constraints``,
+``abutment_timing``, ``iteration_range``, ``mutants``).
