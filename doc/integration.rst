@@ -72,25 +72,87 @@ instances then takes at most 356 + 356 + 27 = 739 ps of the 888 ps cycle.
 Both sides count from the mean clock arrival at the registers inside their
 own instance, not from the clock pin.
 
-* Setup holds as long as the west (launching) instance's register clock
-  arrives no more than 149 ps after the east (capturing) instance's.
-* Hold is the tighter direction. The block is checked with 0 ps outside on
-  every lane pin, so its constraints promise only about 8 ps (the hold
-  uncertainty of the launching side) for an east instance whose clock
-  arrives later than the west one's. The rest of the margin comes from the
-  real minimum delays in the Liberty views, and the chip must time the
-  boundary hops at the fast corner with its own clock arrivals.
+* From the budgets alone, setup holds as long as the west (launching)
+  instance's register clock arrives no more than 149 ps after the east
+  (capturing) instance's. For hold the budgets promise only about 8 ps (the
+  hold uncertainty), because the block is checked with 0 ps outside on every
+  lane pin. The real margins come from the minimum delays and are measured
+  below.
 * The four instances are identical, with at most 350 ps of insertion delay and
   80 ps of skew inside. In the first whole sign-off the clock latency was
   268 ps at SS with 16 ps of skew. Over every sink the own clock report gave
-  251.7 to 301.5 ps at SS and 153.9 to 183.4 ps at FF on the final layout. A chip tree that brings ``clk`` to the four
-  clock pins at equal times aligns them up to on-chip variation.
+  251.7 to 301.5 ps at SS and 153.9 to 183.4 ps at FF on the final layout.
 * The insertion delay cap also lets the chip balance the instances against
   its own pipelines.
 
-The scan hops across the boundaries run at 10 ns in shift mode, where setup
-is easy and hold behaves as on the lanes. They need the chip's own shift-mode
-run, with ``scan_en`` and ``test_mode`` held at 1.
+We timed the four abutted instances at SS and FF in both modes, once from the
+Liberty models and once flat from each instance's final netlist on
+sign-off's parasitics (``make abutment``, record ``runs/abutment_timing.rst``).
+The chip clock net is ideal in the main run, so every instance's clk pin sees
+the edge at the same time. The 5% derate (10% on the SRAMs) and the 27 ps and
+8 ps uncertainties apply, and the chip ports get the block's own budgets,
+counted from the mean register clock arrival that the run measures (257.58 ps
+at SS and 161.44 ps at FF from the clk pin). The three abutments give the same
+slack to 0.01 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, flat (ps)
+     - Hold, flat (ps)
+     - Setup, models (ps)
+     - Hold, models (ps)
+   * - func
+     - SS
+     - 348.29
+     - 176.48
+     - 345.69
+     - 178.09
+   * - func
+     - FF
+     - 600.66
+     - 80.83
+     - 601.45
+     - 81.90
+   * - shift
+     - SS
+     - 9,460.29
+     - 176.48
+     - 9,457.69
+     - 178.09
+   * - shift
+     - FF
+     - 9,712.66
+     - 80.83
+     - 9,713.45
+     - 81.90
+
+The worst setup is a lane hop and the worst hold a scan hop into an SI pin.
+The scan flop's Liberty keeps its D and SI checks under the case analysis, so
+both modes time the same hops and hold is the same in both. The lanes alone
+hold 92.93 ps at FF. Every chip port also met its budget in both runs.
+
+The chip's skew budget between neighbouring instances follows from these
+slacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - East instance's clk pin
+     - Largest offset
+     - Set by
+   * - later than the west one's
+     - 80 ps
+     - hold of the scan hop at FF
+   * - earlier than the west one's
+     - 348 ps
+     - setup of the lane hop at SS, functional mode
+
+The run passed at both offsets and failed 3 ps beyond each. The chip's own
+clock tree must keep its four clk pins within these limits, its on-chip
+variation included, which the run does not model.
 
 Result port and reset
 ---------------------
@@ -160,10 +222,18 @@ Views
    * - Liberty at SS, TT and FF
      - setup and hold of every input and clock-to-output of every output
        against ``clk``, with the clock tree's insertion delay inside the arcs
-   * - netlist, SPEF, SDC
-     - the routed flat netlist, one SPEF from sign-off's extraction (ASAP7
-       has one RC set, so it serves every corner), and the constraints of
-       the ``func`` and ``shift`` modes
+   * - netlist
+     - the routed flat netlist
+   * - SPEF at SS, TT and FF
+     - ``kingsnake_hbe_ss.spef``, ``_tt.spef`` and ``_ff.spef``, copies of
+       sign-off's extraction for each corner. The three are the same byte
+       for byte, because ASAP7 has one RC rule set.
+   * - SDC of each mode
+     - ``kingsnake_hbe_func.sdc`` and ``kingsnake_hbe_shift.sdc`` in plain
+       SDC, for every corner. Each holds the sign-off constraints of its
+       mode, with the port delays counted from the register clock pin that
+       lies nearest the mean clock arrival at SS, TT and FF alike (within
+       0.24 ps), and names that pin and the means in its header.
    * - GDS
      - the full layout of the block
 
@@ -176,6 +246,19 @@ the driving cell, or the clock pin's driver is counted into every arc.
 
 The outline is frozen with the RTL. The die is 193.104 x 259.47 um, with a
 core of 188.784 x 255.15 um inside a margin of 2.16 um.
+
+``make check-sdc`` reads every hand-off SDC and its sign-off SDC in fresh
+sessions on the final netlist and SPEF. Every port's setup and hold slack
+agreed within 1 ps in both modes at SS, TT and FF (largest difference
+0.98 ps, ``runs/handoff_constraints.rst``). In shift mode a plain STA leaves
+the gated scan flops and the scan outputs untimed, because the clock gates'
+SE pins are held at 1, while sign-off times them.
+
+A chip that reads the block SPEF once per instance with ``read_spef -path``
+must join the nets across the instance pins, or the wire delay of every
+abutted net is dropped (the abutment setup came out 32 ps optimistic at SS).
+With the nets joined, the models agreed with the flat timing within 3.41 ps
+on every abutment and chip port path (``runs/abutment_timing.rst``).
 
 ``make check-views`` times each Liberty model in a wrapper against the routed
 block on sign-off's parasitics. On the final layout every setup, hold and
