@@ -14,11 +14,11 @@ specification except R10.
 
 Each row names the testbench run (by its ``+test=`` plusarg) or the flow and
 sign-off run that covers it. The result is that of the design at RTL freeze
-in the last whole sign-off (``make signoff`` on layout run R7 of
-``runs/index.rst``)
-unless another run is named. All 11 bench runs passed there, on the RTL and
-on the synthesized and final netlists, with the reset run started from a
-random state.
+in the release run (``make signoff SIGNOFF_FLAGS=--release`` on layout run R7
+of ``runs/index.rst``, ``runs/release.rst``) unless another run is named. All
+12 bench runs passed there, on the RTL and on the synthesized and final
+netlists, with the reset run started from a random state and one narrow run
+from a zero start.
 
 .. list-table::
    :header-rows: 1
