@@ -3,27 +3,37 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include tools/level.mk
 
-DESIGN := kingsnake_hbe
+# LEVEL
+# LEVEL names the level to build, the block by default. The block keeps its paths in build/, and
+# a derivative, such as kingsnake_hbe_i3, builds in build/LEVEL/ from the block's RTL and its own top.
+BLOCK := kingsnake_hbe
+LEVEL ?= $(BLOCK)
+DESIGN := $(LEVEL)
+LEVEL_BUILD := $(if $(filter $(BLOCK),$(LEVEL)),build,build/$(LEVEL))
 FLOW_THREADS ?= 8
 
 # PATHS
-SYNTH_DIR := build/synth
-STAMPS := build/stamps
-FLOW_WORK := $(CURDIR)/build/flow
+SYNTH_DIR := $(LEVEL_BUILD)/synth
+STAMPS := $(LEVEL_BUILD)/stamps
+FLOW_WORK := $(CURDIR)/$(LEVEL_BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
-CI_DIR := build/ci
+CI_DIR := $(LEVEL_BUILD)/ci
 CI_WORK := $(CURDIR)/$(CI_DIR)/flow
 CI_RESULTS := $(CI_WORK)/results/asap7/$(DESIGN)/base
-VIEWS := build/views
+VIEWS := $(LEVEL_BUILD)/views
 
 # SOURCES
 # rtl/files.f names the RTL, package first; paths count from the project root or from the list's folder.
 RTL_LIST := $(wildcard rtl/files.f)
 RTL_NAMES := $(if $(RTL_LIST),$(shell sed -e 's://.*$$::' -e 's:#.*$$::' $(RTL_LIST)),$(sort $(wildcard rtl/*.sv)))
 RTL := $(foreach name,$(RTL_NAMES),$(if $(wildcard $(name)),$(name),$(dir $(RTL_LIST))$(name)))
-FLOW_SDC := constraints/$(DESIGN)_flow.sdc
-SIGNOFF_SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+# A derivative's top is rtl/LEVEL.sv, outside the block's list. It has the block's ports and
+# clock, so it shares the block's constraints.
+LEVEL_TOP := $(if $(filter $(BLOCK),$(LEVEL)),,rtl/$(LEVEL).sv)
+FLOW_SDC := constraints/$(BLOCK)_flow.sdc
+SIGNOFF_SDC := constraints/$(BLOCK)_func.sdc constraints/$(BLOCK)_shift.sdc
 
 # Hook scripts by the stage that first reads them; any other file of flow/ counts for the floorplan.
 PLACE_HOOKS := $(wildcard flow/scan_stitch.tcl)
@@ -37,7 +47,7 @@ TOOL_FILES := tools/tools.mk $(wildcard tools/flow.mk)
 # The platform sets DONT_USE_CELLS itself, so DFFHQx4 (no scan twin) is barred on the command line.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 FLOW = env $(FLOW_TOOL_VARS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(FLOW_THREADS) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk HBE_LEVEL=$(LEVEL) NUM_CORES=$(FLOW_THREADS) \
 	'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 # The netlist comes from synthesis, so the flow's own synthesis outputs are held as made;
 # without this every flow call redoes every stage.
@@ -55,7 +65,13 @@ $(STAMPS)/$(1).sum: FORCE | $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stage_sum,synth,,$(RTL) $(RTL_LIST) $(FLOW_SDC) tools/synth.tcl $(TOOL_FILES) scripts/vt_share.py))
+SYNTH_INPUTS := $(RTL) $(RTL_LIST) $(FLOW_SDC) tools/synth.tcl $(TOOL_FILES) scripts/vt_share.py
+SYNTH_COMMAND := $(SYNTHESIZE) $(SYNTH_DIR) $(RTL_LIST)
+ifneq ($(LEVEL_TOP),)
+SYNTH_INPUTS += $(LEVEL_TOP) tools/synth_level.tcl tools/level.mk
+SYNTH_COMMAND := $(SYNTHESIZE_LEVEL) $(LEVEL) $(LEVEL_TOP) $(SYNTH_DIR) $(RTL_LIST)
+endif
+$(eval $(call stage_sum,synth,,$(SYNTH_INPUTS)))
 $(eval $(call stage_sum,floorplan,$(STAMPS)/synth.done,$(SYNTH_DIR)/$(DESIGN).v $(FLOW_SDC) $(FLOORPLAN_HOOKS) $(TOOL_FILES)))
 $(eval $(call stage_sum,place,$(STAMPS)/floorplan.done,$(STAMPS)/floorplan.sum $(PLACE_HOOKS)))
 $(eval $(call stage_sum,cts,$(STAMPS)/place.done,$(STAMPS)/place.sum $(CTS_HOOKS)))
@@ -65,7 +81,7 @@ $(eval $(call stage_sum,final,$(STAMPS)/route.done,$(STAMPS)/route.sum $(FINAL_H
 # SYNTHESIS
 synth: $(STAMPS)/synth.done
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
-	$(SYNTHESIZE) $(SYNTH_DIR) $(RTL_LIST) > $(SYNTH_DIR).log 2>&1 || { tail -20 $(SYNTH_DIR).log; exit 1; }
+	$(SYNTH_COMMAND) > $(SYNTH_DIR).log 2>&1 || { tail -20 $(SYNTH_DIR).log; exit 1; }
 	$(SYNTH_SUMMARY) $(SYNTH_DIR).log
 	python3 scripts/vt_share.py --depth 3 $(SYNTH_DIR)/$(DESIGN).v > $(SYNTH_DIR)/vt_share.rpt || { cat $(SYNTH_DIR)/vt_share.rpt; exit 1; }
 	tail -1 $(SYNTH_DIR)/vt_share.rpt
@@ -106,7 +122,7 @@ HANDOFF_RUN = make views at commit $$(git rev-parse --short HEAD 2>/dev/null || 
 views: $(STAMPS)/final.done
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' constraints/$(DESIGN)_func.sdc > $(VIEWS)/model.sdc
+	grep -v '^set_driving_cell' constraints/$(BLOCK)_func.sdc > $(VIEWS)/model.sdc
 	for corner in SS TT FF; do \
 	    FINAL_ODB=$(HANDOFF_RESULTS)/6_final.odb FINAL_SPEF=$(HANDOFF_PARASITICS)/$$corner.spef \
 	    VIEW_SDC=$(VIEWS)/model.sdc CORNER=$$corner OUT_DIR=$(VIEWS) \
@@ -122,12 +138,12 @@ views: $(STAMPS)/final.done
 	    for corner in $(HANDOFF_CORNERS); do \
 	        log=$(VIEWS)/arrivals_$${mode}_$$corner.log; \
 	        CORNER=$$corner FINAL_DEF=$(HANDOFF_RESULTS)/6_final.def FINAL_SPEF=$(HANDOFF_PARASITICS)/$$corner.spef \
-	        SIGNOFF_SDC=constraints/$(DESIGN)_$$mode.sdc ARRIVAL_TABLE=$(VIEWS)/arrivals_$${mode}_$$corner.tsv \
+	        SIGNOFF_SDC=constraints/$(BLOCK)_$$mode.sdc ARRIVAL_TABLE=$(VIEWS)/arrivals_$${mode}_$$corner.tsv \
 	        openroad -exit -no_init -threads 1 scripts/clock_arrivals.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    done; \
 	    python3 scripts/pick_reference_pin.py $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(VIEWS)/arrivals_$${mode}_$(corner).tsv) \
 	        > $(VIEWS)/reference_$$mode.txt; \
-	    SIGNOFF_SDC=constraints/$(DESIGN)_$$mode.sdc REFERENCE=$(VIEWS)/reference_$$mode.txt \
+	    SIGNOFF_SDC=constraints/$(BLOCK)_$$mode.sdc REFERENCE=$(VIEWS)/reference_$$mode.txt \
 	    FINAL_DEF=$(HANDOFF_RESULTS)/6_final.def HANDOFF_RUN="$(HANDOFF_RUN)" HANDOFF_SDC=$(VIEWS)/$(DESIGN)_$$mode.sdc \
 	    tclsh scripts/write_handoff_sdc.tcl; \
 	done
@@ -136,14 +152,14 @@ views: $(STAMPS)/final.done
 # Each timing model is timed in a wrapper and held within 10 ps of the routed block at its
 # corner, on the parasitics that sign-off extracted, so make signoff comes first. The pin
 # check reads the final DEF and the abstract.
-VIEW_CHECK := build/views_check
+VIEW_CHECK := $(LEVEL_BUILD)/views_check
 lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 .PHONY: check-views check-pins check-sdc
 check-views: check-views-SS check-views-TT check-views-FF
 
 check-views-%:
 	mkdir -p $(VIEW_CHECK)
-	grep -v '^set_driving_cell' constraints/$(DESIGN)_func.sdc > $(VIEW_CHECK)/model.sdc
+	grep -v '^set_driving_cell' constraints/$(BLOCK)_func.sdc > $(VIEW_CHECK)/model.sdc
 	python3 scripts/check_views.py wrapper $(VIEWS)/$(DESIGN)_$(call lower,$*).lib $(VIEW_CHECK)/wrapper_$*.v
 	CORNER=$* PORT_DEF=$(HANDOFF_RESULTS)/6_final.def PORT_SPEF=$(HANDOFF_PARASITICS)/$*.spef \
 	    PORT_SDC=$(VIEW_CHECK)/model.sdc PORT_TABLE=$(VIEW_CHECK)/block_$*.tsv \
@@ -168,7 +184,7 @@ check-sdc:
 	mkdir -p $(SDC_CHECK)
 	for case in $(SDC_CASES); do mode=$${case%_*}; corner=$${case#*_}; \
 	    for side in signoff handoff; do \
-	        sdc=constraints/$(DESIGN)_$$mode.sdc; \
+	        sdc=constraints/$(BLOCK)_$$mode.sdc; \
 	        [ $$side = signoff ] || sdc=$(VIEWS)/$(DESIGN)_$$mode.sdc; \
 	        log=$(SDC_CHECK)/$${case}_$$side.log; \
 	        CORNER=$$corner FINAL_NETLIST=$(HANDOFF_RESULTS)/6_final.v FINAL_SPEF=$(HANDOFF_PARASITICS)/$$corner.spef \
@@ -186,15 +202,37 @@ handoff: views
 # LAYOUT PICTURE
 # The viewer's image is cut down to opaque RGB, so that doc/layout.png stays near 600 px and
 # below 300 kB.
-PICTURE_DIR := build/picture
+PICTURE_DIR := $(LEVEL_BUILD)/picture
 .PHONY: picture
 picture: $(STAMPS)/final.done
 	mkdir -p $(PICTURE_DIR)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_IMAGE=$(PICTURE_DIR)/layout.png \
 	    LAYOUT_PIXELS=560 openroad -exit -no_init scripts/render_layout.tcl > $(PICTURE_DIR)/render.log 2>&1 \
 	    || { tail -20 $(PICTURE_DIR)/render.log; exit 1; }
-	python3 scripts/shrink_png.py $(PICTURE_DIR)/layout.png doc/layout.png \
+	python3 scripts/shrink_png.py $(PICTURE_DIR)/layout.png $(if $(LEVEL_TOP),$(PICTURE_DIR)/layout_small.png,doc/layout.png) \
 	    --note "Generated by make picture (scripts/render_layout.tcl, scripts/shrink_png.py)"
+
+# FLOORPLAN CHECK AND PICTURE
+# The floorplan stage as DEF, its pin match and floorplan targets, and a picture of it, in the level's
+# build folder. The scan chains are left to the placed design's check.
+FLOORPLAN_DEF := $(PICTURE_DIR)/floorplan.def
+.PHONY: check-floorplan floorplan-picture
+$(FLOORPLAN_DEF): $(STAMPS)/floorplan.done
+	mkdir -p $(PICTURE_DIR)
+	$(call STAGE_DEF,$(FLOW_RESULTS)/2_floorplan.odb,$@) > $(PICTURE_DIR)/floorplan_def.log 2>&1 \
+	    || { tail -20 $(PICTURE_DIR)/floorplan_def.log; exit 1; }
+
+check-floorplan: $(FLOORPLAN_DEF)
+	python3 scripts/check_pins.py $(FLOORPLAN_DEF)
+	CHECK_STAGE=floorplan PLACED_ODB=$(FLOW_RESULTS)/2_floorplan.odb SYNTH_NETLIST=$(SYNTH_DIR)/$(DESIGN).v \
+	    $(PNR_SCRIPT) scripts/check_floorplan.tcl > $(PICTURE_DIR)/check_floorplan.log 2>&1 \
+	    || { grep -v "^read " $(PICTURE_DIR)/check_floorplan.log | tail -40; exit 1; }
+	grep -E "^(outline|utilization|lane band|FAIL|check_floorplan)" $(PICTURE_DIR)/check_floorplan.log
+
+floorplan-picture: $(FLOORPLAN_DEF)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOORPLAN_DEF) LAYOUT_IMAGE=$(PICTURE_DIR)/floorplan.png \
+	    LAYOUT_PIXELS=900 openroad -exit -no_init scripts/render_layout.tcl > $(PICTURE_DIR)/floorplan_render.log 2>&1 \
+	    || { tail -20 $(PICTURE_DIR)/floorplan_render.log; exit 1; }
 
 # BUMP SOURCES
 # Prints the feed points of the bumps on the final layout's M9 straps, for [power] in the
@@ -222,7 +260,7 @@ endef
 
 .PHONY: scan-shift
 scan-shift: $(STAMPS)/final.done
-	$(call scan_shift,$(FLOW_RESULTS)/6_final.v,$(FLOW_WORK)/reports/asap7/$(DESIGN)/base/scan_chains.rpt,build/scan_shift)
+	$(call scan_shift,$(FLOW_RESULTS)/6_final.v,$(FLOW_WORK)/reports/asap7/$(DESIGN)/base/scan_chains.rpt,$(LEVEL_BUILD)/scan_shift)
 
 # SIGN-OFF
 # The sign-off command, then the project's own checks of what it does not measure and the
@@ -244,7 +282,7 @@ signoff-command:
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 
 clock-report:
-	CLOCK_DEF=$(FLOW_RESULTS)/6_final.def CLOCK_SDC=constraints/$(DESIGN)_func.sdc \
+	CLOCK_DEF=$(FLOW_RESULTS)/6_final.def CLOCK_SDC=constraints/$(BLOCK)_func.sdc \
 	    CLOCK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/SS.spef CLOCK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/FF.spef \
 	    $(PNR_SCRIPT) scripts/clock_report.tcl
 

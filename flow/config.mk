@@ -1,12 +1,16 @@
+# HBE_LEVEL is the block, kingsnake_hbe, or the derivative kingsnake_hbe_i3, which builds in build/LEVEL/.
+HBE_LEVEL ?= kingsnake_hbe
+
 export PLATFORM         = asap7
-export DESIGN_NAME      = kingsnake_hbe
-export DESIGN_NICKNAME  = kingsnake_hbe
+export DESIGN_NAME      = $(HBE_LEVEL)
+export DESIGN_NICKNAME  = $(HBE_LEVEL)
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_DIR    := $(PROJECT_DIR)/flow
+LEVEL_BUILD := $(PROJECT_DIR)/build$(if $(filter kingsnake_hbe,$(HBE_LEVEL)),,/$(HBE_LEVEL))
 
 # INPUTS
-export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/kingsnake_hbe.v
+export SYNTH_NETLIST_FILES ?= $(LEVEL_BUILD)/synth/$(HBE_LEVEL).v
 export SDC_FILE            ?= $(PROJECT_DIR)/constraints/kingsnake_hbe_flow.sdc
 # The flow unsets SDC_FILE before the clock tree stage, where post_cts.tcl reads it again.
 export HBE_FLOW_SDC        ?= $(SDC_FILE)
@@ -24,10 +28,19 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
 
 # FLOORPLAN
-# Core 188.784 x 255.15 um (3496 sites by 945 rows) inside a 2.16 um margin: 54.0% of it holds the
-# 26,010 um2 of cells and macros of the first full synthesis.
+# Each outline is 54.0% full with the cells and macros of its level's first synthesis, inside a
+# 2.16 um margin.
+ifeq ($(HBE_LEVEL),kingsnake_hbe)
+# Core 188.784 x 255.15 um (3496 sites by 945 rows) for 26,010 um2.
 export DIE_AREA  = 0 0 193.104 259.47
 export CORE_AREA = 2.16 2.16 190.944 257.31
+else ifeq ($(HBE_LEVEL),kingsnake_hbe_i3)
+# Core 225.018 x 274.32 um (4167 sites by 1016 rows) for 33,335 um2.
+export DIE_AREA  = 0 0 229.338 278.64
+export CORE_AREA = 2.16 2.16 227.178 276.48
+else
+$(error no outline for level $(HBE_LEVEL))
+endif
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl

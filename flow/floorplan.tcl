@@ -7,12 +7,14 @@ set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top    [expr {[$core yMax] / double($dbu)}]
 
 # Synthesis may escape the brackets of generate scopes, so names are compared without backslashes.
+# A derivative's top holds the block as one instance, so a path may follow that instance's name.
 proc find_macro { block path master_name } {
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] getName] ne $master_name } {
       continue
     }
-    if { [string map {\\ ""} [$inst getName]] eq $path } {
+    set name [string map {\\ ""} [$inst getName]]
+    if { $name eq $path || [string range $name end-[string length $path] end] eq ".$path" } {
       return $inst
     }
   }
@@ -20,59 +22,110 @@ proc find_macro { block path master_name } {
 }
 
 # place_macro rounds y to the 0.048 um M4 pitch to put the SRAM pins on track. Rounding down here
-# first keeps a macro that is flush with the north edge inside the core.
+# first keeps a macro that is flush with the north edge inside the core. Upside down (MX, R180), a
+# macro's pins are on track half a pitch off that grid, and place_macro rounds it up to there.
 proc place_at { inst x y orientation } {
-  set y [expr {floor($y / 0.048 + 1e-6) * 0.048}]
+  if { $orientation in {MX R180} } {
+    set y [expr {floor(($y + 0.024) / 0.048 + 1e-6) * 0.048 - 0.024}]
+  } else {
+    set y [expr {floor($y / 0.048 + 1e-6) * 0.048}]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
 }
 
 set big fakeram7_256x256
 set small fakeram7_256x32
-set iteration_1 u_smoother.g_iteration\[0\].u_iteration
-set iteration_2 u_smoother.g_iteration\[1\].u_iteration
 
 set row_a       [find_macro $block u_row_store.u_row_a.u_macro $big]
 set row_b       [find_macro $block u_row_store.u_row_b.u_macro $big]
 set row_codes   [find_macro $block u_smoother.u_row_codes.u_macro $big]
-set forward_1   [find_macro $block $iteration_1.u_forward.u_macro $big]
-set vertical_1  [find_macro $block $iteration_1.u_vertical.u_macro $big]
-set forward_2   [find_macro $block $iteration_2.u_forward.u_macro $big]
-set vertical_2  [find_macro $block $iteration_2.u_vertical.u_macro $big]
 set flags       [find_macro $block u_detector.u_flags.u_macro $small]
+
+# ITERATIONS
+# Each iteration has one forward and one vertical macro.
+set iterations 0
+foreach inst [$block getInsts] {
+  if { [string match {*g_iteration?[0-9]?.u_iteration.u_forward.u_macro} [string map {\\ ""} [$inst getName]]] } {
+    incr iterations
+  }
+}
+set forward {}
+set vertical {}
+for {set k 0} {$k < $iterations} {incr k} {
+  lappend forward  [find_macro $block u_smoother.g_iteration\[$k\].u_iteration.u_forward.u_macro $big]
+  lappend vertical [find_macro $block u_smoother.g_iteration\[$k\].u_iteration.u_vertical.u_macro $big]
+}
+if { $iterations ni {2 3} } {
+  error "floorplan: no macro arrangement for $iterations iterations"
+}
 
 set big_width   [expr {[[$row_a getMaster] getWidth] / double($dbu)}]
 set big_height  [expr {[[$row_a getMaster] getHeight] / double($dbu)}]
 set small_width [expr {[[$flags getMaster] getWidth] / double($dbu)}]
 set small_height [expr {[[$flags getMaster] getHeight] / double($dbu)}]
 
-# COLUMNS
 # A macro's first pin sits 48 nm above its bottom edge. Abutted, the router could not reach it past
 # the obstruction of the macro below (four M4 spacing faults), so the stacked macros stand 1.2 um apart.
 set stack_gap 1.2
 
-# West column, mirrored about the y axis so that the pins on the macro's left edge face the spine
-set y [expr {$core_top + $stack_gap}]
-foreach inst [list $row_a $row_b $row_codes] {
-  set y [expr {$y - $stack_gap - $big_height}]
-  place_at $inst $core_left $y MY
+if { $iterations == 2 } {
+  # TWO COLUMNS AND SPINE
+  # West column, mirrored about the y axis so that the pins on the macro's left edge face the spine
+  set y [expr {$core_top + $stack_gap}]
+  foreach inst [list $row_a $row_b $row_codes] {
+    set y [expr {$y - $stack_gap - $big_height}]
+    place_at $inst $core_left $y MY
+  }
+
+  # East column, pins facing west
+  set east_x [expr {$core_right - $big_width}]
+  set y [expr {$core_top + $stack_gap}]
+  foreach inst [list [lindex $forward 0] [lindex $vertical 0] [lindex $forward 1]] {
+    set y [expr {$y - $stack_gap - $big_height}]
+    place_at $inst $east_x $y R0
+  }
+
+  # SPINE
+  # Channels in front of the west column's pins hold the word registers and hold buffers.
+  set west_channel 20.0
+  set spine_left [expr {$core_left + $big_width + $west_channel}]
+
+  # Iteration 2's vertical state sits in the south, pins east, facing iteration 2's logic and forward macro.
+  place_at [lindex $vertical 1] $spine_left $core_bottom MY
+
+  # The flag macro sits at the north edge above the detector, pins east into the spine.
+  place_at $flags $spine_left [expr {$core_top - $small_height}] MY
+} else {
+  # THREE COLUMNS
+  # Iteration k takes the k-th macro height from the north, with its vertical macro in the middle column
+  # and its forward macro in the east column, both facing its logic in the east spine. The row store
+  # stays in the west column, facing the front end in the west spine. Every macro is turned upside down,
+  # so that its clock pin, which sits at the north end of its pin edge, comes 84 um nearer the clock pin.
+  set y [expr {$core_top + $stack_gap}]
+  foreach inst [list $row_a $row_b $row_codes] {
+    set y [expr {$y - $stack_gap - $big_height}]
+    place_at $inst $core_left $y R180
+  }
+
+  # The west spine holds the lane port, the front end and the row store's word registers and hold buffers.
+  # The east spine holds three iterations and the pin strips of six macros, about twice the cells.
+  set west_spine 44.0
+  set middle_x [expr {$core_left + $big_width + $west_spine}]
+  set y [expr {$core_top + $stack_gap}]
+  foreach inst $vertical {
+    set y [expr {$y - $stack_gap - $big_height}]
+    place_at $inst $middle_x $y R180
+  }
+
+  set east_x [expr {$core_right - $big_width}]
+  set y [expr {$core_top + $stack_gap}]
+  foreach inst $forward {
+    set y [expr {$y - $stack_gap - $big_height}]
+    place_at $inst $east_x $y MX
+  }
+
+  # The flag macro sits at the north edge of the west spine, 20 um clear of the row store's pins.
+  set west_channel 20.0
+  place_at $flags [expr {$core_left + $big_width + $west_channel}] [expr {$core_top - $small_height}] R180
 }
-
-# East column, pins facing west
-set east_x [expr {$core_right - $big_width}]
-set y [expr {$core_top + $stack_gap}]
-foreach inst [list $forward_1 $vertical_1 $forward_2] {
-  set y [expr {$y - $stack_gap - $big_height}]
-  place_at $inst $east_x $y R0
-}
-
-# SPINE
-# Channels in front of the west column's pins hold the word registers and hold buffers.
-set west_channel 20.0
-set spine_left [expr {$core_left + $big_width + $west_channel}]
-
-# Iteration 2's vertical state sits in the south, pins east, facing iteration 2's logic and forward macro.
-place_at $vertical_2 $spine_left $core_bottom MY
-
-# The flag macro sits at the north edge above the detector, pins east into the spine.
-place_at $flags $spine_left [expr {$core_top - $small_height}] MY

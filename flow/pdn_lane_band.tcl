@@ -29,24 +29,46 @@ set band_margin [expr {round(1.0 * $dbu)}]
 set band_low  [expr {$band_low - $band_margin}]
 set band_high [expr {$band_high + $band_margin}]
 
-# The middle keeps its straps from 20 um past the west column to 20 um short of the east column.
+# Straps are cut over every macro that the band crosses and 20 um in front of its pin edge. The
+# spines keep theirs between those stretches.
 set channel [expr {round(20.0 * $dbu)}]
-set middle_low [$core xMin]
-set middle_high [$core xMax]
+set blocked {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
   }
   set box [$inst getBBox]
-  if { [$box xMin] == [$core xMin] && [$box xMax] + $channel > $middle_low } {
-    set middle_low [expr {[$box xMax] + $channel}]
+  if { [$box yMax] < $band_low || [$box yMin] > $band_high } {
+    continue
   }
-  if { [$box xMax] == [$core xMax] && [$box xMin] - $channel < $middle_high } {
-    set middle_high [expr {[$box xMin] - $channel}]
+  if { [$inst getOrient] in {MY R180} } {
+    lappend blocked [list [$box xMin] [expr {[$box xMax] + $channel}]]
+  } else {
+    lappend blocked [list [expr {[$box xMin] - $channel}] [$box xMax]]
   }
 }
-if { $middle_low >= $middle_high } {
-  error "pdn: no middle left between the macro columns"
+set kept {}
+set low [$core xMin]
+foreach stretch [lsort -integer -index 0 $blocked] {
+  lassign $stretch blocked_low blocked_high
+  if { $blocked_low > $low && $low < [$core xMax] } {
+    lappend kept [list $low [expr {min($blocked_low, [$core xMax])}]]
+  }
+  set low [expr {max($low, $blocked_high)}]
+}
+if { $low < [$core xMax] } {
+  lappend kept [list $low [$core xMax]]
+}
+if { [llength $kept] == 0 } {
+  error "pdn: no spine left between the macro columns"
+}
+proc in_kept { low high kept } {
+  foreach stretch $kept {
+    if { $low >= [lindex $stretch 0] && $high <= [lindex $stretch 1] } {
+      return 1
+    }
+  }
+  return 0
 }
 
 set cut 0
@@ -62,27 +84,30 @@ foreach net_name {VDD VSS} {
           set via [$sbox getBlockVia]
         }
         set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-        set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
-        if { [lsearch $layers M6] >= 0 && ($x < $middle_low || $x > $middle_high) } {
+        if { [lsearch $layers M6] >= 0 && ![in_kept [$sbox xMin] [$sbox xMax] $kept] } {
           odb::dbSBox_destroy $sbox
           incr cut
         }
       } elseif { [[$sbox getTechLayer] getName] eq "M6" } {
         set layer [$sbox getTechLayer]
         set shape [$sbox getWireShapeType]
-        set low [expr {max([$sbox xMin], $middle_low)}]
-        set high [expr {min([$sbox xMax], $middle_high)}]
+        set x_low [$sbox xMin]
+        set x_high [$sbox xMax]
         set y_low [$sbox yMin]
         set y_high [$sbox yMax]
         odb::dbSBox_destroy $sbox
-        if { $low < $high } {
-          odb::dbSBox_create $swire $layer $low $y_low $high $y_high $shape
+        foreach stretch $kept {
+          set low [expr {max($x_low, [lindex $stretch 0])}]
+          set high [expr {min($x_high, [lindex $stretch 1])}]
+          if { $low < $high } {
+            odb::dbSBox_create $swire $layer $low $y_low $high $y_high $shape
+          }
         }
         incr cut
       }
     }
   }
 }
+set spans [lmap stretch $kept { format "%.3f to %.3f" {*}[lmap x $stretch { expr {$x / double($dbu)} }] }]
 puts "pdn: $cut M6 straps and cuts cut back between [expr {$band_low / double($dbu)}] and\
-  [expr {$band_high / double($dbu)}] um, outside [expr {$middle_low / double($dbu)}] to\
-  [expr {$middle_high / double($dbu)}] um"
+  [expr {$band_high / double($dbu)}] um, kept at [join $spans {, }] um"

@@ -110,7 +110,7 @@ foreach inst [$block getInsts] {
   # The buffer goes in front of the clock pin, and the longer wire is on its input side, where the
   # upper level of the tree drives it.
   set step [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
-  if { [$inst getOrient] eq "MY" } {
+  if { [$inst getOrient] in {MY R180} } {
     set buffer_x [expr {$pin_x + $step}]
   } else {
     set buffer_x [expr {$pin_x - $step - [[$buffer getMaster] getWidth]}]

@@ -102,27 +102,52 @@ if { abs($start_utilization - 54.0) > 1.0 } {
 }
 
 # MACROS
-# Each is found by master and instance path. West column pins face east (MY), east column pins
-# face west (R0), the two spine macros face east. Columns are flush with the core edges.
-set iteration_1 u_smoother.g_iteration\[0\].u_iteration
-set iteration_2 u_smoother.g_iteration\[1\].u_iteration
-set expected [list \
-  u_row_store.u_row_a.u_macro fakeram7_256x256 MY west 0 \
-  u_row_store.u_row_b.u_macro fakeram7_256x256 MY west 1 \
-  u_smoother.u_row_codes.u_macro fakeram7_256x256 MY west 2 \
-  $iteration_1.u_forward.u_macro fakeram7_256x256 R0 east 0 \
-  $iteration_1.u_vertical.u_macro fakeram7_256x256 R0 east 1 \
-  $iteration_2.u_forward.u_macro fakeram7_256x256 R0 east 2 \
-  $iteration_2.u_vertical.u_macro fakeram7_256x256 MY spine south \
-  u_detector.u_flags.u_macro fakeram7_256x32 MY spine north]
+# Each is found by master and instance path, below the block's instance in a derivative's top. At two
+# iterations the west column pins face east (MY), the east column pins face west (R0), and the two spine
+# macros face east. At three every macro stands upside down: the west and middle columns face east
+# (R180), the east column faces west (MX). The outer columns are flush with the core edges.
 set macros {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
     dict set macros [string map {\\ ""} [$inst getName]] $inst
   }
 }
-if { [dict size $macros] != 8 } {
-  fail "[dict size $macros] macros placed, 8 expected"
+set prefix ""
+foreach path [dict keys $macros] {
+  if { [regexp {^(.*\.)?u_row_store\.u_row_a\.u_macro$} $path -> prefix] } {
+    break
+  }
+}
+set iterations [llength [lsearch -all -glob [dict keys $macros] *u_iteration.u_forward.u_macro]]
+set iteration_1 ${prefix}u_smoother.g_iteration\[0\].u_iteration
+set iteration_2 ${prefix}u_smoother.g_iteration\[1\].u_iteration
+set iteration_3 ${prefix}u_smoother.g_iteration\[2\].u_iteration
+set big fakeram7_256x256
+if { $iterations == 3 } {
+  set expected [list \
+    ${prefix}u_row_store.u_row_a.u_macro $big R180 west 0 \
+    ${prefix}u_row_store.u_row_b.u_macro $big R180 west 1 \
+    ${prefix}u_smoother.u_row_codes.u_macro $big R180 west 2 \
+    $iteration_1.u_vertical.u_macro $big R180 middle 0 \
+    $iteration_2.u_vertical.u_macro $big R180 middle 1 \
+    $iteration_3.u_vertical.u_macro $big R180 middle 2 \
+    $iteration_1.u_forward.u_macro $big MX east 0 \
+    $iteration_2.u_forward.u_macro $big MX east 1 \
+    $iteration_3.u_forward.u_macro $big MX east 2 \
+    ${prefix}u_detector.u_flags.u_macro fakeram7_256x32 R180 spine north]
+} else {
+  set expected [list \
+    ${prefix}u_row_store.u_row_a.u_macro $big MY west 0 \
+    ${prefix}u_row_store.u_row_b.u_macro $big MY west 1 \
+    ${prefix}u_smoother.u_row_codes.u_macro $big MY west 2 \
+    $iteration_1.u_forward.u_macro $big R0 east 0 \
+    $iteration_1.u_vertical.u_macro $big R0 east 1 \
+    $iteration_2.u_forward.u_macro $big R0 east 2 \
+    $iteration_2.u_vertical.u_macro $big MY spine south \
+    ${prefix}u_detector.u_flags.u_macro fakeram7_256x32 MY spine north]
+}
+if { [dict size $macros] != [llength $expected] / 5 } {
+  fail "[dict size $macros] macros placed, [expr {[llength $expected] / 5}] expected"
 }
 set flush_tolerance [expr {round(0.5 * $dbu)}]
 foreach {path master_name orientation place slot} $expected {
@@ -153,11 +178,17 @@ foreach {path master_name orientation place slot} $expected {
         fail "$path is not flush with the east core edge"
       }
     }
-    spine {
+    spine - middle {
       if { [$box xMin] <= [$core xMin] + $flush_tolerance || [$box xMax] >= [$core xMax] - $flush_tolerance } {
         fail "$path is not inside the spine"
       }
     }
+  }
+  if { $place eq "middle" } {
+    if { [info exists middle_x] && [$box xMin] != $middle_x } {
+      fail "$path is out of line with the middle column"
+    }
+    set middle_x [$box xMin]
   }
   # A column starts at the north edge, and each macro stands at most 2 um below the one above.
   if { $place ne "spine" } {
@@ -184,7 +215,7 @@ foreach {path master_name orientation place slot} $expected {
 set channel [expr {round([env_or PIN_CHANNEL 15.0] * $dbu)}]
 dict for {path inst} $macros {
   set box [$inst getBBox]
-  if { [$inst getOrient] eq "MY" } {
+  if { [$inst getOrient] in {MY R180} } {
     set front [list [$box xMax] [$box yMin] [expr {[$box xMax] + $channel}] [$box yMax]]
   } else {
     set front [list [expr {[$box xMin] - $channel}] [$box yMin] [$box xMin] [$box yMax]]
@@ -286,19 +317,28 @@ if { $band_low ne "" } {
   if { abs($band_middle - $middle) > 0.05 * [$die dy] } {
     fail "the lane band is not at mid-height"
   }
-  # Over the macro columns and 20 um channels in front of them, no supply shape on M6 and no V5 or
-  # V6 cut may stand in the band. The middle of the spine keeps its straps.
+  # Over every macro that the band crosses and 20 um in front of its pin edge, no supply shape on M6
+  # and no V5 or V6 cut may stand in the band. The spines keep their straps between.
   set channel [expr {round(20.0 * $dbu)}]
-  set middle_low [$core xMin]
-  set middle_high [$core xMax]
+  set stretches {}
   dict for {path inst} $macros {
     set box [$inst getBBox]
-    if { [$box xMin] == [$core xMin] && [$box xMax] + $channel > $middle_low } {
-      set middle_low [expr {[$box xMax] + $channel}]
+    if { [$box yMax] < $band_low || [$box yMin] > $band_high } {
+      continue
     }
-    if { [$box xMax] == [$core xMax] && [$box xMin] - $channel < $middle_high } {
-      set middle_high [expr {[$box xMin] - $channel}]
+    if { [$inst getOrient] in {MY R180} } {
+      lappend stretches [list [$box xMin] [expr {[$box xMax] + $channel}]]
+    } else {
+      lappend stretches [list [expr {[$box xMin] - $channel}] [$box xMax]]
     }
+  }
+  proc in_stretch { low high stretches } {
+    foreach stretch $stretches {
+      if { $low < [lindex $stretch 1] && $high > [lindex $stretch 0] } {
+        return 1
+      }
+    }
+    return 0
   }
   set blocked 0
   foreach net_name {VDD VSS} {
@@ -321,14 +361,15 @@ if { $band_low ne "" } {
         } else {
           set layers [list [[$sbox getTechLayer] getName]]
         }
-        if { [lsearch $layers M6] >= 0 && ([$sbox xMin] < $middle_low || [$sbox xMax] > $middle_high) } {
+        if { [lsearch $layers M6] >= 0 && ([$sbox xMin] < [$core xMin] || [$sbox xMax] > [$core xMax] \
+            || [in_stretch [$sbox xMin] [$sbox xMax] $stretches]) } {
           incr blocked
         }
       }
     }
   }
   if { $blocked > 0 } {
-    fail "$blocked supply shapes on M6 or its cuts stand in the lane band outside the spine's middle"
+    fail "$blocked supply shapes on M6 or its cuts stand in the lane band over a macro or its pin channel"
   }
 }
 
@@ -381,6 +422,17 @@ if { $routed && $def_name eq "" } {
   if { $high_wires > 0 } {
     fail "$high_wires signal wire segments on M8 or M9"
   }
+}
+
+# A floorplan has no chains yet. They are stitched after the first global placement.
+if { [env_or CHECK_STAGE placed] eq "floorplan" } {
+  puts "scan chains: not checked at the floorplan stage"
+  if { [llength $failures] > 0 } {
+    puts "check_floorplan: [llength $failures] failures"
+    exit 1
+  }
+  puts "check_floorplan: PASS, scan chains not checked"
+  exit 0
 }
 
 # SCAN CHAINS
