@@ -563,6 +563,73 @@ at 60% local density along the 84 um edge. The first floorplan reserved an
 cost wire and slack (pin-edge strip record, G1 and G2). The floorplan now
 leaves the pin edges to the placer, at a placement density of 0.45.
 
+Derivative at three iterations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``kingsnake_hbe_i3`` is the block at K = 3 under a top of its own
+(``rtl/kingsnake_hbe_i3.sv``, instance ``u_hbe``), with ten macros. Its
+outline comes from its own first synthesis (``make LEVEL=kingsnake_hbe_i3
+synth``: 52,963 cells, 14,368 registers, 33,334.9 um2 with the macros) and is
+frozen with this section.
+
+* Nine 256x256 and one 256x32 take 9 x 2,793 + 351.12 = 25,488.1 um2, so the
+  standard cells take 7,846.8 um2.
+* At 54% starting utilization the core needs 33,334.9 / 0.54 = 61,731 um2.
+  At height over width 1.2 to 1.5 that is 272.2 to 304.3 um tall.
+* Three 84 um macros and two 1.2 um gaps need 254.4 um, and four would need
+  339.6 um, so a column still holds three. The nine large macros take three
+  columns.
+* We take the low end of the aspect range, because the clock has to reach the
+  north ends of the spines from the middle of the south edge. The core is 1,016
+  rows (274.32 um) tall and 61,731 / 274.32 = 225.03 um wide, rounded to
+  4,167 sites, or 225.018 um.
+* The core is 225.018 x 274.32 um (61,727 um2, 54.0%), with height over width
+  1.219. The die adds 2.16 um on each side and is 229.338 x 278.64 um
+  (63,902.7 um2).
+
+The floorplan check reads 54.6% from the LEF outlines of the synthesized
+cells, as it does for the block.
+
+The columns follow the data flow. The lanes and the front end stay in the
+west, and each iteration takes one macro height, north to south, so the
+result leaves from iteration 3 and the normalizer next to the south pins.
+
+* The west column holds ``u_row_a``, ``u_row_b`` and ``u_row_codes``, north
+  to south, flush with the west core edge with the pins facing east.
+* The middle column holds the ``u_vertical`` macros of iterations 1, 2 and 3,
+  north to south, with the pins facing east. It stands 44 um east of the west
+  column.
+* The east column holds the ``u_forward`` macros of iterations 1, 2 and 3,
+  flush with the east core edge with the pins facing west.
+* The west spine (44 um) holds the lane port, sequencer, configuration,
+  gradient and halo detector in front of the row store. ``u_flags`` stands at
+  its north edge, 20 um east of the west column, pins east. It leaves 15.6 um
+  in front of its pins before the middle column.
+* The east spine (81.27 um) holds the three iterations, each between its own
+  two macros. It has about twice the cells of the west spine and six pin
+  edges against three.
+* The macros are placed from the north edge and stand 1.2 um apart, as in the
+  block. That leaves a strip of 19.9 um along the south edge under all three
+  columns for the normalizer, the result port and the clock trunk.
+
+Every macro is turned upside down (R180 in the west and middle columns and
+for ``u_flags``, MX in the east column). The fakeram clock pin sits at the
+north end of the pin edge, so this brings each one 84 um (42 um for
+``u_flags``) nearer the clock pin. From the clock pin at the middle of the
+south edge the SRAM clock pins then lie at most 286 um away (``u_flags``)
+and the iteration 1 corner macros 272 um, against 356 um upright. The
+farthest flops, at the north ends of the spines, remain about 355 um away,
+about 40 um more than in the block, and bound the insertion delay. The
+clock tree is built on M5 and above as in the block, and insertion is checked
+at the first placement.
+
+The lane band stays at mid-height, across the whole width, with every east pin
+at its west partner's offset (``pins.tcl`` is shared). It crosses ``u_row_b``,
+iteration 2's ``u_vertical`` and ``u_forward``. The M6 straps and the V5 and
+V6 cuts are taken out of the band over each of these macros and 20 um in
+front of its pin edge, and stay over the rest of the two spines (55.41 to
+79.41 um and 132.66 to 173.928 um).
+
 Pins
 ~~~~
 
@@ -937,3 +1004,7 @@ it.
      - 188.784 x 255.15 um, from (2.16, 2.16)
    * - iteration count
      - 2, eight SRAM macros
+   * - ``kingsnake_hbe_i3`` die
+     - 229.338 x 278.64 um
+   * - ``kingsnake_hbe_i3`` core
+     - 225.018 x 274.32 um, from (2.16, 2.16)
