@@ -146,7 +146,9 @@ iteration count its own (:doc:`iteration_count`). The bench and synthesis at
 one and three iterations are in :doc:`iteration_range`, the two weak mutants
 in :doc:`mutants`, the stand-alone hand-off constraints in
 :doc:`handoff_constraints` and the timing of four abutted instances in
-:doc:`abutment_timing`. The release run of 1.0 is in :doc:`release`.
+:doc:`abutment_timing`. The release run of 1.0 is in :doc:`release`. The
+front-end checks of the three-iteration derivative are in
+:doc:`derivative_front`.
 
 The own layout checks were each seen to fail on a broken layout
 (:doc:`own_checks`).
