@@ -158,25 +158,28 @@ check-pins:
 	python3 scripts/check_pins.py $(VIEWS)/$(DESIGN).lef
 
 # Every hand-off SDC and its sign-off SDC are read in fresh sessions on the final netlist and
-# sign-off's parasitics, and each port's setup and hold slack must agree within 1 ps.
-# In shift mode the timer passes no clock edge through a clock gate whose SE is held at 1, so
-# the gated scan flops and every scan output are untimed with either SDC. The check lists
-# scan_out[*] as untimed there and fails if it ever gets a slack.
+# sign-off's parasitics, and each port's setup and hold slack must agree within 1 ps. The
+# sign-off SDC is timed on the sequential Liberty files that the sign-off command timed with,
+# which pass the clock through a clock gate whose SE is held at 1, and the hand-off SDC on the
+# kit's own files, as a chip's STA reads them. No scan flop or port may be unconstrained.
 SDC_CHECK := $(VIEW_CHECK)/sdc
 SDC_CASES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_SDC_DIR ?= $(VIEWS)
+SIGNOFF_LIBERTY ?= $(SIGNOFF_OUT)/liberty$(FLOW_HOME)/platforms/asap7/lib/NLDM
 check-sdc:
 	mkdir -p $(SDC_CHECK)
+	ls $(SIGNOFF_LIBERTY)/asap7sc7p5t_SEQ_*.lib > /dev/null
 	for case in $(SDC_CASES); do mode=$${case%_*}; corner=$${case#*_}; \
 	    for side in signoff handoff; do \
-	        sdc=constraints/$(DESIGN)_$$mode.sdc; \
-	        [ $$side = signoff ] || sdc=$(VIEWS)/$(DESIGN)_$$mode.sdc; \
+	        sdc=constraints/$(DESIGN)_$$mode.sdc; liberty=$(SIGNOFF_LIBERTY); \
+	        [ $$side = signoff ] || { sdc=$(HANDOFF_SDC_DIR)/$(DESIGN)_$$mode.sdc; liberty=; }; \
 	        log=$(SDC_CHECK)/$${case}_$$side.log; \
 	        CORNER=$$corner FINAL_NETLIST=$(HANDOFF_RESULTS)/6_final.v FINAL_SPEF=$(HANDOFF_PARASITICS)/$$corner.spef \
-	        SDC=$$sdc PORT_TABLE=$(SDC_CHECK)/$${case}_$$side.tsv \
+	        SDC=$$sdc SEQUENTIAL_LIBERTY=$$liberty PORT_TABLE=$(SDC_CHECK)/$${case}_$$side.tsv \
 	        openroad -exit -no_init -threads 1 scripts/check_handoff_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    done; \
 	done
-	python3 scripts/check_views.py sdc $(SDC_CHECK) $(SDC_CASES) --untimed 'shift:scan_out['
+	python3 scripts/check_views.py sdc $(SDC_CHECK) $(SDC_CASES)
 
 # The views with their acceptance checks.
 .PHONY: handoff

@@ -2,11 +2,21 @@ set corner $::env(CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # NETLIST AND PARASITICS
+# SEQUENTIAL_LIBERTY names another folder for the sequential cells, such as the copies that the
+# sign-off command times with.
 set lib_dir $platform/lib/NLDM
+set sequential_dir $lib_dir
+if {[info exists ::env(SEQUENTIAL_LIBERTY)] && $::env(SEQUENTIAL_LIBERTY) ne ""} {
+    set sequential_dir $::env(SEQUENTIAL_LIBERTY)
+}
 foreach vt {LVT RVT SLVT} {
     foreach group {SEQ:220123 INVBUF:220122 SIMPLE:211120 AO:211120 OA:211120} {
         lassign [split $group :] name stamp
-        read_liberty [glob $lib_dir/asap7sc7p5t_${name}_${vt}_${corner}_nldm_${stamp}.lib*]
+        set dir [expr {$name eq "SEQ" ? $sequential_dir : $lib_dir}]
+        set lib [glob -nocomplain $dir/asap7sc7p5t_${name}_${vt}_${corner}_nldm_${stamp}.lib*]
+        if {[llength $lib] != 1} { error "no single Liberty for $name $vt $corner in $dir" }
+        puts "check_handoff_sdc: liberty $lib"
+        read_liberty $lib
     }
 }
 read_liberty $lib_dir/fakeram7_256x256.lib
@@ -31,7 +41,18 @@ set_propagated_clock [all_clocks]
 
 # PORT SLACKS
 # Setup slack goes in the late column and hold slack in the early one, in ps, for a rising
-# and a falling edge at the port.
+# and a falling edge at the port. A port held by case analysis reads a slack of 0 in the
+# timer, so it is written as held.
+set held {}
+set pins [[sta::top_instance] pin_iterator]
+while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+        lappend held [get_full_name $pin]
+    }
+}
+$pins finish
+
 proc slack {port property} {
     set value [get_property $port $property]
     if {$value eq "" || [string match -nocase *inf* $value] || abs($value) > 1e20} {
@@ -48,10 +69,41 @@ foreach direction {input output} {
     foreach name $ports {
         set port [get_ports $name]
         foreach edge {rise fall} {
-            puts $table "$name\t$direction\t$edge\t[slack $port slack_max_$edge]\t[slack $port slack_min_$edge]"
+            if {$name in $held} {
+                puts $table "$name\t$direction\t$edge\theld\theld"
+            } else {
+                puts $table "$name\t$direction\t$edge\t[slack $port slack_max_$edge]\t[slack $port slack_min_$edge]"
+            }
         }
         incr count
     }
 }
 close $table
 puts "check_handoff_sdc: $corner, $count ports of [current_design] written to $::env(PORT_TABLE)"
+
+# UNCONSTRAINED ENDPOINTS
+# Each endpoint without a required time, with the kind of cell or port it sits on.
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set report [sta::redirect_string_end]
+set unconstrained 0
+set reported 0
+foreach line [split $report \n] {
+    set name [string trim $line]
+    if {$name eq ""} continue
+    if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $name -> reported]} continue
+    set ports [get_ports -quiet $name]
+    if {[llength $ports]} {
+        set kind port
+    } else {
+        set pins [get_pins -quiet $name]
+        if {[llength $pins] != 1} { error "cannot read the unconstrained endpoint '$line'" }
+        set kind [get_property [get_cells -of_objects $pins] ref_name]
+    }
+    puts "check_handoff_sdc: unconstrained\t$kind\t$name"
+    incr unconstrained
+}
+if {$unconstrained != $reported} {
+    error "$reported unconstrained endpoints reported, $unconstrained read"
+}
+puts "check_handoff_sdc: $corner, $unconstrained unconstrained endpoints"

@@ -38,7 +38,7 @@ def write_wrapper(liberty, netlist):
     print(f"check_views: {len(directions)} ports of {cell.group(1)} written to {netlist}")
 
 
-def read_table(path):
+def read_table(path, held=None):
     timing = {}
     ports = set()
     with open(path) as handle:
@@ -51,7 +51,9 @@ def read_table(path):
             port, direction, edge, late, early = fields
             ports.add(port)
             for column, value in (("late", late), ("early", early)):
-                if value != "none":
+                if value == "held" and held is not None:
+                    held.add(port)
+                elif value != "none":
                     timing[(port, direction, edge, column)] = float(value)
     return ports, timing
 
@@ -110,24 +112,65 @@ def read_session(path):
     return [line for line in lines[starts[0] + 1:ends[0]] if SDC_MESSAGE.search(line)]
 
 
-def compare_sdc(folder, case, tolerance, untimed):
+# The unconstrained endpoints of a session log, as (kind, name), where kind is a cell or "port"
+def read_unconstrained(path):
+    endpoints = []
+    count = None
+    with open(path) as handle:
+        for line in handle:
+            line = line.rstrip("\n")
+            if line.startswith(SDC_MARKER + "unconstrained\t"):
+                fields = line.split("\t")
+                if len(fields) != 3:
+                    raise ValueError(f"{path}: cannot read '{line}'")
+                endpoints.append((fields[1], fields[2]))
+            match = re.fullmatch(re.escape(SDC_MARKER) + r"\w+, (\d+) unconstrained endpoints", line)
+            if match:
+                count = int(match.group(1))
+    if count is None or count != len(endpoints):
+        raise ValueError(f"{path} has no count of unconstrained endpoints, or it differs from the list")
+    return endpoints
+
+
+# Scan flops and ports must be timed. Anything else unconstrained is counted by kind.
+def check_unconstrained(path, label):
+    failures = []
+    kinds = {}
+    for kind, name in read_unconstrained(path):
+        kinds[kind] = kinds.get(kind, 0) + 1
+        if kind == "port" or kind.startswith("SDFH"):
+            failures.append(f"{label}: {name} ({kind}) is unconstrained")
+    summary = ", ".join(f"{count} on {kind}" for kind, count in sorted(kinds.items())) or "none"
+    return failures, summary
+
+
+def compare_sdc(folder, case, tolerance):
     failures = []
     for side in ("signoff", "handoff"):
+        label = f"{side.replace('off', '-off')} SDC"
         for message in read_session(f"{folder}/{case}_{side}.log"):
-            failures.append(f"{side.replace('off', '-off')} SDC: {message.strip()}")
-    signoff_ports, signoff = read_table(f"{folder}/{case}_signoff.tsv")
-    handoff_ports, handoff = read_table(f"{folder}/{case}_handoff.tsv")
+            failures.append(f"{label}: {message.strip()}")
+        unconstrained, summary = check_unconstrained(f"{folder}/{case}_{side}.log", label)
+        failures.extend(unconstrained)
+        print(f"check_views: {case.replace('_', ' ')}: unconstrained endpoints with the {label}: {summary}")
+    signoff_held, handoff_held = set(), set()
+    signoff_ports, signoff = read_table(f"{folder}/{case}_signoff.tsv", signoff_held)
+    handoff_ports, handoff = read_table(f"{folder}/{case}_handoff.tsv", handoff_held)
     for port in sorted(signoff_ports ^ handoff_ports):
         failures.append(f"{port} is in only one of the two tables")
-    listed = [prefix for mode, prefix in untimed if case.startswith(mode + "_")]
+    # A port held by case analysis in the sign-off SDC may be free in the hand-off SDC only if
+    # nothing times it there.
+    for port in sorted(handoff_held - signoff_held):
+        failures.append(f"{port} is held in the hand-off SDC only")
+    for port in sorted(signoff_held - handoff_held):
+        if any(key[0] == port for key in handoff):
+            failures.append(f"{port} is held in the sign-off SDC but timed with the hand-off SDC")
+        else:
+            print(f"check_views: {case.replace('_', ' ')}: {port} held in the sign-off SDC, free and untimed in the hand-off SDC")
     for prefix in SDC_GROUPS:
-        timed = any(port.startswith(prefix) for port, _, _, _ in signoff)
-        if prefix in listed and timed:
-            failures.append(f"{prefix}* is listed as untimed but has a slack")
-        elif prefix in listed:
-            print(f"check_views: {case.replace('_', ' ')}: {prefix}* untimed with either SDC, as listed")
-        elif not timed:
-            failures.append(f"no timed port {prefix}* in the sign-off table")
+        for side, table in (("sign-off", signoff), ("hand-off", handoff)):
+            if not any(port.startswith(prefix) for port, _, _, _ in table):
+                failures.append(f"no timed port {prefix}* in the {side} table")
     compared = 0
     worst = (0.0, "none")
     for key in sorted(set(signoff) | set(handoff)):
@@ -170,7 +213,6 @@ def main():
     sdc.add_argument("folder", help="holds CASE_signoff.tsv, CASE_handoff.tsv and their logs")
     sdc.add_argument("cases", nargs="+", help="MODE_CORNER")
     sdc.add_argument("--tolerance", type=float, default=1.0, help="ps")
-    sdc.add_argument("--untimed", action="append", default=[], help="MODE:PREFIX, a port group without slack in that mode")
     options = parser.parse_args()
 
     try:
@@ -178,10 +220,7 @@ def main():
             write_wrapper(options.liberty, options.netlist)
             return 0
         if options.command == "sdc":
-            untimed = [tuple(entry.split(":", 1)) for entry in options.untimed]
-            if any(len(entry) != 2 for entry in untimed):
-                raise ValueError("--untimed takes MODE:PREFIX")
-            results = [compare_sdc(options.folder, case, options.tolerance, untimed) for case in options.cases]
+            results = [compare_sdc(options.folder, case, options.tolerance) for case in options.cases]
             passed = all(results)
             print(f"check_views: {'PASS' if passed else 'FAIL'}, hand-off SDC against sign-off SDC in "
                   f"{sum(results)} of {len(results)} modes and corners within {options.tolerance:g} ps")

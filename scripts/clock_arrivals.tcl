@@ -20,8 +20,19 @@ read_lef $platform/lef/fakeram7_256x32.lef
 read_def $::env(FINAL_DEF)
 read_spef $::env(FINAL_SPEF)
 
+# The sign-off SDC is read with the scan enable case on the scan flops, as the hand-off SDC
+# holds it, so that the registers behind clock gates count in shift mode too.
+source [file join [file dirname [info script]] scan_case.tcl]
+set source_file [open $::env(SIGNOFF_SDC)]
+set lines [scan_case_lines [split [read $source_file] \n]]
+close $source_file
+set session_sdc $::env(ARRIVAL_TABLE).sdc
+set handle [open $session_sdc w]
+puts $handle [join $lines \n]
+close $handle
+
 set ::clock_tree_built 1
-read_sdc $::env(SIGNOFF_SDC)
+read_sdc $session_sdc
 
 # ARRIVALS
 # The clock arrival at every register clock pin, midway between early and late, as the sign-off

@@ -19,8 +19,9 @@ if {$pin_name eq "" || ![info exists gap] || ![llength $means]} {
 }
 
 # SIGN-OFF SDC
+source [file join [file dirname [info script]] scan_case.tcl]
 set source_file [open $::env(SIGNOFF_SDC)]
-set lines [split [string trimright [read $source_file] \n] \n]
+set lines [scan_case_lines [split [string trimright [read $source_file] \n] \n]]
 close $source_file
 
 # Variables of the sign-off SDC, by name: the text that replaces $name or {*}$name.
