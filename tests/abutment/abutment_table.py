@@ -3,6 +3,7 @@ import sys
 
 GROUPS = ["abutment_0", "abutment_1", "abutment_2", "chip_west", "chip_reset", "chip_east",
           "chip_results", "whole_chip"]
+SCAN_HOPS = ["scan_hop_%d" % chain for chain in range(8)]
 ABUTMENTS = GROUPS[:3]
 CHECKS = ["setup", "hold"]
 FIELDS = ["run", "mode", "corner", "offset", "group", "check", "slack", "startpoint", "endpoint"]
@@ -33,7 +34,7 @@ def read_table(path):
     for number, row in enumerate(rows[1:], 2):
         if len(row) != len(FIELDS) or tuple(row[:3]) != session:
             fail("%s line %d is not a row of %s" % (path, number, " ".join(session)))
-        if row[4] not in GROUPS or row[5] not in CHECKS:
+        if row[4] not in GROUPS + SCAN_HOPS or row[5] not in CHECKS:
             fail("%s line %d names an unknown group or check" % (path, number))
         if row[6] == "none":
             fail("%s line %d: %s has no %s path" % (path, number, row[4], row[5]))
@@ -41,7 +42,7 @@ def read_table(path):
             slacks[(row[3], row[4], row[5])] = float(row[6])
         except ValueError:
             fail("%s line %d has no slack" % (path, number))
-    for group in GROUPS:
+    for group in GROUPS + SCAN_HOPS:
         for check in CHECKS:
             if ("0", group, check) not in slacks:
                 fail("%s has no %s %s row at equal clock arrivals" % (path, group, check))
@@ -97,6 +98,21 @@ def main():
         path, slacks = sessions[session]
         cells = []
         for group in GROUPS:
+            setup, hold = (slacks[("0", group, check)] for check in CHECKS)
+            cells.append("%-16s" % ("%.2f / %.2f" % (setup, hold)))
+            for check, slack in zip(CHECKS, (setup, hold)):
+                if slack < 0:
+                    negative.append("%s %s %s %s %s %.2f" % (run, mode, corner, group, check, slack))
+        print("%-6s %-6s %-6s " % (mode, corner, run) + " ".join(cells))
+
+    # SCAN HOPS
+    print("abutment: scan hops by chain, worst of the three abutments, setup / hold in ps")
+    print("%-6s %-6s %-6s " % ("mode", "corner", "run") + " ".join("%-16s" % "chain %d" % chain for chain in range(8)))
+    for session in sorted(sessions):
+        run, mode, corner = session
+        path, slacks = sessions[session]
+        cells = []
+        for group in SCAN_HOPS:
             setup, hold = (slacks[("0", group, check)] for check in CHECKS)
             cells.append("%-16s" % ("%.2f / %.2f" % (setup, hold)))
             for check, slack in zip(CHECKS, (setup, hold)):

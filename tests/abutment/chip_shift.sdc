@@ -6,7 +6,15 @@ set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-set_case_analysis 1 [get_ports scan_en]
+# Flat, the scan select is held on the scan flops' SE pins, as in the block's hand-off SDC,
+# because a clock gate with SE held at 1 passes no rising edge in the timer. The models have
+# no clock gates and take it on the port.
+set scan_flops [get_cells -quiet -hierarchical -filter {ref_name =~ SDFH*}]
+if {[llength $scan_flops]} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter {lib_pin_name == SE}]
+} else {
+  set_case_analysis 1 [get_ports scan_en]
+}
 set_case_analysis 1 [get_ports test_mode]
 
 # DERATES

@@ -58,6 +58,10 @@ set groups {}
 foreach k {0 1 2} {
   lappend groups abutment_$k [list -through [get_pins [list u_hbe_$k/lane_out_* u_hbe_$k/scan_out*]]]
 }
+# A scan hop of chain j is every path through scan_out[j] of instances 0 to 2.
+foreach j {0 1 2 3 4 5 6 7} {
+  lappend groups scan_hop_$j [list -through [get_pins [list u_hbe_0/scan_out\[$j\] u_hbe_1/scan_out\[$j\] u_hbe_2/scan_out\[$j\]]]]
+}
 lappend groups chip_west [list -from [get_ports {lane_in_* scan_in*}]]
 lappend groups chip_reset [list -from [get_ports rst_n]]
 lappend groups chip_east [list -to [get_ports {lane_out_* scan_out*}]]
