@@ -28,7 +28,7 @@ foreach vt {L R SL} {
 read_lef $platform/lef/fakeram7_256x256.lef
 read_lef $platform/lef/fakeram7_256x32.lef
 read_verilog $::env(FINAL_NETLIST)
-link_design kingsnake_hbe
+link_design $::env(HBE_LEVEL)
 read_spef $::env(FINAL_SPEF)
 
 # CONSTRAINTS

@@ -1,5 +1,6 @@
 set insertion_limit 350.0
 set skew_limit 80.0
+set sram_count $::env(CLOCK_SRAMS)
 set corners {slow SS fast FF}
 set failures {}
 
@@ -62,8 +63,8 @@ puts "clock_report: [llength $sinks] sinks, [llength $sram_sinks] of them SRAM c
 if { [llength $sinks] == 0 } {
   lappend failures "no register clock pin found"
 }
-if { [llength $sram_sinks] != 8 } {
-  lappend failures "[llength $sram_sinks] SRAM clock pins are clocked, 8 expected"
+if { [llength $sram_sinks] != $sram_count } {
+  lappend failures "[llength $sram_sinks] SRAM clock pins are clocked, $sram_count expected"
 }
 
 # LATENCY BY CORNER

@@ -6,7 +6,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 if { [info exists ::env(PORT_MODEL)] } {
   read_liberty $::env(PORT_MODEL)
   read_verilog $::env(PORT_WRAPPER)
-  link_design kingsnake_hbe_wrapper
+  link_design $::env(HBE_LEVEL)_wrapper
 } else {
   # The kit holds a second SIMPLE RVT FF library (250407), so the sets are named as the flow reads them.
   set lib_dir $platform/lib/NLDM

@@ -21,8 +21,10 @@ set_propagated_clock [all_clocks]
 # The model adds the clock's source latency itself.
 set_clock_latency -source 0 [all_clocks]
 
+set level $::env(HBE_LEVEL)
+set view [string tolower ${level}_$corner]
 file mkdir $::env(OUT_DIR)
-write_timing_model -library_name kingsnake_hbe_[string tolower $corner] $::env(OUT_DIR)/kingsnake_hbe_[string tolower $corner].lib
+write_timing_model -library_name $view $::env(OUT_DIR)/$view.lib
 if {$corner eq "TT"} {
-    write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/kingsnake_hbe.lef
+    write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/$level.lef
 }

@@ -4,10 +4,14 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 # INPUTS
-BLOCK_NETLIST ?= build/flow/results/asap7/kingsnake_hbe/base/6_final.v
-BLOCK_PARASITICS ?= build/signoff/kingsnake_hbe/parasitics
-BLOCK_VIEWS ?= build/views
-ABUTMENT ?= build/abutment
+# LEVEL is the abutted macro, the block or a derivative such as kingsnake_hbe_i3, which keeps its
+# results in build/LEVEL/.
+LEVEL ?= kingsnake_hbe
+LEVEL_BUILD ?= $(if $(filter kingsnake_hbe,$(LEVEL)),build,build/$(LEVEL))
+BLOCK_NETLIST ?= $(LEVEL_BUILD)/flow/results/asap7/$(LEVEL)/base/6_final.v
+BLOCK_PARASITICS ?= build/signoff/$(LEVEL)/parasitics
+BLOCK_VIEWS ?= $(LEVEL_BUILD)/views
+ABUTMENT ?= $(LEVEL_BUILD)/abutment
 
 ABUTMENT_CORNERS := SS FF
 ABUTMENT_MODES := func shift
@@ -18,8 +22,8 @@ lower = $(subst S,s,$(subst F,f,$(1)))
 # mode and corner comes first, because it measures the register clock arrival that the model
 # run counts its port budgets from.
 define chip_session
-	CORNER=$(3) MODE=$(2) RUN=$(1) CHIP_NETLIST=$(ABUTMENT)/chip.v CHIP_SDC=$(5)/chip_$(2).sdc \
-	    BLOCK_NETLIST=$(BLOCK_NETLIST) BLOCK_MODEL=$(BLOCK_VIEWS)/kingsnake_hbe_$(call lower,$(3)).lib \
+	CORNER=$(3) MODE=$(2) RUN=$(1) CHIP_NETLIST=$(ABUTMENT)/chip.v CHIP_TOP=$(LEVEL)_chip CHIP_SDC=$(5)/chip_$(2).sdc \
+	    BLOCK_NETLIST=$(BLOCK_NETLIST) BLOCK_MODEL=$(BLOCK_VIEWS)/$(LEVEL)_$(call lower,$(3)).lib \
 	    INNER_SPEF=$(ABUTMENT)/inner_$(3).spef CHIP_SPEF=$(ABUTMENT)/chip_$(3).spef \
 	    ARRIVAL_FILE=$(4)/arrival_$(2)_$(3).txt TIMING_TABLE=$(4)/$(1)_$(2)_$(3).tsv \
 	    PATH_REPORT=$(4)/$(1)_$(2)_$(3)_paths.rpt OFFSET_REPORT=$(4)/$(1)_$(2)_$(3)_offsets.rpt \
@@ -40,10 +44,10 @@ endef
 define chip_inputs
 	$(if $(value PNR_SCRIPT),,$(error tools/tools.mk defines no PNR_SCRIPT))
 	@for file in $(BLOCK_NETLIST) $(foreach corner,$(ABUTMENT_CORNERS),$(BLOCK_PARASITICS)/$(corner).spef \
-	    $(BLOCK_VIEWS)/kingsnake_hbe_$(call lower,$(corner)).lib); do \
+	    $(BLOCK_VIEWS)/$(LEVEL)_$(call lower,$(corner)).lib); do \
 	    [ -s $$file ] || { echo "abutment: no $$file"; exit 1; }; done
 	mkdir -p $(ABUTMENT)
-	python3 tests/abutment/chip_netlist.py $(BLOCK_NETLIST) kingsnake_hbe $(ABUTMENT)/chip.v
+	python3 tests/abutment/chip_netlist.py $(BLOCK_NETLIST) $(LEVEL) $(ABUTMENT)/chip.v
 	$(foreach corner,$(ABUTMENT_CORNERS),$(call block_spef,$(corner)))
 endef
 

@@ -24,7 +24,7 @@ if { $run eq "model" } {
   read_verilog $::env(BLOCK_NETLIST)
 }
 read_verilog $::env(CHIP_NETLIST)
-link_design kingsnake_hbe_chip
+link_design $::env(CHIP_TOP)
 # Read alone with -path, the block SPEF leaves every net that crosses an instance pin unjoined,
 # and its wire delay is dropped. Its port nets are therefore joined in a chip SPEF of their own.
 if { $run eq "flat" } {

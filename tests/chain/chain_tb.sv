@@ -26,7 +26,7 @@ module kingsnake_hbe_chain_tb;
   assign scan_chain[0] = 8'h00;
 
   for (genvar k = 0; k < INSTANCES; k++) begin : chain
-    kingsnake_hbe u_hbe (
+    `HBE_LEVEL u_hbe (
       .clk(clk),
       .rst_n(rst_n),
       .lane_in_data(lane_data[k]),

@@ -1,11 +1,15 @@
 include tools/tools.mk
 
-FOUR_STATE := build/four_state
+# The level comes from its design file, design_i3.json for kingsnake_hbe_i3.
+DESIGN_JSON ?= design.json
+FOUR_STATE ?= build/four_state
 FOUR_STATE_TOP := kingsnake_hbe_four_state_tb
 FOUR_STATE_SEEDS := 1 2 3
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FOUR_STATE_SOURCES := tests/four_state/macro_models.sv $(CELL_MODELS) $(DESIGN_FILES) \
+DESIGN_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
+DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+LEVEL_DEFINES := $(FOUR_STATE)/level.svh
+FOUR_STATE_SOURCES := $(LEVEL_DEFINES) tests/four_state/macro_models.sv $(CELL_MODELS) $(DESIGN_FILES) \
 	model/hbe_model.sv tests/four_state/four_state_tb.sv
 
 # A run passes only on a zero exit and the bench's own pass line.
@@ -21,8 +25,11 @@ endef
 
 .PHONY: four_state
 four_state:
-	$(if $(DESIGN_FILES),,$(error design.json names no design files))
+	$(if $(DESIGN_TOP),,$(error $(DESIGN_JSON) names no top))
+	$(if $(DESIGN_FILES),,$(error $(DESIGN_JSON) names no design files))
 	$(if $(value FOUR_STATE_SIM),,$(error tools/tools.mk defines no FOUR_STATE_SIM))
 	$(if $(value FOUR_STATE_SIM_RANDOM),,$(error tools/tools.mk defines no FOUR_STATE_SIM_RANDOM))
+	@mkdir -p $(FOUR_STATE)
+	python3 scripts/level_defines.py $(DESIGN_JSON) $(LEVEL_DEFINES)
 	$(call four_state_run,$(call FOUR_STATE_SIM,$(FOUR_STATE_TOP),1),unknown_start)
-	$(foreach seed,$(FOUR_STATE_SEEDS),$(call four_state_run,$(call FOUR_STATE_SIM_RANDOM,$(FOUR_STATE_TOP),$(seed),kingsnake_hbe),random_start_$(seed)))
+	$(foreach seed,$(FOUR_STATE_SEEDS),$(call four_state_run,$(call FOUR_STATE_SIM_RANDOM,$(FOUR_STATE_TOP),$(seed),$(DESIGN_TOP)),random_start_$(seed)))

@@ -23,7 +23,7 @@ module kingsnake_hbe_four_state_tb;
   logic res_error;
   logic [7:0] scan_out;
 
-  kingsnake_hbe dut (
+  `HBE_LEVEL dut (
     .clk(clk),
     .rst_n(rst_n),
     .lane_in_data(lane_in_data),

@@ -24,7 +24,7 @@ module scan_shift_tb;
   logic         scan_en;
   logic         test_mode;
 
-  kingsnake_hbe dut (.*);
+  `HBE_LEVEL dut (.*);
 
   always #5 clk = ~clk;
 
