@@ -343,7 +343,7 @@ check-tools:
 ci: check-tools
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
-	$(MAKE) --no-print-directory -k ci-function ci-layout unit iterations macro-checks
+	$(MAKE) --no-print-directory -k ci-function ci-layout unit iterations macro-checks ci-derivative
 
 # UNIT BENCHES
 .PHONY: unit
@@ -377,6 +377,34 @@ ci-layout:
 	$(call scan_shift,$(CI_DIR)/placed/$(DESIGN).v,$(CI_WORK)/reports/asap7/$(DESIGN)/base/scan_chains.rpt,$(CI_DIR)/scan_shift)
 	signoff run signoff/$(DESIGN).toml --early $(CI_DIR)/placed/$(DESIGN).def --out $(CI_DIR)/early
 	PLACED_ODB=$(CI_ODB) SYNTH_NETLIST=$(CI_NETLIST) $(PNR_SCRIPT) scripts/check_floorplan.tcl
+
+# DERIVATIVE IN CI
+# The derivative's locked limits, design file and bench through sign-off, its four-state and
+# chain benches, and the early checks of its constraints on its own synthesized netlist. Its
+# layout is not built in CI.
+CI_DERIVATIVE := kingsnake_hbe_i3
+CI_DERIVATIVE_DIR := $(CI_DIR)/$(CI_DERIVATIVE)
+CI_DERIVATIVE_JSON = $(call design_file,$(CI_DERIVATIVE))
+.PHONY: ci-derivative ci-derivative-function ci-derivative-benches ci-derivative-early
+ci-derivative: ci-derivative-function ci-derivative-benches ci-derivative-early
+
+ci-derivative-function:
+	mkdir -p $(CI_DERIVATIVE_DIR)
+	signoff run signoff/$(CI_DERIVATIVE).toml --only lock,design,bench --out $(CI_DERIVATIVE_DIR)/function
+
+ci-derivative-benches:
+	$(MAKE) --no-print-directory -f tests/four_state/four_state.mk four_state \
+	    DESIGN_JSON=$(CI_DERIVATIVE_JSON) FOUR_STATE=$(CI_DERIVATIVE_DIR)/four_state
+	$(MAKE) --no-print-directory -f tests/chain/chain.mk chain \
+	    DESIGN_JSON=$(CI_DERIVATIVE_JSON) CHAIN=$(CI_DERIVATIVE_DIR)/chain
+
+ci-derivative-early:
+	mkdir -p $(CI_DERIVATIVE_DIR)
+	$(SYNTHESIZE_LEVEL) $(CI_DERIVATIVE) rtl/$(CI_DERIVATIVE).sv $(CI_DERIVATIVE_DIR)/synth $(RTL_LIST) \
+	    > $(CI_DERIVATIVE_DIR)/synth.log 2>&1 || { tail -20 $(CI_DERIVATIVE_DIR)/synth.log; exit 1; }
+	$(SYNTH_SUMMARY) $(CI_DERIVATIVE_DIR)/synth.log
+	signoff run signoff/$(CI_DERIVATIVE).toml --early $(CI_DERIVATIVE_DIR)/synth/$(CI_DERIVATIVE).v \
+	    --out $(CI_DERIVATIVE_DIR)/early
 
 # REFERENCE MODEL
 model:
