@@ -58,12 +58,14 @@ foreach pin $sinks {
     lappend sram_sinks $pin
   }
 }
-puts "clock_report: [llength $sinks] sinks, [llength $sram_sinks] of them SRAM clock pins, wires $wires"
+# Every SRAM of the level must be clocked: eight in the block, ten at three iterations.
+set srams [llength [get_cells -hierarchical -filter "ref_name =~ fakeram*"]]
+puts "clock_report: [llength $sinks] sinks, [llength $sram_sinks] of them SRAM clock pins of $srams SRAMs, wires $wires"
 if { [llength $sinks] == 0 } {
   lappend failures "no register clock pin found"
 }
-if { [llength $sram_sinks] != 8 } {
-  lappend failures "[llength $sram_sinks] SRAM clock pins are clocked, 8 expected"
+if { $srams == 0 || [llength $sram_sinks] != $srams } {
+  lappend failures "[llength $sram_sinks] SRAM clock pins are clocked, $srams expected"
 }
 
 # LATENCY BY CORNER
@@ -98,8 +100,14 @@ foreach corner [dict keys $corners] {
 
 # SRAM CLOCK PINS
 # Listed one by one. get_property gives the latest arrival over the corners.
+# A pin that no clock reaches reads an infinite arrival, and it fails.
 foreach pin $sram_sinks {
   set arrival [get_property $pin arrival_max_rise]
+  if { ![string is double -strict $arrival] || [string match -nocase *inf* $arrival] } {
+    puts [format "  %-60s no clock" [get_full_name $pin]]
+    lappend failures "[get_full_name $pin] has no clock arrival"
+    continue
+  }
   puts [format "  %-60s %6.1f ps" [get_full_name $pin] $arrival]
   if { $arrival > $insertion_limit } {
     lappend failures "[get_full_name $pin] arrives at $arrival ps"
