@@ -25,7 +25,10 @@ read_spef -corner fast $::env(ECO_SPEF_FAST)
 set_routing_layers -signal M2-M7 -clock M5-M7
 set block [ord::get_db_block]
 
-# Unchanged cells are locked, so the legalizer moves only what the ECO adds or resizes.
+# Fill goes first, since remove_fillers leaves locked cells in place, and the legalizer would then
+# find no free site for what the ECO adds. Unchanged cells are locked, so the legalizer moves only
+# what the ECO adds or resizes.
+remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "PLACED" } {
@@ -35,7 +38,6 @@ foreach inst [$block getInsts] {
 }
 
 # EDITS
-remove_fillers
 global_route -start_incremental
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -76,8 +78,14 @@ global_route -end_incremental
 detailed_route -output_drc $::env(ECO_OUT)/eco_drc.rpt
 
 # FILL AND SUPPLY
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Each threshold flavour has its own fill, and a gap beside an RVT or SLVT cell takes only its own.
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
 global_connect
 
 write_db $::env(ECO_OUT)/eco.odb
