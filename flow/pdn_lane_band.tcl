@@ -29,9 +29,17 @@ set band_margin [expr {round(1.0 * $dbu)}]
 set band_low  [expr {$band_low - $band_margin}]
 set band_high [expr {$band_high + $band_margin}]
 
-# Straps are cut over every macro that the band crosses and 20 um in front of its pin edge. The
-# spines keep theirs between those stretches.
-set channel [expr {round(20.0 * $dbu)}]
+# Straps are cut over every macro that the band crosses. With two iterations the cut reaches 20 um in
+# front of the pin edge. With three the cut stops at the macro's 1 um halo, because a 20 um channel
+# would take the straps off half of the east spine, whose cells under the band draw their current
+# through them.
+set iterations 0
+foreach inst [$block getInsts] {
+  if { [string match {*u_forward.u_macro} [string map {\\ ""} [$inst getName]]] } {
+    incr iterations
+  }
+}
+set channel [expr {round(($iterations == 2 ? 20.0 : 1.0) * $dbu)}]
 set blocked {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {

@@ -49,7 +49,8 @@ foreach west $west_pins east $east_pins {
 
 # SOUTH EDGE
 # The clock enters at the middle of the edge. Reset sits just west of it, the result port east of
-# it, in front of iteration 2 and the normalizer.
+# it, in front of the last iteration (iteration 2 in the block, 3 in kingsnake_hbe_i3) and the
+# normalizer.
 set clock_track [expr {round(((($die_left + $die_right) / 2.0) - $m5_offset) / $m5_pitch)}]
 place_pin -pin_name clk -layer M5 -location [list [expr {$m5_offset + $clock_track * $m5_pitch}] $die_bottom] \
   -force_to_die_boundary

@@ -317,9 +317,10 @@ if { $band_low ne "" } {
   if { abs($band_middle - $middle) > 0.05 * [$die dy] } {
     fail "the lane band is not at mid-height"
   }
-  # Over every macro that the band crosses and 20 um in front of its pin edge, no supply shape on M6
-  # and no V5 or V6 cut may stand in the band. The spines keep their straps between.
-  set channel [expr {round(20.0 * $dbu)}]
+  # Over every macro that the band crosses, no supply shape on M6 and no V5 or V6 cut may stand in the
+  # band. The clear stretch reaches 20 um in front of the pin edge with two iterations and 1 um, the
+  # halo, with three. The spines keep their straps between.
+  set channel [expr {round(($iterations == 2 ? 20.0 : 1.0) * $dbu)}]
   set stretches {}
   dict for {path inst} $macros {
     set box [$inst getBBox]
