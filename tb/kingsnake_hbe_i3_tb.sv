@@ -46,6 +46,8 @@ module kingsnake_hbe_i3_tb;
     lane_in_data = bench.lane_in_data;
     lane_in_valid = bench.lane_in_valid;
     scan_in = bench.scan_in;
+    scan_en = bench.scan_en;
+    test_mode = bench.test_mode;
   endfunction
 
   always @(posedge clk)
@@ -66,8 +68,6 @@ module kingsnake_hbe_i3_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    scan_en = 1'b0;
-    test_mode = 1'b0;
     bench = new(test_name, seed);
     apply_inputs();
 

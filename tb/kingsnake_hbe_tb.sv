@@ -9,6 +9,8 @@ class hbe_bench;
   logic [127:0] lane_in_data;
   logic [3:0] lane_in_valid;
   logic [7:0] scan_in;
+  logic scan_en;
+  logic test_mode;
 
   // RANDOM NUMBERS
   int unsigned random_state;
@@ -52,6 +54,7 @@ class hbe_bench;
   bit checking;                                  // the first reset has been sampled
   int error_level[ERROR_DELAY];                  // after each of the last edges, -1 before reset
   bit previous_res_valid;
+  bit shifting;                                  // the outputs follow shift mode
 
   // RESULTS
   typedef struct {
@@ -184,6 +187,8 @@ class hbe_bench;
                               logic [7:0] res_confidence, logic res_flag,
                               logic [10:0] res_column, logic res_first, logic res_error);
     bit error_allowed;
+
+    if (shifting) return;
 
     // lane pass-through, east lane 3 idle
     if (commits >= 2) begin
@@ -537,6 +542,7 @@ class hbe_bench;
     checking = 0;
     reset_sampled = 0;
     previous_res_valid = 0;
+    shifting = 0;
     results_checked = 0;
     results_total = 0;
     quiet_cycles = 0;
@@ -545,6 +551,8 @@ class hbe_bench;
       error_level[age] = -1;
     model = new();
     rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
     lane_in_valid = '0;
     drive_defaults();
   endfunction
@@ -980,6 +988,47 @@ class hbe_bench;
     finish_run();
   endtask
 
+  // Shift mode with lane 0 idle, entered in a drain and in the middle of a frame, and left
+  // into a reset of minimum length. Outputs are not checked from the first edge in shift mode
+  // to the first edge in reset, and the through lanes only from two edges after that, because
+  // the scan chains run through every register. The SRAM enables must stay low meanwhile,
+  // which the macro-pin checks watch.
+  task shift_window(int cycles);
+    shifting = 1;
+    scan_en = 1'b1;
+    test_mode = 1'b1;
+    idle(cycles);
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    rst_n = 1'b0;
+    tick();
+    shifting = 0;
+    previous_res_valid = 0;
+    commits = 0;
+    idle(7);
+    rst_n = 1'b1;
+  endtask
+
+  task test_shift();
+    load_set(random_set(33, 10));
+    idle(2);
+    send_frame(STYLE_SCENE);
+    wait_outstanding(33 * 2);
+    shift_window(64);
+    load_set(random_set(21, 8));
+    send_frame(STYLE_ROW_ENDS);
+    send_frame(STYLE_SCENE, 2, 2, 0, 5 * 21 + 6);
+    shift_window(40);
+    send(config_word(ADDRESS_HEIGHT, 8));
+    expect_outcome(WORD_WRITE, "first word after shift mode and reset");
+    idle(1);
+    write(ADDRESS_WIDTH, 17);
+    send_frame(STYLE_SCENE);
+    expect_start(WORD_FRAME_START_APPLIED, "frame after shift mode");
+    send_frame(STYLE_NOISE);
+    finish_run();
+  endtask
+
   // Frames of random shape and content, started at random points of the drain, with random
   // gaps, writes, protocol errors and resets in between.
   task test_mixed();
@@ -1030,6 +1079,7 @@ class hbe_bench;
       "drain_start": test_drain_start();
       "phases":      test_phases();
       "mixed":       test_mixed();
+      "shift":       test_shift();
       default:       fail({"unknown test ", test_name});
     endcase
     fail("test ended without a verdict");
@@ -1096,6 +1146,8 @@ module kingsnake_hbe_tb;
     lane_in_data = bench.lane_in_data;
     lane_in_valid = bench.lane_in_valid;
     scan_in = bench.scan_in;
+    scan_en = bench.scan_en;
+    test_mode = bench.test_mode;
   endfunction
 
   always @(posedge clk)
@@ -1118,8 +1170,6 @@ module kingsnake_hbe_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    scan_en = 1'b0;
-    test_mode = 1'b0;
     bench = new(test_name, seed);
     apply_inputs();
     bench.run();
