@@ -1,5 +1,10 @@
 `timescale 1ns / 1ps
 
+// The checks clear their state on the bench's reset, so they name the bench top.
+`ifndef HBE_BENCH_TOP
+`define HBE_BENCH_TOP kingsnake_hbe_tb
+`endif
+
 // FLAG MACRO
 // The writer of u_flags has one word in flight. It reads the word at its first column, holds
 // it while the word completes, and writes it back before it reads the next word. Every write
@@ -18,7 +23,7 @@ module hbe_flag_macro_check (
   initial writes_checked = 0;
 
   always @(posedge clk) begin
-    if (!kingsnake_hbe_tb.rst_n) begin
+    if (!`HBE_BENCH_TOP.rst_n) begin
       read_since_write <= '0;
     end else if (ce_in && !we_in) begin
       read_since_write[addr_in] <= 1'b1;
@@ -66,7 +71,7 @@ module hbe_forward_macro_check (
   end
 
   always @(posedge clk) begin
-    if (!kingsnake_hbe_tb.rst_n) begin
+    if (!`HBE_BENCH_TOP.rst_n) begin
       written <= 1'b0;
       quiet_cycles <= 0;
     end else if (armed && ce_in && we_in) begin
@@ -87,8 +92,76 @@ module hbe_forward_macro_check (
 
 endmodule
 
+// TEST MODE
+// test_mode holds the chip enable of every macro low, whatever its clients ask, because shift
+// mode scrambles the client registers. The check counts the client requests that test_mode
+// held off, so that a run in shift mode shows that it met some.
+module hbe_test_mode_check (
+  input logic clk,
+  input logic test_mode,
+  input logic enable,
+  input logic ce_in
+);
+
+  int shift_cycles;
+  int requests_held;
+
+  initial shift_cycles = 0;
+  initial requests_held = 0;
+
+  always @(posedge clk) begin
+    if (test_mode !== 1'b0) begin
+      assert (ce_in === 1'b0)
+        else $error("macro chip enable %b while test_mode is %b", ce_in, test_mode);
+      shift_cycles <= shift_cycles + 1;
+      if (enable === 1'b1) requests_held <= requests_held + 1;
+    end
+  end
+
+  final $display("MACRO CHECK test_mode %m: %0d cycles in shift mode, %0d requests held off",
+                 shift_cycles, requests_held);
+
+endmodule
+
+// COLLECTING WORDS
+// Each stage of an iteration runs a fixed number of cycles after its advance. The first pass
+// finishes a pixel two cycles after the advance and its lane of the collecting words loads in
+// the cycle after that, so a collect three cycles after an advance is the only one allowed.
+// The iteration takes its reset a cycle after the bench, and the check clears on both.
+module hbe_collect_check (
+  input logic clk,
+  input logic rst_n,
+  input logic in_advance,
+  input logic collect
+);
+
+  logic [3:1] advanced;
+  int         collects_checked;
+
+  initial collects_checked = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n || !`HBE_BENCH_TOP.rst_n) begin
+      advanced <= '0;
+    end else begin
+      advanced <= {advanced[2:1], in_advance};
+      if (collect) begin
+        assert (advanced[3])
+          else $error("forward buffer collects a lane without an advance three cycles before");
+        collects_checked <= collects_checked + 1;
+      end
+    end
+  end
+
+  final $display("MACRO CHECK collect %m: %0d collects checked", collects_checked);
+
+endmodule
+
 // BINDS
 // The block bench may not reach inside the design, so this file stays out of the bench that
-// sign-off runs and is compiled only into own runs of the block bench.
+// sign-off runs and is compiled only into own runs of the bench.
 bind fakeram7_256x32 hbe_flag_macro_check u_flag_check (.*);
 bind fakeram7_256x256 hbe_forward_macro_check u_forward_check (.*);
+bind hbe_sram_256x32 hbe_test_mode_check u_test_mode_check (.clk, .test_mode, .enable, .ce_in (u_macro.ce_in));
+bind hbe_sram_256x256 hbe_test_mode_check u_test_mode_check (.clk, .test_mode, .enable, .ce_in (u_macro.ce_in));
+bind hbe_iteration hbe_collect_check u_collect_check (.clk, .rst_n, .in_advance, .collect (u_forward_buffer.collect));
