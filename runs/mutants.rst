@@ -247,3 +247,172 @@ after it::
 
 The old bench caught it there too. On the design all 12 runs passed with the
 new bench, in the simulator and in sign-off's bench.
+
+Derivative at three iterations
+------------------------------
+
+Sign-off's mutant check on ``kingsnake_hbe_i3`` (:doc:`derivative_front`)
+left three survivors of its draw. We looked for the rule that each one breaks
+in ``doc/interface.rst`` and ``doc/plan.rst``, and wrote a check for that
+rule. None of the three changes an output that the interface gives a
+meaning, so no run of the bench can fail on them, and all three rows stay in
+``tb/pending`` with the test that now covers each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Rule it breaks
+     - Test
+   * - 22
+     - ``u_flags`` chip enable held at 1 on the macro pin
+       (``hbe_sram_256x32.sv`` 22)
+     - every ``u_flags`` write follows a read of its word since the last
+       write (plan, Flag macro), and ``test_mode`` holds every SRAM enable
+       low (interface, Shift mode)
+     - the existing ``u_flags`` order check, and a new ``test_mode`` check
+       on every macro with a bench run in shift mode
+   * - 99
+     - collect enable of iteration 1's forward buffer held at 1
+       (``hbe_iteration.sv`` 425)
+     - every register that holds per-pixel state loads at a fixed number of
+       cycles after a step (plan, Steps and frames)
+     - a new collect check on every iteration
+   * - 107
+     - result fields loaded in every cycle (``hbe_result_port.sv`` 39, drawn
+       on ``res_confidence``)
+     - none, since the fields have no meaning while ``res_valid`` is low
+     - a proof that the mutant is equivalent under that rule
+
+Mutant 22 makes the macro repeat its last access in every cycle that no client
+asks for, because the arbiter keeps ``sram_write`` and ``sram_address`` between
+grants. A repeated write carries the same word to the same address, since the
+writer's word register changes only after its next read, and the read register
+takes no repeated read. The order check therefore sees a second write to the
+word just written, with no read in between. In shift mode the mutant lets
+client requests through to the macro. The interface states nothing about the
+block after shift mode short of a reset, and no result after a reset depends
+on SRAM contents, so neither effect reaches an output that the bench may check.
+
+Mutant 99 reloads the lane ``first_lane_3`` with ``first_w`` and ``first_q``
+in every cycle. All three change together when the first pass finishes a
+pixel and hold through steps without one, so each extra load writes the value
+that the lane already holds. A reset between the finish and the collect lets
+the mutant load a lane that the design leaves alone, but the next frame writes
+every lane before its second pass reads it. We read this from the RTL and did
+not prove it.
+
+Mutant 107 differs from the design only in the fields while ``res_valid`` is
+low. The fields drive only output ports.
+
+Tests added
+~~~~~~~~~~~
+
+* ``test=shift`` in ``tb/kingsnake_hbe_tb.sv`` enters shift mode
+  (``scan_en`` and ``test_mode`` high, lane 0 idle) for 64 cycles in a drain
+  and for 40 cycles in the middle of a frame, each time straight into a reset
+  of 8 cycles, and then checks the first word after the reset and two whole
+  frames. No output is checked from the first edge in shift mode to the first
+  edge in reset, and the through lanes only from two edges after that, because
+  the scan chains run through every register. The bench class now drives
+  ``scan_en`` and ``test_mode``, and both bench tops take them from it.
+* ``hbe_test_mode_check`` in ``tb/hbe_macro_checks.sv``, bound to both SRAM
+  wrappers, fails when a macro's ``ce_in`` is not 0 in a cycle with
+  ``test_mode`` high. It reports how many client requests ``test_mode`` held
+  off.
+* ``hbe_collect_check``, bound to ``hbe_iteration``, fails when the forward
+  buffer's ``collect`` input is high without an advance of the iteration three
+  cycles before.
+* ``tests/macro_checks/result_fields.mk`` proves the result port equal, from
+  any start through a reset, to a copy whose field load condition is
+  replaced, in ``res_valid``, ``res_error`` and ``result_last`` at every step
+  and in the fields whenever ``res_valid`` is high.
+
+The macro checks target now takes the level from its design file
+(``MACRO_CHECKS_DESIGN``, ``design.json`` unless set), with its bench top and
+defines, and runs ``test=shift`` after the numbered runs. The checks clear on
+the reset of the bench top that the target names (``HBE_BENCH_TOP``). A run
+now also fails when a collect check reports no collects or no ``test_mode``
+check reports at all, and the shift run fails unless every macro saw shift
+cycles and at least one request was held off. ``test=shift`` is not in the
+design files, because sign-off allows at most 12 bench runs and cannot see the
+SRAM enables.
+
+Runs
+~~~~
+
+Each mutant was applied to a copy of the RTL in ``build/mutants_i3``, never to
+``rtl/``::
+
+  make -f tests/macro_checks/macro_checks.mk macro_checks MACRO_CHECKS_DESIGN=design_i3.json MACRO_CHECKS_RTL=COPY -j4
+  make -f tests/macro_checks/result_fields.mk result-fields-proof RESULT_FIELDS_LOAD=CONDITION
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design files
+     - Unknown start (13 runs)
+     - Random start (13 runs)
+     - First failing line
+   * - RTL, three iterations
+     - 13 pass
+     - 13 pass
+     -
+   * - RTL, two iterations (``design.json``)
+     - 13 pass
+     - 13 pass
+     -
+   * - mutant 22
+     - 13 fail
+     - 13 fail
+     - ``u_flags word 0 written without a read of it since the last write``
+       (the word varies by run), and in the shift runs also ``macro chip enable 1 while test_mode is 1``
+   * - mutant 99
+     - 13 fail
+     - 13 fail
+     - ``forward buffer collects a lane without an advance three cycles
+       before``
+   * - mutant 107
+     - 13 pass
+     - 13 pass
+     -
+
+The 26 runs at three iterations took 134 s with four jobs and 234 s with
+one, and at two iterations 87 s with four jobs. In the shift run at three iterations ``test_mode`` held off
+client requests at eight of the ten macros (2 at ``u_flags``, 2 to 14 at the
+others). ``u_row_a`` and ``u_row_b`` had none during the two windows, so the
+check was not seen to hold off a request at the row store.
+
+The proof with ``RESULT_FIELDS_LOAD=1'b1`` (mutant 107) passed by k-induction
+at depth 4 in under a second. With ``RESULT_FIELDS_LOAD=!in_valid`` both the
+base case and the induction failed on the field assertion.
+
+A shift run at two iterations with a copy of ``tb/hbe_macro_checks.sv``
+that lacks the collect bind, and another that lacks the ``test_mode`` binds,
+each failed the report test (``checks missing or without work``). The test
+that the shift run saw shift cycles at every macro and a request held off was
+not seen to fail.
+
+After the bench change we ran sign-off on both levels::
+
+  signoff run signoff/kingsnake_hbe.toml --only design,bench --out build/signoff/i3_mutants_block
+  signoff run signoff/kingsnake_hbe_i3.toml --only design,bench,mutants,coverage --out build/signoff/i3_mutants_check
+
+The block passed 14 of 14 design items and 15 of 15 bench items. The
+derivative passed design and bench, caught 29 of 30 and 18 of 20 mutants
+with the same three survivors, and covered 100% of lines and 99.52% of
+branches, as before the change.
+
+Open
+~~~~
+
+* Sign-off's mutant check still reports 22, 99 and 107. The macro checks and
+  the proof run outside it.
+* Mutant 99's equivalence at the ports rests on reading the RTL. It was not
+  proved.
+* We did not run shift mode followed by functional mode without a reset,
+  where the writes that mutant 22 lets through could reach results. The
+  interface does not say that shift mode must end in a reset.
+* The new ``test_mode`` check was not seen to hold off a request at
+  ``u_row_a`` or ``u_row_b``.
