@@ -9,8 +9,10 @@ budgets. The second round (rows S1 to S4) was a reading of the revised plan,
 and nothing was run in it. The third round (rows C1 to C4) took the three
 changes made while the RTL was written, with a reviewer who had no part in
 them and had only the statement of work, the plan and the interface
-specification. Every finding below is fixed in the plan and the interface
-specification except R10.
+specification. The fourth round (rows D1 to D4) read the floorplan plan of
+the three-iteration derivative ``kingsnake_hbe_i3`` before its first
+placement, with a reviewer who had no part in it. Every finding below is fixed
+in the plan and the interface specification except R10.
 
 Each row names the testbench run (by its ``+test=`` plusarg) or the flow and
 sign-off run that covers it. The result is that of the design at RTL freeze
@@ -229,6 +231,67 @@ from a zero start.
      - The plan now says so (section Forward buffer).
      - ``test=narrow`` and ``test=edges`` (16 and 17 columns), ``test=errors``
      - pass. No mutation was tried for this case.
+   * - D1
+     - ``kingsnake_hbe_i3``: clock insertion and skew were not derived. At
+       355 um from the clock pin to the farthest flops, the plan's own method
+       gives 52 ps of M5 wire in four segments and 240 to 320 ps of buffer
+       stages, 292 to 372 ps, up to 391 ps with the 5% derate, against the
+       350 ps cap. Against the block's earliest sinks (251.7 ps), the 333 ps
+       estimate for the farthest SRAM clock pin gives 81 ps of skew. There is
+       no tree at placement to check it on.
+     - medium
+     - The plan derives insertion and skew for the derivative and measures
+       them with the clock report on the first clock tree stage, with two
+       fallbacks named (the far SRAM's buffer fed one level higher in the
+       tree, then an M7 trunk up the east spine). The clock report now counts
+       the derivative's ten SRAM clock pins and fails on a pin with no clock.
+     - clock report on the clock tree stage and on the final layout
+       (derivative layout record, run I1)
+     - pass. Clock tree stage 268.9 to 310.4 ps, skew 41.5 ps at SS. Final
+       layout on sign-off parasitics 255.3 to 292.1 ps, skew 36.8 ps at SS,
+       and 156.9 to 181.5 ps, skew 24.6 ps at FF. Neither fallback is needed.
+       With one SRAM clock pin disconnected, the report failed.
+   * - D2
+     - ``kingsnake_hbe_i3``: the lane-band strap cut takes the M6 straps off
+       40 of the 81.27 um east spine (49%, against 33% in the block), and the
+       drop was not derived again for 28 mW of macros (40 mA at 0.7 V, which
+       needs less than 0.35 ohm to the macros for 14 mV).
+     - medium
+     - At three iterations the band's M6 is cut only over the macros and their
+       1 um halo, and the floorplan check holds that stretch. The block keeps
+       its 20 um cut, and its final netlist is unchanged. The plan derives the
+       drop for the derivative.
+     - the flow's drop analysis on the first placement, sign-off ir
+     - pass. In the band over the east spine the worst placed drop fell from
+       2.5 to 1.5 mV on VDD and 2.6 to 1.6 mV on VSS (SS, default activity).
+       Sign-off ir on the final layout, fed from the bumps,
+       0.31% on VDD and 0.38% on VSS (derivative layout record, run I1).
+   * - D3
+     - ``kingsnake_hbe_i3``: no routing budget for the nets that cross the
+       middle column on M6 (about 1,150 against about 2,400 usable tracks).
+     - low
+     - The plan counts the tracks (3,975 over the column, about 2,670 usable
+       after the straps and the 0.20 adjustment) and the nets that would cross
+       if every unit kept to its spine (about 1,250, 47%), and gives the lane
+       path across both spines.
+     - global and detailed route of I1
+     - pass. 275 nets cross the middle of the column in the routed layout, 256
+       of them on M6. Global route ended with one overflowing edge, at the
+       lane band in front of iteration 2's ``u_forward``, and detailed route
+       with no violation.
+   * - D4
+     - Stale text. The plan named iteration 1's corner macros at 272 um where
+       those are ``u_row_a`` and iteration 1's ``u_forward`` (iteration 1's
+       ``u_vertical`` is about 195 um away), gave the kept strap stretches in
+       die coordinates among figures from the core, and ``flow/pins.tcl``
+       placed the result port in front of iteration 2 in every level.
+     - low
+     - Corrected in the plan and in the comment of ``flow/pins.tcl``, which now
+       names the last iteration of each level.
+     - no run for the text. The block rebuilt from its floorplan after the
+       change
+     - pass. The block's final netlist is byte-identical to release 1.0's
+       (SHA-256 26e7cf19).
 
 The first round also found that the clock tree must be estimated and built
 on M5 and above to reach the farthest SRAM clock pin within 350 ps, and that

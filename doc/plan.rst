@@ -616,19 +616,117 @@ Every macro is turned upside down (R180 in the west and middle columns and
 for ``u_flags``, MX in the east column). The fakeram clock pin sits at the
 north end of the pin edge, so this brings each one 84 um (42 um for
 ``u_flags``) nearer the clock pin. From the clock pin at the middle of the
-south edge the SRAM clock pins then lie at most 286 um away (``u_flags``)
-and the iteration 1 corner macros 272 um, against 356 um upright. The
-farthest flops, at the north ends of the spines, remain about 355 um away,
-about 40 um more than in the block, and bound the insertion delay. The
-clock tree is built on M5 and above as in the block, and insertion is checked
-at the first placement.
+south edge the SRAM clock pins then lie at most 286 um away (``u_flags``).
+The northern corner macros, ``u_row_a`` and iteration 1's ``u_forward``, have
+theirs 272 um away, against 356 um upright, and iteration 1's ``u_vertical``,
+straight north of the clock pin, about 195 um. The farthest flops, at the north
+ends of the spines, remain about 355 um away, about 40 um more than in the
+block, and bound the insertion delay.
+
+Clock insertion and skew at three iterations
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+We take the block's method (section Clock insertion delay and skew) to the
+farthest flops, about 79 um across and 276 um up from the clock pin.
+
+* 355 um of M5 has 6.85 kohm and 61 fF, so the Elmore delay of the bare wire
+  is 209 ps. Split by repeaters into four segments, the wire adds about 52 ps.
+* About 14,400 sinks in leaf clusters of 20 to 30 need about eight buffer
+  stages of 30 to 40 ps at SS, 240 to 320 ps.
+* The total is 292 to 372 ps, and the 5% late derate brings the upper end to
+  391 ps. That is over the 350 ps cap.
+* The same method gave the block 280 to 360 ps, and the block measured 251.7
+  to 301.5 ps, so its upper end is about 60 ps too high. Scaled from the
+  block's measured tree instead, the farthest SRAM clock pin lands near 333 ps
+  with derate. Against the block's earliest sinks (251.7 ps) that would be
+  81 ps of skew, one more than the 80 ps limit.
+
+Neither estimate settles the targets, so the tree is measured as soon as it
+exists, with the project's clock report on the clock tree stage (wires
+estimated from placement, derates off). The first tree (derivative layout
+record, run I1) gave these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion to every sink
+     - Skew
+     - SRAM clock pins
+   * - SS
+     - 268.9 to 310.4 ps
+     - 41.5 ps
+     - 287.1 to 310.4 ps, latest ``u_flags``
+   * - FF
+     - 167.1 to 193.3 ps
+     - 26.2 ps
+     -
+
+The latest sink is 39.6 ps inside the cap, or 326 ps with the 5% derate.
+Should a later stage push an SRAM clock pin past 350 ps or the skew past
+80 ps, we have two fallbacks, in this order.
+
+* Feed the far SRAM's own buffer from the input of its leaf buffer's parent,
+  one level higher in the tree. This takes one stage (30 to 40 ps) off that
+  pin and leaves the registers as they are.
+* If the registers at the north ends of the spines miss as well, run a trunk
+  on M7 up the east spine and build the tree below its taps.
+
+Neither is in the flow, because the measured tree does not need them.
+
+Lane band and crossings
+^^^^^^^^^^^^^^^^^^^^^^^
 
 The lane band stays at mid-height, across the whole width, with every east pin
 at its west partner's offset (``pins.tcl`` is shared). It crosses ``u_row_b``,
-iteration 2's ``u_vertical`` and ``u_forward``. The M6 straps and the V5 and
-V6 cuts are taken out of the band over each of these macros and 20 um in
-front of its pin edge, and stay over the rest of the two spines (55.41 to
-79.41 um and 132.66 to 173.928 um).
+iteration 2's ``u_vertical`` and ``u_forward``. A lane enters over the west
+column, and its way to the east edge crosses the west spine, the middle
+column, the east spine and the east column, always on M6 over the macros. The
+placer spreads the pass-through registers over both spines (x 40.9 to
+186.3 um in I1) instead of keeping them at the spine edges, which the 356 ps
+budgets allow.
+
+The M6 straps and the V5 and V6 cuts are taken out of the band only over each
+of these macros and its 1 um halo. They stay over the rest of the two spines,
+from 34.25 to 77.25 um and from 111.5 to 190.768 um east of the core's west
+edge. The block's 20 um cut in front of each pin edge would have taken the
+straps off 40 of the east spine's 81.27 um (49%, against 33% of the block's
+spine), where the cells under the band draw their current through them.
+
+Over the middle column only M5 to M7 are free, and M6 is the only horizontal
+layer, so every net between the two spines crosses there on M6, or in the
+19.9 um strip under the columns.
+
+* The column is 254.4 um tall, which is 3,975 M6 tracks. 641 of them lie
+  under or beside the M6 straps, and the 0.20 adjustment of global routing
+  leaves about 2,670 of the other 3,334.
+* If every unit stayed in its own spine, about 1,250 nets would cross: the
+  coefficient table (640) and the override (10), ``code_read_data`` and
+  ``code_turn_word`` (224 each), the stream into iteration 1 (about 50), and
+  the lanes and scan (about 100). That is 47% of the usable tracks.
+* In I1 the placer put the coefficient registers, shadow and active, in the
+  east spine beside the iterations, so only the configuration write crosses.
+  In the routed layout 275 nets cross the middle of the column, 256 of them
+  on M6 (10% of the usable tracks) and the rest in the gaps between its
+  macros, and 2 more cross in the south strip.
+
+IR drop at three iterations
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* The macros draw 9 x 3 mW + 1 mW = 28 mW by the specification's figures, or
+  40 mA at 0.7 V. For the macros alone the grid from the M9 pins to their M4
+  stripes must stay below 14 mV / 40 mA = 0.35 ohm, against 0.45 ohm in the
+  block, and lower in proportion once the cells' power is added.
+* The block's drop on the workload was 0.37% fed from the bumps. The macros'
+  power rises by 27% and the cells' by about a third, so the same grid is
+  expected near 0.5% at TT, far inside 2%. Sign-off's ir on the final layout
+  of I1, fed from the bumps, gave 0.31% (2.18 mV) on VDD and 0.38% (2.66 mV)
+  on VSS, at 52.0 mW on the workload, 31.7 mW of it in the macros.
+* The flow's own analysis is far harsher (SS, default activity, every M9
+  strap fed). On the first placement it gave 13.5 mV on VDD and 12.5 mV on
+  VSS, at about (163, 206) um under iteration 1's logic, and in the lane band
+  over the east spine at most 1.5 and 1.6 mV, where the block's cut gave 2.5
+  and 2.6 mV.
 
 Pins
 ~~~~
