@@ -131,9 +131,22 @@ miss the 10 ps margin. Area is the design area without fill.
      - 0
      - 28,221
      - :doc:`first_signoff`
+   * - I1
+     - ``kingsnake_hbe_i3``, first layout, lane band cut only over the macros
+     - GDS, sign-off slack, electrical and layout checks
+     - 0 (worst +20.5)
+     - 0
+     - 0 (worst +7.7)
+     - 1
+     - 0
+     - 36,033
+     - :doc:`derivative_layout`
 
 R7 takes the netlist of the RTL at freeze instead, and its slack and hold are
-sign-off's, at SS and FF, on extracted parasitics.
+sign-off's, at SS and FF, on extracted parasitics. I1 is the three-iteration
+derivative ``kingsnake_hbe_i3``, from its own first synthesis (52,963 cells,
+33,335 um2 with the ten macros), and its slack and hold are sign-off's as
+well.
 
 Overflow is the count of global-route edges over the adjusted capacity. In G1,
 R1, R2, R3, R5 and R7 those edges still had free tracks. R5 and R6 went through
@@ -148,7 +161,7 @@ in :doc:`mutants`, the stand-alone hand-off constraints in
 :doc:`handoff_constraints` and the timing of four abutted instances in
 :doc:`abutment_timing`. The release run of 1.0 is in :doc:`release`. The
 front-end checks of the three-iteration derivative are in
-:doc:`derivative_front`.
+:doc:`derivative_front`, and its layout in :doc:`derivative_layout`.
 
 The own layout checks were each seen to fail on a broken layout
 (:doc:`own_checks`).
