@@ -358,7 +358,8 @@ iterations:
 	$(MAKE) --no-print-directory -f tests/iterations/iterations.mk iterations ITERATIONS_DIR=$(CI_DIR)/iterations
 
 macro-checks:
-	$(MAKE) --no-print-directory -f tests/macro_checks/macro_checks.mk macro_checks MACRO_CHECKS_DIR=$(CI_DIR)/macro_checks
+	$(MAKE) --no-print-directory -f tests/macro_checks/macro_checks.mk macro_checks MACRO_CHECKS_DIR=$(CI_DIR)/macro_checks \
+	    MACRO_CHECKS_DESIGN=$(LEVEL_DESIGN_JSON)
 
 ci-function:
 	mkdir -p $(CI_DIR)
