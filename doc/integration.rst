@@ -134,6 +134,63 @@ The scan flop's Liberty keeps its D and SI checks under the case analysis, so
 both modes time the same hops and hold is the same in both. The lanes alone
 hold 92.93 ps at FF. Every chip port also met its budget in both runs.
 
+Each of the eight scan chains crosses every abutment, from the last flop of
+the chain in one instance to the first flop in the next. In shift mode the
+flat run, with the scan select held on the scan flops as in the hand-off SDC,
+gave these worst slacks over the three abutments:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Setup at FF (ps)
+     - Hold at FF (ps)
+   * - 0
+     - 9,573.15
+     - 229.50
+     - 9,754.94
+     - 122.62
+   * - 1
+     - 9,586.27
+     - 232.50
+     - 9,762.60
+     - 116.20
+   * - 2
+     - 9,585.47
+     - 226.70
+     - 9,770.16
+     - 105.96
+   * - 3
+     - 9,636.18
+     - 176.48
+     - 9,797.70
+     - 80.83
+   * - 4
+     - 9,634.20
+     - 182.51
+     - 9,797.83
+     - 84.86
+   * - 5
+     - 9,614.70
+     - 205.87
+     - 9,782.58
+     - 99.54
+   * - 6
+     - 9,610.03
+     - 208.92
+     - 9,780.09
+     - 99.70
+   * - 7
+     - 9,559.09
+     - 241.65
+     - 9,760.31
+     - 118.02
+
+The models gave each hop within 3.2 ps of these figures. Chain 3 holds the
+least at FF and sets the chip's skew budget below.
+
 The chip's skew budget between neighbouring instances follows from these
 slacks:
 
@@ -233,7 +290,8 @@ Views
        SDC, for every corner. Each holds the sign-off constraints of its
        mode, with the port delays counted from the register clock pin that
        lies nearest the mean clock arrival at SS, TT and FF alike (within
-       0.24 ps), and names that pin and the means in its header.
+       0.24 ps), and names that pin and the means in its header. In
+       ``shift`` the scan select is held on the scan flops' SE pins.
    * - GDS
      - the full layout of the block
 
@@ -247,12 +305,22 @@ the driving cell, or the clock pin's driver is counted into every arc.
 The outline is frozen with the RTL. The die is 193.104 x 259.47 um, with a
 core of 188.784 x 255.15 um inside a margin of 2.16 um.
 
-``make check-sdc`` reads every hand-off SDC and its sign-off SDC in fresh
-sessions on the final netlist and SPEF. Every port's setup and hold slack
-agreed within 1 ps in both modes at SS, TT and FF (largest difference
-0.98 ps, ``runs/handoff_constraints.rst``). In shift mode a plain STA leaves
-the gated scan flops and the scan outputs untimed, because the clock gates'
-SE pins are held at 1, while sign-off times them.
+The hand-off ``shift`` SDC holds the scan select at 1 on the SE pins of the
+scan flops, not on ``scan_en``. The kit's clock gate times its rising clock
+edge on an arc without a condition, next to a falling arc whose condition is
+ENA or SE, and OpenSTA disables the unconditional arc once that condition is
+held true. With ``scan_en`` held at 1 the gated scan flops, most scan inputs
+and every scan output would therefore be untimed in a plain STA. A chip that
+writes its own shift constraints must hold the scan flops' SE pins in the
+same way. The clock gates' SE pins stay free, and they are the only
+unconstrained endpoints in shift mode (121 of them), because ``scan_en`` has
+no input delay there.
+
+``make check-sdc`` reads every hand-off SDC in a fresh session on the final
+netlist and SPEF with the kit's Liberty files, and each sign-off SDC with the
+sequential Liberty files that the sign-off command timed with. Every port's
+setup and hold slack agreed within 1 ps in both modes at SS, TT and FF, and no
+scan flop or port was unconstrained (``runs/shift_handoff.rst``).
 
 A chip that reads the block SPEF once per instance with ``read_spef -path``
 must join the nets across the instance pins, or the wire delay of every

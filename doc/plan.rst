@@ -815,6 +815,25 @@ Cells, threshold voltage and macro count
   twice the 6,000 flops that this plan first estimated. The smoother holds
   6,558 of them (synthesis record, S2). Hold buffers, the clock tree and
   repair bring the placed count to 51,784.
+* The synthesized netlist is counted three ways, which differ only in what
+  is left out. The table gives them for the netlist of the release runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Cells
+     - What it holds
+   * - synthesis log, README, this plan
+     - 40,732
+     - every instance, the 8 macros included
+   * - ``synth_cells`` in sign-off's figures (``runs/signoff.csv``)
+     - 40,724
+     - every instance but the 8 macros
+   * - ``logic_cells`` in sign-off's figures, and its size note
+     - 40,682
+     - as above, without the 41 buffers and the one tie cell
+
 * SLVT cells must stay at or below 28% of all cells. LVT is unrestricted. The
   project's own script counts the share, and it was 8.8% after synthesis and
   6.4% on the final netlist.

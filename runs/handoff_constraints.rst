@@ -64,11 +64,11 @@ frozen copy of the final layout:
      - 0.14
      - 267.0, 203.3, 167.6
 
-In ``shift`` mode ``scan_en`` holds the SE pin of every clock gate at 1, and a
-plain timer then passes no clock edge through the gate, so the gated
-registers drop out of the mean, while sign-off still times them. The
-hand-off ``shift`` SDC follows the plain session, because that is what a
-chip's STA will see.
+In release 1.0, ``scan_en`` held the SE pin of every clock gate at 1 in
+``shift`` mode, a plain timer then passed no clock edge through the gates,
+and the gated registers dropped out of the mean. Release 1.0.1 holds the scan
+select on the scan flops instead, and the ``shift`` pin is now the ``func``
+pin (``runs/shift_handoff.rst``).
 
 The router's own timing session runs the helper's other branch and picked
 other pins from the same SDC, so the arrivals are measured in openroad, as
@@ -86,6 +86,9 @@ twelve fresh sessions, and ``scripts/check_views.py sdc`` compares each pair.
 It fails on a warning or error between the markers, a session without its
 final line, a port or a slack in only one table, a port group without any
 slack, or a difference over 1 ps. It prints one PASS line.
+Release 1.0.1 reads the sign-off side with sign-off's own sequential Liberty
+files and also fails on an unconstrained scan flop or port
+(``runs/shift_handoff.rst``). The figures below are release 1.0's.
 
 ``make check-sdc`` on the frozen copies (Makefile variables below)::
 
@@ -107,11 +110,12 @@ agree:
 
 * ``lane_out_data[96]`` to ``[127]`` and ``lane_out_valid[3]``, in both
   modes, which are tied, as sign-off also reports
-* in ``shift`` mode, ``scan_in[0]``, ``scan_in[2]`` to ``[7]`` and every
-  ``scan_out``, behind the gated scan flops above
+* in ``shift`` mode in release 1.0, ``scan_in[0]``, ``scan_in[2]`` to ``[7]``
+  and every ``scan_out``, behind the gated scan flops above, which release
+  1.0.1 times (``runs/shift_handoff.rst``)
 
-``scan_out[*]`` is listed as untimed in ``shift`` mode (``--untimed``), and
-the check fails if it ever gets a slack there.
+Release 1.0 listed ``scan_out[*]`` as untimed in ``shift`` mode
+(``--untimed``). Release 1.0.1 dropped that allowance.
 
 We also read the ``func`` FF hand-off SDC once in ``sta`` (OpenSTA 3.1.0) on
 the netlist and the SPEF, with no message. Its worst slacks of
@@ -157,13 +161,14 @@ rule set and sign-off extracts once.
 Runs
 ----
 
-Everything above ran on the frozen copy of the signed-off layout::
+Everything above ran on a frozen copy of the signed-off layout, kept in
+``build/ref`` (``6_final.*`` of the flow and sign-off's ``parasitics``)::
 
-  make -o build/stamps/final.done views check-sdc VIEWS=... VIEW_CHECK=... \
-      HANDOFF_RESULTS=/var/cache/kingsnake_hbe/ref \
-      HANDOFF_PARASITICS=/var/cache/kingsnake_hbe/ref/parasitics
+  make -o build/stamps/final.done views check-sdc VIEWS=build/ref/views \
+      VIEW_CHECK=build/ref/views_check HANDOFF_RESULTS=build/ref \
+      HANDOFF_PARASITICS=build/ref/parasitics
 
-with the outputs outside ``build/``. The six arrival sessions took about a
+with the outputs beside the copy. The six arrival sessions took about a
 minute each, and the twelve sessions of the check about 8 minutes. The
 release run of ``make signoff`` runs both targets on ``build/`` from a fresh
 clone.

@@ -145,8 +145,11 @@ The synthesis runs have their own record (:doc:`synthesis`), and the
 iteration count its own (:doc:`iteration_count`). The bench and synthesis at
 one and three iterations are in :doc:`iteration_range`, the two weak mutants
 in :doc:`mutants`, the stand-alone hand-off constraints in
-:doc:`handoff_constraints` and the timing of four abutted instances in
-:doc:`abutment_timing`. The release run of 1.0 is in :doc:`release`.
+:doc:`handoff_constraints`, the scan select of the ``shift`` hand-off SDC in
+:doc:`shift_handoff` and the timing of four abutted instances in
+:doc:`abutment_timing`. The release run of 1.0 is in :doc:`release` and that
+of 1.0.1 in :doc:`release_1_0_1`. The releases are listed in
+``doc/releases.rst``.
 
 The own layout checks were each seen to fail on a broken layout
 (:doc:`own_checks`).

@@ -23,12 +23,11 @@ Commands
 
 .. code-block:: sh
 
-   make -f tests/iterations/iterations.mk iterations \
-       ITERATIONS_DIR=/var/cache/kingsnake_hbe/iterations/sim
-   $(SYNTHESIZE) /var/cache/kingsnake_hbe/iterations/synth_1 rtl/files.f ITERATIONS=1
-   $(SYNTHESIZE) /var/cache/kingsnake_hbe/iterations/synth_3 rtl/files.f ITERATIONS=3
-   $(SYNTHESIZE) /var/cache/kingsnake_hbe/iterations/synth_2 rtl/files.f
-   python3 scripts/vt_share.py --depth 3 /var/cache/kingsnake_hbe/iterations/synth_K/kingsnake_hbe.v
+   make -f tests/iterations/iterations.mk iterations ITERATIONS_DIR=build/iterations/sim
+   $(SYNTHESIZE) build/iterations/synth_1 rtl/files.f ITERATIONS=1
+   $(SYNTHESIZE) build/iterations/synth_3 rtl/files.f ITERATIONS=3
+   $(SYNTHESIZE) build/iterations/synth_2 rtl/files.f
+   python3 scripts/vt_share.py --depth 3 build/iterations/synth_K/kingsnake_hbe.v
 
 The synthesis script takes parameters of the top after the file list. Without
 one it gave a netlist that is the same byte for byte as the one of

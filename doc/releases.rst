@@ -1,0 +1,37 @@
+Releases
+========
+
+Each release is a commit of ``main``. The sign-off run of a release is
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone with an empty
+``build/``, and it may sit on an earlier commit when the commits after it
+change only documents. The repository keeps no tags, so this list is the
+record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Signed off by the run of
+     - Run record
+     - Changes
+   * - 1.0
+     - 5df5fe5
+     - 6148497
+     - ``runs/release.rst``
+     - First release of ``kingsnake_hbe``. The frozen outline became a
+       locked goal. Plain hand-off SDCs per mode and a SPEF per corner, the
+       timing of four abutted instances, a review round on the changes made
+       while the RTL was written, the macro-pin checks, and the bench and
+       synthesis at one and three iterations were added. The RTL and the
+       layout are those of the first whole sign-off.
+   * - 1.0.1
+     - the commit that adds this row
+     - 37bbb2e
+     - ``runs/release_1_0_1.rst``
+     - The ``shift`` hand-off SDC holds the scan select on the scan flops'
+       SE pins, so that a plain STA times every scan flop and scan port, and
+       the hand-off SDC check fails on an unconstrained scan flop or port.
+       The abutment timing lists each chain's scan hop. The locked limits of
+       the three-iteration derivative were copied. The RTL, the layout and
+       the final netlist are release 1.0's.
