@@ -26,7 +26,7 @@ record.
        synthesis at one and three iterations were added. The RTL and the
        layout are those of the first whole sign-off.
    * - 1.0.1
-     - the commit that adds this row
+     - c8c7ee9
      - 37bbb2e
      - ``runs/release_1_0_1.rst``
      - The ``shift`` hand-off SDC holds the scan select on the scan flops'
