@@ -380,14 +380,14 @@ ci-layout:
 	PLACED_ODB=$(CI_ODB) SYNTH_NETLIST=$(CI_NETLIST) $(PNR_SCRIPT) scripts/check_floorplan.tcl
 
 # DERIVATIVE IN CI
-# The derivative's locked limits, design file and bench through sign-off, its four-state and
-# chain benches, and the early checks of its constraints on its own synthesized netlist. Its
-# layout is not built in CI.
+# The derivative's locked limits, design file and bench through sign-off, its four-state,
+# chain and macro-pin benches, and the early checks of its constraints on its own synthesized
+# netlist. Its layout is not built in CI.
 CI_DERIVATIVE := kingsnake_hbe_i3
 CI_DERIVATIVE_DIR := $(CI_DIR)/$(CI_DERIVATIVE)
 CI_DERIVATIVE_JSON = $(call design_file,$(CI_DERIVATIVE))
-.PHONY: ci-derivative ci-derivative-function ci-derivative-benches ci-derivative-early
-ci-derivative: ci-derivative-function ci-derivative-benches ci-derivative-early
+.PHONY: ci-derivative ci-derivative-function ci-derivative-benches ci-derivative-early ci-derivative-macro-checks
+ci-derivative: ci-derivative-function ci-derivative-benches ci-derivative-early ci-derivative-macro-checks
 
 ci-derivative-function:
 	mkdir -p $(CI_DERIVATIVE_DIR)
@@ -398,6 +398,10 @@ ci-derivative-benches:
 	    DESIGN_JSON=$(CI_DERIVATIVE_JSON) FOUR_STATE=$(CI_DERIVATIVE_DIR)/four_state
 	$(MAKE) --no-print-directory -f tests/chain/chain.mk chain \
 	    DESIGN_JSON=$(CI_DERIVATIVE_JSON) CHAIN=$(CI_DERIVATIVE_DIR)/chain
+
+ci-derivative-macro-checks:
+	$(MAKE) --no-print-directory -j4 -f tests/macro_checks/macro_checks.mk macro_checks \
+	    MACRO_CHECKS_DIR=$(CI_DERIVATIVE_DIR)/macro_checks MACRO_CHECKS_DESIGN=$(CI_DERIVATIVE_JSON)
 
 ci-derivative-early:
 	mkdir -p $(CI_DERIVATIVE_DIR)
