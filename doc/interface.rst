@@ -355,4 +355,6 @@ Shift mode
 
 With ``scan_en`` and ``test_mode`` high, the scan chains shift from
 ``scan_in[i]`` to ``scan_out[i]`` at 100 MHz, and every SRAM enable is held
-low. In functional mode both inputs must be low.
+low. In functional mode both inputs must be low. Shifting overwrites the
+registers, so the block must be reset after shift mode before it takes a
+frame again.
