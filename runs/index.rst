@@ -163,7 +163,8 @@ in :doc:`mutants`, the stand-alone hand-off constraints in
 :doc:`abutment_timing`. The release run of 1.0 is in :doc:`release` and that
 of 1.0.1 in :doc:`release_1_0_1`. The releases are listed in
 ``doc/releases.rst``. The front-end checks of the three-iteration derivative
-are in :doc:`derivative_front`, and its layout in :doc:`derivative_layout`.
+are in :doc:`derivative_front`, its layout in :doc:`derivative_layout` and
+its sign-off from a fresh clone in :doc:`derivative_signoff`.
 
 The own layout checks were each seen to fail on a broken layout
 (:doc:`own_checks`).
