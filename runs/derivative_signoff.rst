@@ -92,6 +92,30 @@ the hand-off SDC check, and every other target passed.
 Lane pass-through latency is set by the RTL, which the derivative shares
 unchanged, so it is two cycles in every instance.
 
+The abutment of four ``kingsnake_hbe_i3`` instances timed every lane and
+scan hop at SS and FF in both modes, flat and from the Liberty models, which
+agreed within 3.2 ps. The scan hops held at least +84.33 ps at FF (chain 2)
+and +180.72 ps at SS. The skew budget between neighbouring clk pins is 84 ps
+with the east one later and 327 ps with it earlier.
+
+The block unchanged
+-------------------
+
+The derivative changed shared flow scripts (the floorplan, the lane-band
+straps, the SRAM clock buffers, the ECO stage, the floorplan check and the
+clock report). ``make signoff`` on the block in a fresh clone of d4628b4,
+with those scripts, took 47 minutes and ended::
+
+  SIGNOFF PASS kingsnake_hbe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its final netlist is byte for byte that of releases 1.0 and 1.0.1 (SHA-256
+``26e7cf19...``), and its final DEF differs from release 1.0.1's only in the
+header. Every own check passed with the figures of release 1.0.1: scan shift,
+the clock report (251.7 to 301.5 ps at SS), SLVT 6.4%, four-state, chain,
+26 macro-pin runs (two more than in 1.0.1, from the new shift run), the
+views within 0.73 ps, 140 pin pairs, the hand-off SDC within 0.717 ps and
+``ABUTMENT PASS``.
+
 Miss: hand-off SDC within 1 ps
 ------------------------------
 
