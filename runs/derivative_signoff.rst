@@ -11,8 +11,13 @@ hand-off views with their checks and the timing of four abutted
 threads for the layout, while CI ran beside it.
 
 ``--record`` wrote the level's rows of ``runs/signoff.csv``, which are
-committed in 06cbc63. The record check is therefore not applicable in this
-run, and a later sign-off compares against those rows.
+committed in 06cbc63, so the record check was not applicable in this run.
+The sign-off command then ran again, alone, in the same clone at commit
+c316d83 on the same layout, and compared its figures with those rows (34
+minutes)::
+
+  PASS  record       15 of 15 items passed, 0 s
+  SIGNOFF PASS kingsnake_hbe_i3: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 The first whole sign-off of the layout, in the working tree on the same
 scripts, had ended with all 29 other checks passing and ``record`` failing for
