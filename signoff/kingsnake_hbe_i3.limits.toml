@@ -53,3 +53,7 @@ max = 2.0
 figure = "macro_area_um2"
 min = 25488
 max = 25489
+
+[[goal]]
+figure = "die_area_um2"
+max = 63903
