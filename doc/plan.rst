@@ -1125,3 +1125,152 @@ it.
      - 229.338 x 278.64 um
    * - ``kingsnake_hbe_i3`` core
      - 225.018 x 274.32 um, from (2.16, 2.16)
+
+Power recovery
+--------------
+
+Most of the SRAM macros' power on both levels is clock-pin energy that no
+chip enable gates (power baseline record). The targets are sign-off's power at
+TT on the locked bench workload, at most 54.5 mW on ``kingsnake_hbe``
+(64.2 mW in release 1.0.1) and 68.0 mW on ``kingsnake_hbe_i3`` (80.0 mW).
+Each is a goal on ``power_mw`` in the level's own sign-off configuration, not
+in the locked limits. Every other target holds, and the outline, the bench,
+the clock period and the pin positions do not change.
+
+Levers
+~~~~~~
+
+We take one lever, a clock gate in each SRAM wrapper enabled by the macro's
+own chip enable, so the macro sees a clock edge only in a cycle that accesses
+it. The macro views charge 1.345 pJ on every clock edge, or 3.029 mW a macro
+at the workload's 1.1261 GHz. At the measured ``ce_in`` duty the gates remove
+21.9 mW on the block and 27.3 mW on the derivative. As the timer estimates a
+gated clock's activity, we expect about 20 and 25 mW, and plan on those.
+
+===================================  =================  ====================
+Figure (mW)                          ``kingsnake_hbe``  ``kingsnake_hbe_i3``
+===================================  =================  ====================
+baseline, of it SRAM clock pins      64.2, 24.2         80.0, 30.3
+saving at the duty, timer estimate   21.9, about 20     27.3, about 25
+expected power                       42.3 to 44.2       52.7 to 55.0
+target, margin on the lower saving   54.5, 10.3         68.0, 13.0
+===================================  =================  ====================
+
+The gates' own power is taken as zero. By the TT Liberty tables a closed gate
+takes about 1 fJ a cycle and an open one about 20 fJ with its load, against
+about 18 fJ in every cycle for the buffer that it replaces.
+
+The other levers are not taken, as the SRAM gates leave 10 mW of margin.
+
+* The coefficient table in ``u_config`` (1,280 registers, 1.81 mW, mostly
+  clock-pin power) is the reserve. It loads only on configuration writes and
+  frame starts, and gates on its 64 shadow entries and its active copy could
+  save about 1.6 mW. Reset clears both copies, so those gates must also open
+  on reset, and the tree gains 65 gated sinks in ``u_config``.
+* The other 3,600 ungated registers take 5.7 mW with no common enable, and
+  the lane pass-through must load in every cycle.
+* The clock tree (4.12 mW) would have to be rebuilt. Hold buffers take
+  0.23 mW, and the cells leak 0.075 mW, too little for threshold swaps.
+
+Gate in place of a tree stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM clock pins are already the latest sinks. On the block they arrive at
+up to 301.5 ps at SS against sign-off's mean arrival of 268 ps, and on the
+derivative every sink lies between 255.3 and 292.1 ps against 272 ps. Every
+12 ps by which an SRAM pin trails its launching registers costs one hold
+buffer on each of the block's 1,904 SRAM inputs (2,436 on the derivative).
+The latest pin trails the block's mean by about 33 ps, or three buffers an
+input, in line with the release's 6,169 hold buffers. The mean of each SRAM's
+own launching registers has not been measured yet.
+
+A gate added in front of the pin would make this worse (an ICGx1 takes
+168 ps and gives 348 ps of slew into the pin at SS). The gate therefore takes
+the place of the SRAM's own clock buffer, fed from the same point of the
+register tree (the input of the nearest leaf buffer) and placed beside the
+macro's clock pin. The wrapper instantiates the strongest LVT gate, ICGx8DC,
+by name. The platform's don't-use list holds every ICG, so repair never
+resizes it. The table gives Liberty delays into 30 fF with 30 ps input slew.
+
+=======  ===========  ==============  ==========  ==============================
+Cell     Delay at SS  Slew at SS, TT  Area (um2)  Use
+=======  ===========  ==============  ==========  ==============================
+BUFx8    49.8 ps      53, 36 ps       0.175       3 SRAM buffers on each level
+BUFx12f  34.7 ps      37, 26 ps       0.262       5 on the block, 7 at K = 3
+ICGx5    58.3 ps      77, 50 ps       0.321       too slow
+ICGx8DC  37.9 ps      48, 31 ps       0.700       the SRAM gate
+=======  ===========  ==============  ==========  ==============================
+
+The swap moves an SRAM pin by +3.2 ps where a BUFx12f stood and by -11.9 ps
+where a BUFx8 stood. It adds 3.8 um2 on the block and 4.6 um2 on the
+derivative, and 3.5 to 4.9 fF on each tapped leaf net. The rule is that every
+SRAM pin arrives at or before the mean clock arrival of the registers that
+launch its address, write data, write enable and chip enable, within the
+350 ps insertion cap and 80 ps of skew. A pin that misses the rule gets its
+gate fed from the input of the leaf buffer's parent, one stage (30 to 40 ps)
+earlier.
+
+Gate wrapper and test modes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM gate is a module of its own, ``hbe_sram_clock_gate``
+(``rtl/hbe_sram_clock_gate.sv``, instance ``u_clock_gate`` in each SRAM
+wrapper, cell instance ``u_icg``). ``hbe_clock_gate`` cannot serve, because
+its test enable on ``scan_en`` would clock every SRAM at 100 MHz in shift.
+The SRAM gate's test enable is tied low and its enable is ``macro_enable``,
+the access that already includes ``~test_mode``, so the SRAM clocks stay off
+through shift and capture. ``ce_in`` stays connected as before.
+
+Sign-off times the gate's enable as a setup and hold check at every corner,
+as it times the macro's inputs. At SS the enable needs about 80 ps of setup
+and a negative hold. Its gate is clocked about 38 ps ahead of the SRAM pin,
+so on this estimate the enable keeps more than 500 ps of setup slack and
+needs no hold buffers. In shift mode the enable is constant low and the
+macros take no edge.
+
+Reset-cleared banks
+~~~~~~~~~~~~~~~~~~~
+
+The synchronous reset clears the configuration sets and ``res_error``, the
+flag history and valid flags of the detector and gradient, every iteration's
+stage pulses and pass state, the smoother's field counter, the normalizer's
+valid pipeline, the readers' indices, the arbiters, the sequencer, and the
+lane-0 and result registers. No such bank is gated on the pixel step alone,
+because no step comes during a reset in mid-frame. A new gate on one of them
+also opens on the unit's reset, or the bank stays ungated.
+
+No bank behind ``hbe_clock_gate`` (the SRAM read registers, the collecting,
+held and fetched words, the code reader's words) has a reset in the RTL, nor
+has ``read_issued``. The SRAM gate gates only the macro, which has no reset.
+
+Clock script
+~~~~~~~~~~~~
+
+``flow/cts.tcl`` no longer detaches macro clock pins. For each macro it
+queries the driver of the clock net, stops with an error unless that is the
+``u_clock_gate/u_icg`` of the macro's own wrapper driving that pin alone, and
+detaches the gate's clock input before the tree is built. ``flow/post_cts.tcl``
+connects that input to the input net of the nearest leaf buffer and places
+the gate beside the pin. It then stops with an error unless every macro clock
+pin is driven by its gate and every gate's input is on the register tree. A
+bypassed gate changes no output, and the equivalence check stops before the
+tree, so only this check, the clock report and the routed run can see it.
+
+The own clock report gains a line for each SRAM with its pin's arrival, its
+gate and the mean arrival of its launching registers, and fails where the pin
+is the later. It runs at placement (an estimate) and after the tree.
+
+Verification
+~~~~~~~~~~~~
+
+* The locked bench at 1, 2 and 3 iterations, its reset tests and the
+  four-state simulation, all on the gated RTL.
+* A check in ``tb/hbe_macro_checks.sv`` that each SRAM takes a clock edge
+  only in a cycle that accesses it and one in each such cycle. It runs in
+  every functional run and the shift run of the macro checks and on the
+  routed netlist of both levels, and it is seen to fail once on a gate held
+  open.
+* Sign-off's mutants drawn anew. A mutant that survives the bench gets a
+  better test, or a listed entry with the check that kills it.
+* The own clock report at placement and after the tree on both levels, then
+  sign-off with the power goals.
