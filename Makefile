@@ -327,6 +327,42 @@ slvt-share:
 	    || { cat $(FLOW_RESULTS)/vt_share.rpt; exit 1; }
 	tail -1 $(FLOW_RESULTS)/vt_share.rpt
 
+# ECO
+# The ECO stage runs only when asked, never as part of make or make signoff. It reads a routed
+# database with sign-off's SS and FF parasitics and the flow SDC, sources ECO_EDITS if given,
+# and repairs only the setup and hold misses, with the flow's cells. The default input is the level's own final
+# layout; ECO_DB and ECO_PARASITICS point it at another. Its database, DEF, netlist and GDS go
+# in ECO_DIR, and make eco-signoff runs the sign-off checks of ECO_CHECKS on that layout.
+ECO_DIR ?= $(LEVEL_BUILD)/eco
+ECO_DB ?= $(FLOW_RESULTS)/6_final.odb
+ECO_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+ECO_EDITS ?=
+ECO_CHECKS ?= timing,layout
+ECO_SIGNOFF_OUT ?= $(ECO_DIR)/signoff
+ECO_PLATFORM := $(FLOW_HOME)/platforms/asap7
+ECO_LEFS := $(ECO_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ECO_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(ECO_PLATFORM)/lef/fakeram7_256x256.lef $(ECO_PLATFORM)/lef/fakeram7_256x32.lef
+ECO_CELL_GDS := $(foreach vt,L R SL,$(ECO_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+.PHONY: eco eco-signoff
+eco: $(ECO_DB) $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef $(ECO_EDITS)
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)
+	ECO_DB=$(ECO_DB) ECO_SDC=$(FLOW_SDC) ECO_SPEF_SLOW=$(ECO_PARASITICS)/SS.spef ECO_SPEF_FAST=$(ECO_PARASITICS)/FF.spef \
+	    ECO_EDITS=$(if $(ECO_EDITS),$(abspath $(ECO_EDITS))) ECO_REPAIR_ARGS='$(ECO_REPAIR_ARGS)' ECO_DONT_USE='$(FLOW_DONT_USE)' ECO_OUT=$(ECO_DIR) \
+	    $(PNR_SCRIPT) -threads $(FLOW_THREADS) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	grep '^eco: [0-9]' $(ECO_DIR)/eco.log
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ECO_PLATFORM)/KLayout/asap7.lyt \
+	    --output $(ECO_DIR)/klayout.lyt --lef-files $(ECO_LEFS) --reference-dir $(ECO_DIR) --map-files
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(ECO_DIR)/eco.def \
+	    -rd in_files="$(ECO_CELL_GDS)" -rd seal_file= -rd out_file=$(ECO_DIR)/eco.gds \
+	    -rd tech_file=$(ECO_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	    > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
+	! grep -i '^\(error\|\[error\]\)' $(ECO_DIR)/gds.log
+
+eco-signoff:
+	mkdir -p $(ECO_SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN).toml --only $(ECO_CHECKS) --out $(ECO_SIGNOFF_OUT) -D layout=$(ECO_DIR)/eco
+
 # CONTINUOUS INTEGRATION
 # The function checks and the layout checks both run, whichever fails first. Coverage is
 # judged from RTL freeze on.

@@ -1,10 +1,15 @@
 include = "signoff/kingsnake_hbe.limits.toml"
 design = "design.json"
 
+# The layout that sign-off reads, without its extension. make eco-signoff sets it to the ECO's
+# result (-D layout=...).
+[vars]
+layout = "build/flow/results/asap7/kingsnake_hbe/base/6_final"
+
 [files]
 synth = "build/synth/kingsnake_hbe.v"
-def = "build/flow/results/asap7/kingsnake_hbe/base/6_final.def"
-gds = "build/flow/results/asap7/kingsnake_hbe/base/6_final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[macro]]
 name = "fakeram7_256x256"

@@ -1,10 +1,15 @@
 include = "signoff/kingsnake_hbe_i3.limits.toml"
 design = "design_i3.json"
 
+# The layout that sign-off reads, without its extension. make eco-signoff sets it to the ECO's
+# result (-D layout=...).
+[vars]
+layout = "build/kingsnake_hbe_i3/flow/results/asap7/kingsnake_hbe_i3/base/6_final"
+
 [files]
 synth = "build/kingsnake_hbe_i3/synth/kingsnake_hbe_i3.v"
-def = "build/kingsnake_hbe_i3/flow/results/asap7/kingsnake_hbe_i3/base/6_final.def"
-gds = "build/kingsnake_hbe_i3/flow/results/asap7/kingsnake_hbe_i3/base/6_final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[macro]]
 name = "fakeram7_256x256"
