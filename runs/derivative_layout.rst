@@ -193,8 +193,8 @@ the same in every instance.
 ECO stage
 ---------
 
-``flow/eco.tcl`` ran on ``6_final.odb`` with sign-off's SS and FF parasitics
-and the flow SDC, as for the block:
+``flow/eco.tcl`` ran by hand on ``6_final.odb`` with sign-off's SS and FF
+parasitics and the flow SDC, as for the block, before it became a make stage:
 
 .. code-block:: sh
 
@@ -237,11 +237,15 @@ of all three thresholds.
      - 134,842 fill cells
 
 With room to work, the repair added 1,125 hold buffers although no endpoint
-missed its 5 ps margin. It pads endpoints whose hold it judges too narrow for
-coupling and variation, whatever the margin asked for. No change was asked of
-this layout and sign-off's hold already passes (+7.7 ps), so the ECO's
-database is not taken: ``signoff/kingsnake_hbe_i3.toml`` reads the final
-layout. An ECO that is asked for will carry these padding buffers as well.
+missed its 5 ps margin. On the released layout the same repair again added
+1,125, and the ECO session timed every endpoint behind them as sign-off does (6.3 to 18.6 ps at FF in the session, within -0.8 and +1.9 ps of
+sign-off's), so the buffers did not mend a miss that the session saw and
+sign-off did not. They came from the repair's default, which also pads
+endpoints that meet the margin narrowly. The stage is now ``make eco``, which
+repairs only the endpoints that miss, and on this released layout it changes
+no cell (:doc:`eco_stage`). No change was asked of this layout and sign-off's
+hold already passes (+7.7 ps), so ``signoff/kingsnake_hbe_i3.toml`` reads the
+final layout.
 
 Bump sources
 ------------
@@ -314,5 +318,5 @@ Not run or not checked
 * The placed-design check of CI runs on the block only.
 * The one overflowing global-route edge was not traced further, since
   detailed route was clean.
-* The ECO's padding buffers were not timed by sign-off, because its database
-  is not taken.
+* The ECO's padding buffers of the hand-run script were not timed by
+  sign-off, because its database was not taken.
