@@ -235,3 +235,7 @@ Not run or not checked
   Sign-off was not run on them.
 * The ECO session's slack after the repair uses estimated wires on the new
   nets and is only a guide. The figures above are sign-off's.
+* ``flow/eco.tcl`` and ``tools/flow.mk`` are among the floorplan stage's
+  inputs (every file of ``flow/`` and the tool includes count there), so a
+  change to either reruns the layout of an existing build tree from the
+  floorplan. The layout does not read them. This was left as it stands.
