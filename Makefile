@@ -49,12 +49,13 @@ LEVEL_TOP := $(if $(filter $(BLOCK),$(LEVEL)),,rtl/$(LEVEL).sv)
 FLOW_SDC := constraints/$(BLOCK)_flow.sdc
 SIGNOFF_SDC := constraints/$(BLOCK)_func.sdc constraints/$(BLOCK)_shift.sdc
 
-# Hook scripts by the stage that first reads them; any other file of flow/ counts for the floorplan.
+# Hook scripts by the stage that first reads them; any other file of flow/ but the ECO script counts
+# for the floorplan.
 PLACE_HOOKS := $(wildcard flow/scan_stitch.tcl)
 CTS_HOOKS := $(wildcard flow/cts.tcl flow/post_cts.tcl)
 ROUTE_HOOKS := $(wildcard flow/global_route.tcl flow/detail_route.tcl)
 FINAL_HOOKS := $(wildcard flow/final.tcl flow/write_def.tcl)
-FLOORPLAN_HOOKS := $(filter-out $(PLACE_HOOKS) $(CTS_HOOKS) $(ROUTE_HOOKS) $(FINAL_HOOKS),$(sort $(wildcard flow/*)))
+FLOORPLAN_HOOKS := $(filter-out $(PLACE_HOOKS) $(CTS_HOOKS) $(ROUTE_HOOKS) $(FINAL_HOOKS) flow/eco.tcl,$(sort $(wildcard flow/*)))
 TOOL_FILES := tools/tools.mk $(wildcard tools/flow.mk)
 
 # FLOW CALLS

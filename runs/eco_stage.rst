@@ -235,7 +235,7 @@ Not run or not checked
   Sign-off was not run on them.
 * The ECO session's slack after the repair uses estimated wires on the new
   nets and is only a guide. The figures above are sign-off's.
-* ``flow/eco.tcl`` and ``tools/flow.mk`` are among the floorplan stage's
-  inputs (every file of ``flow/`` and the tool includes count there), so a
-  change to either reruns the layout of an existing build tree from the
-  floorplan. The layout does not read them. This was left as it stands.
+* ``tools/flow.mk``, which holds the ECO's repair options, is an input of
+  every layout stage, as each tool include is, so a change to it reruns the
+  layout of an existing build tree from the floorplan. ``flow/eco.tcl`` is no
+  longer counted among the floorplan's inputs.
