@@ -125,9 +125,11 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum
 # clk would be counted into every arc. Each corner has a session of its own. They read the
 # parasitics that sign-off extracted, which is also the SPEF handed off, because with the
 # flow's own SPEF the lane inputs came out up to 9.9 ps away from sign-off's timing.
-# Each mode gets one hand-off SDC for every corner, whose port delays count from the register
-# clock pin nearest the mean arrival at SS, TT and FF alike. The arrivals are measured in
-# openroad, as sign-off does, because the router's session picks other pins from the same SDC.
+# Each mode and corner gets a hand-off SDC of its own, whose port delays count from the register
+# clock pin nearest that corner's mean arrival, the pin that sign-off picks in its session of that
+# corner. One pin for every corner missed sign-off's slacks by up to 1.13 ps, because the pin also
+# sets the clock path that the timer credits as common. The arrivals are measured in openroad, as
+# sign-off does, because the router's session picks other pins from the same SDC.
 HANDOFF_RESULTS ?= $(FLOW_RESULTS)
 HANDOFF_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 HANDOFF_MODES := func shift
@@ -150,16 +152,16 @@ views: $(STAMPS)/final.done
 	done
 	for mode in $(HANDOFF_MODES); do \
 	    for corner in $(HANDOFF_CORNERS); do \
-	        log=$(VIEWS)/arrivals_$${mode}_$$corner.log; \
-	        CORNER=$$corner FINAL_DEF=$(HANDOFF_RESULTS)/6_final.def FINAL_SPEF=$(HANDOFF_PARASITICS)/$$corner.spef \
-	        SIGNOFF_SDC=constraints/$(BLOCK)_$$mode.sdc ARRIVAL_TABLE=$(VIEWS)/arrivals_$${mode}_$$corner.tsv \
+	        case=$${mode}_$$corner; log=$(VIEWS)/arrivals_$$case.log; spef=$(HANDOFF_PARASITICS)/$$corner.spef; \
+	        CORNER=$$corner FINAL_DEF=$(HANDOFF_RESULTS)/6_final.def FINAL_SPEF=$$spef \
+	        SIGNOFF_SDC=constraints/$(BLOCK)_$$mode.sdc ARRIVAL_TABLE=$(VIEWS)/arrivals_$$case.tsv \
 	        openroad -exit -no_init -threads 1 scripts/clock_arrivals.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	        python3 scripts/pick_reference_pin.py $$corner=$(VIEWS)/arrivals_$$case.tsv > $(VIEWS)/reference_$$case.txt; \
+	        CORNER=$$corner SIGNOFF_SDC=constraints/$(BLOCK)_$$mode.sdc REFERENCE=$(VIEWS)/reference_$$case.txt \
+	        FINAL_DEF=$(HANDOFF_RESULTS)/6_final.def FINAL_SPEF=$$spef HANDOFF_RUN="$(HANDOFF_RUN)" \
+	        HANDOFF_SDC=$(VIEWS)/$(DESIGN)_$${mode}_$$(echo $$corner | tr A-Z a-z).sdc \
+	        tclsh scripts/write_handoff_sdc.tcl; \
 	    done; \
-	    python3 scripts/pick_reference_pin.py $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(VIEWS)/arrivals_$${mode}_$(corner).tsv) \
-	        > $(VIEWS)/reference_$$mode.txt; \
-	    SIGNOFF_SDC=constraints/$(BLOCK)_$$mode.sdc REFERENCE=$(VIEWS)/reference_$$mode.txt \
-	    FINAL_DEF=$(HANDOFF_RESULTS)/6_final.def HANDOFF_RUN="$(HANDOFF_RUN)" HANDOFF_SDC=$(VIEWS)/$(DESIGN)_$$mode.sdc \
-	    tclsh scripts/write_handoff_sdc.tcl; \
 	done
 
 # HAND-OFF CHECKS
@@ -188,24 +190,27 @@ check-pins:
 	python3 scripts/check_pins.py $(VIEWS)/$(DESIGN).lef
 
 # Every hand-off SDC and its sign-off SDC are read in fresh sessions on the final netlist and
-# sign-off's parasitics, and each port's setup and hold slack must agree within 1 ps. The
+# sign-off's parasitics, and each port's setup and hold slack must agree within 1 ps. Each corner
+# reads its own hand-off SDC, which must exist and name that corner in its header. The
 # sign-off SDC is timed on the sequential Liberty files that the sign-off command timed with,
 # which pass the clock through a clock gate whose SE is held at 1, and the hand-off SDC on the
 # kit's own files, as a chip's STA reads them. No scan flop or port may be unconstrained.
 SDC_CHECK := $(VIEW_CHECK)/sdc
 SDC_CASES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_SDC_DIR ?= $(VIEWS)
+HANDOFF_SDCS = $(foreach case,$(SDC_CASES),$(HANDOFF_SDC_DIR)/$(DESIGN)_$(call lower,$(case)).sdc)
 SIGNOFF_LIBERTY ?= $(SIGNOFF_OUT)/liberty$(FLOW_HOME)/platforms/asap7/lib/NLDM
 check-sdc:
 	mkdir -p $(SDC_CHECK)
 	ls $(SIGNOFF_LIBERTY)/asap7sc7p5t_SEQ_*.lib > /dev/null
+	for sdc in $(HANDOFF_SDCS); do [ -s $$sdc ] || { echo "check-sdc: FAIL, no hand-off SDC $$sdc"; exit 1; }; done
 	for case in $(SDC_CASES); do mode=$${case%_*}; corner=$${case#*_}; \
 	    for side in signoff handoff; do \
-	        sdc=constraints/$(BLOCK)_$$mode.sdc; liberty=$(SIGNOFF_LIBERTY); \
-	        [ $$side = signoff ] || { sdc=$(HANDOFF_SDC_DIR)/$(DESIGN)_$$mode.sdc; liberty=; }; \
+	        sdc=constraints/$(BLOCK)_$$mode.sdc; liberty=$(SIGNOFF_LIBERTY); sdc_corner=; \
+	        [ $$side = signoff ] || { sdc=$(HANDOFF_SDC_DIR)/$(DESIGN)_$${mode}_$$(echo $$corner | tr A-Z a-z).sdc; liberty=; sdc_corner=$$corner; }; \
 	        log=$(SDC_CHECK)/$${case}_$$side.log; \
 	        CORNER=$$corner FINAL_NETLIST=$(HANDOFF_RESULTS)/6_final.v FINAL_SPEF=$(HANDOFF_PARASITICS)/$$corner.spef \
-	        SDC=$$sdc SEQUENTIAL_LIBERTY=$$liberty PORT_TABLE=$(SDC_CHECK)/$${case}_$$side.tsv \
+	        SDC=$$sdc SDC_CORNER=$$sdc_corner SEQUENTIAL_LIBERTY=$$liberty PORT_TABLE=$(SDC_CHECK)/$${case}_$$side.tsv \
 	        openroad -exit -no_init -threads 1 scripts/check_handoff_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    done; \
 	done

@@ -1,6 +1,22 @@
 set corner $::env(CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
+# CORNER OF THE SDC
+# A hand-off SDC serves the one corner that its header names, so SDC_CORNER asks for that line
+# before anything is loaded. Another corner's file differs only in its reference pin.
+if {[info exists ::env(SDC_CORNER)] && $::env(SDC_CORNER) ne ""} {
+    set handle [open $::env(SDC)]
+    set header [read $handle 4096]
+    close $handle
+    if {![regexp -line {^# For the (\w+) corner only\.} $header -> sdc_corner]} {
+        error "$::env(SDC) names no corner"
+    }
+    if {$sdc_corner ne $::env(SDC_CORNER)} {
+        error "$::env(SDC) is the SDC of $sdc_corner, not of $::env(SDC_CORNER)"
+    }
+    puts "check_handoff_sdc: $::env(SDC) is the SDC of $sdc_corner"
+}
+
 # NETLIST AND PARASITICS
 # SEQUENTIAL_LIBERTY names another folder for the sequential cells, such as the copies that the
 # sign-off command times with.

@@ -36,15 +36,16 @@ read_sdc $session_sdc
 
 # ARRIVALS
 # The clock arrival at every register clock pin, midway between early and late, as the sign-off
-# SDC's port budgets measure it, and the mean over them.
+# SDC's port budgets measure it, and the mean over them. They are written to 1e-6 ps, because
+# the registers nearest the mean lie less than 1e-4 ps apart and the pick must be sign-off's.
 lassign [::clock_arrival::measure clk] clock pins means
 if {![dict size $means]} {
     error "no clock arrival at the registers: is the clock tree built?"
 }
 set table [open $::env(ARRIVAL_TABLE) w]
-puts $table "# mean\t[format %.4f [expr {[lindex [dict values $means] 0] * 1e12}]]"
+puts $table "# mean\t[format %.6f [expr {[lindex [dict values $means] 0] * 1e12}]]"
 dict for {pin corners} $pins {
-    puts $table "[get_full_name $pin]\t[format %.4f [expr {[lindex [dict values $corners] 0] * 1e12}]]"
+    puts $table "[get_full_name $pin]\t[format %.6f [expr {[lindex [dict values $corners] 0] * 1e12}]]"
 }
 close $table
 puts "clock_arrivals: $corner, [dict size $pins] register clock pins written to $::env(ARRIVAL_TABLE)"

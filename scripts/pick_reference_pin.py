@@ -21,28 +21,22 @@ def read_table(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Pick the register clock pin nearest the mean arrival at every corner.")
-    parser.add_argument("tables", nargs="+", help="CORNER=ARRIVAL_TABLE")
+    parser = argparse.ArgumentParser(description="Pick the register clock pin nearest the mean arrival of one corner.")
+    parser.add_argument("table", help="CORNER=ARRIVAL_TABLE")
     options = parser.parse_args()
 
-    corners = []
-    for entry in options.tables:
-        corner, _, path = entry.partition("=")
-        if not path:
-            raise ValueError(f"'{entry}' is not CORNER=ARRIVAL_TABLE")
-        corners.append((corner, *read_table(path)))
+    corner, _, path = options.table.partition("=")
+    if not corner or not path:
+        raise ValueError(f"'{options.table}' is not CORNER=ARRIVAL_TABLE")
+    mean, arrivals = read_table(path)
 
-    # Ties go to the first name, so the pick repeats exactly.
-    common = set.intersection(*(set(arrivals) for _, _, arrivals in corners))
-    if not common:
-        raise ValueError("no register clock pin is timed at every corner")
-    ranked = sorted((max(abs(arrivals[pin] - mean) for _, mean, arrivals in corners), pin) for pin in common)
-    gap, pin = ranked[0]
+    # Ties go to the first name, as in sign-off's own pick.
+    gap, pin = min((abs(arrival - mean), pin) for pin, arrival in arrivals.items())
 
+    print(f"corner\t{corner}")
     print(f"pin\t{pin}")
-    print(f"gap\t{gap:.2f}")
-    for corner, mean, arrivals in corners:
-        print(f"mean\t{corner}\t{mean:.1f}\t{arrivals[pin]:.1f}")
+    print(f"gap\t{gap:.6f}")
+    print(f"mean\t{mean:.6f}\t{arrivals[pin]:.6f}\t{len(arrivals)}")
 
 
 if __name__ == "__main__":
