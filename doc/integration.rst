@@ -285,13 +285,13 @@ Views
      - ``kingsnake_hbe_ss.spef``, ``_tt.spef`` and ``_ff.spef``, copies of
        sign-off's extraction for each corner. The three are the same byte
        for byte, because ASAP7 has one RC rule set.
-   * - SDC of each mode
-     - ``kingsnake_hbe_func.sdc`` and ``kingsnake_hbe_shift.sdc`` in plain
-       SDC, for every corner. Each holds the sign-off constraints of its
-       mode, with the port delays counted from the register clock pin that
-       lies nearest the mean clock arrival at SS, TT and FF alike (within
-       0.24 ps), and names that pin and the means in its header. In
-       ``shift`` the scan select is held on the scan flops' SE pins.
+   * - SDC of each mode and corner
+     - six files in plain SDC, ``kingsnake_hbe_func_ss.sdc``, ``_func_tt``,
+       ``_func_ff``, ``_shift_ss``, ``_shift_tt`` and ``_shift_ff``. Each
+       holds the sign-off constraints of its mode, with the port delays
+       counted from the register clock pin nearest that corner's mean clock
+       arrival, and names its corner, that pin and the mean in its header.
+       In ``shift`` the scan select is held on the scan flops' SE pins.
    * - GDS
      - the full layout of the block
 
@@ -316,11 +316,28 @@ same way. The clock gates' SE pins stay free, and they are the only
 unconstrained endpoints in shift mode (121 of them), because ``scan_en`` has
 no input delay there.
 
-``make check-sdc`` reads every hand-off SDC in a fresh session on the final
-netlist and SPEF with the kit's Liberty files, and each sign-off SDC with the
-sequential Liberty files that the sign-off command timed with. Every port's
-setup and hold slack agreed within 1 ps in both modes at SS, TT and FF, and no
-scan flop or port was unconstrained (``runs/shift_handoff.rst``).
+The hand-off SDC is one file for each mode and corner, and the chip's STA must
+bind each file to its own analysis view. In a multi-mode multi-corner setup
+the view of ``func`` at TT reads ``kingsnake_hbe_func_tt.sdc`` with the TT
+Liberty and SPEF, and so on for the six views. The three files of a mode
+differ only in their header and the reference pin of the port delays. The block's budgets count
+from the mean clock arrival at its registers, and sign-off times each corner
+from the register nearest that corner's own mean, which is a different
+register at SS, TT and FF. A reference pin also sets the clock path that the
+timer credits as common with each capturing register, so on the derivative the
+file of one corner read at another gives port slacks 1.7 to 3.0 ps away from
+sign-off's. Plain SDC has no port delay that depends on the corner, so the
+corner is in the file name. The derivative's files are named in the same way
+(``kingsnake_hbe_i3_func_ss.sdc`` and so on).
+
+``make check-sdc`` reads every hand-off SDC in a fresh session of its own
+corner on the final netlist and SPEF with the kit's Liberty files, and each
+sign-off SDC with the sequential Liberty files that the sign-off command
+timed with. It fails when a file is missing or its header names another
+corner. On the signed-off layouts of both levels every port's setup and hold
+slack agreed to the 1 fs that the check's tables hold, in both modes at SS,
+TT and FF, and no scan flop or port was unconstrained
+(``runs/handoff_sdc_corners.rst``).
 
 A chip that reads the block SPEF once per instance with ``read_spef -path``
 must join the nets across the instance pins, or the wire delay of every
