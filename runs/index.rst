@@ -164,7 +164,10 @@ in :doc:`mutants`, the stand-alone hand-off constraints in
 of 1.0.1 in :doc:`release_1_0_1`. The releases are listed in
 ``doc/releases.rst``. The front-end checks of the three-iteration derivative
 are in :doc:`derivative_front`, its layout in :doc:`derivative_layout` and
-its sign-off from a fresh clone in :doc:`derivative_signoff`.
+its sign-off from a fresh clone in :doc:`derivative_signoff`. The hand-off
+SDC for each mode and corner is in :doc:`handoff_sdc_corners`, the scripted
+ECO stage in :doc:`eco_stage` and the power of both released layouts by kind
+and unit in :doc:`power_baseline`.
 
 The own layout checks were each seen to fail on a broken layout
 (:doc:`own_checks`).
