@@ -11,8 +11,11 @@ changes made while the RTL was written, with a reviewer who had no part in
 them and had only the statement of work, the plan and the interface
 specification. The fourth round (rows D1 to D4) read the floorplan plan of
 the three-iteration derivative ``kingsnake_hbe_i3`` before its first
-placement, with a reviewer who had no part in it. Every finding below is fixed
-in the plan and the interface specification except R10.
+placement, with a reviewer who had no part in it. The fifth round (rows E1
+to E5) read the power-recovery section of the plan before its RTL change,
+with a reviewer who had no part in it and had only the statement of work and
+the plan. Every finding below is fixed in the plan and the interface
+specification except R10.
 
 Each row names the testbench run (by its ``+test=`` plusarg) or the flow and
 sign-off run that covers it. The result is that of the design at RTL freeze
@@ -292,6 +295,69 @@ from a zero start.
        change
      - pass. The block's final netlist is byte-identical to release 1.0's
        (SHA-256 26e7cf19).
+   * - E1
+     - The SRAM arrival rule (pin at or before the mean arrival of the
+       registers that launch its inputs) has no margin by construction,
+       since the gate sits one leaf buffer ahead of those registers and adds
+       about one buffer's delay. The five BUFx12f pins move 3.2 ps later with
+       the swap, no per-SRAM mean was measured, no corner was named, and the
+       fallback tap one stage higher was only in the text.
+     - medium
+     - The layout record measures every SRAM pin against its own launching
+       registers at SS and FF on both released layouts. The clock script
+       chooses the tap by timing (leaf buffer's input, else its parent's
+       input) and stops with an error on a pin that still trails. The rule is
+       judged at SS and FF, and the parent tap's gain is measured with its
+       wire.
+     - own clock report after the tree and on the routed layout of both
+       levels
+     - pending
+   * - E2
+     - The clock report at placement compares arrivals of an ideal clock, so
+       the SRAM rule would pass (or fail on equality) whatever the layout.
+     - medium
+     - At placement the report checks only the structure (each macro clock
+       pin driven by its own wrapper's gate, the gate's enable and clock) and
+       prints arrivals as not measured. The arrival rule is judged after the
+       tree.
+     - own clock report at placement and after the tree, and on a layout with
+       a gate bypassed
+     - pending
+   * - E3
+     - The hold cost of a late SRAM pin was taken at SS (12 ps a buffer, 33 ps
+       about three buffers an input), but hold is repaired at FF, where the
+       offset is about 0.6 of that, and the SRAM inputs need about two
+       buffers an input at zero skew.
+     - low
+     - The plan derives the cost at FF and separates the zero-skew buffers
+       from those that skew adds.
+     - no run for the text. Hold buffer counts of the gated layouts
+     - pending
+   * - E4
+     - The plan's expected saving used the timer's estimate of a gated clock
+       (about 20 and 25 mW), but sign-off takes every pin's activity from the
+       gate-level workload simulation, clock pins included.
+     - low
+     - The plan expects the duty-based 21.9 and 27.3 mW and keeps the
+       estimate only as a lower bound. The gate's output and enable must
+       carry simulated activity.
+     - sign-off power on the gated layouts
+     - pending
+   * - E5
+     - Gaps. The macro-pin check's behaviour during a power-up reset in four
+       states was not stated (the arbiter clears its enables one cycle after
+       the retimed reset), the new file was missing from the file lists, the
+       simulations' model of ``ICGx8DC_ASAP7_75t_L`` was not named, and the
+       macro-pin check on the routed netlist was left out of the checks that
+       see a bypassed gate.
+     - low
+     - The check starts at reset release and fails on an unknown macro clock
+       after it. ``rtl/files.f`` and both design files list the wrapper, the
+       RTL record names each simulation's model of the gate, and the plan
+       lists the routed-netlist check.
+     - four-state simulation, macro checks, the routed-netlist macro-pin
+       check
+     - pending
 
 The first round also found that the clock tree must be estimated and built
 on M5 and above to reach the farthest SRAM clock pin within 350 ps, and that

@@ -1143,24 +1143,29 @@ Levers
 We take one lever, a clock gate in each SRAM wrapper enabled by the macro's
 own chip enable, so the macro sees a clock edge only in a cycle that accesses
 it. The macro views charge 1.345 pJ on every clock edge, or 3.029 mW a macro
-at the workload's 1.1261 GHz. At the measured ``ce_in`` duty the gates remove
-21.9 mW on the block and 27.3 mW on the derivative. As the timer estimates a
-gated clock's activity, we expect about 20 and 25 mW, and plan on those.
+at the workload's 1.1261 GHz. At the ``ce_in`` duty of sign-off's workload
+simulation on the released layouts (power baseline record) the gates remove
+21.9 mW on the block and 27.3 mW on the derivative. Sign-off takes the
+activity of every pin from that gate-level simulation, clock pins included,
+so the gated macro clock pins are counted from their simulated edges and the
+duty-based figures are the ones to expect. The timer's own estimate of a
+gated clock (about 20 and 25 mW) applies only to pins without simulated
+activity, and we keep it as the lower bound.
 
 ===================================  =================  ====================
 Figure (mW)                          ``kingsnake_hbe``  ``kingsnake_hbe_i3``
 ===================================  =================  ====================
 baseline, of it SRAM clock pins      64.2, 24.2         80.0, 30.3
-saving at the duty, timer estimate   21.9, about 20     27.3, about 25
-expected power                       42.3 to 44.2       52.7 to 55.0
-target, margin on the lower saving   54.5, 10.3         68.0, 13.0
+saving at the simulated duty         21.9               27.3
+expected power                       42.3               52.7
+target, margin                       54.5, 12.2         68.0, 15.3
 ===================================  =================  ====================
 
 The gates' own power is taken as zero. By the TT Liberty tables a closed gate
 takes about 1 fJ a cycle and an open one about 20 fJ with its load, against
 about 18 fJ in every cycle for the buffer that it replaces.
 
-The other levers are not taken, as the SRAM gates leave 10 mW of margin.
+The other levers are not taken, as the SRAM gates leave 12 mW of margin.
 
 * The coefficient table in ``u_config`` (1,280 registers, 1.81 mW, mostly
   clock-pin power) is the reserve. It loads only on configuration writes and
@@ -1176,13 +1181,18 @@ Gate in place of a tree stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The SRAM clock pins are already the latest sinks. On the block they arrive at
-up to 301.5 ps at SS against sign-off's mean arrival of 268 ps, and on the
-derivative every sink lies between 255.3 and 292.1 ps against 272 ps. Every
-12 ps by which an SRAM pin trails its launching registers costs one hold
-buffer on each of the block's 1,904 SRAM inputs (2,436 on the derivative).
-The latest pin trails the block's mean by about 33 ps, or three buffers an
-input, in line with the release's 6,169 hold buffers. The mean of each SRAM's
-own launching registers has not been measured yet.
+up to 301.5 ps at SS against a mean arrival of about 268 ps (the two figures
+come from different runs), and on the derivative every sink lies between
+255.3 and 292.1 ps against 272 ps. Hold is repaired at FF, where clock
+offsets are about 0.6 of those at SS. The SRAM inputs need about 50 ps of
+hold at every corner, or about two buffers an input, at zero skew. An SRAM pin
+that trails its launching registers by 33 ps at SS trails by about 20 ps at
+FF, which costs one or two more buffers on each of its inputs (1,904 SRAM
+inputs on the block, 2,436 on the derivative). Only one macro trails by that
+much, so the skew share of the release's 6,169 hold buffers is the smaller
+one. The layout record measures each SRAM pin against the mean of its own
+launching registers on both released layouts, at SS and FF from one run,
+before the first gated layout.
 
 A gate added in front of the pin would make this worse (an ICGx1 takes
 168 ps and gives 348 ps of slew into the pin at SS). The gate therefore takes
@@ -1203,12 +1213,20 @@ ICGx8DC  37.9 ps      48, 31 ps       0.700       the SRAM gate
 
 The swap moves an SRAM pin by +3.2 ps where a BUFx12f stood and by -11.9 ps
 where a BUFx8 stood. It adds 3.8 um2 on the block and 4.6 um2 on the
-derivative, and 3.5 to 4.9 fF on each tapped leaf net. The rule is that every
-SRAM pin arrives at or before the mean clock arrival of the registers that
-launch its address, write data, write enable and chip enable, within the
-350 ps insertion cap and 80 ps of skew. A pin that misses the rule gets its
-gate fed from the input of the leaf buffer's parent, one stage (30 to 40 ps)
-earlier.
+derivative, and 3.5 to 4.9 fF on the input net of each tapped leaf buffer,
+which that leaf's registers share. The rule is that every SRAM pin arrives at
+or before the mean clock arrival of the registers that launch its address,
+write data, write enable and chip enable, at SS and at FF, within the 350 ps
+insertion cap and 80 ps of skew. The gate sits one leaf buffer ahead of those
+registers and adds about the delay of one, so the pin and the mean come out
+close by construction and the rule has little margin. The clock script
+therefore chooses the tap by timing. It feeds the gate from the input of the
+nearest leaf buffer, estimates the wires, and times the pin against its
+launching registers at SS and FF. On a miss it feeds the gate from the input
+of that leaf buffer's parent instead and times again, and it stops with an
+error if the pin still trails. The parent's tap is earlier by the parent's
+delay less the longer wire from the parent's net to the gate beside the
+macro, and the layout record gives that gain as measured.
 
 Gate wrapper and test modes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1250,15 +1268,22 @@ Clock script
 queries the driver of the clock net, stops with an error unless that is the
 ``u_clock_gate/u_icg`` of the macro's own wrapper driving that pin alone, and
 detaches the gate's clock input before the tree is built. ``flow/post_cts.tcl``
-connects that input to the input net of the nearest leaf buffer and places
-the gate beside the pin. It then stops with an error unless every macro clock
-pin is driven by its gate and every gate's input is on the register tree. A
-bypassed gate changes no output, and the equivalence check stops before the
-tree, so only this check, the clock report and the routed run can see it.
+connects that input to the tap chosen by timing (above), places the gate
+beside the pin with the offset and legalization that the SRAM buffer had, and
+then stops with an error unless every macro clock pin is driven by its gate
+and every gate's input is on the register tree. A bypassed gate changes no
+output, and the equivalence check stops before the tree, so only this check,
+the clock report after the tree and the macro-pin check on the routed
+netlist can see it.
 
 The own clock report gains a line for each SRAM with its pin's arrival, its
 gate and the mean arrival of its launching registers, and fails where the pin
-is the later. It runs at placement (an estimate) and after the tree.
+is the later at SS or FF. Arrivals mean nothing before the tree, where the
+clock is ideal, so at placement the report checks only the structure (each
+macro clock pin driven by its own wrapper's gate, the gate's enable on the
+macro's chip enable and its clock input on the clock) and prints the
+arrivals as not measured. The arrival rule is judged after the tree and on
+the routed layout.
 
 Verification
 ~~~~~~~~~~~~
@@ -1269,7 +1294,14 @@ Verification
   only in a cycle that accesses it and one in each such cycle. It runs in
   every functional run and the shift run of the macro checks and on the
   routed netlist of both levels, and it is seen to fail once on a gate held
-  open.
+  open. The arbiter clears its enables one cycle after the retimed reset, so
+  the gate's output may be unknown during a power-up reset in four states.
+  The check starts when reset is released and counts an unknown macro clock
+  after that as a failure.
+* ``rtl/files.f`` and both design files list ``rtl/hbe_sram_clock_gate.sv``.
+  Every simulation that reads the RTL resolves ``ICGx8DC_ASAP7_75t_L`` the
+  way it resolves the existing ``ICGx1_ASAP7_75t_R``, and the RTL record
+  names how for each.
 * Sign-off's mutants drawn anew. A mutant that survives the bench gets a
   better test, or a listed entry with the check that kills it.
 * The own clock report at placement and after the tree on both levels, then
