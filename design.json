@@ -1,5 +1,6 @@
 {"top": "kingsnake_hbe",
  "files": ["rtl/hbe_clock_gate.sv",
+           "rtl/hbe_sram_clock_gate.sv",
            "rtl/hbe_sram_256x256.sv",
            "rtl/hbe_sram_256x32.sv",
            "rtl/hbe_port_arbiter.sv",

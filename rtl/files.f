@@ -1,4 +1,5 @@
 rtl/hbe_clock_gate.sv
+rtl/hbe_sram_clock_gate.sv
 rtl/hbe_sram_256x256.sv
 rtl/hbe_sram_256x32.sv
 rtl/hbe_port_arbiter.sv

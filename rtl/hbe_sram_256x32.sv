@@ -12,6 +12,7 @@ module hbe_sram_256x32 (
 
   logic         macro_enable;
   logic [31:0]  macro_data;
+  logic         macro_clock;   // edges only in cycles that access the macro
   logic         read_issued;   // the macro sampled a read at the last edge
   logic         read_clock;
 
@@ -19,12 +20,18 @@ module hbe_sram_256x32 (
   // Shift mode scrambles every client register, so test_mode holds the chip enable low.
   assign macro_enable = enable & ~test_mode;
 
+  hbe_sram_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (macro_enable),
+    .gated_clock (macro_clock)
+  );
+
   fakeram7_256x32 u_macro (
     .rd_out  (macro_data),
     .addr_in (address),
     .we_in   (write),
     .wd_in   (write_data),
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (macro_enable)
   );
 
