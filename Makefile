@@ -52,7 +52,7 @@ SIGNOFF_SDC := constraints/$(BLOCK)_func.sdc constraints/$(BLOCK)_shift.sdc
 # Hook scripts by the stage that first reads them; any other file of flow/ but the ECO script counts
 # for the floorplan.
 PLACE_HOOKS := $(wildcard flow/scan_stitch.tcl)
-CTS_HOOKS := $(wildcard flow/cts.tcl flow/post_cts.tcl)
+CTS_HOOKS := $(wildcard flow/cts.tcl flow/post_cts.tcl flow/sram_clock.tcl)
 ROUTE_HOOKS := $(wildcard flow/global_route.tcl flow/detail_route.tcl)
 FINAL_HOOKS := $(wildcard flow/final.tcl flow/write_def.tcl)
 FLOORPLAN_HOOKS := $(filter-out $(PLACE_HOOKS) $(CTS_HOOKS) $(ROUTE_HOOKS) $(FINAL_HOOKS) flow/eco.tcl,$(sort $(wildcard flow/*)))
@@ -307,10 +307,24 @@ signoff: $(STAMPS)/final.done
 signoff-command:
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 
+# The clock report takes one corner a session. On the routed layout it reads sign-off's
+# parasitics. clock-report-placed checks only the SRAM gates' connections, as the clock is ideal
+# at placement, and clock-report-tree times the tree on wires estimated from placement.
+CLOCK_REPORT = CLOCK_SDC=constraints/$(BLOCK)_func.sdc CLOCK_SRAMS=$(LEVEL_SRAMS) $(PNR_SCRIPT) scripts/clock_report.tcl
+.PHONY: clock-report-placed clock-report-tree
 clock-report:
-	CLOCK_DEF=$(FLOW_RESULTS)/6_final.def CLOCK_SDC=constraints/$(BLOCK)_func.sdc CLOCK_SRAMS=$(LEVEL_SRAMS) \
-	    CLOCK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/SS.spef CLOCK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/FF.spef \
-	    $(PNR_SCRIPT) scripts/clock_report.tcl
+	status=0; for corner in SS FF; do \
+	    CLOCK_CORNER=$$corner CLOCK_STAGE=routed CLOCK_DEF=$(FLOW_RESULTS)/6_final.def \
+	    CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef $(CLOCK_REPORT) || status=1; \
+	done; exit $$status
+
+clock-report-placed:
+	CLOCK_CORNER=SS CLOCK_STAGE=placement CLOCK_DB=$(FLOW_RESULTS)/3_place.odb $(CLOCK_REPORT)
+
+clock-report-tree:
+	status=0; for corner in SS FF; do \
+	    CLOCK_CORNER=$$corner CLOCK_STAGE=tree CLOCK_DB=$(FLOW_RESULTS)/4_cts.odb $(CLOCK_REPORT) || status=1; \
+	done; exit $$status
 
 four-state:
 	$(MAKE) --no-print-directory -f tests/four_state/four_state.mk four_state \
