@@ -159,9 +159,13 @@ endmodule
 
 // BINDS
 // The block bench may not reach inside the design, so this file stays out of the bench that
-// sign-off runs and is compiled only into own runs of the bench.
-bind fakeram7_256x32 hbe_flag_macro_check u_flag_check (.*);
-bind fakeram7_256x256 hbe_forward_macro_check u_forward_check (.*);
+// sign-off runs and is compiled only into own runs of the bench. The macro checks sample the
+// macro pins on the wrapper's free clock, because the gated macro clock stops in reset, and
+// tb/hbe_macro_clock_check.sv holds the macro's own edges to the cycles that these checks see.
+bind hbe_sram_256x32 hbe_flag_macro_check u_flag_check (.clk, .ce_in (u_macro.ce_in), .we_in (u_macro.we_in),
+                                                        .addr_in (u_macro.addr_in));
+bind hbe_sram_256x256 hbe_forward_macro_check u_forward_check (.clk, .ce_in (u_macro.ce_in), .we_in (u_macro.we_in),
+                                                               .addr_in (u_macro.addr_in));
 bind hbe_sram_256x32 hbe_test_mode_check u_test_mode_check (.clk, .test_mode, .enable, .ce_in (u_macro.ce_in));
 bind hbe_sram_256x256 hbe_test_mode_check u_test_mode_check (.clk, .test_mode, .enable, .ce_in (u_macro.ce_in));
 bind hbe_iteration hbe_collect_check u_collect_check (.clk, .rst_n, .in_advance, .collect (u_forward_buffer.collect));

@@ -10,12 +10,17 @@ MACRO_CHECKS_RTL ?= rtl
 MACRO_CHECKS_SEED ?= 1
 design_field = $(shell python3 -c 'import json; bench = json.load(open("$(MACRO_CHECKS_DESIGN)"))["bench"]; $(1)')
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+LVT_CELL_DIR := $(MACRO_CHECKS_DIR)/cells
+include tests/macro_checks/lvt_cells.mk
 DESIGN_FILES := $(patsubst rtl/%,$(MACRO_CHECKS_RTL)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(MACRO_CHECKS_DESIGN)"))["files"]))'))
 BENCH_FILES := $(call design_field,print(" ".join(bench["files"])))
 BENCH_TOP := $(call design_field,print(bench["top"]))
+# An SRAM for each row-store row, one for the flags and two for each iteration (two by default)
+MACRO_COUNT := $(call design_field,print(3 + 1 + 2 * int(bench.get("defines", {}).get("HBE_ITERATIONS", 2))))
 BENCH_DEFINES := $(call design_field,print(" ".join(f"+define+{name}={value}" for name, value in bench.get("defines", {}).items())))
 MACRO_CHECK_SOURCES := +define+HBE_BENCH_TOP=$(BENCH_TOP) $(BENCH_DEFINES) \
-	tests/four_state/macro_models.sv $(CELL_MODELS) $(DESIGN_FILES) $(BENCH_FILES) tb/hbe_macro_checks.sv
+	tests/four_state/macro_models.sv $(CELL_MODELS) $(LVT_CELL_MODELS) $(DESIGN_FILES) $(BENCH_FILES) tb/hbe_macro_checks.sv \
+	tb/hbe_macro_clock_check.sv
 
 # RUNS
 # Every run of the sign-off bench, numbered as in the design file, and the shift run, from two
@@ -30,12 +35,12 @@ start_simulator = $(if $(filter random,$(1)),$(call FOUR_STATE_SIM_RANDOM,$(BENC
 
 # The simulator exits 1 on a failed check, and 0 on a bench that prints BENCH FAIL. A run passes
 # only on a zero exit, a BENCH PASS line, no failure line, and end reports with work done from
-# the u_flags check, at least one u_forward check and every collect check, so that a bind that
-# found nothing fails too. The shift run must also show shift cycles at every macro and at least
-# one client request that test_mode held off.
+# the u_flags check, at least one u_forward check, every collect check and the clock check of
+# every macro, so that a bind that found nothing fails too. The shift run must also show shift
+# cycles at every macro and at least one client request that test_mode held off.
 define macro_check_run
 .PHONY: macro-checks-$(1)-$(2)
-macro-checks-$(1)-$(2):
+macro-checks-$(1)-$(2): $(LVT_CELL_MODELS)
 	@mkdir -p $(MACRO_CHECKS_DIR)
 	@log=$(MACRO_CHECKS_DIR)/$(1)_$(2).log; \
 	    $(call start_simulator,$(1)) $(MACRO_CHECK_SOURCES) $(call bench_plusargs,$(2)) > $$$$log 2>&1; \
@@ -48,15 +53,17 @@ macro-checks-$(1)-$(2):
 	    forward_checks=$$$$(grep -c "^MACRO CHECK u_forward .*: [1-9][0-9]* writes checked$$$$" $$$$log); \
 	    collect_checks=$$$$(grep -c "^MACRO CHECK collect .*: [1-9][0-9]* collects checked$$$$" $$$$log); \
 	    mode_checks=$$$$(grep -c "^MACRO CHECK test_mode " $$$$log); \
+	    clock_checks=$$$$(grep -c "^MACRO CHECK clock .*: [1-9][0-9]* cycles checked, [1-9][0-9]* edges, " $$$$log); \
 	    idle_checks=$$$$(grep -c -e "^MACRO CHECK .*: 0 writes checked$$$$" -e "^MACRO CHECK .*: 0 collects checked$$$$" $$$$log); \
 	    if [ $$$$flag_checks -ne 1 ] || [ $$$$forward_checks -lt 1 ] || [ $$$$collect_checks -lt 1 ] || \
-	       [ $$$$mode_checks -lt 1 ] || [ $$$$idle_checks -ne 0 ]; then \
+	       [ $$$$mode_checks -lt 1 ] || [ $$$$idle_checks -ne 0 ] || [ $$$$clock_checks -ne $(MACRO_COUNT) ]; then \
 	        grep "^MACRO CHECK" $$$$log; \
 	        echo "macro checks $(1) start, run $(2): FAIL, checks missing or without work"; exit 1; \
 	    fi; \
-	    if [ "$(2)" = shift ] && { grep -q "^MACRO CHECK test_mode .*: 0 cycles in shift mode" $$$$log || \
+	    if [ "$(2)" = shift ] && { grep -q -e "^MACRO CHECK test_mode .*: 0 cycles in shift mode" \
+	           -e "^MACRO CHECK clock .*, 0 cycles in shift mode$$$$" $$$$log || \
 	       ! grep -q "^MACRO CHECK test_mode .*, [1-9][0-9]* requests held off$$$$" $$$$log; }; then \
-	        grep "^MACRO CHECK test_mode" $$$$log; \
+	        grep -e "^MACRO CHECK test_mode" -e "^MACRO CHECK clock" $$$$log; \
 	        echo "macro checks $(1) start, run $(2): FAIL, shift mode not seen at every macro or with no request"; exit 1; \
 	    fi; \
 	    echo "macro checks $(1) start, run $(2) ($(call bench_plusargs,$(2))): PASS, $$$$(grep -m1 '^run ' $$$$log)"
