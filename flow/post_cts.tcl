@@ -1,124 +1,75 @@
 set block [ord::get_db_block]
-set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] sram_clock.tcl]
 
-# REGISTER TREE
-# Walk the tree from the clock port through buffers and inverters. Nets behind a clock gate are
-# left out, because the SRAMs run on the free clock.
-set clock_port [$block findBTerm clk]
-set root [$clock_port getNet]
-set parity($root) 0
-set queue [list $root]
+# REGISTER LEAVES
+# Nets of the register tree that clock flops in upright phase, leaving out the root. Nets behind a
+# clock gate are not part of the tree.
+set tree [sram_clock::register_tree $block]
+set root [[$block findBTerm clk] getNet]
 set leaves {}
-while { [llength $queue] > 0 } {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  set flops 0
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master_name [[$inst getMaster] getName]
-    if { [regexp {^(BUF|INV|CKINV|CKBUF)} $master_name kind] } {
-      foreach output [$inst getITerms] {
-        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-          set next [$output getNet]
-          set parity($next) [expr {$parity($net) ^ [string match *INV $kind]}]
-          lappend queue $next
-        }
-      }
-    } elseif { [string match {SDFH*} $master_name] || [string match {DFF*} $master_name] } {
-      incr flops
-    }
+dict for {net parity} $tree {
+  if { $parity != 0 || $net eq $root || [sram_clock::driver $net] eq "NULL" } {
+    continue
   }
-  if { $flops > 0 && $parity($net) == 0 && $net ne $root } {
-    lappend leaves $net
+  foreach iterm [$net getITerms] {
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if { [$iterm isInputSignal] && ([string match SDFH* $master_name] || [string match DFF* $master_name]) } {
+      lappend leaves $net
+      break
+    }
   }
 }
 if { [llength $leaves] == 0 } {
   error "post_cts: no buffered leaf net with flops on the free clock"
 }
 
-proc driver_of { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
+# SRAM CLOCK GATES
+# Each gate takes the place that the SRAM's own buffer had: fed from the input of the nearest leaf
+# buffer, at the depth of the registers, and placed in front of the macro's clock pin, so that the
+# longer wire is on its input side, where the upper level of the tree drives it.
+set step [expr { round(1.5 * $units) }]
+set gates {}
+foreach macro [sram_clock::macros $block] {
+  set faults [sram_clock::gate_faults $block $macro]
+  if { [llength $faults] > 0 } {
+    error "post_cts: [join $faults {; }]"
   }
-  return NULL
-}
-
-# SRAM CLOCK BUFFERS
-# Each SRAM gets a buffer of its own, driven from the input of the nearest leaf buffer, so it sits
-# at the same depth as the registers and its 25 fF pin loads no register leaf.
-set added 0
-foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
-    continue
+  set gate [$block findInst [sram_clock::gate_name $macro]]
+  set gate_clock [$gate findITerm CLK]
+  if { [$gate_clock getNet] ne "NULL" } {
+    error "post_cts: [$gate getName]/CLK is already on [[$gate_clock getNet] getName]"
   }
-  set clock_pin [$inst findITerm clk]
-  if { [$clock_pin getNet] ne "NULL" } {
-    continue
-  }
-  set pin_box [$clock_pin getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set pin_box [[$macro findITerm clk] getBBox]
+  set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+  set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
 
   set nearest ""
   set best_distance ""
   foreach net $leaves {
-    set driver [driver_of $net]
-    if { $driver eq "NULL" } {
-      continue
-    }
-    set box [[$driver getInst] getBBox]
-    set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
+    set box [[[sram_clock::driver $net] getInst] getBBox]
+    set distance [expr { abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y) }]
     if { $best_distance eq "" || $distance < $best_distance } {
       set best_distance $distance
-      set nearest [$driver getInst]
+      set nearest [[sram_clock::driver $net] getInst]
     }
   }
-  if { $nearest eq "" } {
-    error "post_cts: no leaf buffer for [$inst getName]"
+  set tap [sram_clock::input_net $nearest]
+  if { $tap eq "NULL" || ![dict exists $tree $tap] } {
+    error "post_cts: the leaf buffer [$nearest getName] has no input on the register tree"
   }
+  $gate_clock connect $tap
 
-  set input_net ""
-  foreach iterm [$nearest getITerms] {
-    if { [$iterm isInputSignal] } {
-      set input_net [$iterm getNet]
-    }
-  }
-  # The SRAM buffer takes the master of the level above, since a clock pin of 25 fF and its wire
-  # load it more than a leaf of registers loads its buffer.
-  set master [$nearest getMaster]
-  set parent [driver_of $input_net]
-  if { $parent ne "NULL" && [string match BUF* [[[$parent getInst] getMaster] getName]] } {
-    set master [[$parent getInst] getMaster]
-  }
-  set suffix [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
-  set buffer [odb::dbInst_create $block $master clkbuf_sram_$suffix]
-  set sram_net [odb::dbNet_create $block clknet_sram_$suffix]
-  $sram_net setSigType CLOCK
-  foreach iterm [$buffer getITerms] {
-    if { [$iterm isInputSignal] } {
-      $iterm connect $input_net
-    } elseif { [$iterm isOutputSignal] } {
-      $iterm connect $sram_net
-    }
-  }
-  $clock_pin connect $sram_net
-  # The buffer goes in front of the clock pin, and the longer wire is on its input side, where the
-  # upper level of the tree drives it.
-  set step [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
-  if { [$inst getOrient] in {MY R180} } {
-    set buffer_x [expr {$pin_x + $step}]
+  if { [$macro getOrient] in {MY R180} } {
+    set gate_x [expr { $pin_x + $step }]
   } else {
-    set buffer_x [expr {$pin_x - $step - [[$buffer getMaster] getWidth]}]
+    set gate_x [expr { $pin_x - $step - [[$gate getMaster] getWidth] }]
   }
-  $buffer setLocation $buffer_x $pin_y
-  $buffer setPlacementStatus PLACED
-  incr added
-  puts "post_cts: [$inst getName] clocked from the input of [$nearest getName], [expr {$best_distance / [$block getDbUnitsPerMicron]}] um from its pin"
+  $gate setLocation $gate_x $pin_y
+  $gate setPlacementStatus PLACED
+  lappend gates $macro $gate
+  puts "post_cts: [$gate getName] clocked from [$tap getName], the input of [$nearest getName],\
+    [expr { $best_distance / $units }] um from the pin"
 }
 global_connect
 
@@ -129,6 +80,53 @@ read_sdc $::env(HBE_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# SRAM ARRIVAL RULE
+# Every SRAM pin must arrive no later than the mean arrival of the registers that launch its
+# inputs, at both corners. A gate that misses on the leaf buffer's input moves to the input of that
+# buffer's parent, one stage earlier, and a miss there stops the flow.
+proc sram_misses { gates } {
+  set misses {}
+  foreach { macro gate } $gates {
+    lassign [sram_clock::launch_registers $macro] registers
+    foreach scene { slow fast } {
+      set arrival [sram_clock::arrival [$macro getName]/clk $scene]
+      set mean [lindex [sram_clock::launch_mean $registers $scene] 1]
+      puts [format "post_cts: %-58s %-4s pin %6.1f ps  launch mean %6.1f ps  %+6.1f" \
+        [$macro getName] $scene $arrival $mean [expr { $arrival - $mean }]]
+      if { $arrival > $mean && $gate ni $misses } {
+        lappend misses $gate
+      }
+    }
+  }
+  return $misses
+}
+
+set misses [sram_misses $gates]
+foreach gate $misses {
+  set tap [[$gate findITerm CLK] getNet]
+  set parent [sram_clock::driver $tap]
+  set upper [expr { $parent eq "NULL" ? "NULL" : [sram_clock::input_net [$parent getInst]] }]
+  if { $upper eq "NULL" || ![dict exists $tree $upper] || [dict get $tree $upper] != 0 } {
+    error "post_cts: [$gate getName] misses the arrival rule on [$tap getName], which has no upright parent on the register tree"
+  }
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $upper
+  puts "post_cts: [$gate getName] moved from [$tap getName] to [$upper getName], the input of [[$parent getInst] getName]"
+}
+if { [llength $misses] > 0 } {
+  estimate_parasitics -placement
+  set misses [sram_misses $gates]
+  if { [llength $misses] > 0 } {
+    error "post_cts: [join [lmap gate $misses { $gate getName }] {, }] miss the arrival rule at the parent's input too"
+  }
+}
+
+# The gates and their output nets stay out of repair.
+foreach { macro gate } $gates {
+  $gate setDoNotTouch 1
+  [[$gate findITerm GCLK] getNet] setDoNotTouch 1
+}
+
 # REPAIR
 # The SRAM inputs need 50 ps of hold against flops beside them. The platform bars the delay cells
 # (HB*xp67) with its other small cells, so hold repair would take about five buffers an input.
@@ -136,3 +134,18 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
+
+# SRAM CLOCK STRUCTURE
+# Repair and legalization must leave each macro pin on its own gate and each gate on the tree.
+set tree [sram_clock::register_tree $block]
+foreach { macro gate } $gates {
+  set faults [sram_clock::gate_faults $block $macro]
+  set gate_clock [[$gate findITerm CLK] getNet]
+  if { $gate_clock eq "NULL" || ![dict exists $tree $gate_clock] || [dict get $tree $gate_clock] != 0 } {
+    lappend faults "[$gate getName]/CLK is not on the register tree"
+  }
+  if { [llength $faults] > 0 } {
+    error "post_cts: [join $faults {; }]"
+  }
+}
+puts "post_cts: [expr { [llength $gates] / 2 }] SRAM clock gates on the register tree"

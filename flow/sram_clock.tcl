@@ -159,16 +159,24 @@ proc sram_clock::register_tree { block } {
   return $tree
 }
 
-# The net that a signal comes from, followed back through buffers and delay cells.
+# {net parity}: the net that a signal comes from, followed back through buffers, delay cells and
+# inverters, and whether an odd number of inverters lies between. Placement repair puts inverter
+# pairs on long enable nets.
 proc sram_clock::source { net } {
+  set parity 0
   while { $net ne "NULL" } {
     set driver [sram_clock::driver $net]
-    if { $driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]] } {
-      return $net
+    if { $driver eq "NULL" } {
+      break
     }
+    set master_name [[[$driver getInst] getMaster] getName]
+    if { ![regexp {^(BUF|HB|INV|CKINV)} $master_name kind] } {
+      break
+    }
+    set parity [expr { $parity ^ [string match *INV $kind] }]
     set net [sram_clock::input_net [$driver getInst]]
   }
-  return NULL
+  return [list $net $parity]
 }
 
 # The gate that must drive a macro's clock pin, by the wrapper's instance names.

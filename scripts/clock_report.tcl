@@ -92,7 +92,7 @@ foreach macro $macros {
     set gate_clock [[$gate findITerm CLK] getNet]
     if { $gate_clock eq "NULL" } {
       lappend faults "[$gate getName]/CLK is not connected"
-    } elseif { $stage eq "placement" && [sram_clock::source $gate_clock] ne $root } {
+    } elseif { $stage eq "placement" && [sram_clock::source $gate_clock] ne [list $root 0] } {
       lappend faults "[$gate getName]/CLK is on [$gate_clock getName], not on the clock port's net"
     } elseif { $stage ne "placement" && (![dict exists $tree $gate_clock] || [dict get $tree $gate_clock] != 0) } {
       lappend faults "[$gate getName]/CLK is on [$gate_clock getName], which is not on the register tree"
