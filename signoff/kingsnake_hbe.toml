@@ -11,6 +11,11 @@ synth = "build/synth/kingsnake_hbe.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
+# Power on the bench workload at TT, 15% below the 64.2 mW of release 1.0.1.
+[[goal]]
+figure = "power_mw"
+max = 54.5
+
 [[macro]]
 name = "fakeram7_256x256"
 

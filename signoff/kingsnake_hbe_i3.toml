@@ -11,6 +11,11 @@ synth = "build/kingsnake_hbe_i3/synth/kingsnake_hbe_i3.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
+# Power on the bench workload at TT, 15% below the 80.0 mW of its signed-off layout.
+[[goal]]
+figure = "power_mw"
+max = 68.0
+
 [[macro]]
 name = "fakeram7_256x256"
 
