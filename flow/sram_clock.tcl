@@ -197,7 +197,7 @@ proc sram_clock::gate_faults { block macro } {
   set driver [sram_clock::driver $clock_net]
   set expected [sram_clock::gate_name $macro]
   if { $driver eq "NULL" } {
-    return [list "$name/clk has no driving cell"]
+    return [list "$name/clk is on [$clock_net getName], which no cell drives, not on $expected/GCLK"]
   }
   set gate [$driver getInst]
   set master [[$gate getMaster] getName]

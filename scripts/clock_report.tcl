@@ -127,10 +127,10 @@ if { $stage eq "placement" } {
     puts [format "%-5s insertion %6.1f to %6.1f ps  skew %5.1f ps  (limits %.0f and %.0f)" \
       $corner $earliest $latest $skew $insertion_limit $skew_limit]
     if { $latest > $insertion_limit } {
-      lappend failures "$corner: insertion $latest ps over $insertion_limit"
+      lappend failures [format "%s: insertion %.1f ps over %.0f" $corner $latest $insertion_limit]
     }
     if { $skew > $skew_limit } {
-      lappend failures "$corner: skew $skew ps over $skew_limit"
+      lappend failures [format "%s: skew %.1f ps over %.0f" $corner $skew $skew_limit]
     }
   }
 }
