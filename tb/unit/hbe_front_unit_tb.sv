@@ -619,3 +619,14 @@ module ICGx1_ASAP7_75t_R (
   always_latch if (!CLK) open = ENA | SE;
   assign GCLK = CLK & open;
 endmodule
+
+module ICGx8DC_ASAP7_75t_L (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+  logic open;
+  always_latch if (!CLK) open = ENA | SE;
+  assign GCLK = CLK & open;
+endmodule

@@ -7,10 +7,12 @@ CHAIN ?= build/chain
 CHAIN_TOP := kingsnake_hbe_chain_tb
 CHAIN_SEEDS := 1 2 3 4 5
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+LVT_CELL_DIR := $(CHAIN)/cells
+include tests/macro_checks/lvt_cells.mk
 DESIGN_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
 DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 LEVEL_DEFINES := $(CHAIN)/level.svh
-CHAIN_SOURCES := $(LEVEL_DEFINES) tests/four_state/macro_models.sv $(CELL_MODELS) $(DESIGN_FILES) \
+CHAIN_SOURCES := $(LEVEL_DEFINES) tests/four_state/macro_models.sv $(CELL_MODELS) $(LVT_CELL_MODELS) $(DESIGN_FILES) \
 	model/hbe_model.sv tests/chain/chain_tb.sv
 
 # $(call chain_sim,NAME,SEED,PLUSARGS) runs the bench from a random start of every instance.
@@ -37,12 +39,12 @@ define chain_inputs
 endef
 
 .PHONY: chain chain_bad_reset
-chain:
+chain: $(LVT_CELL_MODELS)
 	$(chain_inputs)
 	$(foreach seed,$(CHAIN_SEEDS),$(call chain_run,random_start_$(seed),$(seed)))
 
 # A short reset with words on the west lanes must make the bench fail.
-chain_bad_reset:
+chain_bad_reset: $(LVT_CELL_MODELS)
 	$(chain_inputs)
 	! $(call chain_sim,bad_reset,1,+reset_cycles=2 +noisy_reset) \
 		|| { tail -20 $(CHAIN)/bad_reset.log; echo "chain bench passed a bad reset"; exit 1; }

@@ -6,10 +6,12 @@ FOUR_STATE ?= build/four_state
 FOUR_STATE_TOP := kingsnake_hbe_four_state_tb
 FOUR_STATE_SEEDS := 1 2 3
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+LVT_CELL_DIR := $(FOUR_STATE)/cells
+include tests/macro_checks/lvt_cells.mk
 DESIGN_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(DESIGN_JSON))
 DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 LEVEL_DEFINES := $(FOUR_STATE)/level.svh
-FOUR_STATE_SOURCES := $(LEVEL_DEFINES) tests/four_state/macro_models.sv $(CELL_MODELS) $(DESIGN_FILES) \
+FOUR_STATE_SOURCES := $(LEVEL_DEFINES) tests/four_state/macro_models.sv $(CELL_MODELS) $(LVT_CELL_MODELS) $(DESIGN_FILES) \
 	model/hbe_model.sv tests/four_state/four_state_tb.sv
 
 # A run passes only on a zero exit and the bench's own pass line.
@@ -24,7 +26,7 @@ define four_state_run
 endef
 
 .PHONY: four_state
-four_state:
+four_state: $(LVT_CELL_MODELS)
 	$(if $(DESIGN_TOP),,$(error $(DESIGN_JSON) names no top))
 	$(if $(DESIGN_FILES),,$(error $(DESIGN_JSON) names no design files))
 	$(if $(value FOUR_STATE_SIM),,$(error tools/tools.mk defines no FOUR_STATE_SIM))

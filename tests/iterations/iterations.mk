@@ -4,6 +4,8 @@ ITERATIONS_DIR ?= build/iterations
 ITERATIONS_SEED ?= 1
 ITERATION_COUNTS ?= 1 3
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+LVT_CELL_DIR := $(ITERATIONS_DIR)/cells
+include tests/macro_checks/lvt_cells.mk
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_TOP := kingsnake_hbe_tb
@@ -11,7 +13,7 @@ BENCH_TOP := kingsnake_hbe_tb
 # The count reaches the model and the design through a define file read ahead of the model.
 define_file = $(ITERATIONS_DIR)/$(1)/iterations.svh
 bench_copy = $(ITERATIONS_DIR)/$(1)/kingsnake_hbe_tb.sv
-iteration_sources = $(call define_file,$(1)) tests/four_state/macro_models.sv $(CELL_MODELS) \
+iteration_sources = $(call define_file,$(1)) tests/four_state/macro_models.sv $(CELL_MODELS) $(LVT_CELL_MODELS) \
 	$(DESIGN_FILES) $(patsubst tb/kingsnake_hbe_tb.sv,$(call bench_copy,$(1)),$(BENCH_FILES)) \
 	tests/iterations/iterations_report.sv
 
@@ -28,7 +30,7 @@ ITERATION_MISSES :=
 # failure line before it.
 define iteration_run
 .PHONY: iterations-$(1)-$(2)
-iterations-$(1)-$(2): $(call define_file,$(1)) $(call bench_copy,$(1))
+iterations-$(1)-$(2): $(call define_file,$(1)) $(call bench_copy,$(1)) $(LVT_CELL_MODELS)
 	$$(if $$(value FOUR_STATE_SIM),,$$(error tools/tools.mk defines no FOUR_STATE_SIM))
 	@log=$(ITERATIONS_DIR)/$(1)/$(2).log; \
 	    $$(call FOUR_STATE_SIM,$(BENCH_TOP),$(ITERATIONS_SEED)) $(call iteration_sources,$(1)) \

@@ -4,22 +4,24 @@ UNIT_DIR ?= build/unit
 UNIT_RTL ?= rtl
 UNIT_SEED ?= 1
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+LVT_CELL_DIR := $(UNIT_DIR)/cells
+include tests/macro_checks/lvt_cells.mk
 
 # BENCHES
 # The front bench carries its own macro and clock gate models. The other two carry macro
-# models and take the clock gate from the kit.
+# models and take the clock gates from the kit, the SRAM gate's LVT model renamed from RVT.
 FRONT_TOP := hbe_front_unit_tb
 FRONT_SOURCES := tb/unit/hbe_front_unit_tb.sv \
-	$(addprefix $(UNIT_RTL)/,hbe_clock_gate.sv hbe_sram_256x256.sv hbe_sram_256x32.sv hbe_port_arbiter.sv \
-	hbe_lane_port.sv hbe_config.sv hbe_sequencer_position.sv hbe_sequencer.sv hbe_gradient.sv \
+	$(addprefix $(UNIT_RTL)/,hbe_clock_gate.sv hbe_sram_clock_gate.sv hbe_sram_256x256.sv hbe_sram_256x32.sv \
+	hbe_port_arbiter.sv hbe_lane_port.sv hbe_config.sv hbe_sequencer_position.sv hbe_sequencer.sv hbe_gradient.sv \
 	hbe_row_store_reader.sv hbe_row_store.sv hbe_detector_reader.sv hbe_halo_detector.sv)
 FRONT_TESTS := frames errors reset wide random edges
 
 PERIPHERY_TOP := hbe_periphery_unit_tb
 PERIPHERY_SOURCES := tb/unit/hbe_periphery_unit_tb.sv \
-	$(addprefix $(UNIT_RTL)/,hbe_sram_256x256.sv hbe_sram_256x32.sv hbe_clock_gate.sv hbe_port_arbiter.sv \
-	hbe_lane_port.sv hbe_config.sv hbe_normalizer.sv hbe_result_port.sv) \
-	$(CELL_MODELS)
+	$(addprefix $(UNIT_RTL)/,hbe_sram_256x256.sv hbe_sram_256x32.sv hbe_clock_gate.sv hbe_sram_clock_gate.sv \
+	hbe_port_arbiter.sv hbe_lane_port.sv hbe_config.sv hbe_normalizer.sv hbe_result_port.sv) \
+	$(CELL_MODELS) $(LVT_CELL_MODELS)
 PERIPHERY_TESTS := port lane config normalizer
 
 # The smoother bench runs at its default of two iterations, as built.
@@ -27,8 +29,8 @@ SMOOTHER_TOP := hbe_smoother_unit_tb
 SMOOTHER_SOURCES := tb/unit/hbe_smoother_unit_tb.sv \
 	$(addprefix $(UNIT_RTL)/,hbe_smoother.sv hbe_iteration.sv hbe_iteration_forward.sv hbe_vertical_pass.sv \
 	hbe_horizontal_pass.sv hbe_blend_step.sv hbe_smoother_coefficient.sv hbe_smoother_code_reader.sv \
-	hbe_port_arbiter.sv hbe_sram_256x256.sv hbe_clock_gate.sv) \
-	$(CELL_MODELS)
+	hbe_port_arbiter.sv hbe_sram_256x256.sv hbe_clock_gate.sv hbe_sram_clock_gate.sv) \
+	$(CELL_MODELS) $(LVT_CELL_MODELS)
 SMOOTHER_TESTS := mixed edge wide slow reset
 
 BENCHES := FRONT PERIPHERY SMOOTHER
@@ -40,7 +42,7 @@ UNIT_RUNS := $(foreach bench,$(BENCHES),$(foreach test,$($(bench)_TESTS),unit-$(
 # exit, BENCH PASS as the last line and no failure line before it.
 define unit_run
 .PHONY: unit-$(call bench_name,$(1))-$(2)
-unit-$(call bench_name,$(1))-$(2):
+unit-$(call bench_name,$(1))-$(2): $(LVT_CELL_MODELS)
 	@mkdir -p $(UNIT_DIR)
 	$$(if $$(value FOUR_STATE_SIM),,$$(error tools/tools.mk defines no FOUR_STATE_SIM))
 	@log=$(UNIT_DIR)/$(call bench_name,$(1))_$(2).log; \
