@@ -39,11 +39,10 @@ synthesis, equivalence             Liberty of LVT, RVT and SLVT      the same, a
                                                                      netlist now reads the LVT SEQ Liberty
 =================================  ================================  ======================================
 
-Without the last change the scan reference stopped with
-``[SV-001] ... there is no module ... 'ICGx8DC_ASAP7_75t_L'``. With it, the
-equivalence script in scan form proved the gated synthesized block equal to
-the RTL (``Verdict: EQUIVALENT (exit 0)``, 8 boxes). CI's own equivalence run
-on the placed netlist was not made.
+Without the last change the scan reference stopped on the unknown module
+``ICGx8DC_ASAP7_75t_L``. With it, ``$(PROVE_EQUAL)`` in scan form proved the
+gated synthesized block equal to the RTL (exit 0, the 8 macros compared at
+their pins). CI's own equivalence run on the placed netlist was not made.
 
 Macro clock check
 -----------------
