@@ -83,8 +83,11 @@ estimate_parasitics -placement
 # SRAM ARRIVAL RULE
 # Every SRAM pin must arrive no later than the mean arrival of the registers that launch its
 # inputs, at both corners. A gate that misses on the leaf buffer's input moves to the input of that
-# buffer's parent, one stage earlier, and a miss there stops the flow.
+# buffer's parent, one stage earlier, and a miss there stops the flow. The flow asks 2 ps more
+# than the rule, because this session times the pins 0.2 to 0.3 ps apart from the clock report's
+# and before legalization, and a pin 0.2 ps ahead here came out 0.0 ps behind in the report.
 proc sram_misses { gates } {
+  set margin 2.0
   set misses {}
   foreach { macro gate } $gates {
     lassign [sram_clock::launch_registers $macro] registers
@@ -93,7 +96,7 @@ proc sram_misses { gates } {
       set mean [lindex [sram_clock::launch_mean $registers $scene] 1]
       puts [format "post_cts: %-58s %-4s pin %6.1f ps  launch mean %6.1f ps  %+6.1f" \
         [$macro getName] $scene $arrival $mean [expr { $arrival - $mean }]]
-      if { $arrival > $mean && $gate ni $misses } {
+      if { $arrival > $mean - $margin && $gate ni $misses } {
         lappend misses $gate
       }
     }
