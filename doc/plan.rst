@@ -1223,10 +1223,13 @@ close by construction and the rule has little margin. The clock script
 therefore chooses the tap by timing. It feeds the gate from the input of the
 nearest leaf buffer, estimates the wires, and times the pin against its
 launching registers at SS and FF. On a miss it feeds the gate from the input
-of that leaf buffer's parent instead and times again, and it stops with an
-error if the pin still trails. The parent's tap is earlier by the parent's
-delay less the longer wire from the parent's net to the gate beside the
-macro, and the layout record gives that gain as measured.
+of the next buffer up the tree and times again, one stage at a time, and it
+stops with an error if it reaches the clock port's net with the pin still
+trailing. A stage up is earlier by that buffer's delay less the longer wire
+to the gate beside the macro, and the layout record gives that gain as
+measured. One stage is not always enough, because the tree builder may hang a
+leaf one stage deeper than the others (iteration 1's ``u_vertical`` on the
+derivative).
 
 Gate wrapper and test modes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
