@@ -296,11 +296,18 @@ scan-shift: $(STAMPS)/final.done
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-command clock-report slvt-share four-state chain abutment
+.PHONY: signoff-command clock-report slvt-share four-state chain abutment netlist-clock
+
+# SRAM CLOCKS ON THE ROUTED NETLIST
+# The bench on the final netlist, with every macro clock edge held to a cycle that accesses it.
+netlist-clock: $(STAMPS)/final.done
+	$(MAKE) --no-print-directory -f tests/macro_checks/netlist_clock.mk netlist_clock \
+	    NETLIST_CLOCK_DESIGN=$(LEVEL_DESIGN_JSON) NETLIST_CLOCK_DIR=$(LEVEL_BUILD)/netlist_clock
+
 signoff: $(STAMPS)/final.done
 	status=0; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
-	$(MAKE) --no-print-directory -k scan-shift clock-report slvt-share four-state chain macro-checks handoff || status=1; \
+	$(MAKE) --no-print-directory -k scan-shift clock-report slvt-share four-state chain macro-checks netlist-clock handoff || status=1; \
 	$(MAKE) --no-print-directory abutment || status=1; \
 	exit $$status
 
