@@ -82,8 +82,10 @@ estimate_parasitics -placement
 
 # SRAM ARRIVAL RULE
 # Every SRAM pin must arrive no later than the mean arrival of the registers that launch its
-# inputs, at both corners. A gate that misses on the leaf buffer's input moves to the input of that
-# buffer's parent, one stage earlier, and a miss there stops the flow. The flow asks 2 ps more
+# inputs, at both corners. A gate that misses moves up the register tree one stage at a time, to
+# the input of the buffer that drives its tap, and is timed again, because a leaf that the tree
+# builder hung one stage deeper than the others leaves its parent at the depth of an ordinary leaf.
+# The flow stops where the next step would reach the clock port's net. The flow asks 2 ps more
 # than the rule, because this session times the pins 0.2 to 0.3 ps apart from the clock report's
 # and before legalization, and a pin 0.2 ps ahead here came out 0.0 ps behind in the report.
 proc sram_misses { gates } {
@@ -105,23 +107,23 @@ proc sram_misses { gates } {
 }
 
 set misses [sram_misses $gates]
-foreach gate $misses {
-  set tap [[$gate findITerm CLK] getNet]
-  set parent [sram_clock::driver $tap]
-  set upper [expr { $parent eq "NULL" ? "NULL" : [sram_clock::input_net [$parent getInst]] }]
-  if { $upper eq "NULL" || ![dict exists $tree $upper] || [dict get $tree $upper] != 0 } {
-    error "post_cts: [$gate getName] misses the arrival rule on [$tap getName], which has no upright parent on the register tree"
+while { [llength $misses] > 0 } {
+  foreach gate $misses {
+    set tap [[$gate findITerm CLK] getNet]
+    set parent [sram_clock::driver $tap]
+    set upper [expr { $parent eq "NULL" ? "NULL" : [sram_clock::input_net [$parent getInst]] }]
+    if { $upper eq "NULL" || $upper eq $root } {
+      error "post_cts: [$gate getName] misses the arrival rule on [$tap getName], the last stage below the clock port"
+    }
+    if { ![dict exists $tree $upper] || [dict get $tree $upper] != 0 } {
+      error "post_cts: [$gate getName] misses the arrival rule on [$tap getName], which has no upright parent on the register tree"
+    }
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $upper
+    puts "post_cts: [$gate getName] moved from [$tap getName] to [$upper getName], the input of [[$parent getInst] getName]"
   }
-  [$gate findITerm CLK] disconnect
-  [$gate findITerm CLK] connect $upper
-  puts "post_cts: [$gate getName] moved from [$tap getName] to [$upper getName], the input of [[$parent getInst] getName]"
-}
-if { [llength $misses] > 0 } {
   estimate_parasitics -placement
   set misses [sram_misses $gates]
-  if { [llength $misses] > 0 } {
-    error "post_cts: [join [lmap gate $misses { $gate getName }] {, }] miss the arrival rule at the parent's input too"
-  }
 }
 
 # The gates and their output nets stay out of repair.
