@@ -20,21 +20,27 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The flow repairs port hold 5 ps beyond sign-off's budget. It picks the reference register once,
+# after the tree with estimated wires, and keeps it to the end, while sign-off picks it again on
+# the routed layout. The two were 3.7 ps apart at FF on a derivative layout whose lane input then
+# missed hold by 0.2 ps.
+set port_hold_allowance 5
+
 # Lanes and scan ports, west and east
 # These get 505 ps outside (888 - 27 - 356), so each abutted instance keeps its own side within 356 ps.
 # The scan ports abut their neighbour as the lanes do.
 set west_inputs [get_ports {lane_in_data[*] lane_in_valid[*] scan_in[*]}]
 set east_outputs [get_ports {lane_out_data[*] lane_out_valid[*] scan_out[*]}]
 set_input_delay {*}$outside -max 505 $west_inputs
-set_input_delay {*}$outside -min 0 $west_inputs
+set_input_delay {*}$outside -min -$port_hold_allowance $west_inputs
 set_output_delay {*}$outside -max 505 $east_outputs
-set_output_delay {*}$outside -min 0 $east_outputs
+set_output_delay {*}$outside -min -$port_hold_allowance $east_outputs
 
 # Result port, reset and test controls
 # scan_en and test_mode stay free here, unlike in the sign-off modes, so that the flow
 # repairs hold on the shift paths through the clock-gated registers.
 set south_north_inputs [get_ports {rst_n scan_en test_mode}]
 set_input_delay {*}$outside -max 445 $south_north_inputs
-set_input_delay {*}$outside -min 0 $south_north_inputs
+set_input_delay {*}$outside -min -$port_hold_allowance $south_north_inputs
 set_output_delay {*}$outside -max 445 [get_ports res_*]
-set_output_delay {*}$outside -min 0 [get_ports res_*]
+set_output_delay {*}$outside -min -$port_hold_allowance [get_ports res_*]
