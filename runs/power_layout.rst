@@ -4,10 +4,12 @@ Power layout: SRAM clock gates in the tree
 Each SRAM wrapper now clocks its macro through its own ICGx8DC gate
 (``u_clock_gate/u_icg``), enabled by the macro's chip enable. In the layout
 the gate takes the place of the SRAM clock buffer that ``flow/post_cts.tcl``
-used to add. The block was laid out twice with the gated RTL and reaches
-41.80 mW at TT against the 54.5 mW goal, with every timing check of sign-off
-passing. The derivative stops in the clock script, because one of its SRAMs
-misses the arrival rule even at the parent's tap. That miss is open.
+used to add. The block was laid out three times with the gated RTL and
+reaches 41.80 mW at TT against the 54.5 mW goal. The derivative reaches
+52.66 mW against 68.0 mW once the clock script walks up the register tree as
+far as a pin needs, and once the flow repairs port hold with an allowance for
+the reference register that sign-off chooses anew. On both levels sign-off's
+timing, power and ``power_mw`` goal pass, and so does the clock report.
 
 Arrival rule on the released layouts
 ------------------------------------
@@ -210,7 +212,7 @@ the database refused to disconnect the gate's pins until it was cleared.
 Derivative
 ----------
 
-``make LEVEL=kingsnake_hbe_i3 final`` with the clock script of c1f88f6 stops
+``make LEVEL=kingsnake_hbe_i3 final`` with the clock script of c1f88f6 stopped
 in ``post_cts.tcl``::
 
   post_cts: u_hbe.u_smoother.g_iteration\[0\].u_iteration.u_vertical.u_macro slow pin  319.2 ps  launch mean  283.2 ps   +36.1
@@ -224,62 +226,203 @@ The cause is the tree. The leaf buffer nearest that macro's pin,
 input, ``clknet_5_10__f_clk``, is therefore at the depth of an ordinary leaf
 tap (252.1 ps at the gate at SS), and the gate with its output wire adds
 37 ps to that. The released derivative had the same extra stage in front of
-iteration 2's vertical macro (``clknet_6_4__f_clk``). The plan allows one
-re-tap, so the script stops as it should, and the derivative has no gated
-layout yet.
+iteration 2's vertical macro (``clknet_6_4__f_clk``). The plan then allowed one
+re-tap, so the script stopped as it should.
 
-To see what a second step would give, we ran the derivative once more in a
-scratch work folder (``build/power_b/i3_explore/``) with a copy of the script
-that moves a gate still missing at the parent to the grandparent's input
-(``clknet_leaf_17_clk``). That pin then led its mean by 16.4 ps at SS and
-4.7 ps at FF, and the flow reached the final layout with no overflow and
-12.35 ps of the flow's own setup slack. Sign-off's timing and power
-(``--only timing,power``, with ``-D layout=`` pointing at the scratch result)
-and the routed clock report gave:
+A scratch run in ``build/power_b/i3_explore/`` with a copy of the script
+that took the grandparent's input (``clknet_leaf_17_clk``) passed the clock
+report at 52.64 mW, but sign-off's hold missed by 0.17 ps at FF in both
+modes on ``lane_in_data[103]`` to ``u_hbe.u_lane_port.pass_data[71]``.
 
-=======================================  ===============  ===============
-Figure                                   release          scratch run
-=======================================  ===============  ===============
-SS insertion, routed                     255.3-292.1 ps   232.0-294.7 ps
-SS skew, routed                          36.8 ps          62.7 ps
-FF skew, routed                          24.6 ps          41.9 ps
-latest pin less launch mean, SS          +17.4 ps         -4.6 ps
-latest pin less launch mean, FF          +11.3 ps         -3.5 ps
-hold buffers                             6,991            7,632
-hold buffers at the SRAM inputs          2,322            2,314
-setup slack                              +20.5 ps         +22.9 ps
-hold slack                               +7.7 ps          -0.17 ps
-``power_mw``                             80.009           52.637
-``macro_power_mw``                       59.714           32.321
-=======================================  ===============  ===============
+Tap walk
+~~~~~~~~
 
-The clock report passed at both corners. Sign-off's slack check failed on
-one endpoint at FF in both modes, ``lane_in_data[103]`` to
-``u_hbe.u_lane_port.pass_data[71]``, by 0.17 ps. That is a port path, whose
-budget counts from the registers' mean arrival, and the ECO stage was not
-tried on it. The power would meet the 68.0 mW goal with 15.4 mW to spare.
-The scratch layout is no release candidate, since its script is not the
-project's.
+``flow/post_cts.tcl`` (256f8a6) now repeats the re-tap. Every gate that is
+not 2 ps ahead of its launch mean at both corners moves to the input of the
+buffer that drives its tap, the wires are estimated again and every pin is
+timed again, until no gate misses. The flow stops with an error where the
+next step would put a gate on the clock port's net, or on a net that is not
+upright on the register tree. Its own run (R3) on the derivative moved seven
+gates one stage and the iteration 0 vertical gate two stages, and left
+``u_flags`` and ``u_row_codes`` on their leaf taps::
+
+  post_cts: ...g_iteration\[0\].u_iteration.u_vertical.u_clock_gate.u_icg moved from clknet_6_0__f_clk to clknet_5_10__f_clk, the input of clkbuf_6_0__f_clk
+  post_cts: ...g_iteration\[0\].u_iteration.u_vertical.u_clock_gate.u_icg moved from clknet_5_10__f_clk to clknet_leaf_17_clk, the input of clkbuf_5_10__f_clk
+  post_cts: u_hbe.u_smoother.g_iteration\[0\].u_iteration.u_vertical.u_macro slow pin  266.7 ps  launch mean  283.2 ps   -16.4
+  post_cts: u_hbe.u_smoother.g_iteration\[0\].u_iteration.u_vertical.u_macro fast pin  166.8 ps  launch mean  171.5 ps    -4.7
+  post_cts: 10 SRAM clock gates on the register tree
+
+R3's final DEF is byte for byte the scratch run's, so the scratch sign-off
+result stands for it, hold miss included. The error at the clock port's net
+was not seen to fire, because no layout needed it and no bad copy was made
+for it.
+
+Lane-input hold miss
+~~~~~~~~~~~~~~~~~~~~
+
+The flow SDC and sign-off's ``kingsnake_hbe_func.sdc`` give the lane inputs
+the same budget, 0 ps of hold from ``at_mean_arrival clk``, and the flow
+repairs hold with a 10 ps margin. They differ in the reference register.
+The flow reads its SDC once in ``post_cts.tcl``, after the tree with wires
+estimated from placement, and ``write_sdc`` keeps that choice to the final
+stage (``u_row_store.u_above_reader.g_lane[1].stored[8]`` in every SDC from
+``4_cts.sdc`` to ``6_final.sdc``). Sign-off chooses again on the routed layout
+and took ``g_iteration[0]...g_lane[0].lane_value[21]``, a register behind
+its own clock gate. We timed both on the scratch layout in a session of our
+own with sign-off's FF parasitics (``build/power_b/holddiag/``):
+
+===========================================  ============  ============
+FF, early and late arrival                   early (ps)    late (ps)
+===========================================  ============  ============
+flow's reference ``stored[8]``               157.1         184.9
+sign-off's reference ``lane_value[21]``      153.4         180.4
+capture ``pass_data[71]``                    155.4         181.3
+mean of every register (midway)              166.9
+===========================================  ============  ============
+
+Sign-off's path at FF, from its ``hold.rpt``::
+
+  0.1534 ^ ...g_lane[0].lane_value[21]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+  0.1942 v u_hbe.u_lane_port.pass_data[71]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+  0.1812 ^ u_hbe.u_lane_port.pass_data[71]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+  0.0080    0.1892   clock uncertainty
+  0.0000    0.1892   clock reconvergence pessimism
+  -0.0002   slack (VIOLATED)
+
+The input reaches the flop through its input buffer alone, with no hold
+buffer, so the flow's last repair must have timed it at least 10 ps ahead. Against its own reference the
+routed path has about 3.5 ps, so 6.5 ps went between the flow's estimate and
+the extracted wires, and the 3.7 ps by which sign-off's reference is earlier
+took the rest. A port path gets no reconvergence credit between the
+reference register's clock path and the capture's, so it is among the
+tightest hold paths of the block whenever the capture flop is later than
+the reference.
+
+The fix is on the flow side (90a6851). ``constraints/kingsnake_hbe_flow.sdc``
+now sets every port's minimum input and output delay 5 ps below sign-off's
+budget (``port_hold_allowance``), so that the flow repairs port hold 15 ps
+ahead of sign-off instead of 10. ``HOLD_SLACK_MARGIN`` stays at 10 ps, since
+the drift of the reference concerns port paths only. The allowance has no
+effect on setup or on sign-off's constraints, and ``make check-sdc`` compares
+only the hand-off and sign-off SDCs. On the next derivative run (R4) the
+reference drift was the same, 3.7 ps (159.4 against 155.8 ps, sign-off now
+choosing ``g_iteration[2].u_iteration.u_vertical_pass.read_word[5]``), and
+the same path has a hold buffer and 11.2 ps of slack in our session. The
+5 ps cover the drift seen on one layout, not a bound.
+
+Result
+~~~~~~
+
+Both levels were run again with 90a6851 (R4 for the derivative, R3 for the
+block, ``make final`` at eight threads, side by side). Sign-off ran
+``signoff run signoff/<design>.toml --only timing,power,goals`` with its
+own ``--out`` under ``build/power_b/`` (``i3_r4_signoff``,
+``block_r3_signoff``).
+
+=======================================  ============  ============  ============  ============
+Figure                                   i3 release    i3 R3         i3 R4         block R3
+=======================================  ============  ============  ============  ============
+SRAMs moved up the tree                  none          8 of 10       8 of 10       7 of 8
+SS skew after the tree                   not run       not run       74.4 ps       70.4 ps
+SS insertion, routed                     255.3-292.1   232.0-294.7   232.6-297.8   208.8-280.4
+SS skew, routed                          36.8 ps       62.7 ps       65.2 ps       71.6 ps
+FF skew, routed                          24.6 ps       41.9 ps       44.3 ps       46.3 ps
+latest pin less launch mean, SS          +17.4 ps      -4.6 ps       -4.5 ps       -6.4 ps
+latest pin less launch mean, FF          +11.3 ps      -3.5 ps       -3.5 ps       -3.9 ps
+hold buffers                             6,991         7,632         7,654         5,930
+setup slack                              +20.5 ps      +22.9 ps      +23.6 ps      +25.7 ps
+hold slack                               +7.7 ps       -0.17 ps      +8.6 ps       +7.5 ps
+``power_mw``                             80.009        52.637        52.664        41.805
+``macro_power_mw``                       59.714        32.321        32.322        25.478
+``clock_power_mw``                       not read      not read      4.627         3.631
+=======================================  ============  ============  ============  ============
+
+Insertion is in ps at SS. The skew, insertion and arrival rows come from the
+clock report, derates off, and the slack and power rows from sign-off.
+
+On R4 sign-off's slack, corners, clocks, exceptions, constraints, sdc,
+electrical, parasitics and power checks passed, and the ``power_mw`` goal
+passed at 52.664 mW (at most 68). The derivative's power fell by 27.35 mW,
+or 34.2%, against the duty-based 27.3 mW of the baseline record. The goals
+check ended in error on cycles per pixel and the area goals, which need
+checks that ``--only`` left out, so the verdict of both runs reads SIGNOFF
+FAIL. The clock report passed at placement, after the tree (SS skew 74.4 ps,
+FF 49.7 ps) and routed with sign-off's parasitics::
+
+  SS    insertion  232.6 to  297.8 ps  skew  65.2 ps  (limits 350 and 80)
+  u_hbe.u_detector.u_flags.u_macro       271.6    277.2     -5.5  ..., tap clknet_5_9__f_clk
+  u_hbe.u_smoother.u_row_codes.u_macro   264.3    268.8     -4.5  ..., tap clknet_3_0__f_clk
+  FF    insertion  143.0 to  187.3 ps  skew  44.3 ps  (limits 350 and 80)
+  clock_report: PASS
+
+After the tree the SS skew is 74.4 ps, 5.6 ps below the limit. The SLVT
+share is 10.8% (``make slvt-share``, at most 28%), and ``make scan-shift``
+passed on R4.
+
+The block's R3 with the changed script chose exactly R2's taps (seven gates
+one stage up, ``u_row_codes`` on its leaf at ``clknet_4_2__f_clk``), and its
+clock report after the tree gives R2's 70.4 and 47.0 ps. The port allowance
+added 73 hold buffers. Power (41.805 mW), setup and hold slack moved by less
+than 0.1 mW and 0.6 ps, the routed clock report passed (SS skew 71.6 ps, FF
+46.3 ps), the SLVT share is 8.6% and scan shift passed.
+
+Hold buffers by endpoint
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We sorted the hold buffers of each final netlist by where their chain ends
+and where it starts (``build/power_b/holdkind/holdkind.py``, a session
+script that is not part of the project). "Port" is a chain behind an input
+buffer.
+
+==============================  ==============  ==============  ==============  ==============  ==============
+Chain                           i3 release      i3 R3           i3 R4           block release   block R3
+==============================  ==============  ==============  ==============  ==============  ==============
+register to register SI         3,782           4,136           4,143           3,340           3,329
+logic to SRAM input             2,322           2,314           2,323           1,871           1,513
+logic to register D             646             962             961             661             829
+port to register D              96              144             170             110             176
+other                           145             76              57              187             83
+all                             6,991           7,632           7,654           6,169           5,930
+==============================  ==============  ==============  ==============  ==============  ==============
+
+The derivative's rise is not at the SRAM inputs, which stay at 2,314 to
+2,323 although the pins now lead their registers by 3.5 to 32.4 ps. As on
+the block, the macros' own 50 ps hold requirement sets those buffers. The
+rise is at registers (R3 against the release): 354 more on the scan inputs between registers, which
+the block does not show, and 316 more at data inputs behind logic, which
+the block shows in part (168). The port allowance added 26 at the lane
+inputs of R4. We did not trace which launching registers or clock branches
+the new register buffers serve, so the cause of that rise is not known. The
+derivative's tree after R3 differs from the release in its SRAM taps and in
+the extra stage in front of two macros, and its routed skew grew from 36.8
+to 65.2 ps.
 
 What failed or was not run
 --------------------------
 
-* The derivative has no layout from the committed script. A second re-tap,
-  or another way of choosing the tap, needs a change to the plan.
-* No whole sign-off was run on either level. Lock, bench, gatesim, mutants,
-  equivalence, the layout and deck checks, IR drop and the other goals were
-  not run on the gated layouts, and neither were four-state, chain, the macro
-  checks, check-views, check-pins, check-sdc and abutment.
+* The tap walk's stop at the clock port's net was not seen to fail, as no
+  layout reached it and no bad input was made for it.
+* The port hold allowance of 5 ps is sized from the reference drift seen on
+  two derivative layouts (3.7 ps both times), not from a bound on it.
+* The cause of the derivative's 670 extra hold buffers at register inputs
+  was not traced beyond the count by endpoint kind.
+* The after-tree SS skew of the derivative is 74.4 ps, 5.6 ps under the
+  80 ps limit.
+* No whole sign-off was run on either level, and the two final runs end
+  SIGNOFF FAIL only because ``--only`` left out what the other goals need.
+  Lock, bench, gatesim, mutants, equivalence, the layout and deck checks, IR
+  drop and the other goals were not run on the gated layouts, and neither
+  were four-state, chain, the macro checks, the routed-netlist clock check,
+  check-views, check-pins, check-sdc and abutment.
 * The arrival rule counts every register in the fan-in cone, including those
   whose paths the func mode's case analysis disables. It has no margin of its
   own, and only the clock script's choice of tap keeps 2 ps.
-* The hold-buffer counts at the SRAM inputs come from a session script in the
-  build folder that follows each macro input back through ``hold*`` cells. It
-  is not part of the project.
+* The hold-buffer counts come from session scripts in the build folder
+  (``holdcount.tcl`` and ``holdkind/holdkind.py``), which follow ``hold*``
+  chains in the database or netlist. They are not part of the project. The
+  reference arrivals come from a session of our own, not from sign-off.
 * R1 was built before 8a2c8c1 changed a message in ``flow/sram_clock.tcl``.
   R2 was built from the committed files of c1f88f6, so its stage sums match.
-* The derivative's build folder holds a ``4_cts.odb`` from a diagnostic run
-  whose script reported the miss instead of stopping. The stage stamps do not
-  count it, and the next ``make`` redoes the stage.
-* The exploratory derivative run's hold miss was not repaired, and its hold
-  buffers grew by 641 against the release. The cause was not looked into.
+* R3 and R4 of the derivative and R3 of the block were built from the
+  working files before they were committed as 256f8a6 and 90a6851, with the
+  same content, so their stage sums match.
