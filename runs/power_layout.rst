@@ -253,9 +253,13 @@ gates one stage and the iteration 0 vertical gate two stages, and left
   post_cts: 10 SRAM clock gates on the register tree
 
 R3's final DEF is byte for byte the scratch run's, so the scratch sign-off
-result stands for it, hold miss included. The error at the clock port's net
-was not seen to fire, because no layout needed it and no bad copy was made
-for it.
+result stands for it, hold miss included.
+
+The stop fails as it should on a bad input. A copy of the script that asks
+1000 ps instead of 2 ps, run on R4's placement in ``build/power_b/walk_bad/``,
+walked every gate up to ``clknet_0_clk`` and stopped there::
+
+  Error: cts.tcl, 90 post_cts: u_hbe.u_smoother.u_row_codes.u_clock_gate.u_icg misses the arrival rule on clknet_0_clk, the last stage below the clock port
 
 Lane-input hold miss
 ~~~~~~~~~~~~~~~~~~~~
@@ -400,8 +404,6 @@ to 65.2 ps.
 What failed or was not run
 --------------------------
 
-* The tap walk's stop at the clock port's net was not seen to fail, as no
-  layout reached it and no bad input was made for it.
 * The port hold allowance of 5 ps is sized from the reference drift seen on
   two derivative layouts (3.7 ps both times), not from a bound on it.
 * The cause of the derivative's 670 extra hold buffers at register inputs
