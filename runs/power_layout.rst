@@ -257,7 +257,8 @@ result stands for it, hold miss included.
 
 The stop fails as it should on a bad input. A copy of the script that asks
 1000 ps instead of 2 ps, run on R4's placement in ``build/power_b/walk_bad/``,
-walked every gate up to ``clknet_0_clk`` and stopped there::
+walked the gates up stage by stage and stopped when ``u_row_codes``' gate
+reached ``clknet_0_clk``, the net just below the port's buffer::
 
   Error: cts.tcl, 90 post_cts: u_hbe.u_smoother.u_row_codes.u_clock_gate.u_icg misses the arrival rule on clknet_0_clk, the last stage below the clock port
 
