@@ -126,9 +126,10 @@ Other changes to the script:
 Runs
 ----
 
-Each run is ``make eco`` at commit 2b0f9e6 on a copy of the released layout
-in the build folder (``ECO_DB`` and ``ECO_PARASITICS`` set to the copies of
-``6_final.odb`` and sign-off's SS and FF parasitics), at eight threads. Each
+Each run is ``make eco`` on a copy of the released layout in the build
+folder (``ECO_DB`` and ``ECO_PARASITICS`` set to the copies of
+``6_final.odb`` and sign-off's SS and FF parasitics), at eight threads, at
+commit 2b0f9e6 except the block's planted miss, which ran at ebc1dd2. Each
 took about a minute, GDS included.
 
 .. list-table::
@@ -138,10 +139,12 @@ took about a minute, GDS included.
      - Edits
      - Cells added
      - Cells resized
+     - Cells removed
      - Nets rerouted
      - Result
    * - released block
      - none
+     - 0
      - 0
      - 0
      - 0
@@ -151,17 +154,20 @@ took about a minute, GDS included.
      - 0
      - 0
      - 0
+     - 0
      - DEF equal but for its header line, GDS equal but for its time stamps
    * - block, planted miss
      - ``tests/eco/block_lane_hold.tcl``
-     - 1 (``BUFx2_ASAP7_75t_R``)
+     - 1 (``BUFx4_ASAP7_75t_R``)
      - 1 (the planted cell)
-     - 4
+     - 1 (the planted removal)
+     - 3
      - no routing violation
    * - ``kingsnake_hbe_i3``, planted miss
      - ``tests/eco/i3_lane_hold.tcl``
      - 1 (``BUFx2_ASAP7_75t_R``)
      - 1 (the planted cell)
+     - 0
      - 3
      - no routing violation
 
@@ -173,52 +179,114 @@ The released runs print::
 The derivative's edits file puts the input buffer of ``lane_in_data[76]``
 (``rebuffer406``, ``BUFx2_ASAP7_75t_L``) on ``BUFx6f_ASAP7_75t_SL``, which
 takes the hold slack of ``u_lane_port.pass_data[44]`` at FF from +6.34 ps to
--3.69 ps in the ECO session. The block's puts the hold cell behind
-``lane_in_data[126]`` (``input103``, ``HB1xp67_ASAP7_75t_R``) on
-``BUFx4f_ASAP7_75t_SL``, which takes ``u_lane_port.pass_data[94]`` from
-+10.53 ps to +4.01 ps. That misses the stage's 5 ps margin but not zero, so
-sign-off would have passed the block's edit unrepaired. Only the derivative's
-plants a miss that sign-off would fail. In both runs the repair reported one
-endpoint with a hold violation and no setup violation, and inserted one hold
-buffer.
+-3.69 ps in the ECO session. The block's takes out the hold buffer between
+the input cell of ``lane_in_data[126]`` and ``u_lane_port.pass_data[94]``
+(``hold13857``, ``BUFx2_ASAP7_75t_R``) and puts that input cell
+(``input103``, ``HB1xp67_ASAP7_75t_R``) on ``BUFx2_ASAP7_75t_SL``. The
+resize also makes the stage reroute the net that now reaches the register.
+The endpoint's hold slack at FF falls from +10.53 ps to -7.64 ps in the ECO
+session and from +7.9 ps to -8.7 ps at sign-off (below). The earlier block
+plant, ``input103`` alone on ``BUFx4f_ASAP7_75t_SL``, reached only +4.01 ps,
+under the stage's margin but not a miss. Swapping both cells without the
+removal reached +0.51 ps in the session and was not timed by sign-off. In
+both runs the repair reported one endpoint with a hold violation and no setup
+violation, and inserted one hold buffer.
 
 Sign-off of the planted misses
 ------------------------------
 
-``make eco-signoff`` (``--only timing,layout``) on each planted result:
+To time the block's plant without its repair, we ran ``make eco`` with the
+same edits and ``ECO_DIR=build/eco_planted_unrepaired``, and set
+``ECO_REPAIR_ARGS`` on the command line to the router's option that skips
+setup and hold repair. That run changed one cell, removed one, added none
+and rerouted 2 nets, with no routing violation. Sign-off's timing group
+(``signoff run --only timing`` with its own ``--out`` and ``-D
+layout=build/eco_planted_unrepaired/eco``) then failed the slack check at
+the planted endpoint alone, in both modes and at every corner::
+
+  FAIL  slack        30 of 36 items passed, 153 s
+        fail hold/func/FF: -0.008729 ns (at least 0), lane_in_data[126] to u_lane_port.pass_data[94]$_DFF_P_/D; 1 of 24653 endpoints miss, by 0.008729 ns in all
+  SIGNOFF FAIL kingsnake_hbe (not signed off): 7 passed; failed: slack; not run: lock, ...
+
+Hold slack of ``u_lane_port.pass_data[94]`` D on the block, the lower of
+the func and shift modes (they agree here):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ECO session SS (ps)
+     - ECO session FF (ps)
+     - Sign-off SS (ps)
+     - Sign-off FF (ps)
+   * - released
+     - +46.84
+     - +10.53
+     - +39.4
+     - +7.9
+   * - planted, before repair
+     - +4.38
+     - -7.64
+     - -1.5
+     - -8.7
+   * - planted, after repair
+     - not among the three worst
+     - not among the three worst
+     - +34.7
+     - +7.7
+
+The session's figures before repair come from the unrepaired run's own
+report after its edits. Sign-off's released figures are those of the
+release sign-off.
+
+``make eco-signoff`` (``--only timing,layout``) on each planted result, and
+the timing group on the block's unrepaired plant:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Block, before repair
      - Block
      - ``kingsnake_hbe_i3``
    * - planted endpoint, hold at SS (ps)
-     - +48.7
+     - -1.5
+     - +34.7
      - +38.4
    * - planted endpoint, hold at FF (ps)
-     - +14.4
+     - -8.7
+     - +7.7
      - +16.8
    * - worst setup, worst hold (ps)
-     - +30.9, +8.0
+     - +30.9, -8.7
+     - +30.9, +7.7
      - +20.5, +8.6
    * - checks passed
+     - 7 of 8 (timing only)
      - 14 of 14
      - 14 of 14
    * - verdict
+     - SIGNOFF FAIL
      - SIGNOFF PARTIAL
      - SIGNOFF PARTIAL
 
-Placement, grid, macros, power, ir, routing and every timing check passed
-on both, and antenna had nothing to judge (the kit has no antenna rules).
-PARTIAL is the verdict of any ``--only`` run. The derivative's run ended::
+On both repaired results placement, grid, macros, power, ir, routing and
+every timing check passed, and antenna had nothing to judge (the kit has no
+antenna rules). PARTIAL is the verdict of any ``--only`` run. The derivative's run ended::
 
   PASS  ir           2 of 2 items passed, 794 s
   PASS  routing      6 of 6 items passed, 985 s
   SIGNOFF PARTIAL kingsnake_hbe_i3 (not signed off): 14 passed; not applicable: antenna; not run: lock, ...
 
+The block's run ended::
+
+  PASS  routing      6 of 6 items passed, 661 s
+  SIGNOFF PARTIAL kingsnake_hbe (not signed off): 14 passed; not applicable: antenna; not run: lock, ...
+
 The derivative's worst hold rose from +7.7 ps to +8.6 ps, because the planted
-endpoint had been its worst. The power check ran without the bench, which
+endpoint had been its worst. The block's fell from +7.9 ps to +7.7 ps, at
+the same endpoint, which the repair's ``BUFx4_ASAP7_75t_R`` brought back to
+about its released slack. The power check ran without the bench, which
 ``--only timing,layout`` leaves out, so its figure (64.2 mW on the block and
 80.0 mW on the derivative) does not come from the workload and is not compared
 with the released figures.
@@ -229,6 +297,13 @@ Not run or not checked
 * The planted runs were signed off with ``--only timing,layout`` alone. DRC,
   LVS, equivalence, the gate-level simulation and the ``frozen`` check were
   not run on them, and neither configuration has a ``[frozen]`` table.
+* The block's unrepaired plant was timed by sign-off's timing group only.
+  Its layout checks were not run.
+* An edit that removes a placed cell stops the stage when it unlocks the
+  cells, because ``flow/eco.tcl`` keeps the handle of every cell that it
+  locked. The block's edits file therefore drops the removed buffer from the
+  script's list ``locked``, which ties the file to that variable of the
+  script. The stage itself was not changed.
 * No setup miss was planted. The swaps that we tried on the block's worst
   setup path (+30.5 ps at SS) either gained slack or changed the logic.
 * The released results were compared with their inputs by DEF and GDS only.
