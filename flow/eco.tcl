@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   if { [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked [$inst getName]
   }
 }
 global_route -start_incremental
@@ -77,8 +77,10 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-foreach inst $locked {
-  if { [$inst getPlacementStatus] eq "LOCKED" } {
+# The list holds names, since an edit may remove a locked cell.
+foreach name $locked {
+  set inst [$block findInst $name]
+  if { $inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED" } {
     $inst setPlacementStatus PLACED
   }
 }

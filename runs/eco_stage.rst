@@ -299,11 +299,13 @@ Not run or not checked
   not run on them, and neither configuration has a ``[frozen]`` table.
 * The block's unrepaired plant was timed by sign-off's timing group only.
   Its layout checks were not run.
-* An edit that removes a placed cell stops the stage when it unlocks the
-  cells, because ``flow/eco.tcl`` keeps the handle of every cell that it
-  locked. The block's edits file therefore drops the removed buffer from the
-  script's list ``locked``, which ties the file to that variable of the
-  script. The stage itself was not changed.
+* The first form of the block's edit stopped the stage when it unlocked the
+  cells, because ``flow/eco.tcl`` kept the handle of every cell that it
+  locked, and a removed cell's handle is gone. The stage now keeps their
+  names and skips a cell that no longer exists. The block's planted run
+  with the changed script and an edits file without any reference to the
+  script's variables wrote the same DEF, line for line but the header, and
+  the same ``changes.tsv``.
 * No setup miss was planted. The swaps that we tried on the block's worst
   setup path (+30.5 ps at SS) either gained slack or changed the logic.
 * The released results were compared with their inputs by DEF and GDS only.

@@ -1,10 +1,5 @@
 # The hold buffer between input103 and u_lane_port.pass_data[94] is taken out, and input103 goes
 # from HB1xp67_ASAP7_75t_R to BUFx2_ASAP7_75t_SL, which takes that endpoint's hold slack at FF
 # from +10.5 ps to -7.6 ps in the ECO session. The resize also has the stage reroute the merged net.
-set hold_buffer [$block findInst hold13857]
 remove_buffers hold13857
-
-# The stage unlocks every cell in its list locked after placement, so the removed buffer must
-# leave that list too.
-set locked [lsearch -all -inline -not -exact $locked $hold_buffer]
 replace_cell input103 BUFx2_ASAP7_75t_SL
