@@ -35,3 +35,12 @@ record.
        The abutment timing lists each chain's scan hop. The locked limits of
        the three-iteration derivative were copied. The RTL, the layout and
        the final netlist are release 1.0's.
+   * - 1.1
+     - see below
+     - 41dab06
+     - ``runs/release_1_1.rst``
+     - First release of ``kingsnake_hbe_i3``, whose frozen outline became a
+       locked goal. One hand-off SDC for each mode and corner on both levels,
+       and the scripted ECO stage (``make eco``), which changed no cell on
+       either final layout. The block's RTL, layout and final netlist are
+       release 1.0's.

@@ -161,7 +161,8 @@ in :doc:`mutants`, the stand-alone hand-off constraints in
 :doc:`handoff_constraints`, the scan select of the ``shift`` hand-off SDC in
 :doc:`shift_handoff` and the timing of four abutted instances in
 :doc:`abutment_timing`. The release run of 1.0 is in :doc:`release` and that
-of 1.0.1 in :doc:`release_1_0_1`. The releases are listed in
+of 1.0.1 in :doc:`release_1_0_1`, and that of 1.1, which released both
+levels, in :doc:`release_1_1`. The releases are listed in
 ``doc/releases.rst``. The front-end checks of the three-iteration derivative
 are in :doc:`derivative_front`, its layout in :doc:`derivative_layout` and
 its sign-off from a fresh clone in :doc:`derivative_signoff`. The hand-off
