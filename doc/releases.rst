@@ -36,7 +36,7 @@ record.
        the three-iteration derivative were copied. The RTL, the layout and
        the final netlist are release 1.0's.
    * - 1.1
-     - see below
+     - 254770e
      - 41dab06
      - ``runs/release_1_1.rst``
      - First release of ``kingsnake_hbe_i3``, whose frozen outline became a
