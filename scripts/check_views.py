@@ -133,12 +133,17 @@ def read_unconstrained(path):
 
 
 # Scan flops and ports must be timed. Anything else unconstrained is counted by kind.
-def check_unconstrained(path, label):
+# In shift mode the scan enable deselects every scan flop's D pin, and the SRAM read registers'
+# D pins have no launch at all, because the SRAM clocks are gated off through shift. Those D pins
+# are counted apart. The scan input, and so any scan flop left without a clock, still fails.
+def check_unconstrained(path, label, shift):
     failures = []
     kinds = {}
     for kind, name in read_unconstrained(path):
+        if shift and kind.startswith("SDFH") and name.endswith("/D"):
+            kind = f"{kind} D in shift"
         kinds[kind] = kinds.get(kind, 0) + 1
-        if kind == "port" or kind.startswith("SDFH"):
+        if kind == "port" or (kind.startswith("SDFH") and not kind.endswith(" D in shift")):
             failures.append(f"{label}: {name} ({kind}) is unconstrained")
     summary = ", ".join(f"{count} on {kind}" for kind, count in sorted(kinds.items())) or "none"
     return failures, summary
@@ -150,7 +155,7 @@ def compare_sdc(folder, case, tolerance):
         label = f"{side.replace('off', '-off')} SDC"
         for message in read_session(f"{folder}/{case}_{side}.log"):
             failures.append(f"{label}: {message.strip()}")
-        unconstrained, summary = check_unconstrained(f"{folder}/{case}_{side}.log", label)
+        unconstrained, summary = check_unconstrained(f"{folder}/{case}_{side}.log", label, case.startswith("shift"))
         failures.extend(unconstrained)
         print(f"check_views: {case.replace('_', ' ')}: unconstrained endpoints with the {label}: {summary}")
     signoff_held, handoff_held = set(), set()
