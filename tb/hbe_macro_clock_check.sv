@@ -13,7 +13,15 @@
 // settled; sampling at the edge itself would race the gate-level registers. The check starts at
 // the first sample point with the bench's reset released, because the arbiter clears the chip
 // enables only during reset and the gate output can be unknown until then. An unknown macro
-// clock or chip enable after that fails.
+// clock or chip enable after that fails. In shift mode the chip enable must be low and the clock
+// must take no edge.
+//
+// Shift mode overwrites the enable registers with scan content, and the interface asks for a
+// reset after it, as after power-up. So the one cycle that follows the last shift cycle, when
+// reset is low at its start, is not judged: its chip enable is the scan content, which is
+// unknown in a four-state netlist run, and its edge is the first edge of the reset, which clears
+// the enable. The cycle after it is judged again, so an enable that the reset does not clear
+// still fails. The count of such cycles is reported.
 module hbe_macro_clock_check (
   input logic clk,
   input logic ce_in
@@ -32,6 +40,8 @@ module hbe_macro_clock_check (
   int      cycles_checked;
   int      edges_checked;
   int      shift_cycles;
+  bit      after_shift;
+  int      after_shift_cycles;
 
   initial begin
     armed = 0;
@@ -40,12 +50,14 @@ module hbe_macro_clock_check (
     cycles_checked = 0;
     edges_checked = 0;
     shift_cycles = 0;
+    after_shift = 0;
+    after_shift_cycles = 0;
   end
 
   always @(posedge clk) window_edges++;
 
   always @(clk)
-    if (armed && $isunknown(clk)) $error("macro clock %b after reset", clk);
+    if (armed && !after_shift && $isunknown(clk)) $error("macro clock %b after reset", clk);
 
   always @(posedge free_clock) begin
     if (rises > 0) period = $realtime - last_rise;
@@ -53,13 +65,17 @@ module hbe_macro_clock_check (
     rises++;
     if (rises > 2) begin
       #(period * 7.0 / 8.0);
-      if (armed) begin
+      if (armed && after_shift) begin
+        after_shift_cycles <= after_shift_cycles + 1;
+      end else if (armed) begin
         if ($isunknown(clk)) $error("macro clock %b after reset", clk);
-        if (expected === 1'b1 && window_edges != 1)
+        if (expected_shift === 1'b1 && (expected !== 1'b0 || window_edges != 0))
+          $error("macro clock took %0d edges with chip enable %b in a cycle in shift mode",
+                 window_edges, expected);
+        else if (expected === 1'b1 && window_edges != 1)
           $error("macro clock took %0d edges in a cycle with chip enable high", window_edges);
         else if (expected === 1'b0 && window_edges != 0)
-          $error("macro clock took %0d edges in a cycle with chip enable low%s", window_edges,
-                 expected_shift === 1'b1 ? " in shift mode" : "");
+          $error("macro clock took %0d edges in a cycle with chip enable low", window_edges);
         else if ($isunknown(expected))
           $error("macro chip enable %b after reset", expected);
         cycles_checked <= cycles_checked + 1;
@@ -67,6 +83,7 @@ module hbe_macro_clock_check (
         if (expected_shift === 1'b1) shift_cycles <= shift_cycles + 1;
       end
       if (`HBE_BENCH_TOP.rst_n === 1'b1) armed = 1;
+      after_shift = expected_shift === 1'b1 && test_mode === 1'b0 && `HBE_BENCH_TOP.rst_n === 1'b0;
       expected = ce_in;
       expected_shift = test_mode;
       window_edges = 0;
@@ -74,8 +91,8 @@ module hbe_macro_clock_check (
   end
 
   // A run with the check passes only where every macro reports cycles and edges.
-  final $display("MACRO CHECK clock %m: %0d cycles checked, %0d edges, %0d cycles in shift mode",
-                 cycles_checked, edges_checked, shift_cycles);
+  final $display("MACRO CHECK clock %m: %0d cycles checked, %0d edges, %0d cycles after shift mode not judged, %0d cycles in shift mode",
+                 cycles_checked, edges_checked, after_shift_cycles, shift_cycles);
 
 endmodule
 
