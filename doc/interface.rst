@@ -358,3 +358,12 @@ With ``scan_en`` and ``test_mode`` high, the scan chains shift from
 low. In functional mode both inputs must be low. Shifting overwrites the
 registers, so the block must be reset after shift mode before it takes a
 frame again.
+
+Each SRAM is clocked through its own clock gate, whose enable is the SRAM's
+chip enable, so no SRAM clock edge reaches a macro in shift mode. In the
+first cycle after shift mode the chip enable registers still hold scan
+content. Where ``test_mode`` falls with ``rst_n`` low, as the reset after
+shift mode asks, the edge that ends that cycle may access an SRAM with
+scanned address and data, before the reset clears the chip enables. SRAM
+contents are not cleared by reset, and the row counters say which words are
+valid, so such an access changes no output.

@@ -1300,7 +1300,10 @@ Verification
   open. The arbiter clears its enables one cycle after the retimed reset, so
   the gate's output may be unknown during a power-up reset in four states.
   The check starts when reset is released and counts an unknown macro clock
-  after that as a failure.
+  after that as a failure. In shift mode it fails on any edge and on an
+  enable that is not low. The one cycle after shift mode, with reset low, is
+  not judged, since its enable is scan content, which is unknown in a
+  four-state netlist run (``runs/netlist_clock_shift.rst``).
 * ``rtl/files.f`` and both design files list ``rtl/hbe_sram_clock_gate.sv``.
   Every simulation that reads the RTL resolves ``ICGx8DC_ASAP7_75t_L`` the
   way it resolves the existing ``ICGx1_ASAP7_75t_R``, and the RTL record
