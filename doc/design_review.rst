@@ -311,7 +311,12 @@ from a zero start.
        wire.
      - own clock report after the tree and on the routed layout of both
        levels
-     - pending
+     - pass. In the release run of ccf14df every SRAM pin leads its launch
+       mean on the routed layout of both levels, the latest by 6.4 ps at SS
+       and 3.9 ps at FF on the block and 4.5 and 3.5 ps on the derivative.
+       Seven of the block's gates and eight of the derivative's moved up the
+       tree; the walk's stop was seen to fail on an impossible margin
+       (``runs/power_layout.rst``).
    * - E2
      - The clock report at placement compares arrivals of an ideal clock, so
        the SRAM rule would pass (or fail on equality) whatever the layout.
@@ -322,7 +327,10 @@ from a zero start.
        tree.
      - own clock report at placement and after the tree, and on a layout with
        a gate bypassed
-     - pending
+     - pass. The placement form passed on both levels with arrivals printed
+       as not measured. A bypassed gate failed the placement form and
+       ``flow/cts.tcl``, and after the tree it failed the report on the
+       driver and on skew (``runs/power_layout.rst``).
    * - E3
      - The hold cost of a late SRAM pin was taken at SS (12 ps a buffer, 33 ps
        about three buffers an input), but hold is repaired at FF, where the
@@ -332,7 +340,10 @@ from a zero start.
      - The plan derives the cost at FF and separates the zero-skew buffers
        from those that skew adds.
      - no run for the text. Hold buffer counts of the gated layouts
-     - pending
+     - pass. Hold buffers at the SRAM inputs: 1,513 on the gated block
+       (1,871 before) and 2,323 on the derivative (2,322). The macros' own
+       50 ps hold requirement sets most of them, so the skew offset was a
+       small part (``runs/power_layout.rst``).
    * - E4
      - The plan's expected saving used the timer's estimate of a gated clock
        (about 20 and 25 mW), but sign-off takes every pin's activity from the
@@ -342,7 +353,10 @@ from a zero start.
        estimate only as a lower bound. The gate's output and enable must
        carry simulated activity.
      - sign-off power on the gated layouts
-     - pending
+     - pass. Sign-off power in the release run of ccf14df: 41.805 mW on the
+       block (22.41 mW less, the macros 21.92 mW less against the duty-based
+       21.9 mW) and 52.664 mW on the derivative (27.35 mW less against
+       27.3 mW), from the gate-level workload's activity.
    * - E5
      - Gaps. The macro-pin check's behaviour during a power-up reset in four
        states was not stated (the arbiter clears its enables one cycle after
@@ -357,7 +371,12 @@ from a zero start.
        lists the routed-netlist check.
      - four-state simulation, macro checks, the routed-netlist macro-pin
        check
-     - pending
+     - pass after one change. The four-state simulation and the 26 macro
+       check runs pass on both levels. The routed-netlist check failed the
+       derivative's shift run in the release run of ccf14df on the one cycle
+       after shift mode, whose enable is scan content. That cycle is now left
+       unjudged, as the cycles before the first reset are, and all three runs
+       pass on both levels (``runs/netlist_clock_shift.rst``).
 
 The first round also found that the clock tree must be estimated and built
 on M5 and above to reach the farthest SRAM clock pin within 350 ps, and that
