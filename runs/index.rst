@@ -141,6 +141,56 @@ miss the 10 ps margin. Area is the design area without fill.
      - 0
      - 36,033
      - :doc:`derivative_layout`
+   * - PB1
+     - gated RTL (40,490 cells), SRAM clock gates tapped by timing, no margin
+     - GDS, sign-off timing and power
+     - 0 (worst +20.7)
+     - 0
+     - 0 (worst +8.3)
+     - not read
+     - not read
+     - not read
+     - :doc:`power_layout`
+   * - PB2
+     - PB1 with the tap 2 ps ahead of the launch mean
+     - GDS, sign-off timing, power and goals
+     - 0 (worst +25.1)
+     - 0
+     - 0 (worst +7.9)
+     - not read
+     - not read
+     - not read
+     - :doc:`power_layout`
+   * - PB3
+     - PB2 with the tap walk and port hold 5 ps beyond the budget
+     - sign-off PASS (release run of ccf14df)
+     - 0 (worst +25.7)
+     - 0
+     - 0 (worst +7.5)
+     - 14
+     - 0
+     - 28,097
+     - :doc:`power_layout`
+   * - PD1
+     - ``kingsnake_hbe_i3``, gated RTL (52,856 cells), tap walk
+     - GDS, sign-off timing and power
+     - 0 (worst +22.9)
+     - 0
+     - 1 (worst -0.17)
+     - not read
+     - not read
+     - not read
+     - :doc:`power_layout`
+   * - PD2
+     - PD1 with port hold 5 ps beyond the budget
+     - sign-off PASS (release run of ccf14df)
+     - 0 (worst +23.6)
+     - 0
+     - 0 (worst +8.6)
+     - 1
+     - 0
+     - 36,070
+     - :doc:`power_layout`
 
 R7 takes the netlist of the RTL at freeze instead, and its slack and hold are
 sign-off's, at SS and FF, on extracted parasitics. I1 is the three-iteration
@@ -168,7 +218,18 @@ are in :doc:`derivative_front`, its layout in :doc:`derivative_layout` and
 its sign-off from a fresh clone in :doc:`derivative_signoff`. The hand-off
 SDC for each mode and corner is in :doc:`handoff_sdc_corners`, the scripted
 ECO stage in :doc:`eco_stage` and the power of both released layouts by kind
-and unit in :doc:`power_baseline`.
+and unit in :doc:`power_baseline`. The SRAM clock gates are in :doc:`power_rtl`
+(RTL and simulation) and :doc:`power_layout` (clock script and layouts), the
+SRAM clock check after shift mode in :doc:`netlist_clock_shift`, and the
+release run of 1.2 in :doc:`release_1_2`.
+
+PB1 to PB3 are the block's runs R1 to R3 of :doc:`power_layout`, and PD1 and
+PD2 the derivative's R3 and R4. Their slack and hold are sign-off's, and
+overflow, DRC and area of PB3 and PD2 were read from the logs of the same
+layouts rebuilt at 1e9a2b6 (the block's final netlist the same byte for byte).
+PD1 missed hold by 0.17 ps at FF on one lane input, which the port hold
+allowance of PD2 mended. "Not read" marks a figure of a run whose build was
+not kept.
 
 The own layout checks were each seen to fail on a broken layout
 (:doc:`own_checks`).
