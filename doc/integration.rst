@@ -82,6 +82,9 @@ own instance, not from the clock pin.
   80 ps of skew inside. In the first whole sign-off the clock latency was
   268 ps at SS with 16 ps of skew. Over every sink the own clock report gave
   251.7 to 301.5 ps at SS and 153.9 to 183.4 ps at FF on the final layout.
+  In release 1.2 it gave 208.8 to 280.4 ps at SS and 125.8 to 172.1 ps at FF
+  on the block, and 232.6 to 297.8 ps and 143.0 to 187.3 ps on the
+  derivative.
 * The insertion delay cap also lets the chip balance the instances against
   its own pipelines.
 
@@ -211,6 +214,34 @@ The run passed at both offsets and failed 3 ps beyond each. The chip's own
 clock tree must keep its four clk pins within these limits, its on-chip
 variation included, which the run does not model.
 
+The slacks and budgets above are those of release 1.0's layout. Release 1.2
+gates the SRAM clocks and moves the SRAM pins earlier in the tree, and its
+release run (``runs/release_1_2.rst``) gave these, which a chip that
+integrates 1.2 uses instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, release 1.2
+     - Worst abutment setup, SS (ps)
+     - Worst abutment hold, FF (ps)
+     - East clk later, at most
+     - East clk earlier, at most
+   * - ``kingsnake_hbe``
+     - 355.04
+     - 101.30
+     - 101 ps
+     - 355 ps
+   * - ``kingsnake_hbe_i3``
+     - 335.61
+     - 78.96
+     - 78 ps
+     - 335 ps
+
+The derivative's 78 ps is the tightest budget of any release: its chip tree
+must keep neighbouring clk pins within 78 ps, east later, with its on-chip
+variation.
+
 Result port and reset
 ---------------------
 
@@ -251,11 +282,17 @@ difference between the chip-level limit and the block's figure.
 
    * - Figure, whole sign-off on a fresh clone, TT
      - Value
-   * - power on the workload
+   * - power on the workload, release 1.2
+     - 41.8 mW on ``kingsnake_hbe``, 25.5 mW of it in the SRAMs; 52.7 mW on
+       ``kingsnake_hbe_i3``, 32.3 mW in the SRAMs
+   * - worst static drop from bumps on M9, release 1.2
+     - 1.52 mV (0.22%) on ``kingsnake_hbe``, 1.72 mV (0.25%) on
+       ``kingsnake_hbe_i3``
+   * - power on the workload, release 1.0
      - 64.2 mW, 47.4 mW of it in the SRAMs
-   * - worst static drop, fed from bumps on M9
+   * - worst static drop, fed from bumps on M9, release 1.0
      - 2.61 mV (0.37%), VDD 2.58 mV and VSS 2.61 mV
-   * - worst static drop, fed at every M9 pin
+   * - worst static drop, fed at every M9 pin, release 1.0
      - 1.66 mV (0.24%)
 
 Both figures are estimates, because the SRAM power is only what its Liberty
