@@ -44,3 +44,18 @@ record.
        and the scripted ECO stage (``make eco``), which changed no cell on
        either final layout. The block's RTL, layout and final netlist are
        release 1.0's.
+   * - 1.2
+     - 968c0c3
+     - 7d4a360
+     - ``runs/release_1_2.rst``
+     - Power recovery on both levels. Each SRAM is clocked through a clock
+       gate of its own (``rtl/hbe_sram_clock_gate.sv``), whose enable is the
+       macro's chip enable, and the clock script taps each gate by timing so
+       that the SRAM pin leads the registers that launch its inputs. Power on
+       the bench workload at TT fell from 64.2 to 41.8 mW on the block and
+       from 80.0 to 52.7 mW on the derivative, each under a goal of its own
+       sign-off configuration (54.5 and 68.0 mW). The flow repairs port hold
+       5 ps beyond the budget. New own checks: the SRAM clock check on the
+       RTL and on the routed netlist, and the clock report's SRAM lines. The
+       RTL changed for the first time since the freeze. Release 1.1 still
+       builds from its commit (its block netlist rebuilt byte for byte).
