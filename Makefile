@@ -17,13 +17,20 @@ FLOW_THREADS ?= 8
 # The own checks' scripts take the level from HBE_LEVEL, as the flow's settings do.
 export HBE_LEVEL := $(LEVEL)
 
+# ECO
+# ECO_NAME names the functional ECO that the level's sign-off judges, eco1 by default. Its sign-off
+# configuration is signoff/LEVEL_ECO_NAME.toml, and its design file names the RTL as patched under
+# build/. ECO_NAME= judges the released layout with the level's own configuration.
+ECO_NAME ?= eco1
+CONFIG := $(DESIGN)$(if $(ECO_NAME),_$(ECO_NAME))
+
 # A level's design file is the one that its sign-off configuration names. Its bench defines give
 # the model the smoother iterations (the RTL's default of 2 where they give none), and the level
 # has an SRAM for each row-store row, one for the flags and two for each iteration.
 design_file = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["design"])' signoff/$(1).toml)
-LEVEL_DESIGN_JSON := $(call design_file,$(LEVEL))
+LEVEL_DESIGN_JSON := $(call design_file,$(CONFIG))
 ifeq ($(LEVEL_DESIGN_JSON),)
-$(error signoff/$(LEVEL).toml names no design file)
+$(error signoff/$(CONFIG).toml names no design file)
 endif
 LEVEL_ITERATIONS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"].get("defines", {}).get("HBE_ITERATIONS", 2))' $(LEVEL_DESIGN_JSON))
 LEVEL_SRAMS := $(shell echo $$((3 + 1 + 2 * $(LEVEL_ITERATIONS))))
@@ -100,6 +107,26 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 	$(SYNTH_SUMMARY) $(SYNTH_DIR).log
 	python3 scripts/vt_share.py --depth 3 $(SYNTH_DIR)/$(DESIGN).v > $(SYNTH_DIR)/vt_share.rpt || { cat $(SYNTH_DIR)/vt_share.rpt; exit 1; }
 	tail -1 $(SYNTH_DIR)/vt_share.rpt
+	touch $@
+
+# PATCHED SOURCES
+# An ECO's RTL and test changes are patches in eco/, applied to a copy of rtl/, tb/, tests/ and
+# model/ in the ECO's build folder. The ECO's design file names that copy.
+ECO_WORK := $(LEVEL_BUILD)/$(ECO_NAME)
+ECO_SRC := $(ECO_WORK)/src
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)_*.patch))
+ECO_COPIED := $(shell find rtl tb model tests -type f | sort)
+$(eval $(call stage_sum,eco_src,,$(ECO_PATCHES) $(ECO_COPIED)))
+
+.PHONY: eco-src
+eco-src: $(STAMPS)/eco_src.done
+$(STAMPS)/eco_src.done: $(STAMPS)/eco_src.sum
+	$(if $(ECO_NAME),,$(error ECO_NAME is empty))
+	$(if $(ECO_PATCHES),,$(error no patch eco/$(ECO_NAME)_*.patch))
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch --quiet --forward -p1 -d $(ECO_SRC) < $$patch; done
 	touch $@
 
 # LAYOUT
