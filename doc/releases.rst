@@ -59,3 +59,417 @@ record.
        RTL and on the routed netlist, and the clock report's SRAM lines. The
        RTL changed for the first time since the freeze. Release 1.1 still
        builds from its commit (its block netlist rebuilt byte for byte).
+
+Release 1.3, in work
+--------------------
+
+Release 1.3 is a functional ECO on both levels, ECO1. Every SRAM chip enable
+and clock-gate enable is held low while ``rst_n`` is low, so that no SRAM
+takes an access with scanned or unknown address and data after shift mode
+or at power-up (see Open at release 1.2 below). The frozen RTL and flow
+scripts stay as released in 1.2. The RTL change is a patch in ``eco/`` that
+``make eco-src`` applies to a copy in the level's build folder, and the
+change to the layout is a scripted ECO on release 1.2's routed layout. Each
+level has its own ECO sign-off configuration,
+``signoff/kingsnake_hbe_eco1.toml`` and
+``signoff/kingsnake_hbe_i3_eco1.toml``, with the level's locked limits, its
+power goal, a ``[frozen]`` table on the released layout and goals on the
+cells added, removed and moved and the nets rerouted. The ECO
+goals are provisional. No figure of release 1.3 exists yet.
+
+Release 1.2
+-----------
+
+Release 1.2 recovers power on both levels: each SRAM is clocked through a
+clock gate of its own, and power on the bench workload at TT fell from 64.2
+to 41.8 mW on the block and from 80.0 to 52.7 mW on the derivative, under
+the goals of 54.5 and 68.0 mW that each level's sign-off configuration sets.
+Both levels were signed off in one fresh clone of commit 7d4a360 with an
+empty ``build/``, and the sign-off command ended::
+
+  SIGNOFF PASS kingsnake_hbe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS kingsnake_hbe_i3: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with the release bars, the locked goals and the power goals (lock: 5 of 5
+locked files equal). Every own check that ``make signoff`` runs after it
+passed on both levels, the new SRAM clock checks among them
+(``runs/release_1_2.rst``). A first release run, of ccf14df, failed two own
+checks, which were corrected before this one: the hand-off SDC check in
+``shift`` (f428219) and the derivative's SRAM clock check on the routed
+netlist (``runs/netlist_clock_shift.rst``). CI passed in a clean clone of
+761816d with an empty ``HOME`` in 26 minutes, partly beside another run.
+Release 1.1 still builds from its commit: ``make final`` in a fresh clone of
+254770e rebuilt its block netlist byte for byte.
+
+The RTL is frozen (``doc/plan.rst``). It changed once after the freeze, in
+this release, for the SRAM clock gates that the power report asked for
+(``runs/power_baseline.rst``, ``runs/power_rtl.rst``).
+
+Closed in release 1.2:
+
+* power on the workload at TT: 41.8 mW on the block (goal 54.5 mW) and
+  52.7 mW on the derivative (goal 68.0 mW), about 35% below release 1.1 on
+  each (``runs/power_baseline.rst``, ``runs/power_layout.rst``)
+* the SRAM clock gates are in the RTL (``rtl/hbe_sram_clock_gate.sv``), off
+  through shift mode, and the clock script taps each gate by timing so that
+  every SRAM pin leads the registers that launch its inputs at SS and FF
+* the review round E1 to E5 of ``doc/design_review.rst``, each row with its
+  result
+* the SRAM clock check (an edge only in a cycle that accesses the macro, one
+  in each such cycle, none in shift mode) runs on the RTL and on the routed
+  netlist of both levels, and the clock report gives each SRAM pin beside
+  its launch mean
+
+Figures of kingsnake_hbe
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the release run of 1.2, ``make signoff SIGNOFF_FLAGS=--release`` in a
+fresh clone of commit 7d4a360, which rebuilt synthesis and the layout from an
+empty ``build/`` and ended ``SIGNOFF PASS`` with every own check passing
+(``runs/release_1_2.rst``). The figures of release 1.1, whose final netlist
+is that of the first whole sign-off, stand beside them where they changed.
+The layout runs (``runs/index.rst``) record the runs before them. Timing and
+power of paths and parts that involve an SRAM rest on its typical-only
+model, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 38 20
+
+   * - Target
+     - Required
+     - Measured
+     - Run
+   * - clock
+     - 888 ps at SS (0.63 V, 100 C), 27 ps setup and 8 ps hold uncertainty
+     - setup slack +25.7 ps at SS, +146.7 ps at TT and +195.8 ps at FF, hold
+       slack +24.0, +14.1 and +7.5 ps (1.1: +30.9 ps setup, +7.9 ps hold)
+     - sign-off slack
+   * - modes
+     - functional, and scan shift at 10 ns
+     - both modes timed at every corner with no negative slack, scan shift
+       through all eight chains passes
+     - sign-off slack, scan shift simulation
+   * - insertion delay and skew
+     - at most 350 ps and 80 ps to every sink, SRAM clock pins included
+     - clock latency 254 ps and skew 26 ps at SS, clock-pin slew 34 ps
+       (sign-off clocks). Every sink 208.8 to 280.4 ps (skew 71.6 ps) at SS
+       and 125.8 to 172.1 ps (skew 46.3 ps) at FF (own clock report). Every
+       SRAM clock pin is driven through its own gate and arrives 3.9 to
+       34.7 ps before the mean of the registers that launch its inputs, at
+       SS and FF. In 1.1 every sink lay within 251.7 to 301.5 ps (skew
+       49.8 ps), with the SRAM pins the latest.
+     - sign-off clocks, own clock report after the tree and on the final
+       layout
+   * - port budgets
+     - 356 ps on the lanes, 445 ps on ``res_*`` and ``rst_n``
+     - every port path met in both modes at every corner, port registers
+       within 10.3 ps of the mean clock arrival (6.7 ps in 1.1)
+     - sign-off sdc, slack and clocks
+   * - edges and pin matching
+     - lanes and scan west and east, every east pin at the layer and offset
+       of its west partner, results, clock and reset south, test controls
+       north
+     - 140 pairs match in layer and offset, in the final DEF and in the LEF
+       abstract
+     - ``make check-pins`` on the final layout
+   * - outline and utilization
+     - a rectangle 1.2 to 1.5 times taller than wide, 54% starting
+       utilization, die area at most 50,105 um2 (the frozen outline)
+     - core 188.784 x 255.15 um (1.352, 54.0%), die 193.104 x 259.47 um
+       (50,104.7 um2)
+     - outline from the first full synthesis (S1), sign-off goals
+   * - layers
+     - signals on M1 to M7, power on M8 and M9
+     - routed with 0 violations up to M7, supply pins on M9, every supply net
+       in one piece
+     - sign-off routing and grid
+   * - static IR drop
+     - 2% per rail, 3 mW per 256x256 and 1 mW for the 256x32
+     - 0.22% (1.52 mV) fed from bumps on the M9 straps, at 41.8 mW on the
+       workload at TT (1.1: 0.37% at 64.2 mW)
+     - sign-off power and ir
+   * - power
+     - at most 54.5 mW on the bench workload at TT (15% below release 1.0.1's
+       64.2 mW), a goal of the block's own sign-off configuration
+     - 41.8 mW, 34.9% below 64.2 mW. The macros take 25.5 mW (47.4 mW
+       before), of which 22.0 mW is the fixed figure that the limits add
+     - sign-off power and goals
+   * - SLVT share
+     - at most 28% of cells
+     - 9.6% after synthesis, 8.6% on the final netlist
+     - own SLVT count
+   * - throughput
+     - one pixel every two cycles
+     - 2.0 cycles a pixel
+     - bench workload run
+   * - cells and macros
+     - about 50,000 placed cells, eight SRAMs (the limits' ceiling is 100,000
+       placed cells, twice that estimate)
+     - 50,568 placed cells (40,482 after synthesis, with 8 SRAM clock
+       gates), 7 x 256x256 and 1 x 256x32
+     - sign-off placement and size
+   * - hand-off timing models
+     - Liberty port timing within 10 ps of the block's own timing at SS, TT
+       and FF
+     - largest difference 0.68 ps at SS, 0.41 ps at TT and 0.32 ps at FF,
+       over 1,052 values of 296 ports
+     - ``make check-views`` in the release run
+   * - hand-off constraints
+     - plain SDC that a chip's STA reads with no error or unmatched object,
+       with port slacks within 1 ps of the sign-off SDC's
+     - one plain SDC for each mode and corner (``kingsnake_hbe_func_ss.sdc``
+       and five more), each with the reference pin nearest its corner's mean
+       clock arrival, load clean, every one of 6,708 slacks the same as
+       sign-off's to 1 fs (0.717 ps with one SDC a mode in 1.0.1). In
+       ``shift`` every scan flop and scan port is timed in a plain STA
+       (``runs/handoff_sdc_corners.rst``).
+     - ``make check-sdc`` in the release run
+   * - abutment
+     - four instances abutted west to east, no negative slack in either mode
+       at SS and FF
+     - flat: worst abutment setup +355.0 ps (SS), hold +101.3 ps (FF).
+       Every chain's scan hop is timed. Skew budget between neighbouring clk
+       pins 101 ps with the east one later and 355 ps with it earlier (1.1:
+       80 and 348 ps).
+     - ``make abutment`` in the release run
+   * - iteration range
+     - 1 to 3 iterations accepted
+     - the block bench passes at 1 and 3 iterations (22 runs against the
+       model), synthesis gives 29,575 cells and 6 macros at 1 and 52,963
+       cells and 10 macros at 3. Only 2 is laid out.
+     - ``make iterations`` in CI, ``runs/iteration_range.rst``
+
+Figures of kingsnake_hbe_i3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the release run of 1.2, ``make LEVEL=kingsnake_hbe_i3 signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of commit 7d4a360, which ended
+``SIGNOFF PASS kingsnake_hbe_i3: 30 passed`` with every own check passing
+(``runs/release_1_2.rst``). Release 1.1's figures stand beside them where
+they changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 38 20
+
+   * - Target
+     - Required
+     - Measured
+     - Run
+   * - clock
+     - 888 ps at SS, 27 ps setup and 8 ps hold uncertainty
+     - setup slack +23.6 ps at SS, +169.0 ps at TT and +212.9 ps at FF, hold
+       slack +17.9, +14.2 and +8.6 ps, both modes (1.1: +20.5 ps setup,
+       +7.7 ps hold)
+     - sign-off slack
+   * - insertion delay and skew
+     - at most 350 ps and 80 ps, all ten SRAM clock pins included
+     - every sink 232.6 to 297.8 ps (skew 65.2 ps) at SS and 143.0 to
+       187.3 ps (skew 44.3 ps) at FF, sign-off latency 273 ps and skew
+       28.7 ps. Every SRAM clock pin is driven through its own gate and
+       arrives 3.5 to 32.4 ps before the mean of the registers that launch
+       its inputs, at SS and FF (1.1: 255.3 to 292.1 ps, skew 36.8 ps)
+     - own clock report, sign-off clocks
+   * - outline and macros
+     - 54% starting utilization, 1.2 to 1.5 times taller than wide, nine
+       256x256 and one 256x32 (macro area 25,488 to 25,489 um2)
+     - core 225.018 x 274.32 um (1.219, 54.0%), die 229.338 x 278.64 um
+       (63,902.7 um2, locked goal at most 63,903), macro area 25,488.12 um2
+     - outline from its first synthesis, sign-off goals
+   * - cells
+     - at most 135,000 placed cells
+     - 66,458 placed (52,846 after synthesis, with 10 SRAM clock gates;
+       1.1: 65,751)
+     - sign-off placement and size
+   * - layers, IR drop
+     - signals on M1 to M7, power on M8 and M9, 2% per rail
+     - routed with 0 violations, 0.25% (1.72 mV) from the bumps at 52.7 mW
+       (1.1: 0.38% at 80.0 mW)
+     - sign-off routing, grid, power and ir
+   * - power
+     - at most 68.0 mW on the bench workload at TT (15% below release
+       1.1's 80.0 mW), a goal of the derivative's own sign-off configuration
+     - 52.7 mW, 34.2% below 80.0 mW. The macros take 32.3 mW (59.7 mW
+       before)
+     - sign-off power and goals
+   * - SLVT share, throughput
+     - at most 28% of cells, one pixel every two cycles
+     - 8.4% after synthesis, 10.8% final, 2.0 cycles a pixel
+     - own SLVT count, bench
+   * - scan, four-state, chain, macro pins
+     - every chain shifts, no unknown control output, four instances in a
+       chain, macro-pin order, SRAM clock edges only in cycles that access
+       the macro
+     - eight chains of 1,796 flops pass, four-state and five chain seeds
+       pass, 26 macro-pin runs pass, the SRAM clock check passes its three
+       runs on the routed netlist
+     - own checks in ``make signoff``
+   * - hand-off views and pins
+     - Liberty within 10 ps of the block's timing, every east pin at its west
+       partner's layer and offset
+     - within 0.77, 0.43 and 0.35 ps at SS, TT and FF, 140 pairs match
+     - ``make check-views``, ``make check-pins``
+   * - hand-off SDC
+     - port slacks within 1 ps of the sign-off SDC's
+     - one SDC for each mode and corner, every one of 6,708 slacks the same
+       as sign-off's to 1 fs at SS, TT and FF in both modes (1.130 ps at TT
+       with one SDC a mode before 1.1). In ``shift`` the 2,304 SRAM
+       read-register D pins are counted apart, as on the block
+     - ``make check-sdc`` in the release run
+       (``runs/handoff_sdc_corners.rst``)
+   * - abutment
+     - four instances, no negative slack, lane latency equal and at most
+       three cycles
+     - worst abutment setup +335.6 ps (SS), hold +79.0 ps (FF), skew budget
+       78 ps (east later) and 335 ps (east earlier) (1.1: +327.9 and
+       +84.3 ps, 84 and 327 ps), lane latency two cycles in every instance
+       (chain simulation)
+     - ``make abutment``
+
+Open at release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` does not exist, because no sign-off check is open. These
+are the known limits of what was checked:
+
+* Mutant 103 of the gated RTL's draw (an inverted ``read_busy`` hold in the
+  halo detector, 104 in the earlier draw) survives sign-off's mutant check,
+  because it changes no output. It breaks the documented write order of
+  ``u_flags``, which the own macro-pin checks (``make macro-checks``) catch
+  in 7 of 12 runs. Those checks watch the macro pins, which sign-off's bench
+  may not reach, so the row stays in ``tb/pending``. The bench caught 100% of
+  the general mutants and 95% of the control mutants, and covered 100% of
+  lines and 99.8% of branches.
+* On the gated RTL, sign-off's mutant check reports mutants 98 and 106 of
+  the derivative, which change no output that the bench may check. The
+  macro-pin checks catch 98, and a proof shows 106 equal at every specified
+  output (``tb/pending``, ``runs/power_rtl.rst``). Mutant 106 is numbered 107
+  in the earlier draw. The proof is ``make -f
+  tests/macro_checks/result_fields.mk result-fields-proof``, which needs sby
+  and Yices and runs outside CI.
+* A stuck-open SRAM clock gate changes no output, so the bench cannot see
+  it. The SRAM clock check (an edge only in a cycle that accesses the macro,
+  and one in each such cycle) sees it in the macro-pin checks and on the
+  routed netlist (``make netlist-clock``), and the clock report sees a
+  bypassed gate. None of these can run inside sign-off's mutant check.
+* In ``shift`` mode the SRAM read registers' D pins (1,792 on the block) have
+  no launch, because the SRAM clocks are gated off, and the scan enable
+  deselects every scan flop's D pin. ``make check-sdc`` counts scan-flop D
+  pins apart in ``shift`` and still fails on an unconstrained scan input or
+  scan port. The first release run of 1.2 (ccf14df) failed on those pins
+  before that change (``runs/release_1_2.rst``).
+* In the first cycle after shift mode the SRAM chip enables hold scan
+  content, so an SRAM may take one access with scanned address and data
+  before the reset clears them (``doc/interface.rst``, Shift mode). The SRAM
+  clock check leaves that one cycle unjudged, and judges the next
+  (``runs/netlist_clock_shift.rst``). That such an access changes no output
+  is read from the design (SRAM contents are not relied on after reset), not
+  proved. ECO1 is the fix planned for release 1.3.
+* The gated layouts keep less clock skew margin: 71.6 ps of 80 ps at SS on
+  the routed block, because the SRAM pins are now among the earliest sinks.
+  The flow repairs port hold 5 ps beyond sign-off's budget, an allowance
+  sized from one observed drift of the reference register (3.7 ps) between
+  the router's estimate and sign-off's extraction (``runs/power_layout.rst``).
+* DRC ran on 104 of the die's 520 windows, as sign-off samples them. Its
+  154,912 markers in rules that stock blocks also break are not judged.
+* LVS traced the metal and vias of the GDS to the cell pins. The kit has no
+  LVS deck, so no device was extracted, and the SRAMs are black boxes.
+* The netlist check against the RTL is not a full proof. 219 of 36,065
+  compare points rest on 20,000 random cycles. Equivalence is shown with
+  ``scan_en`` at 0 only.
+* The Liberty models leave the 5% derate out of their output delays, so the
+  chip must derate the instance (``doc/integration.rst``).
+* In ``shift`` mode the 121 clock gates' SE pins (158 on the derivative) are
+  unconstrained with the hand-off SDC, because ``scan_en`` is static and has
+  no input delay. The hand-off SDC was read in OpenSTA (openroad and sta)
+  only.
+* The abutment timing uses an ideal chip clock net, plain offsets without
+  on-chip variation and coupling taken to ground, and was not run at TT.
+* The block is laid out at two iterations and the derivative at three. One
+  iteration is covered by the bench and synthesis only.
+* The ECO stage was shown on planted hold misses only. No setup miss was
+  planted, and DRC, LVS, equivalence and the gate-level simulation were not
+  run on a repaired layout (``runs/eco_stage.rst``).
+
+Release 1.1
+-----------
+
+Release 1.1 releases both levels. Both were signed off in one fresh clone
+of commit 41dab06 with an empty ``build/``, and the sign-off command ended::
+
+  SIGNOFF PASS kingsnake_hbe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS kingsnake_hbe_i3: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with the release bars and the locked goals (lock: 5 of 5 locked files equal),
+and every own check that ``make signoff`` runs after it passed on both levels
+(``runs/release_1_1.rst``). CI (``.ci/run``) passed in a clean clone of the
+same commit with an empty ``HOME`` in 14 minutes, alone on the machine. Both
+final netlists are the same as before, byte for byte.
+
+Closed in release 1.1:
+
+* the derivative's die area is a locked goal (63,902.7 um2 against at most
+  63,903), and the derivative is released
+* one hand-off SDC for each mode and corner, so that each corner counts its
+  port delays from its own mean clock arrival. The derivative's check, which
+  missed 1 ps at TT by 0.13 ps, now agrees with sign-off to 1 fs at every
+  corner on both levels (``runs/handoff_sdc_corners.rst``)
+* the scripted ECO stage: ``make eco`` on the level's routed layout with
+  sign-off's parasitics and an optional edits file, repairing only the
+  endpoints that miss. The 1,125 buffers that it once added to the unchanged
+  derivative came from the repair's padding of endpoints that already met
+  their margin, not from a timing difference (the session's hold was within
+  1.9 ps of sign-off's at FF). It changed no cell on either final layout of
+  the release run, and repaired one planted hold miss on each level with one
+  buffer, after which sign-off's timing and layout checks pass
+  (``runs/eco_stage.rst``). It is not part of ``make`` or ``make signoff``.
+
+Release 1.0.1
+-------------
+
+Closed in release 1.0.1:
+
+* the ``shift`` hand-off SDC holds the scan select on the scan flops, so that
+  a plain STA passes the clock through the clock gates and times every scan
+  flop and scan port, and ``make check-sdc`` fails on any unconstrained scan
+  flop or port (``runs/shift_handoff.rst``)
+* the timing of four abutted instances lists the scan hop of every chain
+  (``doc/integration.rst``)
+* the locked limits of the three-iteration derivative are copied, so the
+  lock check passes with both files
+
+Release 1.0
+-----------
+
+Release 1.0 (``runs/release.rst``) closed the frozen outline as a locked
+goal, the plain hand-off SDCs and per-corner SPEFs, the abutment timing, a
+third review round (rows C1 to C4 of ``doc/design_review.rst``), mutant 90,
+and the bench and synthesis at one and three iterations.
+
+Derivative kingsnake_hbe_i3
+---------------------------
+
+``kingsnake_hbe_i3`` (``rtl/kingsnake_hbe_i3.sv``) instantiates the block with
+three iterations and adds nothing else. Every RTL file, constraint and hook is
+shared, and ``LEVEL=kingsnake_hbe_i3`` selects it in every make target, with
+its results in ``build/kingsnake_hbe_i3`` and its picture in
+`layout_i3.png <layout_i3.png>`__. Its limits are locked in
+``signoff/kingsnake_hbe_i3.limits.toml`` and its configuration is
+``signoff/kingsnake_hbe_i3.toml``. The outline comes from its own first
+synthesis and is frozen in ``doc/plan.rst``: three macro columns, the row
+store west, the three iterations' ``u_vertical`` and ``u_forward`` macros in
+the middle and east columns in iteration order from north to south, and every
+macro turned so that its clock pin faces the clock entry in the south. The
+review of that plan found four faults (D1 to D4 of ``doc/design_review.rst``),
+fixed before placement.
+
+Its first sign-off missed the hand-off SDC check at TT by 0.13 ps, because
+one SDC a mode named one reference pin for all corners, while sign-off picks
+the pin nearest the mean at each corner. With one SDC for each mode and
+corner the release run of 1.1 passed it.
+
+The block itself is unchanged by the derivative. ``make signoff`` in a fresh
+clone of d4628b4, whose flow scripts serve both levels, ended ``SIGNOFF PASS
+kingsnake_hbe: 30 passed`` with the final netlist of release 1.0.1, byte for
+byte.
