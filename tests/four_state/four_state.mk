@@ -1,3 +1,6 @@
+# The bench beside this file, so that a patched copy of tests/ runs its own bench.
+FOUR_STATE_TESTS := $(dir $(lastword $(MAKEFILE_LIST)))
+FOUR_STATE_BENCH ?= $(FOUR_STATE_TESTS)four_state_tb.sv
 include tools/tools.mk
 
 # The level comes from its design file, design_i3.json for kingsnake_hbe_i3.
@@ -12,7 +15,7 @@ DESIGN_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.arg
 DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 LEVEL_DEFINES := $(FOUR_STATE)/level.svh
 FOUR_STATE_SOURCES := $(LEVEL_DEFINES) tests/four_state/macro_models.sv $(CELL_MODELS) $(LVT_CELL_MODELS) $(DESIGN_FILES) \
-	model/hbe_model.sv tests/four_state/four_state_tb.sv
+	model/hbe_model.sv $(FOUR_STATE_BENCH)
 
 # A run passes only on a zero exit and the bench's own pass line.
 define four_state_run

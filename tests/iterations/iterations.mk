@@ -3,11 +3,13 @@ include tools/tools.mk
 ITERATIONS_DIR ?= build/iterations
 ITERATIONS_SEED ?= 1
 ITERATION_COUNTS ?= 1 3
+# The design file whose RTL runs, such as an ECO's (design_eco1.json)
+ITERATIONS_DESIGN ?= design.json
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 LVT_CELL_DIR := $(ITERATIONS_DIR)/cells
 include tests/macro_checks/lvt_cells.mk
-DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ITERATIONS_DESIGN)"))["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ITERATIONS_DESIGN)"))["bench"]["files"]))')
 BENCH_TOP := kingsnake_hbe_tb
 
 # The count reaches the model and the design through a define file read ahead of the model.
@@ -68,7 +70,7 @@ ITERATION_RUNS := $(foreach count,$(ITERATION_COUNTS),$(foreach test,$(ITERATION
 .PHONY: iterations iterations-runs FORCE
 iterations:
 	$(if $(wildcard $(CELL_MODELS)),,$(error cell models not found: $(CELL_MODELS)))
-	$(if $(DESIGN_FILES),,$(error design.json names no design files))
+	$(if $(DESIGN_FILES),,$(error $(ITERATIONS_DESIGN) names no design files))
 	@$(MAKE) --no-print-directory -k -f tests/iterations/iterations.mk iterations-runs
 
 iterations-runs: $(ITERATION_RUNS)

@@ -8,6 +8,8 @@ MACRO_CHECKS_DESIGN ?= design.json
 MACRO_CHECKS_DIR ?= build/macro_checks
 MACRO_CHECKS_RTL ?= rtl
 MACRO_CHECKS_SEED ?= 1
+# The SRAM clock check, such as an ECO's patched copy of it
+CLOCK_CHECK ?= tb/hbe_macro_clock_check.sv
 design_field = $(shell python3 -c 'import json; bench = json.load(open("$(MACRO_CHECKS_DESIGN)"))["bench"]; $(1)')
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 LVT_CELL_DIR := $(MACRO_CHECKS_DIR)/cells
@@ -20,7 +22,7 @@ MACRO_COUNT := $(call design_field,print(3 + 1 + 2 * int(bench.get("defines", {}
 BENCH_DEFINES := $(call design_field,print(" ".join(f"+define+{name}={value}" for name, value in bench.get("defines", {}).items())))
 MACRO_CHECK_SOURCES := +define+HBE_BENCH_TOP=$(BENCH_TOP) $(BENCH_DEFINES) \
 	tests/four_state/macro_models.sv $(CELL_MODELS) $(LVT_CELL_MODELS) $(DESIGN_FILES) $(BENCH_FILES) tb/hbe_macro_checks.sv \
-	tb/hbe_macro_clock_check.sv
+	$(CLOCK_CHECK)
 
 # RUNS
 # Every run of the sign-off bench, numbered as in the design file, and the shift run, from two

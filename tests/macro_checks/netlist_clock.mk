@@ -2,8 +2,10 @@ include tools/tools.mk
 
 # LEVEL AND NETLIST
 # NETLIST_CLOCK_DESIGN=design_i3.json runs the check on kingsnake_hbe_i3 with its own bench.
-# NETLIST names the flat netlist, the level's routed one by default.
+# NETLIST names the flat netlist, the level's routed one by default, and CLOCK_CHECK the check,
+# such as an ECO's patched copy of it.
 NETLIST_CLOCK_DESIGN ?= design.json
+CLOCK_CHECK ?= tb/hbe_macro_clock_check.sv
 NETLIST_CLOCK_DIR ?= build/netlist_clock
 design_field = $(shell python3 -c 'import json; design = json.load(open("$(NETLIST_CLOCK_DESIGN)")); bench = design["bench"]; $(1)')
 DESIGN_TOP := $(call design_field,print(design["top"]))
@@ -26,7 +28,7 @@ $(SOURCES): FORCE
 	python3 scripts/level_defines.py $(NETLIST_CLOCK_DESIGN) $(DEFINES)
 	@echo '`define HBE_BENCH_TOP $(BENCH_TOP)' >> $(DEFINES)
 	@(echo $(DEFINES); cat $(CELL_LIST); echo tests/four_state/macro_models.sv; echo $(NETLIST); \
-	    for file in $(BENCH_FILES) tb/hbe_macro_clock_check.sv; do echo $$file; done) > $@
+	    for file in $(BENCH_FILES) $(CLOCK_CHECK); do echo $$file; done) > $@
 
 # The simulator exits 1 on a failed check. A run passes only on a zero exit, a BENCH PASS line,
 # no failure line, and a report with cycles and edges from every macro instance that the netlist
