@@ -350,6 +350,17 @@ value. SRAM contents are not cleared. The lane pass-through keeps
 running. A lane-0 word presented in the first cycle in which ``rst_n`` is
 sampled high is accepted.
 
+No SRAM takes a clock edge or an access in a cycle in which ``rst_n`` is low,
+from the first such cycle, whatever the registers hold (scan content after
+shift mode, or unknown values at power-up). A cycle ends at a rising edge of
+``clk`` and is in reset when that edge samples ``rst_n`` low. The arbiters
+take the retimed reset, so an access granted in the cycle before ``rst_n``
+falls is dropped, and so is the access that the arbiter would load again at
+the next edge. Both belong to the frame that the reset discards. Each SRAM's
+chip enable and its clock gate's enable are held low by ``rst_n`` itself,
+taken behind the port's input buffer, and so is the wrapper's read-issued
+register.
+
 Shift mode
 ----------
 
@@ -360,10 +371,6 @@ registers, so the block must be reset after shift mode before it takes a
 frame again.
 
 Each SRAM is clocked through its own clock gate, whose enable is the SRAM's
-chip enable, so no SRAM clock edge reaches a macro in shift mode. In the
-first cycle after shift mode the chip enable registers still hold scan
-content. Where ``test_mode`` falls with ``rst_n`` low, as the reset after
-shift mode asks, the edge that ends that cycle may access an SRAM with
-scanned address and data, before the reset clears the chip enables. SRAM
-contents are not cleared by reset, and the row counters say which words are
-valid, so such an access changes no output.
+chip enable, so no SRAM clock edge reaches a macro in shift mode. The reset
+that follows shift mode holds every SRAM off from its first cycle, while the
+chip enable registers still hold scan content.
