@@ -374,3 +374,9 @@ Each SRAM is clocked through its own clock gate, whose enable is the SRAM's
 chip enable, so no SRAM clock edge reaches a macro in shift mode. The reset
 that follows shift mode holds every SRAM off from its first cycle, while the
 chip enable registers still hold scan content.
+
+Shift mode is left into a reset: ``rst_n`` falls no later than the edge at
+which ``scan_en`` and ``test_mode`` fall, and stays low for at least 8 cycles
+after it, as in any reset. If ``test_mode`` fell while ``rst_n`` was high, the
+scan content of the enable registers could start an SRAM access. The bench's
+shift runs leave shift mode this way, with ``rst_n`` low for 8 cycles.

@@ -1312,3 +1312,327 @@ Verification
   better test, or a listed entry with the check that kills it.
 * The own clock report at placement and after the tree on both levels, then
   sign-off with the power goals.
+
+Functional ECO: SRAMs held off in reset
+---------------------------------------
+
+Release 1.2 gave each SRAM wrapper the chip enable ``enable & ~test_mode``,
+where ``enable`` is an arbiter register that the retimed reset clears. After
+shift mode the register holds scan content and at power-up it is unknown, so an
+SRAM could take an edge and a write with scanned or unknown address and data
+in the first cycles of a reset. Release 1.3 removes that as a functional ECO on
+1.2's routed layout of each level. The RTL under ``rtl/`` and the flow that
+builds 1.2 stay as they are, and ``make`` rebuilds 1.2's layout byte for byte
+before the ECO is made on it.
+
+Change
+~~~~~~
+
+The chip enable becomes ``enable & ~test_mode & rst_n``, which also gates the
+SRAM's clock gate and its read_issued register (``eco/eco1_rtl.patch``). The
+wrappers take ``rst_n`` from the port, not the retimed reset, so the SRAMs are
+held off from the first cycle in which ``rst_n`` is low. The smoother and its
+iterations pass the port's ``rst_n`` down as ``sram_rst_n``. In the netlist,
+synthesis shaped each wrapper's enable logic differently (hold buffers,
+inverter pairs, and a read_issued input that reads the arbiter register
+directly), so the ECO puts the reset term at the three pins that matter:
+
+* the clock gate's ``ENA``,
+* the macro's ``ce_in``, behind its hold buffers,
+* the read_issued register's ``D``.
+
+Each gets an SLVT ``AND2x2`` beside it, with the old net on input A and the
+reset branch on input B. That is 24 gates on the block and 30 on the
+derivative.
+
+The reset is taken behind the port's input buffer, never from the port net,
+which keeps its single buffer (on the block that buffer is a BUFx4 that hold
+repair put ahead of the flow's input buffer). Two branches leave the tap, each
+with a ``BUFx12f`` root:
+
+* the gate branch, a trunk of ``BUFx12f`` buffers 90 um apart running north.
+  The gate AND gates are grouped by the trunk buffer nearest their row: the
+  top group hangs on the last trunk buffer, and each lower group on a buffer
+  of its own beside the trunk, so each other trunk buffer drives the next one
+  and its group's buffer,
+* the data branch for the chip enables and read_issued registers, whose root
+  hangs on the gate root's net and which the repair buffers every 140 um with
+  strong SLVT buffers.
+
+With the repair's hold buffers at the SRAMs nearest the reset port, the plan
+adds 37 cells on the block and 51 on the derivative, and routes 62 and 82
+touched nets (every net of a new cell, and every old net that lost a load).
+
+Timing of the new endpoints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` arrives 445 ps after the mean clock arrival, and the clock
+uncertainty is 27 ps, which leaves 416 ps of the 888 ps period to the new
+endpoints before their own clock lead and setup. The frozen tree allows no
+fix on the clock side. The widest path of each level in the edit session
+(below), term by term at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term, ps
+     - Block, ``it[0].u_vertical`` ``ce_in``
+     - Derivative, ``u_row_a`` gate ``ENA``
+   * - Period less uncertainty and input delay
+     - 416.0
+     - 416.0
+   * - Endpoint clock ahead of the launch mean
+     - 62.3 (208.8 against 271.1)
+     - 105.9 (196.5 against 302.4)
+   * - Setup at the endpoint
+     - 50.0 (macro)
+     - 84.9 (clock gate)
+   * - Left from the port to the endpoint
+     - 303.7
+     - 225.2
+   * - Port wire and input buffer
+     - 54.2 (the BUFx4 that hold repair put in)
+     - 51.8 (the flow's BUFx2)
+   * - Branch roots, trunk or repair buffers
+     - 165.4 (two roots, a hold buffer, two load buffers)
+     - 114.6 (root and two trunk buffers)
+   * - AND gate and pin wire
+     - 58.8
+     - 37.3
+   * - Slack (as the report rounds it)
+     - 25.2
+     - 21.6
+
+A branch of 2x buffers from the repair took 120 to 150 ps a stage and missed
+by up to 266 ps, and the repair's strong buffers with a dozen loads each
+still missed by about 25 ps, so the gate branch is the trunk above.
+
+The planned connections were timed on the released layout before routing, in
+the ECO's edit session (``flow/eco1_edit.tcl``, written to
+``build/.../eco1/results/endpoints.tsv``). Old nets carry sign-off's
+parasitics and new nets wires estimated from their global routes. Slacks are
+in ps at SS unless marked. "Worst through the old enable" is the worst of the
+three endpoints' paths through input A, the old function path.
+
+Block (``make eco-layout``, commit 896188f):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Gate enable from ``rst_n``
+     - Chip enable from ``rst_n``
+     - read_issued from ``rst_n``
+     - Worst through the old enable
+     - Worst hold at FF
+   * - ``u_flags``
+     - 50.2
+     - 35.1
+     - 107.0
+     - 54.5
+     - 24.2
+   * - ``u_row_a``
+     - 49.0
+     - 37.4
+     - 110.7
+     - 36.7
+     - 34.0
+   * - ``u_row_b``
+     - 39.4
+     - 36.7
+     - 106.6
+     - 52.6
+     - 27.7
+   * - ``it[0].u_forward``
+     - 46.1
+     - 25.8
+     - 103.9
+     - 43.4
+     - 26.5
+   * - ``it[0].u_vertical``
+     - 38.9
+     - 25.2
+     - 125.3
+     - 37.9
+     - 32.4
+   * - ``it[1].u_forward``
+     - 51.9
+     - 68.5
+     - 148.9
+     - 62.2
+     - 31.4
+   * - ``it[1].u_vertical``
+     - 60.2
+     - 69.4
+     - 156.1
+     - 76.3
+     - 28.9
+   * - ``u_row_codes``
+     - 62.0
+     - 71.9
+     - 153.7
+     - 21.7
+     - 33.3
+
+Derivative (``make LEVEL=kingsnake_hbe_i3 eco-layout``, commit 896188f):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Gate enable from ``rst_n``
+     - Chip enable from ``rst_n``
+     - read_issued from ``rst_n``
+     - Worst through the old enable
+     - Worst hold at FF
+   * - ``u_flags``
+     - 41.4
+     - 44.1
+     - 88.1
+     - 79.5
+     - 28.3
+   * - ``u_row_a``
+     - 21.6
+     - 38.1
+     - 94.7
+     - 59.8
+     - 20.7
+   * - ``u_row_b``
+     - 41.4
+     - 43.1
+     - 90.7
+     - 52.0
+     - 22.6
+   * - ``it[0].u_forward``
+     - 22.5
+     - 42.4
+     - 104.8
+     - 64.1
+     - 23.3
+   * - ``it[0].u_vertical``
+     - 33.8
+     - 74.9
+     - 135.6
+     - 81.5
+     - 23.5
+   * - ``it[1].u_forward``
+     - 28.5
+     - 39.4
+     - 74.0
+     - 69.8
+     - 25.2
+   * - ``it[1].u_vertical``
+     - 37.0
+     - 98.9
+     - 94.0
+     - 60.6
+     - 25.0
+   * - ``it[2].u_forward``
+     - 68.0
+     - 85.3
+     - 73.3
+     - 32.7
+     - 34.3
+   * - ``it[2].u_vertical``
+     - 76.9
+     - 108.2
+     - 87.7
+     - 29.4
+     - 23.9
+   * - ``u_row_codes``
+     - 80.8
+     - 83.2
+     - 54.9
+     - 55.4
+     - 30.3
+
+After routing, sign-off's extracted timing on the ECO layouts (``signoff run
+... --only frozen,slack,clocks,electrical``) gave a worst setup slack of
++10.1 ps on the block (``rst_n`` to ``u_flags`` ``ce_in``) and +20.1 ps on the
+derivative (``rst_n`` to the iteration 1 forward gate's ``ENA``), with hold
+unchanged at +7.5 and +8.6 ps at FF. The same endpoints had +35.1 and +28.5 ps
+in the edit session, whose worst reset paths had +25.2 and +21.6 ps, so the
+routed estimate was up to 25 ps optimistic on the block and 8.4 ps on the
+derivative. The edit session repairs setup with a margin of 20 ps on those
+estimates. The routed layout is judged by sign-off's extracted timing, not by
+that margin, and the stage has no repair round after routing, so a miss there
+would stop the release until one is written. Sign-off's rule on registers of
+port paths, which now takes in the read_issued registers on
+``rst_n``'s paths, passed on both levels (clocks, 10 of 10).
+
+Fallback
+~~~~~~~~
+
+Had the gate enables missed, only the chip enables would have been held low
+in reset, the gates' enables would have stayed on the access, and the
+specification and the SRAM clock check would have allowed an edge with the
+chip enable low to reach a macro in reset. It was not needed.
+
+Routing
+~~~~~~~
+
+The detailed router rips up and reroutes untouched neighbours (188 nets on an
+unchanged layout in release 1.1), and sign-off's frozen check compares the
+clock tree's cells, places and sinks but not its wires. The ECO therefore
+routes in a session of its own (``flow/eco1_route.tcl``) from the edited DEF,
+in which every untouched net is made special and its wires become special
+wires of the same shapes, so the router sees fixed metal and routes only the
+touched nets. Their routes are spliced into the edited DEF
+(``scripts/splice_def.py``), and fill and supply connections are added last
+(``flow/eco1_finish.tcl``). No start cell moves: every placed cell is locked
+while the new cells are legalized.
+
+ECO targets
+~~~~~~~~~~~
+
+The ECO's sign-off configurations (``signoff/kingsnake_hbe_eco1.toml``,
+``signoff/kingsnake_hbe_i3_eco1.toml``) include the level's locked limits,
+keep its power and die goals, name the patched RTL and its synthesis, and
+freeze ports, clock tree, placement, pins, pin order and outline against the
+released DEF. Their own goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``kingsnake_hbe``
+     - ``kingsnake_hbe_i3``
+   * - cells_added
+     - at most 74 (twice the plan's 37)
+     - at most 102 (twice the plan's 51)
+   * - cells_removed, cells_moved
+     - 0
+     - 0
+   * - nets_rerouted
+     - at most 62, the touched nets
+     - at most 82, the touched nets
+
+The goal on cells_added leaves room for twice the plan's repair buffers, but
+the one on nets_rerouted has no margin: every untouched net is held as fixed
+wiring, so the router cannot reroute it, and the touched nets are the nets of
+the new cells and the old nets that lost a load, which the stage lists
+(``touched_nets.txt``). A repair that adds a buffer adds a touched net as well,
+so an ECO that needs more buffers than the plan's needs a new goal, set by a
+change to the plan, not by the run.
+
+The project's clock report runs on the ECO layouts at SS and FF, with
+insertion at most 350 ps, skew within 80 ps and every SRAM pin ahead of its
+launch mean.
+
+Verification
+~~~~~~~~~~~~
+
+* The locked bench on the patched RTL at 1, 2 and 3 iterations, its reset
+  tests, the chain and the macro-pin checks.
+* The SRAM clock check, patched to judge every cycle and to fail on an edge or
+  a chip enable in a cycle with ``rst_n`` low. It fails on release 1.2's RTL
+  and routed netlists of both levels and passes on the ECO's
+  (``runs/eco1_checks.rst``).
+* The four-state simulation, patched to fail on an unknown SRAM clock or chip
+  enable during the power-up reset.
+* A planted mutant that drops the reset term changes no output of the locked
+  bench, and the locked pending list takes no new row, so the SRAM clock check
+  answers it: ``make -f tests/eco/eco1.mk eco1-mutant`` fails unless the check
+  catches it, and runs in CI.
+* Sign-off on both ECO configurations, with every own check on the ECO
+  layouts.

@@ -163,10 +163,10 @@ foreach endpoint $endpoints {
 }
 
 # GATE TRUNK
-# The gate branch runs north from the tap as a trunk of strong buffers a fixed pitch apart, each
-# driving only the next. The gates' AND gates are grouped by the trunk buffer nearest their row:
-# the top group hangs on the last trunk buffer, and each lower group on a buffer of its own beside
-# the trunk, so that no side wire loads the trunk. Left to the repair, the branch came out as a
+# The gate branch runs north from the tap as a trunk of strong buffers a fixed pitch apart. The
+# gates' AND gates are grouped by the trunk buffer nearest their row: the top group hangs on the
+# last trunk buffer, and each lower group on a buffer of its own beside the trunk, so each other
+# trunk buffer drives only the next one and its group's buffer, and no side wire loads the trunk. Left to the repair, the branch came out as a
 # few buffers with a dozen spread loads each, 20 to 50 ps slower at the far gates.
 set dbu [$block getDbUnitsPerMicron]
 set pitch [expr {round($::env(ECO_TRUNK_PITCH) * $dbu)}]
