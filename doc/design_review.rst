@@ -1,7 +1,7 @@
 Kingsnake-HBE design review
 ===========================
 
-The plan was read against the statement of work in three rounds. In the
+The plan was read against the statement of work in rounds. In the
 first, reviewers who had no part in the plan and had only the statement of
 work and the plan worked concrete cases through it, one kind of failure each
 (full-rate operation, limits and errors, budgets), and recomputed its
@@ -15,7 +15,8 @@ placement, with a reviewer who had no part in it. The fifth round (rows E1
 to E5) read the power-recovery section of the plan before its RTL change,
 with a reviewer who had no part in it and had only the statement of work and
 the plan. Every finding below is fixed in the plan and the interface
-specification except R10.
+specification except R10. The functional ECO of release 1.3 has a section of
+its own at the end.
 
 Each row names the testbench run (by its ``+test=`` plusarg) or the flow and
 sign-off run that covers it. The result is that of the design at RTL freeze
@@ -393,3 +394,162 @@ worked the row-code layout at 16, 31, 32, 33, 63, 1,984, 1,999 and 2,000
 columns, the forward buffer at 16, 17, 24, 1,993 and 2,000 columns, back to
 back and with a start during a drain, and the retimed reset in mid-row, in
 mid-configuration and with a first word in the first cycle after reset.
+
+Functional ECO (release 1.3)
+----------------------------
+
+The ECO that holds every SRAM off while ``rst_n`` is low (``doc/plan.rst``,
+"Functional ECO: SRAMs held off in reset") was read twice before its stage
+was written. Rows F1 to F4 come from the review of the ECO's plan, before its
+section was written. Rows G1 to G7 come from a reviewer who had no part in
+the ECO and read the statement of work and the plan's ECO section for about
+ten minutes before the stage was written; nothing was run in that reading.
+Where a row's result names the ECO sign-off runs, these are ``signoff run
+signoff/<level>_eco1.toml --only frozen,slack,clocks,electrical`` and the
+recording run of the other timing and size checks, both on the ECO layouts
+of 896188f (figures in ``runs/signoff.csv``), and the release run
+(``runs/release_1_3.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 7 25 18 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Result
+   * - F1
+     - ``rst_n`` has 445 ps of input delay after the clock mean, and its
+       worst path in 1.2 had about 130 ps of slack at SS. The SRAM clock gates
+       are clocked ahead of the mean and need about 80 ps of enable setup, so
+       an AND gate on the existing reset wire leaves about +4 ps at the
+       nearest gate and misses at the north-corner macros; the frozen tree
+       rules out a clock-side fix.
+     - high
+     - The planned connections were timed on the released layout with
+       estimated wires before routing (the plan's tables, one row an SRAM,
+       SS and FF). The gate enables get a trunk of strong buffers of their
+       own; the chip enables and read_issued registers a repaired branch. A
+       fallback (chip enables only) was planned and not needed. Sign-off's
+       rule on registers of port paths judges the read_issued registers.
+     - the edit session's endpoint tables; sign-off's slack and clocks
+       checks on the ECO layouts
+     - pass: planned worst +25.2 ps (block) and +21.6 ps (derivative);
+       routed +10.1 and +20.1 ps setup, +7.5 and +8.6 ps hold; clocks 10 of
+       10 on both levels
+   * - F2
+     - AND gates on the ``rst_n`` port net make the port meet logic with no
+       buffer between, which fails sign-off's port-buffer rule in every mode.
+     - high
+     - The reset is taken behind the port's first buffer (on the block the
+       BUFx4 that hold repair put in, on the derivative the flow's input
+       buffer), and both branches start with a root buffer of their own.
+     - sign-off's electrical check on the ECO layouts
+     - pass on both levels
+   * - F3
+     - The detailed router of the old ECO stage rerouted 188 untouched nets
+       on an unchanged layout, and the frozen check compares the clock tree's
+       cells, places and sinks but not its wires. A rerouted SRAM clock net
+       could move an arrival where the block's SRAM pins lead their launch
+       mean by as little as 3.9 ps.
+     - medium
+     - Every untouched net is made special wiring in a routing session of
+       its own, so the router sees it as fixed metal; only the touched nets'
+       routes are spliced into the edited layout. A goal on nets_rerouted
+       (the touched nets) and the project's clock report at SS and FF on the
+       ECO layouts.
+     - sign-off's frozen and goals checks; the clock report on the ECO
+       layouts
+     - pass on the ECO sign-off runs: frozen 6 of 6, 62 and 82 nets
+       rerouted against goals of 62 and 82; the clock report: see the
+       release run
+   * - F4
+     - The arbiters take the retimed reset, so an arbiter whose enable was
+       set at the edge before ``rst_n`` fell loads it again at the next edge;
+       with the ECO both accesses are dropped, not one, which the
+       specification did not say.
+     - medium
+     - The interface specification says that no SRAM access takes place in
+       a cycle in which ``rst_n`` is low, the first two of a reset in
+       mid-frame included, and the SRAM clock check counts cycles that way.
+     - the locked bench's reset tests and the patched SRAM clock check on
+       the ECO's RTL and routed netlist
+     - pass on the ECO RTL (``runs/eco1_checks.rst``); routed netlist: see
+       the release run
+   * - G1
+     - A reset shorter than the arbiters' two retimed cycles, or
+       ``test_mode`` falling while ``rst_n`` is high after shift mode, would
+       let scan content start an SRAM access once the ECO's gate opens.
+     - high
+     - The interface specification already asks for at least 8 cycles of
+       reset. It now also says that shift mode is left into a reset:
+       ``rst_n`` falls no later than the edge at which ``scan_en`` and
+       ``test_mode`` fall, and stays low for at least 8 cycles. The bench's
+       shift runs leave shift mode that way.
+     - the bench's shift runs with the patched SRAM clock check
+     - pass on the ECO RTL (``runs/eco1_checks.rst``)
+   * - G2
+     - A mutant that drops the reset term changes no output of the locked
+       bench, so sign-off's mutant check may list it as a survivor, and the
+       locked pending list takes no new row.
+     - medium
+     - The SRAM clock check answers it: ``make -f tests/eco/eco1.mk
+       eco1-mutant`` plants that mutant and fails unless the check catches
+       it, and runs in CI.
+     - ``eco1-mutant``; sign-off's mutant check
+     - pass: the planted mutant fails the check with 38 failure lines;
+       sign-off's mutants: see the release run
+   * - G3
+     - The goal on nets_rerouted equals the touched nets with no margin,
+       while cells_added may double.
+     - medium
+     - None needed in the design: held nets cannot be rerouted, and a repair
+       buffer adds a touched net with it. The plan says so, and that a
+       larger repair needs a new goal by a change to the plan.
+     - sign-off's goals check
+     - pass on the ECO sign-off runs (62 of 62, 82 of 82)
+   * - G4
+     - The edit session repairs setup with a 20 ps margin on estimated
+       wires, while the estimate came out up to 25 ps optimistic after
+       routing in trials.
+     - medium
+     - Not changed. The routed layout is judged by sign-off's extracted
+       timing; the plan states the estimates' error on both levels and that
+       a routed miss would stop the release until a repair round on the
+       routed layout is written.
+     - sign-off's slack check on the ECO layouts
+     - pass: +10.1 ps (block), +20.1 ps (derivative). The block's margin is
+       thin and listed as open in the README.
+   * - G5
+     - Hand-off views written from the released layout would not contain the
+       ECO; ``rst_n``'s minimum input delay of 0 leaves the hold side of the
+       new paths to the repair.
+     - medium
+     - ``make views`` writes every view from the layout that sign-off
+       judges, the ECO's by default. The new paths are repaired for hold at
+       FF with a 5 ps margin and judged by sign-off's hold check.
+     - the hand-off checks (check-views, check-pins, check-sdc) on the ECO
+       layouts; sign-off's slack check at FF
+     - hold +7.5 and +8.6 ps on the ECO sign-off runs; views: see the
+       release run
+   * - G6
+     - The reset budget was given as one figure for both levels, so the
+       derivative's larger clock-gate lead was not visible.
+     - low
+     - The plan derives the widest reset path of each level term by term.
+     - the plan's table
+     - done
+   * - G7
+     - The section said that each trunk buffer drives only the next, while
+       the gate root also drives the data branch's root and each trunk
+       buffer its group's buffer; it named a planned endpoint slack that was
+       not the routed worst endpoint's.
+     - low
+     - Text corrected in the plan and in the stage's comment.
+     - the plan
+     - done
+
+With the ECO, release 1.2's exemption of the cycle after shift mode (row E5)
+is gone: the SRAM clock check judges every cycle again.
