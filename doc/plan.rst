@@ -1403,9 +1403,11 @@ fix on the clock side. The widest path of each level in the edit session
      - 25.2
      - 21.6
 
-A branch of 2x buffers from the repair took 120 to 150 ps a stage and missed
-by up to 266 ps, and the repair's strong buffers with a dozen loads each
-still missed by about 25 ps, so the gate branch is the trunk above.
+Trials in the edit session chose the branches (``runs/eco1_layout.rst``).
+One repaired branch for all of a level's new endpoints missed the block's
+gates by 24 to 72 ps, two repaired branches missed the derivative's by 2.5
+to 48 ps, and a trunk whose buffers also drove the gates left +0.3 ps there.
+The grouped trunk above left +21.6 ps, so the gate branch is that trunk.
 
 The planned connections were timed on the released layout before routing, in
 the ECO's edit session (``flow/eco1_edit.tcl``, written to

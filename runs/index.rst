@@ -221,7 +221,10 @@ ECO stage in :doc:`eco_stage` and the power of both released layouts by kind
 and unit in :doc:`power_baseline`. The SRAM clock gates are in :doc:`power_rtl`
 (RTL and simulation) and :doc:`power_layout` (clock script and layouts), the
 SRAM clock check after shift mode in :doc:`netlist_clock_shift`, and the
-release run of 1.2 in :doc:`release_1_2`.
+release run of 1.2 in :doc:`release_1_2`. The functional ECO that holds the
+SRAMs off in reset has its checks in :doc:`eco1_checks`, its branch trials
+and first layouts in :doc:`eco1_layout`, and release 1.3 its run in
+:doc:`release_1_3`.
 
 PB1 to PB3 are the block's runs R1 to R3 of :doc:`power_layout`, and PD1 and
 PD2 the derivative's R3 and R4. Their slack and hold are sign-off's, and
