@@ -74,6 +74,14 @@ The bad inputs were temporary copies and are not kept.
      - exit 1, 7 and 12 of the 12 runs fail, with ``u_flags word 0 written
        without a read of it since the last write`` and ``u_forward word 0
        written twice in a row``
+   * - clock report (``make clock-report``), the ECO form of its enable
+       rule
+     - the block's ECO1 layout from the release run of 1.3 with
+       ``u_flags``'s clock-gate enable moved off its new AND gate onto the
+       old enable, so that only the chip enable is held low in reset
+     - exit 1 at SS and FF, ``u_detector.u_flags.u_clock_gate.u_icg/ENA
+       does not come from the source of u_detector.u_flags.u_macro/ce_in``;
+       the same layout unchanged passes
 
 The placed-database cases were made on a scratch layout of a small stand-in
 netlist; the scan shift cases on the first placed netlist of the full design.

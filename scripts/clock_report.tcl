@@ -85,8 +85,47 @@ if { [llength $macros] != $sram_count || [llength $sram_sinks] != $sram_count } 
 # net at placement and on the register tree after it.
 set tree [sram_clock::register_tree $block]
 set root [[$block findBTerm clk] getNet]
+
+# The terms of an enable: the sources of the two inputs of the AND gate that the net comes from
+# (through buffers, not inverted), or the net's own source. A functional ECO that holds the SRAMs
+# off in reset (ECO1) puts an AND gate in front of the gate's enable and another in front of the
+# chip enable, behind its hold buffers, each with the old enable and the reset branch. The gate's
+# enable still equals the chip enable when both AND gates take the same two sources, so the
+# layout rule then asks for equal terms instead of one source.
+proc enable_terms { net } {
+  set source [sram_clock::source $net]
+  lassign $source source_net parity
+  set driver [sram_clock::driver $source_net]
+  if { $driver eq "NULL" || $parity != 0 \
+      || ![string match AND2x* [[[$driver getInst] getMaster] getName]] } {
+    return [list $source]
+  }
+  set terms {}
+  foreach pin {A B} {
+    set input [[$driver getInst] findITerm $pin]
+    if { $input eq "NULL" || [$input getNet] eq "NULL" } {
+      return [list $source]
+    }
+    lappend terms [sram_clock::source [$input getNet]]
+  }
+  return [lsort $terms]
+}
+
 foreach macro $macros {
   set faults [sram_clock::gate_faults $block $macro]
+  set enable_fault "[sram_clock::gate_name $macro]/ENA does not come from the source of [$macro getName]/ce_in"
+  set at [lsearch -exact $faults $enable_fault]
+  if { $at >= 0 } {
+    set gate [$block findInst [sram_clock::gate_name $macro]]
+    set enable [[$gate findITerm ENA] getNet]
+    set chip_enable [[$macro findITerm ce_in] getNet]
+    if { $enable ne "NULL" && $chip_enable ne "NULL" } {
+      set enable_terms [enable_terms $enable]
+      if { [llength $enable_terms] == 2 && $enable_terms eq [enable_terms $chip_enable] } {
+        set faults [lreplace $faults $at $at]
+      }
+    }
+  }
   if { [llength $faults] == 0 } {
     set gate [$block findInst [sram_clock::gate_name $macro]]
     set gate_clock [[$gate findITerm CLK] getNet]
