@@ -1549,17 +1549,17 @@ Derivative (``make LEVEL=kingsnake_hbe_i3 eco-layout``, commit 896188f):
      - 30.3
 
 After routing, sign-off's extracted timing on the ECO layouts (``signoff run
-... --only frozen,slack,clocks,electrical``) gave a worst setup slack of
-+10.1 ps on the block (``rst_n`` to ``u_flags`` ``ce_in``) and +20.1 ps on the
-derivative (``rst_n`` to the iteration 1 forward gate's ``ENA``), with hold
-unchanged at +7.5 and +8.6 ps at FF. The same endpoints had +35.1 and +28.5 ps
-in the edit session, whose worst reset paths had +25.2 and +21.6 ps, so the
-routed estimate was up to 25 ps optimistic on the block and 8.4 ps on the
-derivative. The edit session repairs setup with a margin of 20 ps on those
-estimates. The routed layout is judged by sign-off's extracted timing, not by
-that margin, and the stage has no repair round after routing, so a miss there
-would stop the release until one is written. Sign-off's rule on registers of
-port paths, which now takes in the read_issued registers on
+... --only frozen,slack,clocks,electrical``) gave a worst setup slack of +10.1
+ps on the block (``rst_n`` to ``u_flags`` ``ce_in``) and +20.1 ps on the
+derivative (``rst_n`` to the iteration 0 forward gate's ``ENA``), with hold
+unchanged at +7.5 and +8.6 ps at FF. The same endpoints had +35.1 and +22.5 ps
+in the edit session, whose worst reset paths had +25.2 and +21.6 ps, so at the
+routed worst endpoint the estimate was 25.0 ps optimistic on the block and 2.4
+ps on the derivative. The edit session repairs setup with a margin of 20 ps on
+those estimates. The routed layout is judged by sign-off's extracted timing,
+not by that margin, and the stage has no repair round after routing, so a miss
+there would stop the release until one is written. Sign-off's rule on
+registers of port paths, which now takes in the read_issued registers on
 ``rst_n``'s paths, passed on both levels (clocks, 10 of 10).
 
 Fallback

@@ -149,7 +149,7 @@ Figure                    Block 1.2           Block ECO1          Derivative 1.2
 ========================  ==================  ==================  ==================  ==================
 setup slack, SS           +25.7 ps            +10.1 ps            +23.6 ps            +20.1 ps
 hold slack, FF            +7.5 ps             +7.5 ps             +8.6 ps             +8.6 ps
-worst setup endpoint      --                  ``u_flags``         --                  iteration 1
+worst setup endpoint      --                  ``u_flags``         --                  iteration 0
                                               ``ce_in``                               forward gate ENA
 power, TT                 41.81 mW            41.81 mW            52.66 mW            52.68 mW
 cell area                 8,068.0 um2         8,073.5 um2         10,395.7 um2        10,402.2 um2
@@ -159,7 +159,7 @@ clocks                    --                  pass                --            
 ========================  ==================  ==================  ==================  ==================
 
 The block's new worst path is a reset path to a chip enable that the edit
-session had at +35.1 ps: routed and extracted, the new paths came out up to
-25 ps slower than their estimates on the block and 8.4 ps on the
-derivative. No start cell moved or was removed, and only the touched nets
-were rerouted (sign-off's goals).
+session had at +35.1 ps, and the derivative's a gate enable that it had at
++22.5 ps: routed and extracted, the worst endpoints came out 25.0 ps and 2.4
+ps slower than their estimates. No start cell moved or was removed, and only
+the touched nets were rerouted (sign-off's goals).
