@@ -462,9 +462,13 @@ of 896188f (figures in ``runs/signoff.csv``), and the release run
        ECO layouts.
      - sign-off's frozen and goals checks; the clock report on the ECO
        layouts
-     - pass on the ECO sign-off runs: frozen 6 of 6, 62 and 82 nets
-       rerouted against goals of 62 and 82; the clock report: see the
-       release run
+     - pass: frozen 6 of 6, 62 and 82 nets rerouted against goals of 62
+       and 82, in the ECO sign-off runs and the release run. The clock
+       report passes at SS and FF on both levels in the release run; the
+       block's arrivals moved by 0.2 ps at most, the derivative's by 5.1 ps
+       at SS at every sink alike, through coupling of the new wires to the
+       clock root net, with skew and SRAM leads unchanged (open in the
+       README)
    * - F4
      - The arbiters take the retimed reset, so an arbiter whose enable was
        set at the edge before ``rst_n`` fell loads it again at the next edge;
@@ -476,8 +480,8 @@ of 896188f (figures in ``runs/signoff.csv``), and the release run
        mid-frame included, and the SRAM clock check counts cycles that way.
      - the locked bench's reset tests and the patched SRAM clock check on
        the ECO's RTL and routed netlist
-     - pass on the ECO RTL (``runs/eco1_checks.rst``); routed netlist: see
-       the release run
+     - pass on the ECO RTL (``runs/eco1_checks.rst``) and on both routed
+       ECO netlists in the release run (config, shift and workload runs)
    * - G1
      - A reset shorter than the arbiters' two retimed cycles, or
        ``test_mode`` falling while ``rst_n`` is high after shift mode, would
@@ -499,8 +503,9 @@ of 896188f (figures in ``runs/signoff.csv``), and the release run
        eco1-mutant`` plants that mutant and fails unless the check catches
        it, and runs in CI.
      - ``eco1-mutant``; sign-off's mutant check
-     - pass: the planted mutant fails the check with 38 failure lines;
-       sign-off's mutants: see the release run
+     - pass: the planted mutant fails the check with 38 failure lines. In
+       the release run sign-off drew the term stuck at 0 and inverted, both
+       caught, and not stuck at 1; its mutant check passed on both levels
    * - G3
      - The goal on nets_rerouted equals the touched nets with no margin,
        while cells_added may double.
@@ -532,8 +537,9 @@ of 896188f (figures in ``runs/signoff.csv``), and the release run
        FF with a 5 ps margin and judged by sign-off's hold check.
      - the hand-off checks (check-views, check-pins, check-sdc) on the ECO
        layouts; sign-off's slack check at FF
-     - hold +7.5 and +8.6 ps on the ECO sign-off runs; views: see the
-       release run
+     - pass: hold +7.5 and +8.6 ps; in the release run the views were
+       written from the ECO layouts and check-views, check-pins and
+       check-sdc passed on both levels
    * - G6
      - The reset budget was given as one figure for both levels, so the
        derivative's larger clock-gate lead was not visible.

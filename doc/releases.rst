@@ -59,23 +59,135 @@ record.
        RTL and on the routed netlist, and the clock report's SRAM lines. The
        RTL changed for the first time since the freeze. Release 1.1 still
        builds from its commit (its block netlist rebuilt byte for byte).
+   * - 1.3
+     - the commit that records it (see below)
+     - 8de089c
+     - ``runs/release_1_3.rst``
+     - Functional ECO on release 1.2's routed layout of both levels: no SRAM
+       takes a clock edge or an access in a cycle with ``rst_n`` low. The
+       RTL and the flow of 1.2 are unchanged; the RTL and test changes are
+       patches in ``eco/`` and the layout change a scripted stage. Each
+       level has an ECO sign-off configuration with a ``[frozen]`` table and
+       goals on the cells added, removed and moved and the nets rerouted.
 
-Release 1.3, in work
---------------------
+Release 1.3
+-----------
 
-Release 1.3 is a functional ECO on both levels, ECO1. Every SRAM chip enable
-and clock-gate enable is held low while ``rst_n`` is low, so that no SRAM
-takes an access with scanned or unknown address and data after shift mode
-or at power-up (see Open at release 1.2 below). The frozen RTL and flow
-scripts stay as released in 1.2. The RTL change is a patch in ``eco/`` that
-``make eco-src`` applies to a copy in the level's build folder, and the
-change to the layout is a scripted ECO on release 1.2's routed layout. Each
-level has its own ECO sign-off configuration,
-``signoff/kingsnake_hbe_eco1.toml`` and
-``signoff/kingsnake_hbe_i3_eco1.toml``, with the level's locked limits, its
-power goal, a ``[frozen]`` table on the released layout and goals on the
-cells added, removed and moved and the nets rerouted. The ECO
-goals are provisional. No figure of release 1.3 exists yet.
+Release 1.3 is a functional ECO, ECO1, on release 1.2's routed layout of
+both levels. Each SRAM's chip enable, its clock gate's enable and its
+read-issued register take ``rst_n`` behind the port's input buffer, so no
+SRAM takes an edge or an access with scanned or unknown address and data
+after shift mode or at power-up (``doc/interface.rst``, Reset; the plan's
+section "Functional ECO: SRAMs held off in reset"). The RTL under ``rtl/``
+and the flow that builds 1.2 are unchanged, and ``make`` still rebuilds 1.2's
+netlists byte for byte. The RTL and test changes are patches in ``eco/``
+that make applies to a copy in the level's build folder; the layout change
+is the stage ``flow/eco1_*.tcl``, which adds 37 cells on the block and 51 on
+the derivative and routes only the touched nets.
+
+Both ECO layouts were signed off in one fresh clone of commit 8de089c with
+an empty ``build/`` (``runs/release_1_3.rst``)::
+
+  SIGNOFF PASS kingsnake_hbe_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS kingsnake_hbe_i3_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+with the release bars, the locked limits (0 of 32 locked files changed), the
+power and die goals and the ECO goals (frozen 6 of 6 on each). Every own
+check passed on both ECO layouts; the block's clock report did so after its
+enable rule learned the ECO's form (a72f691), run again in the same clone.
+CI passed in a clean clone of 297fb3a with an empty ``HOME`` in 2,015
+seconds, beside the release runs. Release 1.2 still builds from its commit:
+``make final`` in a fresh clone of 968c0c3 rebuilt the block netlist byte
+for byte. The commits after 8de089c change documents, the tools' README and
+the clock report's enable rule.
+
+Closed in release 1.3:
+
+* no SRAM clock edge or access in a cycle with ``rst_n`` low, from the first
+  such cycle, on the ECO's RTL and on both routed ECO netlists; the SRAM
+  clock check judges every cycle again, and fails on release 1.2's routed
+  netlists (``runs/eco1_checks.rst``)
+* the four-state run shows no unknown SRAM clock or chip enable in the
+  power-up reset on both levels
+* the ECO's review rows F1 to F4 and G1 to G7 of ``doc/design_review.rst``
+* ``make signoff`` rebuilds each level's released layout and makes and
+  signs off its ECO; the hand-off views come from the ECO layout
+
+Figures of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+From the release run of 8de089c. Only the figures that the ECO changed are
+given here; the rest are release 1.2's below, and the README has both
+levels' targets tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Block, 1.2
+     - Block, 1.3
+     - Derivative, 1.2
+     - Derivative, 1.3
+   * - setup slack at SS
+     - +25.7 ps
+     - +10.1 ps (``rst_n`` to ``u_flags`` chip enable)
+     - +23.6 ps
+     - +20.1 ps (``rst_n`` to iteration 0's forward gate enable)
+   * - hold slack at FF
+     - +7.5 ps
+     - +7.5 ps
+     - +8.6 ps
+     - +8.6 ps
+   * - clock arrivals at SS, skew
+     - 208.8 to 280.4 ps, 71.6 ps
+     - 208.9 to 280.6 ps, 71.7 ps
+     - 232.6 to 297.8 ps, 65.2 ps
+     - 237.7 to 302.9 ps, 65.2 ps
+   * - placed cells
+     - 50,568
+     - 50,605
+     - 66,458
+     - 66,509
+   * - power at TT
+     - 41.8 mW
+     - 41.8 mW
+     - 52.7 mW
+     - 52.7 mW
+   * - SLVT share, final
+     - 8.6%
+     - 8.7%
+     - 10.8%
+     - 10.8%
+   * - abutment setup (SS) / hold (FF)
+     - +355.0 / +101.3 ps
+     - +355.0 / +101.2 ps
+     - +335.6 / +79.0 ps
+     - +334.9 / +78.7 ps
+
+Open at release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+The items open at release 1.2 below stand, except the access after shift
+mode, which the ECO closes, and the unjudged cycle after shift, which the
+SRAM clock check judges again. New:
+
+* The block's setup margin is +10.1 ps at SS, on the ECO's path from
+  ``rst_n`` to ``u_flags``'s chip enable. The stage repairs on estimated
+  wires, which came out 25 ps optimistic at that endpoint, and has no repair
+  round after routing.
+* The derivative's clock arrivals are 5.1 ps later at SS than in 1.2, every
+  sink alike: the ECO's new wires add 2.6 fF of coupling to the clock root
+  net. Skew and the SRAM pins' leads are unchanged. Sign-off's frozen check
+  does not compare wires or arrivals; the clock report shows it.
+* A mutant that drops the ECO's reset term changes no output that the
+  locked bench checks, and the locked pending list takes no new row. The
+  SRAM clock check catches it (``make -f tests/eco/eco1.mk eco1-mutant``, in
+  CI). In the release run sign-off's mutant check drew the term stuck at 0
+  on the block and inverted on the derivative, both caught by the bench, but
+  not stuck at 1, which is the dropped term.
+* The ECO requires shift mode to be left into a reset
+  (``doc/interface.rst``, Shift mode); the bench leaves it that way, and no
+  check covers a chip that lets ``test_mode`` fall with ``rst_n`` high.
 
 Release 1.2
 -----------
