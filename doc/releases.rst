@@ -60,7 +60,7 @@ record.
        RTL changed for the first time since the freeze. Release 1.1 still
        builds from its commit (its block netlist rebuilt byte for byte).
    * - 1.3
-     - the commit that records it (see below)
+     - fe9a32c
      - 8de089c
      - ``runs/release_1_3.rst``
      - Functional ECO on release 1.2's routed layout of both levels: no SRAM
