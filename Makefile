@@ -503,7 +503,10 @@ eco-signoff:
 
 # CONTINUOUS INTEGRATION
 # The function checks and the layout checks both run, whichever fails first. Coverage is
-# judged from RTL freeze on.
+# judged from RTL freeze on. The parts run CI_JOBS at a time, each in a folder of its own; the
+# ECO's patched copies, which several parts read, are made first. The layout flow's own steps
+# are not safe to run side by side, so it runs them one at a time.
+CI_JOBS ?= 4
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_NETLIST := $(CURDIR)/$(CI_DIR)/synth/$(DESIGN).v
 CI_ODB := $(CI_RESULTS)/3_3_place_gp.odb
@@ -517,7 +520,8 @@ check-tools:
 ci: check-tools
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
-	$(MAKE) --no-print-directory -k ci-function ci-layout unit iterations macro-checks ci-derivative ci-eco
+	$(if $(ECO_NAME),for level in $(CI_ECO_LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level eco-src || exit 1; done)
+	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-function ci-layout unit iterations macro-checks ci-derivative ci-eco
 
 # UNIT BENCHES
 .PHONY: unit
@@ -548,7 +552,7 @@ ci-layout:
 	mkdir -p $(CI_DIR)
 	$(SYNTHESIZE) $(CI_DIR)/synth $(RTL_LIST) > $(CI_DIR)/synth.log 2>&1 || { tail -20 $(CI_DIR)/synth.log; exit 1; }
 	python3 scripts/vt_share.py $(CI_NETLIST)
-	$(FLOW) WORK_HOME=$(CI_WORK) SYNTH_NETLIST_FILES=$(CI_NETLIST) $(CI_ODB)
+	$(FLOW) -j1 WORK_HOME=$(CI_WORK) SYNTH_NETLIST_FILES=$(CI_NETLIST) $(CI_ODB)
 	PLACED_ODB=$(CI_ODB) FLOW_SDC=$(FLOW_SDC) OUT_DIR=$(CI_DIR)/placed \
 	    $(PNR_SCRIPT) scripts/check_placed.tcl > $(CI_DIR)/check_placed.log 2>&1 \
 	    || { grep -v "^read " $(CI_DIR)/check_placed.log | tail -40; exit 1; }
