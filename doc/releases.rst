@@ -96,7 +96,8 @@ power and die goals and the ECO goals (frozen 6 of 6 on each). Every own
 check passed on both ECO layouts; the block's clock report did so after its
 enable rule learned the ECO's form (a72f691), run again in the same clone.
 CI passed in a clean clone of 297fb3a with an empty ``HOME`` in 2,015
-seconds, beside the release runs. Release 1.2 still builds from its commit:
+seconds, beside the release runs; with its parts run four at a time
+(d7f11bd) it passed alone in 498 seconds. Release 1.2 still builds from its commit:
 ``make final`` in a fresh clone of 968c0c3 rebuilt the block netlist byte
 for byte. The commits after 8de089c change documents, the tools' README and
 the clock report's enable rule.

@@ -128,6 +128,11 @@ on the patched RTL of both levels (15 of 15 bench items each) and killed the
 planted reset-term mutant (38 failure lines, 6 of them with chip enable 1 in
 a cycle with ``rst_n`` low).
 
+With the parts one after another, CI alone took 2,054 seconds (a clean
+clone of fc75dd2, passed). ``make ci`` now runs its parts four at a time
+(d7f11bd); a clean clone with an empty ``HOME`` passed alone in 557 seconds
+with the change, and in 498 seconds at d7f11bd.
+
 Release 1.2 still builds from its commit: ``make final FLOW_THREADS=4`` in a
 fresh clone of 968c0c3 rebuilt the block netlist ``0b910b4e...`` byte for
 byte.
