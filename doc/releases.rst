@@ -99,8 +99,8 @@ CI passed in a clean clone of 297fb3a with an empty ``HOME`` in 2,015
 seconds, beside the release runs; with its parts run four at a time
 (d7f11bd) it passed alone in 498 seconds. Release 1.2 still builds from its commit:
 ``make final`` in a fresh clone of 968c0c3 rebuilt the block netlist byte
-for byte. The commits after 8de089c change documents, the tools' README and
-the clock report's enable rule.
+for byte. The commits after 8de089c change documents, the tools' README,
+the clock report's enable rule and how CI schedules its parts.
 
 Closed in release 1.3:
 
