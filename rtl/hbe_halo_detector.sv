@@ -339,6 +339,7 @@ module hbe_halo_detector (
 
   hbe_sram_256x32 u_flags (
     .clk        (clk),
+    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .enable     (sram_enable),

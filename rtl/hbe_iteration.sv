@@ -4,6 +4,7 @@ module hbe_iteration #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         sram_rst_n,   // the reset port, not retimed
   input  logic         scan_en,
   input  logic         test_mode,
   // active width and coefficients
@@ -442,6 +443,7 @@ module hbe_iteration #(
 
   hbe_sram_256x256 u_forward (
     .clk        (clk),
+    .rst_n      (sram_rst_n),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .enable     (forward_enable),
@@ -528,6 +530,7 @@ module hbe_iteration #(
 
   hbe_sram_256x256 u_vertical (
     .clk        (clk),
+    .rst_n      (sram_rst_n),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .enable     (vertical_enable),

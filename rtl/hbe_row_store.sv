@@ -210,6 +210,7 @@ module hbe_row_store (
 
   hbe_sram_256x256 u_row_a (
     .clk        (clk),
+    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .enable     (sram_enable[0]),
@@ -221,6 +222,7 @@ module hbe_row_store (
 
   hbe_sram_256x256 u_row_b (
     .clk        (clk),
+    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .enable     (sram_enable[1]),

@@ -4,6 +4,7 @@ module hbe_smoother #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         sram_rst_n,   // the reset port, not retimed
   input  logic         scan_en,
   input  logic         test_mode,
   input  logic         step,
@@ -127,6 +128,7 @@ module hbe_smoother #(
 
   hbe_sram_256x256 u_row_codes (
     .clk        (clk),
+    .rst_n      (sram_rst_n),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .enable     (code_enable),
@@ -167,6 +169,7 @@ module hbe_smoother #(
     ) u_iteration (
       .clk                  (clk),
       .rst_n                (rst_n),
+      .sram_rst_n           (sram_rst_n),
       .scan_en              (scan_en),
       .test_mode            (test_mode),
       .last_column          (last_column),

@@ -1,6 +1,7 @@
 // Single-port 256 x 32 SRAM with its read word registered beside the macro.
 module hbe_sram_256x32 (
   input  logic         clk,
+  input  logic         rst_n,       // the reset port, not retimed
   input  logic         test_mode,
   input  logic         scan_en,
   input  logic         enable,
@@ -17,8 +18,9 @@ module hbe_sram_256x32 (
   logic         read_clock;
 
   // MACRO
-  // Shift mode scrambles every client register, so test_mode holds the chip enable low.
-  assign macro_enable = enable & ~test_mode;
+  // Shift mode scrambles every client register, so test_mode holds the chip enable low. So does
+  // rst_n from the first cycle of a reset, before the arbiter's retimed reset clears enable.
+  assign macro_enable = enable & ~test_mode & rst_n;
 
   hbe_sram_clock_gate u_clock_gate (
     .clk         (clk),

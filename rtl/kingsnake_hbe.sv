@@ -308,6 +308,7 @@ module kingsnake_hbe #(
   ) u_smoother (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .sram_rst_n           (rst_n),
     .scan_en              (scan_en),
     .test_mode            (test_mode),
     .step                 (step),

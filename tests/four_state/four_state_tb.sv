@@ -6,6 +6,11 @@ module kingsnake_hbe_four_state_tb;
   localparam int WIDTH = 16;
   localparam int HEIGHT = 8;
   localparam int FRAMES = 2;
+`ifdef HBE_ITERATIONS
+  localparam int MACROS = 3 + 1 + 2 * `HBE_ITERATIONS;   // rows, row codes, flags, two per iteration
+`else
+  localparam int MACROS = 3 + 1 + 2 * 2;
+`endif
 
   // DESIGN
   logic clk = 1'b0;
@@ -51,6 +56,7 @@ module kingsnake_hbe_four_state_tb;
   int cycle = 0;
   int results = 0;
   int faults = 0;
+  int macros_reset_checked = 0;   // SRAM macros whose power-up reset hbe_four_state_macro_check judged
 
   always @(negedge clk) begin
     cycle++;
@@ -111,9 +117,66 @@ module kingsnake_hbe_four_state_tb;
       faults++;
       $error("%0d results, expected %0d", results, FRAMES * WIDTH * HEIGHT);
     end
+    if (macros_reset_checked != MACROS) begin
+      faults++;
+      $error("%0d SRAM macros judged in the power-up reset, expected %0d", macros_reset_checked, MACROS);
+    end
     if (faults == 0) $display("FOUR-STATE PASS after %0d cycles", cycle);
     else $display("FOUR-STATE FAIL: %0d unknown or missing outputs", faults);
     $finish;
   end
 
 endmodule
+
+// SRAM MACROS IN THE POWER-UP RESET (ECO1)
+// No SRAM macro may take a clock edge, show an unknown clock or have a chip enable other than 0
+// from the first cycle in which rst_n is low until rst_n rises, whatever the unknown or random
+// start left in the enable registers. A cycle ends at a rising clk edge and owns the macro edge
+// at it, since the gate latches its enable while clk is low; the bench drives rst_n low from
+// time 0 and changes it only at a falling edge, so rst_n at a rising edge is its cycle's. The
+// clock and the chip enable are judged at every change while rst_n is low, and the chip enable
+// again at each closing edge. Each macro then counts itself in the bench, which wants every
+// macro there.
+module hbe_four_state_macro_check (
+  input logic clk,
+  input logic ce_in
+);
+
+  wire free_clock = kingsnake_hbe_four_state_tb.clk;
+  wire reset_n    = kingsnake_hbe_four_state_tb.rst_n;
+
+  bit done;
+  int reset_cycles;
+
+  initial begin
+    done = 0;
+    reset_cycles = 0;
+  end
+
+  task automatic fault(string what);
+    kingsnake_hbe_four_state_tb.faults++;
+    $error("%s in the power-up reset, cycle %0d", what, reset_cycles);
+  endtask
+
+  // Changes at time 0 are the start settling and are judged at the first closing edge.
+  always @(clk)
+    if ($realtime > 0 && !done && reset_n === 1'b0 && clk !== 1'b0) fault($sformatf("SRAM macro clock %b", clk));
+
+  always @(ce_in)
+    if ($realtime > 0 && !done && reset_n === 1'b0 && ce_in !== 1'b0) fault($sformatf("SRAM chip enable %b", ce_in));
+
+  always @(posedge free_clock)
+    if (!done && reset_n === 1'b0) begin
+      reset_cycles++;
+      if (ce_in !== 1'b0) fault($sformatf("SRAM chip enable %b", ce_in));
+      if (clk !== 1'b0 && clk !== 1'b1) fault($sformatf("SRAM macro clock %b", clk));
+    end else if (!done && reset_cycles > 0) begin
+      done = 1;
+      kingsnake_hbe_four_state_tb.macros_reset_checked++;
+      $display("FOUR-STATE macro %m: %0d cycles of the power-up reset judged", reset_cycles);
+    end
+
+endmodule
+
+bind fakeram7_256x256 hbe_four_state_macro_check u_four_state_check (.clk, .ce_in);
+bind fakeram7_256x32 hbe_four_state_macro_check u_four_state_check (.clk, .ce_in);
