@@ -66,7 +66,7 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff constraints/kingsnake_hbe_flow.sdc
+read_sdc -read_dir /opt/signoff $::env(HBE_FLOW_SDC)
 
 # SYNTHESIS
 file delete -force $out/stages
