@@ -21,7 +21,7 @@ export HBE_LEVEL := $(LEVEL)
 # ECO_NAME names the functional ECO that the level's sign-off judges, eco1 by default. Its sign-off
 # configuration is signoff/LEVEL_ECO_NAME.toml, and its design file names the RTL as patched under
 # build/. ECO_NAME= judges the released layout with the level's own configuration.
-ECO_NAME ?= eco1
+ECO_NAME ?=
 CONFIG := $(DESIGN)$(if $(ECO_NAME),_$(ECO_NAME))
 
 # A level's design file is the one that its sign-off configuration names. Its bench defines give
@@ -53,7 +53,11 @@ RTL := $(foreach name,$(RTL_NAMES),$(if $(wildcard $(name)),$(name),$(dir $(RTL_
 # A derivative's top is rtl/LEVEL.sv, outside the block's list. It has the block's ports and
 # clock, so it shares the block's constraints.
 LEVEL_TOP := $(if $(filter $(BLOCK),$(LEVEL)),,rtl/$(LEVEL).sv)
-FLOW_SDC := constraints/$(BLOCK)_flow.sdc
+# The block is laid out against the 1.25 GHz grade's constraints and signed off at both grades.
+# The derivative has only the 888 ps grade.
+FLOW_GRADE := $(if $(LEVEL_TOP),$(BLOCK),$(BLOCK)_1250mhz)
+FLOW_SDC := constraints/$(FLOW_GRADE)_flow.sdc
+export HBE_FLOW_SDC := $(CURDIR)/$(FLOW_SDC)
 SIGNOFF_SDC := constraints/$(BLOCK)_func.sdc constraints/$(BLOCK)_shift.sdc
 
 # Hook scripts by the stage that first reads them; any other file of flow/ but the ECO scripts and

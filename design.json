@@ -35,6 +35,6 @@
                         "+test=narrow +verilator+rand+reset+0"]},
  "spec": "doc/interface.rst", "model": "model/hbe_model.sv",
  "macros": ["fakeram7_256x256", "fakeram7_256x32"], "platform": "asap7",
- "flow": {"config": "flow/config.mk", "sdc": ["constraints/kingsnake_hbe_flow.sdc"]},
+ "flow": {"config": "flow/config.mk", "sdc": ["constraints/kingsnake_hbe_1250mhz_flow.sdc"]},
  "goal": {"figure": "bench_cycles_per_pixel", "claimed": null},
  "lineage": {"kind": "own", "documents": []}}

@@ -1638,3 +1638,92 @@ Verification
   catches it, and runs in CI.
 * Sign-off on both ECO configurations, with every own check on the ECO
   layouts.
+
+Faster speed grade: 1.25 GHz
+----------------------------
+
+Revision 2 of the RTL takes release 1.3's reset term into the SRAM wrappers and
+adds a second speed grade, ``kingsnake_hbe_1250mhz`` at 800 ps. The block is
+laid out once, closed against the 800 ps constraints, and the same netlist,
+DEF and GDS are signed off at 888 ps by ``kingsnake_hbe`` and at 800 ps by
+``kingsnake_hbe_1250mhz``. The outline and every pin keep release 1.3's
+layer and position, so either grade drops into the same slot. The derivative
+``kingsnake_hbe_i3`` stays at 888 ps and is laid out again from the same RTL.
+
+Budgets at 800 ps
+~~~~~~~~~~~~~~~~~
+
+The uncertainty stays at 27 ps for setup and 8 ps for hold. The port budgets
+are the 888 ps grade's fractions of the period, rounded up.
+
+=====================  ===========  ============  ==========================
+Path                   Outside      Inside        Note
+=====================  ===========  ============  ==========================
+``lane_in_*``,         452 ps       321 ps        two abutted instances
+``lane_out_*``                                    leave 131 ps of offset
+``res_*``              401 ps       372 ps
+``rst_n``              401 ps       372 ps        less each endpoint's clock
+                                                  lead and setup
+Register to register   n/a          633 ps        800 - 110 - 30 - 27
+=====================  ===========  ============  ==========================
+
+Each stage of a recursion loop had 721 ps of logic at 888 ps and has 633 ps
+now. The SRAM read keeps 800 - 240 - 30 - 27 = 503 ps to spare.
+
+Reset endpoints
+~~~~~~~~~~~~~~~
+
+``rst_n`` reaches every SRAM clock gate's enable and every macro's chip enable
+within the cycle in which it falls, so these paths start at the port. Each
+endpoint has its own budget, 372 ps less its clock lead and setup. A gate's
+clock pin leads the mean by the gate's delay plus the SRAM pin's own lead,
+and the ICG's enable setup at SS grows with the slew at its clock pin, from
+77 ps at a sharp edge to 110 ps at a slow one (LVT ``ICGx8DC``). The SLVT
+cell needs about 59 ps at a sharp edge and also drives the macro faster.
+
+* The gate is the SLVT ``ICGx8DC``. Eight cells, one per SRAM, change the
+  SLVT share by a few hundredths of a percent.
+* The branch is timed at placement, where the clock is ideal, with the leads
+  of release 1.3's routed layout set as clock latencies on the gate and macro
+  clock pins, and again after the tree with propagated clocks.
+* The branch starts behind the port's input buffer and is repaired with the
+  flow's buffers. No reset term is dropped or retimed for the grade.
+
+Changes for speed
+~~~~~~~~~~~~~~~~~
+
+The 800 ps layout of revision 2 before any change for speed (record
+``runs/speed_grade.rst``) missed at SS after the tree by 58.4 ps in the
+horizontal recursion loops, 53.6 ps in the vertical pass's step, 55.8 ps in
+the normalizer and 44.4 ps at the earliest gate enable. Only these change.
+
+* Recursion step. The step ``y = x + ((a (p - x) + 512) >> 10)`` equals
+  ``(a p + (1024 - a) x + 512) >> 10`` in integer arithmetic, with every term
+  non-negative and the sum below 2^26. The addend ``(1024 - a) x + 512``
+  does not depend on the loop's p, so it is formed off the loop. The first
+  stage compresses the partial products of ``a p`` and the addend to a sum
+  and a carry word in carry-save form, with no carry-propagate adder. The
+  second stage adds the two words once and takes bits 25 to 10, or x for the
+  first pixel of a row or column. The subtraction p - x and its 17-bit carry
+  chain leave the loop. Both passes use the same step, so the vertical pass
+  changes with it.
+* Normalizer. Each stage made two quotient bits with two restoring
+  subtractions in series. It now compares the remainder with d, 2d and 3d in
+  parallel and picks the quotient digit, with 3d formed once when the
+  dividend loads. The quotient is the same in every case, so the outputs are
+  bit-exact.
+
+No latency changes. Both recursion stages keep their registers and the
+normalizer keeps its six stages, so the lanes keep their three cycles and
+the block its one pixel every two cycles.
+
+Verification
+~~~~~~~~~~~~
+
+* The locked bench at 1, 2 and 3 iterations, with its reset tests, on the new
+  RTL; the unit benches of the step and the normalizer against the formulas.
+* Scan shift, four-state, chain, macro-pin and the SRAM clock check on the
+  routed netlists.
+* Sign-off's mutants drawn on the new RTL, survivors in ``tb/pending`` with
+  their reasons.
+* Both grades' sign-off on the one layout, and every own check at each grade.

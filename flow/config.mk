@@ -11,9 +11,10 @@ LEVEL_BUILD := $(PROJECT_DIR)/build$(if $(filter kingsnake_hbe,$(HBE_LEVEL)),,/$
 
 # INPUTS
 export SYNTH_NETLIST_FILES ?= $(LEVEL_BUILD)/synth/$(HBE_LEVEL).v
-export SDC_FILE            ?= $(PROJECT_DIR)/constraints/kingsnake_hbe_flow.sdc
-# The flow unsets SDC_FILE before the clock tree stage, where post_cts.tcl reads it again.
-export HBE_FLOW_SDC        ?= $(SDC_FILE)
+# The block is closed at the 1.25 GHz grade, the derivative at 888 ps. The flow unsets SDC_FILE
+# before the clock tree stage, where post_cts.tcl reads HBE_FLOW_SDC again.
+export HBE_FLOW_SDC        ?= $(PROJECT_DIR)/constraints/$(if $(filter kingsnake_hbe,$(HBE_LEVEL)),kingsnake_hbe_1250mhz,kingsnake_hbe)_flow.sdc
+export SDC_FILE            ?= $(HBE_FLOW_SDC)
 
 # LIBRARIES
 export ASAP7_USE_VT ?= LVT RVT SLVT

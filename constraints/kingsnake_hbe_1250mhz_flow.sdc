@@ -1,0 +1,46 @@
+# CLOCK
+create_clock -name clk -period 800 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM models are characterized at the typical corner only, so they get 10% instead of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram7_256x32}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram7_256x32}]
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# The flow repairs port hold 5 ps beyond sign-off's budget. It picks the reference register once,
+# after the tree with estimated wires, and keeps it to the end, while sign-off picks it again on
+# the routed layout. The two were 3.7 ps apart at FF on a derivative layout whose lane input then
+# missed hold by 0.2 ps.
+set port_hold_allowance 5
+
+# Lanes and scan ports, west and east
+# These get 452 ps outside (800 - 27 - 321), so each abutted instance keeps its own side within 321 ps.
+# The scan ports abut their neighbour as the lanes do.
+set west_inputs [get_ports {lane_in_data[*] lane_in_valid[*] scan_in[*]}]
+set east_outputs [get_ports {lane_out_data[*] lane_out_valid[*] scan_out[*]}]
+set_input_delay {*}$outside -max 452 $west_inputs
+set_input_delay {*}$outside -min -$port_hold_allowance $west_inputs
+set_output_delay {*}$outside -max 452 $east_outputs
+set_output_delay {*}$outside -min -$port_hold_allowance $east_outputs
+
+# Result port, reset and test controls
+# scan_en and test_mode stay free here, unlike in the sign-off modes, so that the flow
+# repairs hold on the shift paths through the clock-gated registers.
+set south_north_inputs [get_ports {rst_n scan_en test_mode}]
+set_input_delay {*}$outside -max 401 $south_north_inputs
+set_input_delay {*}$outside -min -$port_hold_allowance $south_north_inputs
+set_output_delay {*}$outside -max 401 [get_ports res_*]
+set_output_delay {*}$outside -min -$port_hold_allowance [get_ports res_*]
