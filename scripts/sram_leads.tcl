@@ -1,0 +1,43 @@
+set corner $::env(LEADS_CORNER)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# ROUTED LAYOUT
+set lib_dir $platform/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  foreach group {SEQ:220123 INVBUF:220122 SIMPLE:211120 AO:211120 OA:211120} {
+    lassign [split $group :] name stamp
+    read_liberty [glob $lib_dir/asap7sc7p5t_${name}_${vt}_${corner}_nldm_${stamp}.lib*]
+  }
+}
+read_liberty $lib_dir/fakeram7_256x256.lib
+read_liberty $lib_dir/fakeram7_256x32.lib
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_256x256.lef
+read_lef $platform/lef/fakeram7_256x32.lef
+read_def $::env(LEADS_DEF)
+read_spef $::env(LEADS_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(LEADS_SDC)
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] .. flow sram_clock.tcl]
+
+# LEADS
+# Each SRAM's gate clock pin and macro clock pin, and how far each arrives ahead of the mean of
+# the registers that launch the macro's inputs.
+set block [ord::get_db_block]
+set handle [open $::env(LEADS_TABLE) w]
+puts $handle "# clock leads at $corner of $::env(LEADS_DEF), written by scripts/sram_leads.tcl"
+foreach macro [sram_clock::macros $block] {
+  lassign [sram_clock::launch_registers $macro] registers
+  set mean [lindex [sram_clock::launch_mean $registers] 1]
+  set gate [sram_clock::gate_name $macro]
+  foreach pin [list $gate/CLK [$macro getName]/clk] {
+    set lead [expr { $mean - [sram_clock::arrival $pin] }]
+    puts $handle [format "%-64s %6.1f" $pin $lead]
+  }
+}
+close $handle
+puts "sram_leads: [llength [sram_clock::macros $block]] SRAMs written to $::env(LEADS_TABLE)"
