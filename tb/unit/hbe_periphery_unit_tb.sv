@@ -49,6 +49,7 @@ module hbe_periphery_unit_tb;
 
   hbe_sram_256x256 u_wide (
     .clk        (clk),
+    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .enable     (sram_enable),
@@ -60,6 +61,7 @@ module hbe_periphery_unit_tb;
 
   hbe_sram_256x32 u_narrow (
     .clk        (clk),
+    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .enable     (sram_enable),
