@@ -31,24 +31,42 @@ module hbe_normalizer (
     pixel_t      pixel;
     logic [23:0] remainder;
     logic [15:0] divisor;
+    logic [17:0] triple_divisor;   // 3 x divisor, at most 196,605
     logic [7:0]  quotient;
     logic        saturate;
     logic        zero;
     logic [7:0]  confidence;
   } division_t;
 
-  // One restoring step for quotient bit `position`. The remainder is below divisor << (position + 1),
-  // so only the 17 bits from `position` up take part in the subtraction.
+  // One radix-4 step for quotient bits `position` + 1 and `position`. The remainder is below
+  // divisor << (position + 2), so the 18-bit slice from `position` up is below 4 x divisor. The
+  // slice is compared with 1, 2 and 3 x divisor in parallel, and the largest multiple that fits
+  // gives the digit and leaves a slice below the divisor. A saturated pixel or a zero divisor
+  // breaks the bound, but its index is overridden at the output.
   function automatic division_t divide_step(input division_t current, input logic [2:0] position);
     division_t   next;
-    logic [17:0] difference;
+    logic [17:0] slice;
+    logic [18:0] less_one;
+    logic [18:0] less_two;
+    logic [18:0] less_three;
+    logic [1:0]  digit;
 
     next = current;
-    difference = {1'b0, current.remainder[{2'b00, position} +: 17]} - {2'b00, current.divisor};
-    next.quotient[position] = !difference[17];
-    if (!difference[17]) begin
-      next.remainder[{2'b00, position} +: 17] = difference[16:0];
-    end
+    slice = current.remainder[{2'b00, position} +: 18];
+    less_one = {1'b0, slice} - {3'b000, current.divisor};
+    less_two = {1'b0, slice} - {2'b00, current.divisor, 1'b0};
+    less_three = {1'b0, slice} - {1'b0, current.triple_divisor};
+
+    digit[1] = !less_two[18];
+    digit[0] = !less_three[18] || (!less_one[18] && less_two[18]);
+    next.quotient[position +: 2] = digit;
+
+    case (digit)
+      2'd3: next.remainder[{2'b00, position} +: 18] = less_three[17:0];
+      2'd2: next.remainder[{2'b00, position} +: 18] = less_two[17:0];
+      2'd1: next.remainder[{2'b00, position} +: 18] = less_one[17:0];
+      default: next.remainder[{2'b00, position} +: 18] = slice;
+    endcase
     return next;
   endfunction
 
@@ -90,6 +108,7 @@ module hbe_normalizer (
     first_division.pixel = input_pixel;
     first_division.remainder = dividend[23:0];
     first_division.divisor = input_q;
+    first_division.triple_divisor = {2'b00, input_q} + {1'b0, input_q, 1'b0};
     first_division.quotient = '0;
     first_division.saturate = dividend[24:8] >= {1'b0, input_q};
     first_division.zero = input_q == 16'd0;
@@ -99,7 +118,7 @@ module hbe_normalizer (
   // QUOTIENT BITS
   always_comb begin
     for (int s = 2; s < STAGES; s++) begin
-      stage_next[s] = divide_step(divide_step(stage[s], 3'(11 - 2 * s)), 3'(10 - 2 * s));
+      stage_next[s] = divide_step(stage[s], 3'(10 - 2 * s));
     end
   end
 

@@ -481,11 +481,83 @@ module hbe_periphery_unit_tb;
   } sample_t;
 
   sample_t samples [$];
+  sample_t directed [$];
+  int      corners [$];
+
+  // 0 to 3, every power of two from 4 with its neighbours, and five values near 65535
+  function automatic void make_corners();
+    corners = '{0, 1, 2, 3};
+    for (int k = 2; k < 16; k++) begin
+      if (k > 2) corners.push_back((1 << k) - 1);
+      corners.push_back(1 << k);
+      corners.push_back((1 << k) + 1);
+    end
+    corners.push_back(65024);
+    corners.push_back(65025);
+    corners.push_back(65280);
+    corners.push_back(65534);
+    corners.push_back(65535);
+  endfunction
+
+  function automatic sample_t new_sample(input int w, input int q);
+    sample_t sample;
+    sample.w = w;
+    sample.q = q;
+    sample.flag = 1'($urandom);
+    sample.column = 11'($urandom);
+    sample.first = 1'($urandom);
+    sample.last = 1'($urandom);
+    return sample;
+  endfunction
+
+  // The directed samples are every pair of corner values, then for each quotient k from 1 to
+  // 256 the two values of w on either side of the step from k - 1 to k (every corner q and 64
+  // random ones), then sixteen values of q for each k that make 256 w + (q >> 1) exactly k x q.
+  // The last set makes some division stage meet a remainder slice of exactly 1, 2 or 3 x q.
+  task automatic make_directed();
+    int divisors [$];
+    int w;
+    int t;
+
+    make_corners();
+    directed.delete();
+
+    foreach (corners[i]) begin
+      foreach (corners[j]) begin
+        directed.push_back(new_sample(corners[i], corners[j]));
+      end
+    end
+
+    foreach (corners[i]) begin
+      if (corners[i] > 0) divisors.push_back(corners[i]);
+    end
+    repeat (64) divisors.push_back($urandom_range(65535, 1));
+    foreach (divisors[i]) begin
+      for (int k = 1; k <= 256; k++) begin
+        w = (k * divisors[i] - divisors[i] / 2 + 255) / 256;
+        if (w <= 65535) directed.push_back(new_sample(w, divisors[i]));
+        if (w >= 1 && w <= 65536) directed.push_back(new_sample(w - 1, divisors[i]));
+      end
+    end
+
+    // An odd q = 2t + 1 gives 256 w = t (2k - 1) + k, so t is the solution modulo 256 of
+    // t (2k - 1) + k = 0. An even q gives exact samples only at multiples of 512.
+    for (int k = 1; k <= 256; k++) begin
+      t = 0;
+      while ((t * (2 * k - 1) + k) % 256 != 0) t++;
+      for (int n = 0; n < 16; n++) begin
+        int q;
+        q = (n < 12) ? 2 * (t + 256 * $urandom_range(127)) + 1 : 512 * $urandom_range(127, 1);
+        if ((k * q - q / 2) % 256 != 0) fail($sformatf("exact sample k=%0d q=%0d is not exact", k, q));
+        w = (k * q - q / 2) / 256;
+        if (w <= 65535) directed.push_back(new_sample(w, q));
+      end
+    end
+  endtask
 
   // A pair whose quotient lies near the saturation point or a small value.
   function automatic sample_t pick_sample(input int kind);
     sample_t sample;
-    int      corners [] = '{0, 1, 2, 3, 127, 128, 255, 256, 257, 511, 32767, 32768, 65024, 65025, 65280, 65534, 65535};
     int      target;
     sample.flag = 1'($urandom);
     sample.column = 11'($urandom);
@@ -517,9 +589,10 @@ module hbe_periphery_unit_tb;
     return sample;
   endfunction
 
-  // Pairs enter at random gaps of one to three cycles; a result is expected exactly
-  // NORMALIZER_LATENCY cycles after its input and one more cycle later on the result port.
-  task automatic run_normalizer(input int count, input bit every_pair_of_corners);
+  // The directed samples enter first, then random ones, at random gaps of zero to two cycles.
+  // A result is expected exactly NORMALIZER_LATENCY cycles after its input and one more cycle
+  // later on the result port. Resets start only among the random samples.
+  task automatic run_normalizer(input int count);
     int      sent = 0;
     int      cycle_sent [$];
     int      received = 0;
@@ -533,17 +606,18 @@ module hbe_periphery_unit_tb;
     sample_t sample;
     bit      port_seen = 1'b0;
     bit      error_level = 1'b0;
-    int      corner_count;
+    int      directed_count;
     int      latency;
     int      reset_left = 0;
     int      resets = 0;
-    int      corner_w [] = '{0, 1, 2, 3, 127, 128, 255, 256, 257, 511, 32767, 32768, 65024, 65025, 65280, 65534, 65535};
 
-    corner_count = every_pair_of_corners ? corner_w.size() * corner_w.size() : 0;
-    while (sent < count + corner_count || samples.size() > 0 || port_queue.size() > 0) begin
+    make_directed();
+    directed_count = directed.size();
+    $display("directed samples %0d", directed_count);
+    while (sent < count + directed_count || samples.size() > 0 || port_queue.size() > 0) begin
       @(negedge clk);
       if (reset_left > 0) reset_left--;
-      else if (sent > corner_count && $urandom_range(1999) == 0) reset_left = 8;
+      else if (sent > directed_count && $urandom_range(1999) == 0) reset_left = 8;
       rst_n = (reset_left == 0);
       result_error_in = error_level;
       error_level = $urandom_range(30) == 0 ? ~error_level : error_level;
@@ -552,11 +626,9 @@ module hbe_periphery_unit_tb;
         normal_in_valid = 1'b0;
         normal_in_w = 16'($urandom);
         normal_in_q = 16'($urandom);
-      end else if (sent < count + corner_count) begin
-        if (sent < corner_count) begin
-          sample = pick_sample(2);
-          sample.w = corner_w[sent / corner_w.size()];
-          sample.q = corner_w[sent % corner_w.size()];
+      end else if (sent < count + directed_count) begin
+        if (sent < directed_count) begin
+          sample = directed[sent];
         end else begin
           sample = pick_sample($urandom_range(5));
         end
@@ -653,7 +725,7 @@ module hbe_periphery_unit_tb;
       end
       "lane": run_lane(4000);
       "config": run_config(20000);
-      "normalizer": run_normalizer(200000, 1'b1);
+      "normalizer": run_normalizer(200000);
       default: fail({"unknown test ", test_name});
     endcase
     $display("checks %0d errors %0d", checks, errors);
