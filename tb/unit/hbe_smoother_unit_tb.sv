@@ -39,6 +39,7 @@ module hbe_smoother_unit_tb;
   ) dut (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .sram_rst_n           (rst_n),
     .scan_en              (1'b0),
     .test_mode            (1'b0),
     .step                 (step),
