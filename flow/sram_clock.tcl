@@ -201,8 +201,8 @@ proc sram_clock::gate_faults { block macro } {
   }
   set gate [$driver getInst]
   set master [[$gate getMaster] getName]
-  if { [$gate getName] ne $expected || [[$driver getMTerm] getName] ne "GCLK" || $master ne "ICGx8DC_ASAP7_75t_L" } {
-    return [list "$name/clk is driven by [sram_clock::pin_name $driver] ($master), not $expected/GCLK (ICGx8DC_ASAP7_75t_L)"]
+  if { [$gate getName] ne $expected || [[$driver getMTerm] getName] ne "GCLK" || $master ne "ICGx8DC_ASAP7_75t_SL" } {
+    return [list "$name/clk is driven by [sram_clock::pin_name $driver] ($master), not $expected/GCLK (ICGx8DC_ASAP7_75t_SL)"]
   }
   set loads [llength [$clock_net getITerms]]
   if { $loads != 2 || [llength [$clock_net getBTerms]] > 0 } {

@@ -7,7 +7,7 @@ module hbe_sram_clock_gate (
 
   // The test enable is tied low rather than taken from scan_en, so the macro clocks stay off
   // through shift and capture, where enable is held low by test_mode.
-  ICGx8DC_ASAP7_75t_L u_icg (
+  ICGx8DC_ASAP7_75t_SL u_icg (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (1'b0),

@@ -620,7 +620,7 @@ module ICGx1_ASAP7_75t_R (
   assign GCLK = CLK & open;
 endmodule
 
-module ICGx8DC_ASAP7_75t_L (
+module ICGx8DC_ASAP7_75t_SL (
   output logic GCLK,
   input  logic ENA,
   input  logic SE,
