@@ -44,3 +44,31 @@ set_input_delay {*}$outside -max 401 $south_north_inputs
 set_input_delay {*}$outside -min -$port_hold_allowance $south_north_inputs
 set_output_delay {*}$outside -max 401 [get_ports res_*]
 set_output_delay {*}$outside -min -$port_hold_allowance [get_ports res_*]
+# Both sign-off modes hold scan_en and test_mode constant, so only their hold matters. A
+# functional budget on them made the tree stage's repair chase scan_en into the clock gates.
+set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
+
+# SRAM CLOCK LEADS BEFORE THE TREE
+# rst_n reaches every SRAM clock gate's enable and macro chip enable in the cycle in which it
+# falls, and those pins are clocked ahead of the registers once the tree is built. Until then the
+# clock is ideal, so each pin gets its lead of release 1.3's routed layout as a clock latency, and
+# placement sees the reset endpoints' real budget. The leads are against the mean of all
+# registers at SS, from scripts/sram_leads.tcl.
+if { ![info exists ::clock_tree_built] || !$::clock_tree_built } {
+  set_clock_latency -59.4 [get_pins {u_detector.u_flags.u_clock_gate.u_icg/CLK}]
+  set_clock_latency -20.9 [get_pins {u_detector.u_flags.u_macro/clk}]
+  set_clock_latency -54.7 [get_pins {u_row_store.u_row_a.u_clock_gate.u_icg/CLK}]
+  set_clock_latency -14.8 [get_pins {u_row_store.u_row_a.u_macro/clk}]
+  set_clock_latency -63.0 [get_pins {u_row_store.u_row_b.u_clock_gate.u_icg/CLK}]
+  set_clock_latency -24.4 [get_pins {u_row_store.u_row_b.u_macro/clk}]
+  set_clock_latency -63.8 [get_pins {u_smoother.g_iteration\[0\].u_iteration.u_forward.u_clock_gate.u_icg/CLK}]
+  set_clock_latency -25.8 [get_pins {u_smoother.g_iteration\[0\].u_iteration.u_forward.u_macro/clk}]
+  set_clock_latency -66.5 [get_pins {u_smoother.g_iteration\[0\].u_iteration.u_vertical.u_clock_gate.u_icg/CLK}]
+  set_clock_latency -28.7 [get_pins {u_smoother.g_iteration\[0\].u_iteration.u_vertical.u_macro/clk}]
+  set_clock_latency -74.3 [get_pins {u_smoother.g_iteration\[1\].u_iteration.u_forward.u_clock_gate.u_icg/CLK}]
+  set_clock_latency -38.6 [get_pins {u_smoother.g_iteration\[1\].u_iteration.u_forward.u_macro/clk}]
+  set_clock_latency -68.8 [get_pins {u_smoother.g_iteration\[1\].u_iteration.u_vertical.u_clock_gate.u_icg/CLK}]
+  set_clock_latency -34.3 [get_pins {u_smoother.g_iteration\[1\].u_iteration.u_vertical.u_macro/clk}]
+  set_clock_latency -46.4 [get_pins {u_smoother.u_row_codes.u_clock_gate.u_icg/CLK}]
+  set_clock_latency -5.1 [get_pins {u_smoother.u_row_codes.u_macro/clk}]
+}

@@ -25,6 +25,10 @@ foreach macro [sram_clock::macros $block] {
   }
   $gate_clock disconnect
   incr detached
+
+  # The placement stage's SDC gives these pins their leads as ideal clock latencies. The tree
+  # gives them real arrivals, and a latency left on a pin would be added to them.
+  unset_clock_latency [get_pins [list [$gate getName]/CLK [$macro getName]/clk]]
 }
 if { $detached == 0 } {
   error "cts: no SRAM clock gate found"

@@ -82,10 +82,7 @@ estimate_parasitics -placement
 
 # SRAM ARRIVAL RULE
 # Every SRAM pin must arrive no later than the mean arrival of the registers that launch its
-# inputs, at both corners. A gate that misses moves up the register tree one stage at a time, to
-# the input of the buffer that drives its tap, and is timed again, because a leaf that the tree
-# builder hung one stage deeper than the others leaves its parent at the depth of an ordinary leaf.
-# The flow stops where the next step would reach the clock port's net. The flow asks 2 ps more
+# inputs, at both corners. The flow asks 2 ps more
 # than the rule, because this session times the pins 0.2 to 0.3 ps apart from the clock report's
 # and before legalization, and a pin 0.2 ps ahead here came out 0.0 ps behind in the report.
 proc sram_misses { gates } {
@@ -106,7 +103,81 @@ proc sram_misses { gates } {
   return $misses
 }
 
+# A gate that misses moves to the latest tap near its macro that meets the rule at both corners.
+# Taps are the inputs of the register tree's buffers within 120 um of the macro pin, tried from the
+# latest arrival down. A whole stage up the tree moves the pin 25 to 40 ps, and every ps of lead
+# beyond the rule comes off the reset path to the gate's enable, which has the least slack of the
+# block at 800 ps.
+proc sram_lead { macro } {
+  lassign [sram_clock::launch_registers $macro] registers
+  set lead ""
+  foreach scene { slow fast } {
+    set mean [lindex [sram_clock::launch_mean $registers $scene] 1]
+    set pin_lead [expr { $mean - [sram_clock::arrival [$macro getName]/clk $scene] }]
+    if { $lead eq "" || $pin_lead < $lead } {
+      set lead $pin_lead
+    }
+  }
+  return $lead
+}
+
+set margin 2.0
+set radius [expr { 120 * $units }]
 set misses [sram_misses $gates]
+foreach { macro gate } $gates {
+  if { $gate ni $misses } {
+    continue
+  }
+  set gate_clock [$gate findITerm CLK]
+  set tap [$gate_clock getNet]
+  set tap_arrival [sram_clock::arrival [sram_clock::pin_name [sram_clock::driver $tap]] slow]
+  set pin_box [[$macro findITerm clk] getBBox]
+  set candidates {}
+  dict for {net parity} $tree {
+    if { $parity != 0 || $net eq $root || $net eq $tap } {
+      continue
+    }
+    set net_driver [sram_clock::driver $net]
+    if { $net_driver eq "NULL" } {
+      continue
+    }
+    set box [[$net_driver getInst] getBBox]
+    if { abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin]) > $radius } {
+      continue
+    }
+    set arrival [sram_clock::arrival [sram_clock::pin_name $net_driver] slow]
+    if { $arrival < $tap_arrival } {
+      lappend candidates [list $arrival $net]
+    }
+  }
+  set chosen ""
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate arrival net
+    $gate_clock disconnect
+    $gate_clock connect $net
+    estimate_parasitics -placement
+    set lead [sram_lead $macro]
+    if { $lead >= $margin } {
+      set chosen $net
+      puts [format "post_cts: %s moved from %s to %s (%.1f ps earlier at its driver), pin lead %.1f ps" \
+        [$gate getName] [$tap getName] [$net getName] [expr { $tap_arrival - $arrival }] $lead]
+      break
+    }
+  }
+  if { $chosen eq "" } {
+    $gate_clock disconnect
+    $gate_clock connect $tap
+    estimate_parasitics -placement
+    puts "post_cts: [$gate getName] has no tap within reach that meets the rule; it stays on [$tap getName]"
+  }
+}
+estimate_parasitics -placement
+set misses [sram_misses $gates]
+
+# A gate that still misses moves up the register tree one stage at a time, to the input of the
+# buffer that drives its tap, and is timed again, because a leaf that the tree builder hung one
+# stage deeper than the others leaves its parent at the depth of an ordinary leaf. The flow stops
+# where the next step would reach the clock port's net.
 while { [llength $misses] > 0 } {
   foreach gate $misses {
     set tap [[$gate findITerm CLK] getNet]

@@ -26,13 +26,18 @@ if { $stage ne "placement" } {
   set_propagated_clock [all_clocks]
 }
 
-# Clock leads of the SRAM gates and macros from an earlier routed layout, set as latencies on
-# their clock pins, so that the reset endpoints are timed against them while the clock is ideal.
+# Clock leads of the SRAM gates and macros from a routed layout (a table of scripts/sram_leads.tcl,
+# the lead against the mean of all registers), set as latencies on their clock pins, so that the
+# reset endpoints are timed against them while the clock is ideal.
 if { [info exists ::env(GROUP_LEADS)] && $::env(GROUP_LEADS) ne "" } {
   set handle [open $::env(GROUP_LEADS)]
+  set lead_count 0
   foreach line [split [read $handle] \n] {
-    if { [regexp {^\s*#} $line] || [llength $line] != 2 } {
+    if { [regexp {^\s*(#|$)} $line] } {
       continue
+    }
+    if { [llength $line] != 3 } {
+      error "path_groups: unread line in $::env(GROUP_LEADS): $line"
     }
     lassign $line pin lead
     set pins [get_pins -quiet $pin]
@@ -40,8 +45,10 @@ if { [info exists ::env(GROUP_LEADS)] && $::env(GROUP_LEADS) ne "" } {
       error "path_groups: lead pin $pin matches [llength $pins] pins"
     }
     set_clock_latency [expr { -$lead }] $pins
+    incr lead_count
   }
   close $handle
+  puts "path_groups: clock leads on $lead_count SRAM clock pins"
 }
 
 if { $stage eq "route" } {

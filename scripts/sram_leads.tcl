@@ -26,17 +26,21 @@ source [file join [file dirname [info script]] .. flow sram_clock.tcl]
 
 # LEADS
 # Each SRAM's gate clock pin and macro clock pin, and how far each arrives ahead of the mean of
-# the registers that launch the macro's inputs.
+# all registers, which the port budgets count from, and of the registers that launch the macro's
+# inputs.
+lassign [::clock_arrival::measure clk] clock pins means
+set register_mean [expr { [lindex [dict values $means] 0] * 1e12 }]
 set block [ord::get_db_block]
 set handle [open $::env(LEADS_TABLE) w]
 puts $handle "# clock leads at $corner of $::env(LEADS_DEF), written by scripts/sram_leads.tcl"
+puts $handle [format "# %-62s %6s %6s" pin "mean" launch]
 foreach macro [sram_clock::macros $block] {
   lassign [sram_clock::launch_registers $macro] registers
   set mean [lindex [sram_clock::launch_mean $registers] 1]
   set gate [sram_clock::gate_name $macro]
   foreach pin [list $gate/CLK [$macro getName]/clk] {
-    set lead [expr { $mean - [sram_clock::arrival $pin] }]
-    puts $handle [format "%-64s %6.1f" $pin $lead]
+    set arrival [sram_clock::arrival $pin]
+    puts $handle [format "%-64s %6.1f %6.1f" $pin [expr { $register_mean - $arrival }] [expr { $mean - $arrival }]]
   }
 }
 close $handle
