@@ -237,10 +237,10 @@ Chain check::
   CHAIN PASS after 844 cycles ... CHAIN PASS after 918 cycles   (block, seeds 1 to 5)
   CHAIN PASS after 897 cycles ... CHAIN PASS after 973 cycles   (derivative, seeds 1 to 5)
 
-For the ECO netlists (lead)
----------------------------
+For the ECO netlists
+--------------------
 
-The lead's ECO flow writes the ECO's netlist as ``$(ECO_WORK)/results/6_final.v``
+The ECO flow writes the ECO's netlist as ``$(ECO_WORK)/results/6_final.v``
 (``flow/eco1_finish.tcl``, at the time of writing). After ``make eco-src``
 for the level::
 
@@ -260,13 +260,14 @@ copy's ``four_state.mk``, to run the ECO's checks.
 Not run, and limits
 -------------------
 
-* The patched SRAM clock check on the ECO netlists: none exists yet; the
-  lead runs it with the commands above. No quick synthesized netlist of the
+* The patched SRAM clock check on the ECO netlists: no ECO netlist existed when
+  this record was written. It ran later with the commands above
+  (``runs/release_1_3.rst``). No quick synthesized netlist of the
   ECO was made here either, so the netlist form of the check (scan content
   in the cycle after shift mode) has been seen failing on release 1.2 only,
   never passing on the ECO.
-* ``signoff run ... --only lock,design,bench`` on the ECO configurations
-  (the lead's).
+* ``signoff run ... --only lock,design,bench`` on the ECO configurations,
+  which ran with the release (``runs/release_1_3.rst``).
 * The release 1.2 column of the iterations and chain rows: not rerun, since
   neither check changed; they passed at release 1.2.
 * The check now assumes a bench that starts in reset: ``rst_n`` must be low at
