@@ -1678,16 +1678,33 @@ within the cycle in which it falls, so these paths start at the port. Each
 endpoint has its own budget, 372 ps less its clock lead and setup. A gate's
 clock pin leads the mean by the gate's delay plus the SRAM pin's own lead,
 and the ICG's enable setup at SS grows with the slew at its clock pin, from
-77 ps at a sharp edge to 110 ps at a slow one (LVT ``ICGx8DC``). The SLVT
-cell needs about 59 ps at a sharp edge and also drives the macro faster.
+77 ps at a sharp edge to 110 ps at a slow one (LVT ``ICGx8DC``). In the
+baseline layout (``runs/speed_grade.rst``) the worst gate enable missed by
+44.4 ps after the tree: its clock pin led the mean by 118 ps, because the
+flow's SRAM arrival rule had moved the gate two whole stages up the tree, and
+its setup was 98.6 ps.
 
-* The gate is the SLVT ``ICGx8DC``. Eight cells, one per SRAM, change the
-  SLVT share by a few hundredths of a percent.
-* The branch is timed at placement, where the clock is ideal, with the leads
-  of release 1.3's routed layout set as clock latencies on the gate and macro
-  clock pins, and again after the tree with propagated clocks.
+* The gate is the SLVT ``ICGx8DC``. Its enable setup is about 19 ps lower at
+  a sharp clock edge, and its gated clock is faster, so each macro pin comes
+  earlier. Eight cells (ten on the derivative) move the SLVT share by a few
+  hundredths of a percent.
+* A gate whose macro pin misses the arrival rule moves to the latest tap of
+  the register tree within 120 um of its macro that meets the rule at both
+  corners, not a whole stage up. On the routed layout the macro pins then
+  lead their launch mean by 10 to 33 ps at SS and 6 to 15 ps at FF, against
+  up to 54 ps at SS before.
+* At placement the clock is ideal, so release 1.3's leads of the gate and
+  macro clock pins against the mean (46 to 74 ps for the gates) are set as
+  clock latencies on those pins in the flow constraints. The tree stage takes
+  them off before it builds the tree, and the branch is timed again with
+  propagated clocks after it.
 * The branch starts behind the port's input buffer and is repaired with the
   flow's buffers. No reset term is dropped or retimed for the grade.
+
+The worst reset endpoint after the tree went from -44.4 ps to -19.1 ps, and
+the flow's repair at the tree and at global route closes the rest. Sign-off's
+slack at 800 ps then passed with +18.2 ps setup, and the worst path was a
+lane input, no longer the reset.
 
 Changes for speed
 ~~~~~~~~~~~~~~~~~

@@ -111,3 +111,36 @@ Decisions
   a second stage up the tree.
 * The reset endpoints are timed at placement with the leads above as clock
   latencies, and again after the tree.
+
+Reset branch
+------------
+
+Two layouts at 800 ps on the same RTL tried the gate changes. Both used the
+flow at commit 4511a9f's settings for everything else.
+
+==================================  ============  ============  ==========
+Figure at SS                        Baseline      SLVT gate     SLVT gate,
+                                                                nearest tap
+==================================  ============  ============  ==========
+Worst reset endpoint, tree          -44.4         -48.7         -19.1
+Failing reset endpoints, tree       10            13            4
+Stages the worst gate moved up      2             3             0
+Sign-off setup, routed              +7.1          not routed    +18.2
+Sign-off hold, routed               +8.4          not routed    +9.2
+==================================  ============  ============  ==========
+
+The SLVT gate alone changed the synthesized netlist enough that the tree came
+out differently, and one gate then moved three stages up the tree and led by
+more than before. Only the tap search fixed the cause. In its first layout
+the placement latencies stayed in the constraints that the flow writes after
+placement, so the tree stage added them to the propagated arrivals. Its
+repair saw the iteration 0 ``u_forward`` gate at -266 ps, judged the target out
+of reach and stopped early, and sign-off then failed setup by 196 ps in the
+vertical pass and hold at the ``u_flags`` inputs by up to 40.5 ps at FF. The
+tree stage now takes the latencies off first (``flow/cts.tcl``).
+
+On the layout with the tap search, sign-off's slack, clocks and electrical
+checks at 800 ps passed, and the own clock report passed at SS (insertion
+219.3 to 283.0 ps, skew 63.7 ps, SRAM pins 10.3 to 33.4 ps ahead of their
+launch mean) and FF (139.3 to 173.6 ps, skew 34.3 ps, 5.7 to 15.3 ps ahead).
+This layout still had the RTL's original recursion step.
