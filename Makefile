@@ -17,20 +17,13 @@ FLOW_THREADS ?= 8
 # The own checks' scripts take the level from HBE_LEVEL, as the flow's settings do.
 export HBE_LEVEL := $(LEVEL)
 
-# ECO
-# ECO_NAME names the functional ECO that the level's sign-off judges, eco1 by default. Its sign-off
-# configuration is signoff/LEVEL_ECO_NAME.toml, and its design file names the RTL as patched under
-# build/. ECO_NAME= judges the released layout with the level's own configuration.
-ECO_NAME ?=
-CONFIG := $(DESIGN)$(if $(ECO_NAME),_$(ECO_NAME))
-
 # A level's design file is the one that its sign-off configuration names. Its bench defines give
 # the model the smoother iterations (the RTL's default of 2 where they give none), and the level
 # has an SRAM for each row-store row, one for the flags and two for each iteration.
 design_file = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["design"])' signoff/$(1).toml)
-LEVEL_DESIGN_JSON := $(call design_file,$(CONFIG))
+LEVEL_DESIGN_JSON := $(call design_file,$(DESIGN))
 ifeq ($(LEVEL_DESIGN_JSON),)
-$(error signoff/$(CONFIG).toml names no design file)
+$(error signoff/$(DESIGN).toml names no design file)
 endif
 LEVEL_ITERATIONS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"].get("defines", {}).get("HBE_ITERATIONS", 2))' $(LEVEL_DESIGN_JSON))
 LEVEL_SRAMS := $(shell echo $$((3 + 1 + 2 * $(LEVEL_ITERATIONS))))
@@ -60,13 +53,13 @@ FLOW_SDC := constraints/$(FLOW_GRADE)_flow.sdc
 export HBE_FLOW_SDC := $(CURDIR)/$(FLOW_SDC)
 SIGNOFF_SDC := constraints/$(BLOCK)_func.sdc constraints/$(BLOCK)_shift.sdc
 
-# Hook scripts by the stage that first reads them; any other file of flow/ but the ECO scripts and
-# settings counts for the floorplan.
+# Hook scripts by the stage that first reads them; any other file of flow/ but the ECO stage's
+# script counts for the floorplan.
 PLACE_HOOKS := $(wildcard flow/scan_stitch.tcl)
 CTS_HOOKS := $(wildcard flow/cts.tcl flow/post_cts.tcl flow/sram_clock.tcl)
 ROUTE_HOOKS := $(wildcard flow/global_route.tcl flow/detail_route.tcl)
 FINAL_HOOKS := $(wildcard flow/final.tcl flow/write_def.tcl)
-FLOORPLAN_HOOKS := $(filter-out $(PLACE_HOOKS) $(CTS_HOOKS) $(ROUTE_HOOKS) $(FINAL_HOOKS) flow/eco.tcl flow/eco1%,$(sort $(wildcard flow/*)))
+FLOORPLAN_HOOKS := $(filter-out $(PLACE_HOOKS) $(CTS_HOOKS) $(ROUTE_HOOKS) $(FINAL_HOOKS) flow/eco.tcl,$(sort $(wildcard flow/*)))
 TOOL_FILES := tools/tools.mk $(wildcard tools/flow.mk)
 
 # FLOW CALLS
@@ -113,106 +106,6 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 	tail -1 $(SYNTH_DIR)/vt_share.rpt
 	touch $@
 
-# PATCHED SOURCES
-# An ECO's RTL and test changes are patches in eco/, applied to a copy of rtl/, tb/, tests/ and
-# model/ in the ECO's build folder. The ECO's design file names that copy.
-ECO_WORK := $(LEVEL_BUILD)/$(ECO_NAME)
-ECO_SRC := $(ECO_WORK)/src
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)_*.patch))
-ECO_COPIED := $(shell find rtl tb model tests -type f | sort)
-$(eval $(call stage_sum,eco_src,,$(ECO_PATCHES) $(ECO_COPIED)))
-
-.PHONY: eco-src
-eco-src: $(STAMPS)/eco_src.done
-$(STAMPS)/eco_src.done: $(STAMPS)/eco_src.sum
-	$(if $(ECO_NAME),,$(error ECO_NAME is empty))
-	$(if $(ECO_PATCHES),,$(error no patch eco/$(ECO_NAME)_*.patch))
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model tests $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch --quiet --forward -p1 -d $(ECO_SRC) < $$patch; done
-	sed -i 's#^rtl/#$(ECO_SRC)/rtl/#' $(ECO_SRC)/rtl/files.f
-	touch $@
-
-# FUNCTIONAL ECO
-# The patched RTL is synthesized as the reference of the ECO's equivalence check. The ECO itself
-# is made on the released routed layout, which make rebuilds, with the parasitics that sign-off
-# extracts from it, in three sessions: the edits and their repair, the routing of the touched
-# nets with every other net's wires held, and fill. Its database, DEF, netlist and GDS go in
-# $(ECO_WORK)/results under the flow's names.
-ECO_RESULTS := $(ECO_WORK)/results
-
-# The layout that sign-off, the own checks and the hand-off views judge: the ECO's, or with
-# ECO_NAME= the released one. Tests that an ECO patches run from its copy.
-FINAL_RESULTS := $(if $(ECO_NAME),$(ECO_RESULTS),$(FLOW_RESULTS))
-FINAL_DONE := $(if $(ECO_NAME),$(STAMPS)/eco_layout.done $(STAMPS)/eco_synth.done,$(STAMPS)/final.done)
-TEST_SRC := $(if $(ECO_NAME),$(ECO_SRC),.)
-TEST_SRC_DONE := $(if $(ECO_NAME),$(STAMPS)/eco_src.done)
-ECO_START := $(ECO_WORK)/start
-ECO_SYNTH_DIR := $(ECO_WORK)/synth
-ECO_SCRIPTS := $(sort $(wildcard flow/$(ECO_NAME)_*.tcl flow/$(ECO_NAME).mk)) scripts/splice_def.py
--include $(if $(ECO_NAME),flow/$(ECO_NAME).mk)
-ECO_SYNTH_COMMAND := $(SYNTHESIZE) $(ECO_SYNTH_DIR) $(ECO_SRC)/rtl/files.f
-ifneq ($(LEVEL_TOP),)
-ECO_SYNTH_COMMAND := $(SYNTHESIZE_LEVEL) $(LEVEL) $(ECO_SRC)/$(LEVEL_TOP) $(ECO_SYNTH_DIR) $(ECO_SRC)/rtl/files.f
-endif
-$(eval $(call stage_sum,eco_synth,$(STAMPS)/eco_src.done,$(STAMPS)/eco_src.sum $(FLOW_SDC) tools/synth.tcl tools/synth_level.tcl $(TOOL_FILES)))
-$(eval $(call stage_sum,eco_start,$(STAMPS)/final.done,$(STAMPS)/final.sum signoff/$(DESIGN).toml signoff/$(DESIGN).setup.toml))
-$(eval $(call stage_sum,eco_layout,$(STAMPS)/eco_start.done,$(STAMPS)/eco_start.sum $(ECO_SCRIPTS) $(FLOW_SDC) $(TOOL_FILES)))
-
-.PHONY: eco-synth eco-layout
-eco-synth: $(STAMPS)/eco_synth.done
-$(STAMPS)/eco_synth.done: $(STAMPS)/eco_synth.sum
-	$(ECO_SYNTH_COMMAND) > $(ECO_SYNTH_DIR).log 2>&1 || { tail -20 $(ECO_SYNTH_DIR).log; exit 1; }
-	$(SYNTH_SUMMARY) $(ECO_SYNTH_DIR).log
-	touch $@
-
-# Sign-off's parasitics of the start, from the level's release configuration.
-$(STAMPS)/eco_start.done: $(STAMPS)/eco_start.sum
-	rm -rf $(ECO_START)
-	mkdir -p $(ECO_START)
-	signoff run signoff/$(DESIGN).toml --only parasitics --out $(ECO_START)/signoff > $(ECO_START)/signoff.log 2>&1 \
-	    || { tail -20 $(ECO_START)/signoff.log; exit 1; }
-	touch $@
-
-ECO_ENV = ECO_DB=$(FLOW_RESULTS)/6_final.odb ECO_SDC=$(FLOW_SDC) ECO_OUT=$(ECO_RESULTS) ECO_STAGE=$(1) \
-	ECO_SPEF_SLOW=$(ECO_START)/signoff/parasitics/SS.spef ECO_SPEF_FAST=$(ECO_START)/signoff/parasitics/FF.spef \
-	ECO_SRAMS=$(LEVEL_SRAMS) ECO_DONT_USE='$(FLOW_DONT_USE)' $(ECO_SETTINGS)
-# The thread count is pinned, so that the repair and the router give the same layout on every run.
-ECO_THREADS := 8
-ECO_SESSION = $(call ECO_ENV,$(2)) $(PNR_SCRIPT) -threads $(ECO_THREADS) flow/$(ECO_NAME)_$(1).tcl \
-	> $(ECO_RESULTS)/$(1).log 2>&1 || { tail -20 $(ECO_RESULTS)/$(1).log; exit 1; }
-
-eco-layout: $(STAMPS)/eco_layout.done
-$(STAMPS)/eco_layout.done: $(STAMPS)/eco_layout.sum
-	$(if $(ECO_SETTINGS),,$(error no settings for ECO $(ECO_NAME)))
-	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS)
-	$(call ECO_SESSION,edit,edit)
-	grep '^eco1: ' $(ECO_RESULTS)/edit.log | grep -v worst
-	$(call ECO_SESSION,route)
-	grep '^eco1: \|Number of violations' $(ECO_RESULTS)/route.log | tail -2
-	python3 scripts/splice_def.py $(ECO_RESULTS)/edited.def $(ECO_RESULTS)/routed.def $(ECO_RESULTS)/touched_nets.txt \
-	    $(ECO_RESULTS)/spliced.def
-	$(call ECO_SESSION,finish)
-	$(call MERGE_GDS,$(ECO_RESULTS)/6_final.def,$(ECO_RESULTS)/6_final.gds,$(ECO_RESULTS))
-	touch $@
-
-# $(call MERGE_GDS,DEF,GDS,WORK_DIR) streams a DEF with the kit's cell layouts, as the flow does.
-MERGE_PLATFORM := $(FLOW_HOME)/platforms/asap7
-MERGE_LEFS := $(MERGE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(MERGE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(MERGE_PLATFORM)/lef/fakeram7_256x256.lef $(MERGE_PLATFORM)/lef/fakeram7_256x32.lef
-MERGE_CELL_GDS := $(foreach vt,L R SL,$(MERGE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-define MERGE_GDS
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(MERGE_PLATFORM)/KLayout/asap7.lyt \
-	    --output $(3)/klayout.lyt --lef-files $(MERGE_LEFS) --reference-dir $(dir $(1)) --map-files
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(1) \
-	    -rd in_files="$(MERGE_CELL_GDS)" -rd seal_file= -rd out_file=$(2) \
-	    -rd tech_file=$(3)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
-	    > $(3)/gds.log 2>&1 || { tail -20 $(3)/gds.log; exit 1; }
-	! grep -i '^\(error\|\[error\]\)' $(3)/gds.log
-endef
-
 # LAYOUT
 floorplan: $(STAMPS)/floorplan.done
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum
@@ -242,12 +135,12 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum
 # corner. One pin for every corner missed sign-off's slacks by up to 1.13 ps, because the pin also
 # sets the clock path that the timer credits as common. The arrivals are measured in openroad, as
 # sign-off does, because the router's session picks other pins from the same SDC.
-HANDOFF_RESULTS ?= $(FINAL_RESULTS)
+HANDOFF_RESULTS ?= $(FLOW_RESULTS)
 HANDOFF_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_RUN = make views at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
-views: $(FINAL_DONE)
+views: $(STAMPS)/final.done
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	grep -v '^set_driving_cell' constraints/$(BLOCK)_func.sdc > $(VIEWS)/model.sdc
@@ -339,9 +232,9 @@ handoff: views
 PICTURE_DIR := $(LEVEL_BUILD)/picture
 PICTURE := $(if $(LEVEL_TOP),doc/layout_$(patsubst $(BLOCK)_%,%,$(LEVEL)).png,doc/layout.png)
 .PHONY: picture
-picture: $(FINAL_DONE)
+picture: $(STAMPS)/final.done
 	mkdir -p $(PICTURE_DIR)
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_RESULTS)/6_final.def LAYOUT_IMAGE=$(PICTURE_DIR)/layout.png \
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_RESULTS)/6_final.def LAYOUT_IMAGE=$(PICTURE_DIR)/layout.png \
 	    LAYOUT_PIXELS=560 openroad -exit -no_init scripts/render_layout.tcl > $(PICTURE_DIR)/render.log 2>&1 \
 	    || { tail -20 $(PICTURE_DIR)/render.log; exit 1; }
 	python3 scripts/shrink_png.py $(PICTURE_DIR)/layout.png $(PICTURE) \
@@ -396,8 +289,8 @@ define scan_shift
 endef
 
 .PHONY: scan-shift
-scan-shift: $(FINAL_DONE)
-	$(call scan_shift,$(FINAL_RESULTS)/6_final.v,$(FLOW_WORK)/reports/asap7/$(DESIGN)/base/scan_chains.rpt,$(LEVEL_BUILD)/scan_shift)
+scan-shift: $(STAMPS)/final.done
+	$(call scan_shift,$(FLOW_RESULTS)/6_final.v,$(FLOW_WORK)/reports/asap7/$(DESIGN)/base/scan_chains.rpt,$(LEVEL_BUILD)/scan_shift)
 
 # SIGN-OFF
 # The sign-off command, then the project's own checks of what it does not measure and the
@@ -405,21 +298,19 @@ scan-shift: $(FINAL_DONE)
 # views. These run whatever the verdict, and the clock report and the views read the
 # parasitics that the command has just extracted, so they come after it.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_OUT := build/signoff/$(CONFIG)
+SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-command clock-report slvt-share four-state chain abutment netlist-clock
 
 # SRAM CLOCKS ON THE ROUTED NETLIST
 # The bench on the final netlist, with every macro clock edge held to a cycle that accesses it.
-netlist-clock: $(FINAL_DONE)
+netlist-clock: $(STAMPS)/final.done
 	$(MAKE) --no-print-directory -f tests/macro_checks/netlist_clock.mk netlist_clock \
 	    NETLIST_CLOCK_DESIGN=$(LEVEL_DESIGN_JSON) NETLIST_CLOCK_DIR=$(LEVEL_BUILD)/netlist_clock \
-	    NETLIST=$(FINAL_RESULTS)/6_final.v CLOCK_CHECK=$(TEST_SRC)/tb/hbe_macro_clock_check.sv
+	    NETLIST=$(FLOW_RESULTS)/6_final.v
 
-# An ECO's sign-off also runs the block bench on its RTL at one, two and three iterations.
-SIGNOFF_CHECKS := scan-shift clock-report slvt-share four-state chain macro-checks netlist-clock handoff \
-	$(if $(and $(ECO_NAME),$(if $(LEVEL_TOP),,block)),eco-iterations)
-signoff: $(FINAL_DONE)
+SIGNOFF_CHECKS := scan-shift clock-report slvt-share four-state chain macro-checks netlist-clock handoff
+signoff: $(STAMPS)/final.done
 	status=0; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
@@ -427,7 +318,7 @@ signoff: $(FINAL_DONE)
 	exit $$status
 
 signoff-command:
-	signoff run signoff/$(CONFIG).toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 
 # The clock report takes one corner a session. On the routed layout it reads sign-off's
 # parasitics. clock-report-placed checks only the SRAM gates' connections, as the clock is ideal
@@ -436,7 +327,7 @@ CLOCK_REPORT = CLOCK_SDC=constraints/$(BLOCK)_func.sdc CLOCK_SRAMS=$(LEVEL_SRAMS
 .PHONY: clock-report-placed clock-report-tree
 clock-report:
 	status=0; for corner in SS FF; do \
-	    CLOCK_CORNER=$$corner CLOCK_STAGE=routed CLOCK_DEF=$(FINAL_RESULTS)/6_final.def \
+	    CLOCK_CORNER=$$corner CLOCK_STAGE=routed CLOCK_DEF=$(FLOW_RESULTS)/6_final.def \
 	    CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef $(CLOCK_REPORT) || status=1; \
 	done; exit $$status
 
@@ -448,11 +339,11 @@ clock-report-tree:
 	    CLOCK_CORNER=$$corner CLOCK_STAGE=tree CLOCK_DB=$(FLOW_RESULTS)/4_cts.odb $(CLOCK_REPORT) || status=1; \
 	done; exit $$status
 
-four-state: $(TEST_SRC_DONE)
-	$(MAKE) --no-print-directory -f $(TEST_SRC)/tests/four_state/four_state.mk four_state \
+four-state:
+	$(MAKE) --no-print-directory -f tests/four_state/four_state.mk four_state \
 	    DESIGN_JSON=$(LEVEL_DESIGN_JSON) FOUR_STATE=$(LEVEL_BUILD)/four_state
 
-chain: $(TEST_SRC_DONE)
+chain:
 	$(MAKE) --no-print-directory -f tests/chain/chain.mk chain \
 	    DESIGN_JSON=$(LEVEL_DESIGN_JSON) CHAIN=$(LEVEL_BUILD)/chain
 
@@ -465,9 +356,9 @@ abutment:
 # A derivative's cells sit one level further down, under its instance of the block (u_hbe).
 VT_DEPTH := $(if $(LEVEL_TOP),4,3)
 slvt-share:
-	python3 scripts/vt_share.py --depth $(VT_DEPTH) $(FINAL_RESULTS)/6_final.v > $(FINAL_RESULTS)/vt_share.rpt \
-	    || { cat $(FINAL_RESULTS)/vt_share.rpt; exit 1; }
-	tail -1 $(FINAL_RESULTS)/vt_share.rpt
+	python3 scripts/vt_share.py --depth $(VT_DEPTH) $(FLOW_RESULTS)/6_final.v > $(FLOW_RESULTS)/vt_share.rpt \
+	    || { cat $(FLOW_RESULTS)/vt_share.rpt; exit 1; }
+	tail -1 $(FLOW_RESULTS)/vt_share.rpt
 
 # ECO
 # The ECO stage runs only when asked, never as part of make or make signoff. It reads a routed
@@ -507,9 +398,8 @@ eco-signoff:
 
 # CONTINUOUS INTEGRATION
 # The function checks and the layout checks both run, whichever fails first. Coverage is
-# judged from RTL freeze on. The parts run CI_JOBS at a time, each in a folder of its own; the
-# ECO's patched copies, which several parts read, are made first. The layout flow's own steps
-# are not safe to run side by side, so it runs them one at a time.
+# judged from RTL freeze on. The parts run CI_JOBS at a time, each in a folder of its own. The
+# layout flow's own steps are not safe to run side by side, so it runs them one at a time.
 CI_JOBS ?= 4
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_NETLIST := $(CURDIR)/$(CI_DIR)/synth/$(DESIGN).v
@@ -524,8 +414,7 @@ check-tools:
 ci: check-tools
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
-	$(if $(ECO_NAME),for level in $(CI_ECO_LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level eco-src || exit 1; done)
-	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-function ci-layout unit iterations macro-checks ci-derivative ci-eco
+	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-function ci-layout unit iterations macro-checks ci-derivative reset-mutant
 
 # UNIT BENCHES
 .PHONY: unit
@@ -539,14 +428,16 @@ unit:
 iterations:
 	$(MAKE) --no-print-directory -f tests/iterations/iterations.mk iterations ITERATIONS_DIR=$(CI_DIR)/iterations
 
-macro-checks: $(TEST_SRC_DONE)
+macro-checks:
 	$(MAKE) --no-print-directory -f tests/macro_checks/macro_checks.mk macro_checks MACRO_CHECKS_DIR=$(CI_DIR)/macro_checks \
-	    MACRO_CHECKS_DESIGN=$(LEVEL_DESIGN_JSON) CLOCK_CHECK=$(TEST_SRC)/tb/hbe_macro_clock_check.sv
+	    MACRO_CHECKS_DESIGN=$(LEVEL_DESIGN_JSON)
 
-.PHONY: eco-iterations
-eco-iterations: $(STAMPS)/eco_src.done
-	$(MAKE) --no-print-directory -f tests/iterations/iterations.mk iterations ITERATIONS_DIR=$(ECO_WORK)/iterations \
-	    ITERATIONS_DESIGN=$(LEVEL_DESIGN_JSON) ITERATION_COUNTS="1 2 3"
+# PLANTED RESET-TERM MUTANT
+# A copy of rtl/ whose SRAM wrappers drop the reset term from the chip enable must fail the
+# SRAM clock check in the reset run of the macro-pin checks, and rtl/ must pass that run.
+.PHONY: reset-mutant
+reset-mutant:
+	$(MAKE) --no-print-directory -f tests/macro_checks/reset_mutant.mk reset_mutant RESET_MUTANT_DIR=$(CI_DIR)/reset_mutant
 
 ci-function:
 	mkdir -p $(CI_DIR)
@@ -597,21 +488,6 @@ ci-derivative-early:
 	$(SYNTH_SUMMARY) $(CI_DERIVATIVE_DIR)/synth.log
 	signoff run signoff/$(CI_DERIVATIVE).toml --early $(CI_DERIVATIVE_DIR)/synth/$(CI_DERIVATIVE).v \
 	    --out $(CI_DERIVATIVE_DIR)/early
-
-# ECO IN CI
-# Each level's ECO through sign-off's lock, design and bench checks on its patched RTL, and the
-# planted mutant that drops the ECO's reset term against the patched SRAM clock check.
-CI_ECO_LEVELS := $(BLOCK) $(CI_DERIVATIVE)
-.PHONY: ci-eco
-ci-eco:
-	$(if $(ECO_NAME),,$(error ECO_NAME is empty))
-	status=0; for level in $(CI_ECO_LEVELS); do \
-	    $(MAKE) --no-print-directory LEVEL=$$level eco-src \
-	    && signoff run signoff/$${level}_$(ECO_NAME).toml --only lock,design,bench --out $(CI_DIR)/$(ECO_NAME)/$$level \
-	    || status=1; \
-	done; \
-	$(MAKE) --no-print-directory -f tests/eco/$(ECO_NAME).mk $(ECO_NAME)-mutant ECO1_TESTS=$(CI_DIR)/$(ECO_NAME)/tests || status=1; \
-	exit $$status
 
 # REFERENCE MODEL
 model:

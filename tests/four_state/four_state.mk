@@ -1,7 +1,6 @@
-# The bench beside this file, so that a patched copy of tests/ runs its own bench.
-FOUR_STATE_TESTS := $(dir $(lastword $(MAKEFILE_LIST)))
-FOUR_STATE_BENCH ?= $(FOUR_STATE_TESTS)four_state_tb.sv
 include tools/tools.mk
+
+FOUR_STATE_BENCH ?= tests/four_state/four_state_tb.sv
 
 # The level comes from its design file, design_i3.json for kingsnake_hbe_i3.
 DESIGN_JSON ?= design.json

@@ -3,7 +3,7 @@ include tools/tools.mk
 ITERATIONS_DIR ?= build/iterations
 ITERATIONS_SEED ?= 1
 ITERATION_COUNTS ?= 1 3
-# The design file whose RTL runs, such as an ECO's (design_eco1.json)
+# The design file whose RTL and bench run
 ITERATIONS_DESIGN ?= design.json
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 LVT_CELL_DIR := $(ITERATIONS_DIR)/cells

@@ -8,7 +8,7 @@ MACRO_CHECKS_DESIGN ?= design.json
 MACRO_CHECKS_DIR ?= build/macro_checks
 MACRO_CHECKS_RTL ?= rtl
 MACRO_CHECKS_SEED ?= 1
-# The SRAM clock check, such as an ECO's patched copy of it
+# The SRAM clock check
 CLOCK_CHECK ?= tb/hbe_macro_clock_check.sv
 design_field = $(shell python3 -c 'import json; bench = json.load(open("$(MACRO_CHECKS_DESIGN)"))["bench"]; $(1)')
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

@@ -2,8 +2,8 @@ include tools/tools.mk
 
 # LEVEL AND NETLIST
 # NETLIST_CLOCK_DESIGN=design_i3.json runs the check on kingsnake_hbe_i3 with its own bench.
-# NETLIST names the flat netlist, the level's routed one by default, and CLOCK_CHECK the check,
-# such as an ECO's patched copy of it.
+# NETLIST names the flat netlist, the level's routed one by default, and CLOCK_CHECK the SRAM
+# clock check.
 NETLIST_CLOCK_DESIGN ?= design.json
 CLOCK_CHECK ?= tb/hbe_macro_clock_check.sv
 NETLIST_CLOCK_DIR ?= build/netlist_clock
