@@ -17,13 +17,39 @@ FLOW_THREADS ?= 8
 # The own checks' scripts take the level from HBE_LEVEL, as the flow's settings do.
 export HBE_LEVEL := $(LEVEL)
 
-# A level's design file is the one that its sign-off configuration names. Its bench defines give
+# SIGN-OFF CONFIGURATIONS AND GRADES
+# Each speed grade of a level is a sign-off configuration, signoff/GRADE.toml, that judges the
+# level's one layout with its own SDCs. The block has two, kingsnake_hbe_1250mhz at 800 ps and
+# kingsnake_hbe at 888 ps, and the derivative one, its own at 888 ps. GRADES= names the ones that
+# make signoff runs, such as GRADES=kingsnake_hbe_1250mhz for one grade; the default is all of them.
+config_field = $(shell python3 scripts/signoff_config.py $(1) signoff/$(2).toml $(3))
+LEVEL_GRADES := $(if $(filter $(BLOCK),$(LEVEL)),$(BLOCK)_1250mhz $(BLOCK),$(LEVEL))
+GRADES ?= $(LEVEL_GRADES)
+ifneq ($(filter-out $(LEVEL_GRADES),$(GRADES)),)
+$(error GRADES: $(filter-out $(LEVEL_GRADES),$(GRADES)) is not a grade of $(LEVEL) ($(LEVEL_GRADES)))
+endif
+ifeq ($(strip $(GRADES)),)
+$(error GRADES names no grade of $(LEVEL) ($(LEVEL_GRADES)))
+endif
+
+# A grade's SDC of a mode is the one that its sign-off configuration names: $(call grade_sdc,GRADE,MODE)
+MODES := func shift
+define read_grade_sdcs
+GRADE_SDCS := $$(call config_field,sdc,$(1),$(MODES))
+GRADE_SDC_$(1)_func := $$(word 1,$$(GRADE_SDCS))
+GRADE_SDC_$(1)_shift := $$(word 2,$$(GRADE_SDCS))
+endef
+$(foreach grade,$(LEVEL_GRADES),$(eval $(call read_grade_sdcs,$(grade))))
+grade_sdc = $(or $(GRADE_SDC_$(1)_$(2)),$(error signoff/$(1).toml names no SDC of mode $(2)))
+
+# A level's design file is the one that its own configuration names. Its bench defines give
 # the model the smoother iterations (the RTL's default of 2 where they give none), and the level
-# has an SRAM for each row-store row, one for the flags and two for each iteration.
-design_file = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["design"])' signoff/$(1).toml)
-LEVEL_DESIGN_JSON := $(call design_file,$(DESIGN))
+# has an SRAM for each row-store row, one for the flags and two for each iteration. The block's
+# grades share the RTL and the bench, and their design files differ only in the clock.
+design_file = $(call config_field,design,$(1))
+LEVEL_DESIGN_JSON := $(call design_file,$(LEVEL))
 ifeq ($(LEVEL_DESIGN_JSON),)
-$(error signoff/$(DESIGN).toml names no design file)
+$(error signoff/$(LEVEL).toml names no design file)
 endif
 LEVEL_ITERATIONS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"].get("defines", {}).get("HBE_ITERATIONS", 2))' $(LEVEL_DESIGN_JSON))
 LEVEL_SRAMS := $(shell echo $$((3 + 1 + 2 * $(LEVEL_ITERATIONS))))
@@ -51,7 +77,6 @@ LEVEL_TOP := $(if $(filter $(BLOCK),$(LEVEL)),,rtl/$(LEVEL).sv)
 FLOW_GRADE := $(if $(LEVEL_TOP),$(BLOCK),$(BLOCK)_1250mhz)
 FLOW_SDC := constraints/$(FLOW_GRADE)_flow.sdc
 export HBE_FLOW_SDC := $(CURDIR)/$(FLOW_SDC)
-SIGNOFF_SDC := constraints/$(BLOCK)_func.sdc constraints/$(BLOCK)_shift.sdc
 
 # Hook scripts by the stage that first reads them; any other file of flow/ but the ECO stage's
 # script counts for the floorplan.
@@ -125,26 +150,63 @@ $(STAMPS)/final.done: $(STAMPS)/final.sum
 	$(FLOW) WORK_HOME=$(FLOW_WORK) $(call HELD,$(FLOW_RESULTS)) finish
 	touch $@
 
+# SIGN-OFF OUTPUTS
+# Each grade's sign-off command writes SIGNOFF_ROOT/GRADE/ (build/signoff/GRADE/). The grades
+# judge one layout, so the hand-off views, their checks, the abutment timing and the ECO stage
+# read the parasitics and the sequential Liberty of one sign-off run, VIEW_GRADE's: for the block
+# build/signoff/kingsnake_hbe/ (the 888 ps grade's run, whose command runs last), for the
+# derivative its own, and with GRADES set to one grade, that grade's, so that no check reads an
+# older run's files.
+SIGNOFF_ROOT ?= build/signoff
+signoff_out = $(SIGNOFF_ROOT)/$(1)
+VIEW_GRADE := $(if $(filter $(LEVEL),$(GRADES)),$(LEVEL),$(firstword $(GRADES)))
+HANDOFF_PARASITICS ?= $(call signoff_out,$(VIEW_GRADE))/parasitics
+SIGNOFF_LIBERTY ?= $(call signoff_out,$(VIEW_GRADE))/liberty$(FLOW_HOME)/platforms/asap7/lib/NLDM
+
 # HAND-OFF VIEWS
-# The timing models are written from the func SDC without its drivers, because a driver on
-# clk would be counted into every arc. Each corner has a session of its own. They read the
+# The timing models are written once, from VIEW_GRADE's func SDC without its drivers, because a
+# driver on clk would be counted into every arc. The models hold no period, and check-views holds
+# them against each grade's timing. Each corner has a session of its own. They read the
 # parasitics that sign-off extracted, which is also the SPEF handed off, because with the
 # flow's own SPEF the lane inputs came out up to 9.9 ps away from sign-off's timing.
-# Each mode and corner gets a hand-off SDC of its own, whose port delays count from the register
-# clock pin nearest that corner's mean arrival, the pin that sign-off picks in its session of that
-# corner. One pin for every corner missed sign-off's slacks by up to 1.13 ps, because the pin also
-# sets the clock path that the timer credits as common. The arrivals are measured in openroad, as
-# sign-off does, because the router's session picks other pins from the same SDC.
+# Each grade, mode and corner gets a hand-off SDC of its own, GRADE_MODE_CORNER.sdc in the views
+# (kingsnake_hbe_func_ss.sdc at 888 ps, kingsnake_hbe_1250mhz_func_ss.sdc at 800 ps), written from
+# the grade's sign-off SDC, whose port delays count from the register clock pin nearest that
+# corner's mean arrival, the pin that sign-off picks in its session of that corner. One pin for
+# every corner missed sign-off's slacks by up to 1.13 ps, because the pin also sets the clock path
+# that the timer credits as common. The arrivals are measured in openroad, as sign-off does,
+# because the router's session picks other pins from the same SDC.
 HANDOFF_RESULTS ?= $(FLOW_RESULTS)
-HANDOFF_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
-HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_RUN = make views at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
+lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+
+# The openroad sessions of the hand-off SDCs and of their check run VIEW_JOBS at a time. Each
+# takes one thread, about 1 GB and one to three minutes.
+VIEW_JOBS ?= 6
+
+# $(call handoff_sdc_rule,GRADE,MODE,CORNER) writes one hand-off SDC of a grade.
+define handoff_sdc_rule
+.PHONY: handoff-sdc-$(1)-$(2)-$(3)
+handoff-sdc-$(1)-$(2)-$(3):
+	CORNER=$(3) FINAL_DEF=$(HANDOFF_RESULTS)/6_final.def FINAL_SPEF=$(HANDOFF_PARASITICS)/$(3).spef \
+	    SIGNOFF_SDC=$(call grade_sdc,$(1),$(2)) ARRIVAL_TABLE=$(VIEWS)/arrivals_$(1)_$(2)_$(3).tsv \
+	    openroad -exit -no_init -threads 1 scripts/clock_arrivals.tcl > $(VIEWS)/arrivals_$(1)_$(2)_$(3).log 2>&1 \
+	    || { tail -20 $(VIEWS)/arrivals_$(1)_$(2)_$(3).log; exit 1; }
+	python3 scripts/pick_reference_pin.py $(3)=$(VIEWS)/arrivals_$(1)_$(2)_$(3).tsv > $(VIEWS)/reference_$(1)_$(2)_$(3).txt
+	CORNER=$(3) SIGNOFF_SDC=$(call grade_sdc,$(1),$(2)) REFERENCE=$(VIEWS)/reference_$(1)_$(2)_$(3).txt \
+	    FINAL_DEF=$(HANDOFF_RESULTS)/6_final.def FINAL_SPEF=$(HANDOFF_PARASITICS)/$(3).spef HANDOFF_RUN="$$(HANDOFF_RUN)" \
+	    HANDOFF_SDC=$(VIEWS)/$(1)_$(2)_$(call lower,$(3)).sdc tclsh scripts/write_handoff_sdc.tcl
+
+endef
+$(foreach grade,$(LEVEL_GRADES),$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(grade),$(mode),$(corner))))))
+HANDOFF_SDC_TARGETS := $(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),handoff-sdc-$(grade)-$(mode)-$(corner))))
+
 views: $(STAMPS)/final.done
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' constraints/$(BLOCK)_func.sdc > $(VIEWS)/model.sdc
-	for corner in SS TT FF; do \
+	grep -v '^set_driving_cell' $(call grade_sdc,$(VIEW_GRADE),func) > $(VIEWS)/model.sdc
+	for corner in $(HANDOFF_CORNERS); do \
 	    FINAL_ODB=$(HANDOFF_RESULTS)/6_final.odb FINAL_SPEF=$(HANDOFF_PARASITICS)/$$corner.spef \
 	    VIEW_SDC=$(VIEWS)/model.sdc CORNER=$$corner OUT_DIR=$(VIEWS) \
 	    $(PNR_SCRIPT) scripts/write_views.tcl > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
@@ -155,71 +217,82 @@ views: $(STAMPS)/final.done
 	for corner in $(HANDOFF_CORNERS); do \
 	    cp $(HANDOFF_PARASITICS)/$$corner.spef $(VIEWS)/$(DESIGN)_$$(echo $$corner | tr A-Z a-z).spef; \
 	done
-	for mode in $(HANDOFF_MODES); do \
-	    for corner in $(HANDOFF_CORNERS); do \
-	        case=$${mode}_$$corner; log=$(VIEWS)/arrivals_$$case.log; spef=$(HANDOFF_PARASITICS)/$$corner.spef; \
-	        CORNER=$$corner FINAL_DEF=$(HANDOFF_RESULTS)/6_final.def FINAL_SPEF=$$spef \
-	        SIGNOFF_SDC=constraints/$(BLOCK)_$$mode.sdc ARRIVAL_TABLE=$(VIEWS)/arrivals_$$case.tsv \
-	        openroad -exit -no_init -threads 1 scripts/clock_arrivals.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	        python3 scripts/pick_reference_pin.py $$corner=$(VIEWS)/arrivals_$$case.tsv > $(VIEWS)/reference_$$case.txt; \
-	        CORNER=$$corner SIGNOFF_SDC=constraints/$(BLOCK)_$$mode.sdc REFERENCE=$(VIEWS)/reference_$$case.txt \
-	        FINAL_DEF=$(HANDOFF_RESULTS)/6_final.def FINAL_SPEF=$$spef HANDOFF_RUN="$(HANDOFF_RUN)" \
-	        HANDOFF_SDC=$(VIEWS)/$(DESIGN)_$${mode}_$$(echo $$corner | tr A-Z a-z).sdc \
-	        tclsh scripts/write_handoff_sdc.tcl; \
-	    done; \
-	done
+	$(MAKE) --no-print-directory -j$(VIEW_JOBS) $(HANDOFF_SDC_TARGETS)
 
 # HAND-OFF CHECKS
-# Each timing model is timed in a wrapper and held within 10 ps of the routed block at its
-# corner, on the parasitics that sign-off extracted, so make signoff comes first. The pin
-# check reads the final DEF and the abstract.
+# The one set of timing models is timed in a wrapper and held within 10 ps of the routed block
+# at each grade and corner, with the grade's func SDC, on the parasitics that sign-off
+# extracted, so make signoff comes first. The pin check reads the final DEF and the abstract.
+# Each grade's results are in VIEW_CHECK/GRADE/.
 VIEW_CHECK := $(LEVEL_BUILD)/views_check
-lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 .PHONY: check-views check-pins check-sdc
-check-views: check-views-SS check-views-TT check-views-FF
 
-check-views-%:
-	mkdir -p $(VIEW_CHECK)
-	grep -v '^set_driving_cell' constraints/$(BLOCK)_func.sdc > $(VIEW_CHECK)/model.sdc
-	python3 scripts/check_views.py wrapper $(VIEWS)/$(DESIGN)_$(call lower,$*).lib $(VIEW_CHECK)/wrapper_$*.v
-	CORNER=$* PORT_DEF=$(HANDOFF_RESULTS)/6_final.def PORT_SPEF=$(HANDOFF_PARASITICS)/$*.spef \
-	    PORT_SDC=$(VIEW_CHECK)/model.sdc PORT_TABLE=$(VIEW_CHECK)/block_$*.tsv \
-	    $(PNR_SCRIPT) scripts/port_timing.tcl > $(VIEW_CHECK)/block_$*.log 2>&1 || { tail -20 $(VIEW_CHECK)/block_$*.log; exit 1; }
-	CORNER=$* PORT_MODEL=$(VIEWS)/$(DESIGN)_$(call lower,$*).lib PORT_WRAPPER=$(VIEW_CHECK)/wrapper_$*.v \
-	    PORT_SDC=$(VIEW_CHECK)/model.sdc PORT_TABLE=$(VIEW_CHECK)/model_$*.tsv \
-	    $(PNR_SCRIPT) scripts/port_timing.tcl > $(VIEW_CHECK)/model_$*.log 2>&1 || { tail -20 $(VIEW_CHECK)/model_$*.log; exit 1; }
-	python3 scripts/check_views.py compare $(VIEW_CHECK)/block_$*.tsv $(VIEW_CHECK)/model_$*.tsv
+# $(call check_views_rule,GRADE,CORNER)
+define check_views_rule
+.PHONY: check-views-$(1)-$(2)
+check-views-$(1)-$(2):
+	mkdir -p $(VIEW_CHECK)/$(1)
+	grep -v '^set_driving_cell' $(call grade_sdc,$(1),func) > $(VIEW_CHECK)/$(1)/model_$(2).sdc
+	python3 scripts/check_views.py wrapper $(VIEWS)/$(DESIGN)_$(call lower,$(2)).lib $(VIEW_CHECK)/$(1)/wrapper_$(2).v
+	CORNER=$(2) PORT_DEF=$(HANDOFF_RESULTS)/6_final.def PORT_SPEF=$(HANDOFF_PARASITICS)/$(2).spef \
+	    PORT_SDC=$(VIEW_CHECK)/$(1)/model_$(2).sdc PORT_TABLE=$(VIEW_CHECK)/$(1)/block_$(2).tsv \
+	    $(PNR_SCRIPT) scripts/port_timing.tcl > $(VIEW_CHECK)/$(1)/block_$(2).log 2>&1 \
+	    || { tail -20 $(VIEW_CHECK)/$(1)/block_$(2).log; exit 1; }
+	CORNER=$(2) PORT_MODEL=$(VIEWS)/$(DESIGN)_$(call lower,$(2)).lib PORT_WRAPPER=$(VIEW_CHECK)/$(1)/wrapper_$(2).v \
+	    PORT_SDC=$(VIEW_CHECK)/$(1)/model_$(2).sdc PORT_TABLE=$(VIEW_CHECK)/$(1)/model_$(2).tsv \
+	    $(PNR_SCRIPT) scripts/port_timing.tcl > $(VIEW_CHECK)/$(1)/model_$(2).log 2>&1 \
+	    || { tail -20 $(VIEW_CHECK)/$(1)/model_$(2).log; exit 1; }
+	python3 scripts/check_views.py compare $(VIEW_CHECK)/$(1)/block_$(2).tsv $(VIEW_CHECK)/$(1)/model_$(2).tsv
+
+endef
+$(foreach grade,$(LEVEL_GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call check_views_rule,$(grade),$(corner)))))
+check-views: $(foreach grade,$(GRADES),$(foreach corner,$(HANDOFF_CORNERS),check-views-$(grade)-$(corner)))
 
 check-pins:
 	python3 scripts/check_pins.py $(HANDOFF_RESULTS)/6_final.def
 	python3 scripts/check_pins.py $(VIEWS)/$(DESIGN).lef
 
-# Every hand-off SDC and its sign-off SDC are read in fresh sessions on the final netlist and
-# sign-off's parasitics, and each port's setup and hold slack must agree within 1 ps. Each corner
-# reads its own hand-off SDC, which must exist and name that corner in its header. The
-# sign-off SDC is timed on the sequential Liberty files that the sign-off command timed with,
-# which pass the clock through a clock gate whose SE is held at 1, and the hand-off SDC on the
-# kit's own files, as a chip's STA reads them. No scan flop or port may be unconstrained.
-SDC_CHECK := $(VIEW_CHECK)/sdc
-SDC_CASES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+# Every hand-off SDC of a grade and the grade's sign-off SDC are read in fresh sessions on the
+# final netlist and sign-off's parasitics, and each port's setup and hold slack must agree within
+# 1 ps. Each corner reads its own hand-off SDC, which must exist and name that corner in its
+# header. The sign-off SDC is timed on the sequential Liberty files that the sign-off command
+# timed with, which pass the clock through a clock gate whose SE is held at 1, and the hand-off
+# SDC on the kit's own files, as a chip's STA reads them. No scan flop or port may be
+# unconstrained. HANDOFF_SDC_DIR points the check at another set of hand-off SDCs.
+SDC_CASES := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_SDC_DIR ?= $(VIEWS)
-HANDOFF_SDCS = $(foreach case,$(SDC_CASES),$(HANDOFF_SDC_DIR)/$(DESIGN)_$(call lower,$(case)).sdc)
-SIGNOFF_LIBERTY ?= $(SIGNOFF_OUT)/liberty$(FLOW_HOME)/platforms/asap7/lib/NLDM
-check-sdc:
-	mkdir -p $(SDC_CHECK)
+handoff_sdc = $(HANDOFF_SDC_DIR)/$(1)_$(call lower,$(2)).sdc
+
+# $(call check_sdc_session,GRADE,CASE,SIDE) times one side of a case in one session.
+define check_sdc_session
+.PHONY: check-sdc-$(1)-$(2)-$(3)
+check-sdc-$(1)-$(2)-$(3):
+	CORNER=$(lastword $(subst _, ,$(2))) FINAL_NETLIST=$(HANDOFF_RESULTS)/6_final.v \
+	    FINAL_SPEF=$(HANDOFF_PARASITICS)/$(lastword $(subst _, ,$(2))).spef \
+	    $(if $(filter signoff,$(3)),SDC=$(call grade_sdc,$(1),$(firstword $(subst _, ,$(2)))) SDC_CORNER= SEQUENTIAL_LIBERTY=$(SIGNOFF_LIBERTY), \
+	    SDC=$(call handoff_sdc,$(1),$(2)) SDC_CORNER=$(lastword $(subst _, ,$(2))) SEQUENTIAL_LIBERTY=) \
+	    PORT_TABLE=$(VIEW_CHECK)/$(1)/sdc/$(2)_$(3).tsv \
+	    openroad -exit -no_init -threads 1 scripts/check_handoff_sdc.tcl > $(VIEW_CHECK)/$(1)/sdc/$(2)_$(3).log 2>&1 \
+	    || { tail -20 $(VIEW_CHECK)/$(1)/sdc/$(2)_$(3).log; exit 1; }
+
+endef
+
+# $(call check_sdc_rule,GRADE)
+define check_sdc_rule
+$(foreach case,$(SDC_CASES),$(foreach side,signoff handoff,$(call check_sdc_session,$(1),$(case),$(side))))
+.PHONY: check-sdc-$(1)
+check-sdc-$(1):
+	mkdir -p $(VIEW_CHECK)/$(1)/sdc
 	ls $(SIGNOFF_LIBERTY)/asap7sc7p5t_SEQ_*.lib > /dev/null
-	for sdc in $(HANDOFF_SDCS); do [ -s $$sdc ] || { echo "check-sdc: FAIL, no hand-off SDC $$sdc"; exit 1; }; done
-	for case in $(SDC_CASES); do mode=$${case%_*}; corner=$${case#*_}; \
-	    for side in signoff handoff; do \
-	        sdc=constraints/$(BLOCK)_$$mode.sdc; liberty=$(SIGNOFF_LIBERTY); sdc_corner=; \
-	        [ $$side = signoff ] || { sdc=$(HANDOFF_SDC_DIR)/$(DESIGN)_$${mode}_$$(echo $$corner | tr A-Z a-z).sdc; liberty=; sdc_corner=$$corner; }; \
-	        log=$(SDC_CHECK)/$${case}_$$side.log; \
-	        CORNER=$$corner FINAL_NETLIST=$(HANDOFF_RESULTS)/6_final.v FINAL_SPEF=$(HANDOFF_PARASITICS)/$$corner.spef \
-	        SDC=$$sdc SDC_CORNER=$$sdc_corner SEQUENTIAL_LIBERTY=$$liberty PORT_TABLE=$(SDC_CHECK)/$${case}_$$side.tsv \
-	        openroad -exit -no_init -threads 1 scripts/check_handoff_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	    done; \
+	for sdc in $(foreach case,$(SDC_CASES),$(call handoff_sdc,$(1),$(case))); do \
+	    [ -s $$$$sdc ] || { echo "check-sdc: FAIL, no hand-off SDC $$$$sdc"; exit 1; }; \
 	done
-	python3 scripts/check_views.py sdc $(SDC_CHECK) $(SDC_CASES)
+	$$(MAKE) --no-print-directory -j$(VIEW_JOBS) $(foreach case,$(SDC_CASES),$(foreach side,signoff handoff,check-sdc-$(1)-$(case)-$(side)))
+	python3 scripts/check_views.py sdc $(VIEW_CHECK)/$(1)/sdc $(SDC_CASES)
+
+endef
+$(foreach grade,$(LEVEL_GRADES),$(eval $(call check_sdc_rule,$(grade))))
+check-sdc: $(addprefix check-sdc-,$(GRADES))
 
 # The views with their acceptance checks.
 .PHONY: handoff
@@ -293,12 +366,13 @@ scan-shift: $(STAMPS)/final.done
 	$(call scan_shift,$(FLOW_RESULTS)/6_final.v,$(FLOW_WORK)/reports/asap7/$(DESIGN)/base/scan_chains.rpt,$(LEVEL_BUILD)/scan_shift)
 
 # SIGN-OFF
-# The sign-off command, then the project's own checks of what it does not measure and the
-# hand-off views with their checks, and the timing of four abutted instances, which reads the
-# views. These run whatever the verdict, and the clock report and the views read the
-# parasitics that the command has just extracted, so they come after it.
+# The sign-off command of each grade in GRADES, one after the other (the block's 800 ps grade
+# first, then its 888 ps grade), then the project's own checks of what it does not measure and
+# the hand-off views with their checks, and the timing of four abutted instances, which reads the
+# views. These run whatever the verdicts, and the clock report and the views read the
+# parasitics that the commands have just extracted, so they come after them. The checks that
+# read an SDC run at each grade with the grade's own; the rest judge the one netlist and RTL once.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_FLAGS ?=
 .PHONY: signoff-command clock-report slvt-share four-state chain abutment netlist-clock
 
@@ -317,26 +391,34 @@ signoff: $(STAMPS)/final.done
 	$(MAKE) --no-print-directory abutment || status=1; \
 	exit $$status
 
+# Never two at once: each run takes the machine's cores for itself.
 signoff-command:
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
-
-# The clock report takes one corner a session. On the routed layout it reads sign-off's
-# parasitics. clock-report-placed checks only the SRAM gates' connections, as the clock is ideal
-# at placement, and clock-report-tree times the tree on wires estimated from placement.
-CLOCK_REPORT = CLOCK_SDC=constraints/$(BLOCK)_func.sdc CLOCK_SRAMS=$(LEVEL_SRAMS) $(PNR_SCRIPT) scripts/clock_report.tcl
-.PHONY: clock-report-placed clock-report-tree
-clock-report:
-	status=0; for corner in SS FF; do \
-	    CLOCK_CORNER=$$corner CLOCK_STAGE=routed CLOCK_DEF=$(FLOW_RESULTS)/6_final.def \
-	    CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef $(CLOCK_REPORT) || status=1; \
+	status=0; for grade in $(GRADES); do \
+	    echo "signoff-command: $$grade"; \
+	    signoff run signoff/$$grade.toml --out $(SIGNOFF_ROOT)/$$grade $(SIGNOFF_FLAGS) || status=1; \
 	done; exit $$status
 
+# The clock report takes one corner a session. On the routed layout it reads the parasitics of
+# each grade's own sign-off run and the grade's func SDC. clock-report-placed checks only the
+# SRAM gates' connections, as the clock is ideal at placement, and clock-report-tree times the
+# tree on wires estimated from placement; both read the flow SDC's grade.
+CLOCK_REPORT = CLOCK_SRAMS=$(LEVEL_SRAMS) $(PNR_SCRIPT) scripts/clock_report.tcl
+CLOCK_FLOW_SDC := $(call grade_sdc,$(firstword $(LEVEL_GRADES)),func)
+.PHONY: clock-report-placed clock-report-tree
+clock-report:
+	status=0; $(foreach grade,$(GRADES),for corner in SS FF; do \
+	    echo "clock-report: $(grade) ($(call grade_sdc,$(grade),func)), $$corner"; \
+	    CLOCK_CORNER=$$corner CLOCK_STAGE=routed CLOCK_DEF=$(FLOW_RESULTS)/6_final.def \
+	    CLOCK_SPEF=$(call signoff_out,$(grade))/parasitics/$$corner.spef CLOCK_SDC=$(call grade_sdc,$(grade),func) \
+	    $(CLOCK_REPORT) || status=1; \
+	done;) exit $$status
+
 clock-report-placed:
-	CLOCK_CORNER=SS CLOCK_STAGE=placement CLOCK_DB=$(FLOW_RESULTS)/3_place.odb $(CLOCK_REPORT)
+	CLOCK_CORNER=SS CLOCK_STAGE=placement CLOCK_DB=$(FLOW_RESULTS)/3_place.odb CLOCK_SDC=$(CLOCK_FLOW_SDC) $(CLOCK_REPORT)
 
 clock-report-tree:
 	status=0; for corner in SS FF; do \
-	    CLOCK_CORNER=$$corner CLOCK_STAGE=tree CLOCK_DB=$(FLOW_RESULTS)/4_cts.odb $(CLOCK_REPORT) || status=1; \
+	    CLOCK_CORNER=$$corner CLOCK_STAGE=tree CLOCK_DB=$(FLOW_RESULTS)/4_cts.odb CLOCK_SDC=$(CLOCK_FLOW_SDC) $(CLOCK_REPORT) || status=1; \
 	done; exit $$status
 
 four-state:
@@ -347,11 +429,21 @@ chain:
 	$(MAKE) --no-print-directory -f tests/chain/chain.mk chain \
 	    DESIGN_JSON=$(LEVEL_DESIGN_JSON) CHAIN=$(LEVEL_BUILD)/chain
 
+# ABUTMENT
+# Four abutted instances at each grade, in ABUTMENT/GRADE/, with the grade's period and budgets
+# in the chip SDCs, from the one netlist, parasitics and timing models of the views.
 ABUTMENT ?= $(LEVEL_BUILD)/abutment
-abutment:
-	$(MAKE) --no-print-directory -f tests/abutment/abutment.mk abutment LEVEL=$(LEVEL) \
+define abutment_rule
+.PHONY: abutment-$(1)
+abutment-$(1):
+	$(MAKE) --no-print-directory -f tests/abutment/abutment.mk abutment LEVEL=$(LEVEL) ABUTMENT_GRADE=$(1) \
 	    BLOCK_NETLIST=$(HANDOFF_RESULTS)/6_final.v BLOCK_PARASITICS=$(HANDOFF_PARASITICS) \
-	    BLOCK_VIEWS=$(VIEWS) ABUTMENT=$(ABUTMENT)
+	    BLOCK_VIEWS=$(VIEWS) ABUTMENT=$(ABUTMENT)/$(1)
+
+endef
+$(foreach grade,$(LEVEL_GRADES),$(eval $(call abutment_rule,$(grade))))
+abutment:
+	status=0; for grade in $(GRADES); do $(MAKE) --no-print-directory abutment-$$grade || status=1; done; exit $$status
 
 # A derivative's cells sit one level further down, under its instance of the block (u_hbe).
 VT_DEPTH := $(if $(LEVEL_TOP),4,3)
@@ -362,13 +454,14 @@ slvt-share:
 
 # ECO
 # The ECO stage runs only when asked, never as part of make or make signoff. It reads a routed
-# database with sign-off's SS and FF parasitics and the flow SDC, sources ECO_EDITS if given,
-# and repairs only the setup and hold misses, with the flow's cells. The default input is the level's own final
-# layout; ECO_DB and ECO_PARASITICS point it at another. Its database, DEF, netlist and GDS go
-# in ECO_DIR, and make eco-signoff runs the sign-off checks of ECO_CHECKS on that layout.
+# database with sign-off's SS and FF parasitics (those that the views read) and the flow SDC,
+# sources ECO_EDITS if given, and repairs only the setup and hold misses, with the flow's cells.
+# The default input is the level's own final layout; ECO_DB and ECO_PARASITICS point it at
+# another. Its database, DEF, netlist and GDS go in ECO_DIR, and make eco-signoff runs the
+# sign-off checks of ECO_CHECKS on that layout at each grade of GRADES, into ECO_SIGNOFF_OUT/GRADE.
 ECO_DIR ?= $(LEVEL_BUILD)/eco
 ECO_DB ?= $(FLOW_RESULTS)/6_final.odb
-ECO_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+ECO_PARASITICS ?= $(HANDOFF_PARASITICS)
 ECO_EDITS ?=
 ECO_CHECKS ?= timing,layout
 ECO_SIGNOFF_OUT ?= $(ECO_DIR)/signoff
@@ -394,7 +487,9 @@ eco: $(ECO_DB) $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef $(ECO_EDITS)
 
 eco-signoff:
 	mkdir -p $(ECO_SIGNOFF_OUT)
-	signoff run signoff/$(DESIGN).toml --only $(ECO_CHECKS) --out $(ECO_SIGNOFF_OUT) -D layout=$(ECO_DIR)/eco
+	status=0; for grade in $(GRADES); do \
+	    signoff run signoff/$$grade.toml --only $(ECO_CHECKS) --out $(ECO_SIGNOFF_OUT)/$$grade -D layout=$(ECO_DIR)/eco || status=1; \
+	done; exit $$status
 
 # CONTINUOUS INTEGRATION
 # The function checks and the layout checks both run, whichever fails first. Coverage is

@@ -13,16 +13,30 @@ BLOCK_PARASITICS ?= build/signoff/$(LEVEL)/parasitics
 BLOCK_VIEWS ?= $(LEVEL_BUILD)/views
 ABUTMENT ?= $(LEVEL_BUILD)/abutment
 
+# GRADE
+# ABUTMENT_GRADE is the sign-off configuration whose limits give the chip SDCs the func period
+# and the budgets outside the four instances (scripts/signoff_config.py chip): 888, 505 and 445 ps
+# for kingsnake_hbe and kingsnake_hbe_i3, 800, 452 and 401 ps for kingsnake_hbe_1250mhz.
+ABUTMENT_GRADE ?= $(LEVEL)
+CHIP_FIGURES := $(shell python3 scripts/signoff_config.py chip signoff/$(ABUTMENT_GRADE).toml)
+ifneq ($(words $(CHIP_FIGURES)),3)
+$(error signoff/$(ABUTMENT_GRADE).toml gives no chip period and budgets)
+endif
+CHIP_PERIOD := $(word 1,$(CHIP_FIGURES))
+CHIP_LANE_BUDGET := $(word 2,$(CHIP_FIGURES))
+CHIP_RESET_BUDGET := $(word 3,$(CHIP_FIGURES))
+
 ABUTMENT_CORNERS := SS FF
 ABUTMENT_MODES := func shift
 ABUTMENT_TABLES := $(foreach corner,$(ABUTMENT_CORNERS),$(foreach mode,$(ABUTMENT_MODES),$(foreach run,flat model,$(ABUTMENT)/$(run)_$(mode)_$(corner).tsv)))
 lower = $(subst S,s,$(subst F,f,$(1)))
 
-# $(call chip_session,RUN,MODE,CORNER,OUT_DIR,SDC_DIR) times the chip in one session. The flat run of a
-# mode and corner comes first, because it measures the register clock arrival that the model
-# run counts its port budgets from.
+# $(call chip_session,RUN,MODE,CORNER,OUT_DIR[,LANE_BUDGET]) times the chip in one session. The flat run
+# of a mode and corner comes first, because it measures the register clock arrival that the model
+# run counts its port budgets from. LANE_BUDGET replaces the grade's lane budget outside.
 define chip_session
-	CORNER=$(3) MODE=$(2) RUN=$(1) CHIP_NETLIST=$(ABUTMENT)/chip.v CHIP_TOP=$(LEVEL)_chip CHIP_SDC=$(5)/chip_$(2).sdc \
+	CORNER=$(3) MODE=$(2) RUN=$(1) CHIP_NETLIST=$(ABUTMENT)/chip.v CHIP_TOP=$(LEVEL)_chip CHIP_SDC=tests/abutment/chip_$(2).sdc \
+	    CHIP_PERIOD=$(CHIP_PERIOD) CHIP_LANE_BUDGET=$(or $(5),$(CHIP_LANE_BUDGET)) CHIP_RESET_BUDGET=$(CHIP_RESET_BUDGET) \
 	    BLOCK_NETLIST=$(BLOCK_NETLIST) BLOCK_MODEL=$(BLOCK_VIEWS)/$(LEVEL)_$(call lower,$(3)).lib \
 	    INNER_SPEF=$(ABUTMENT)/inner_$(3).spef CHIP_SPEF=$(ABUTMENT)/chip_$(3).spef \
 	    ARRIVAL_FILE=$(4)/arrival_$(2)_$(3).txt TIMING_TABLE=$(4)/$(1)_$(2)_$(3).tsv \
@@ -58,16 +72,16 @@ session_args = $(subst :, ,$(1))
 abutment:
 	$(chip_inputs)
 	rm -f $(ABUTMENT_TABLES)
-	$(foreach session,$(ABUTMENT_SESSIONS),$(foreach run,flat model,$(call chip_session,$(run),$(word 1,$(call session_args,$(session))),$(word 2,$(call session_args,$(session))),$(ABUTMENT),tests/abutment)))
+	@echo "abutment: $(ABUTMENT_GRADE), period $(CHIP_PERIOD) ps, lanes $(CHIP_LANE_BUDGET) ps and reset and results $(CHIP_RESET_BUDGET) ps outside"
+	$(foreach session,$(ABUTMENT_SESSIONS),$(foreach run,flat model,$(call chip_session,$(run),$(word 1,$(call session_args,$(session))),$(word 2,$(call session_args,$(session))),$(ABUTMENT))))
 	python3 tests/abutment/abutment_table.py $(ABUTMENT_TABLES) | tee $(ABUTMENT)/abutment.rpt
 
-# A chip lane budget 135 ps tighter than the block's must fail at the chip's west pins.
+# A chip lane budget 135 ps tighter than the block's (640 ps outside at 888 ps) must fail at the
+# chip's west pins.
 abutment_bad_budget:
 	$(chip_inputs)
 	mkdir -p $(ABUTMENT)/bad_budget
-	sed 's/505 + /640 + /' tests/abutment/chip_func.sdc > $(ABUTMENT)/bad_budget/chip_func.sdc
-	! grep -q "505 + " $(ABUTMENT)/bad_budget/chip_func.sdc
-	$(call chip_session,flat,func,SS,$(ABUTMENT)/bad_budget,$(ABUTMENT)/bad_budget)
+	$(call chip_session,flat,func,SS,$(ABUTMENT)/bad_budget,$(shell echo $$(($(CHIP_LANE_BUDGET) + 135))))
 	! python3 tests/abutment/abutment_table.py $(ABUTMENT)/bad_budget/flat_func_SS.tsv > $(ABUTMENT)/bad_budget/table.log \
 	    || { cat $(ABUTMENT)/bad_budget/table.log; echo "abutment: a tightened lane budget passed"; exit 1; }
 	@grep "negative slack.*chip_west setup" $(ABUTMENT)/bad_budget/table.log \

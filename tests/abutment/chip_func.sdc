@@ -1,7 +1,21 @@
+# GRADE
+# The speed grade's figures in ps, which tests/abutment/abutment.mk takes from the grade's sign-off
+# limits: the func clock's period (CHIP_PERIOD), the lanes' budget outside the four instances, what
+# the period leaves after the setup uncertainty and the block's own side of a lane
+# (CHIP_LANE_BUDGET, 888 - 27 - 356 = 505 at 888 ps, 800 - 27 - 321 = 452 at 800 ps), and the
+# budget of rst_n and res_* (CHIP_RESET_BUDGET, 445 and 401).
+foreach chip_variable {CHIP_PERIOD CHIP_LANE_BUDGET CHIP_RESET_BUDGET} {
+  if {![info exists ::env($chip_variable)]} {
+    error "chip SDC: $chip_variable is not set"
+  }
+}
+set lane_budget $::env(CHIP_LANE_BUDGET)
+set reset_budget $::env(CHIP_RESET_BUDGET)
+
 # CLOCK
 # The chip's clock net is taken as ideal, with one port for the clk pin of each instance, all on
 # one clock. A source latency on one port then moves exactly one instance.
-create_clock -name clk -period 888 [get_ports {clk_0 clk_1 clk_2 clk_3}]
+create_clock -name clk -period $::env(CHIP_PERIOD) [get_ports {clk_0 clk_1 clk_2 clk_3}]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -42,13 +56,13 @@ if {$arrival <= 0} {
 # Lanes and scan, west of instance 0 and east of instance 3
 set west_inputs [get_ports {lane_in_data[*] lane_in_valid[*] scan_in[*]}]
 set east_outputs [get_ports {lane_out_data[*] lane_out_valid[*] scan_out[*]}]
-set_input_delay -clock clk -max [expr {505 + $arrival}] $west_inputs
+set_input_delay -clock clk -max [expr {$lane_budget + $arrival}] $west_inputs
 set_input_delay -clock clk -min $arrival $west_inputs
-set_output_delay -clock clk -max [expr {505 - $arrival}] $east_outputs
+set_output_delay -clock clk -max [expr {$lane_budget - $arrival}] $east_outputs
 set_output_delay -clock clk -min [expr {-$arrival}] $east_outputs
 
 # Reset to all four, results of all four
-set_input_delay -clock clk -max [expr {445 + $arrival}] [get_ports rst_n]
+set_input_delay -clock clk -max [expr {$reset_budget + $arrival}] [get_ports rst_n]
 set_input_delay -clock clk -min $arrival [get_ports rst_n]
-set_output_delay -clock clk -max [expr {445 - $arrival}] [get_ports res_*]
+set_output_delay -clock clk -max [expr {$reset_budget - $arrival}] [get_ports res_*]
 set_output_delay -clock clk -min [expr {-$arrival}] [get_ports res_*]
