@@ -493,23 +493,36 @@ eco-signoff:
 
 # CONTINUOUS INTEGRATION
 # The function checks and the layout checks both run, whichever fails first. Coverage is
-# judged from RTL freeze on. The parts run CI_JOBS at a time, each in a folder of its own. The
-# layout flow's own steps are not safe to run side by side, so it runs them one at a time.
+# judged from RTL freeze on. The parts run CI_JOBS at a time, each in a folder of its own, the
+# longest first. The layout flow's own steps are not safe to run side by side, so it runs them
+# one at a time.
+# Sign-off's lock, design and bench checks run on every configuration: the block's two grades
+# and the derivative. Mutants and coverage run once, on the block's kingsnake_hbe configuration:
+# both grades' design files name the same RTL and bench and differ in the clock alone, the draw
+# of mutants does not depend on the configuration, and design.json is the design file that the
+# own benches read and that the recorded mutant survivors (runs/mutants.rst) were drawn with.
 CI_JOBS ?= 4
 CI_CHECKS ?= lock,design,bench,mutants,coverage
+CI_GRADE_CHECKS ?= lock,design,bench
 CI_NETLIST := $(CURDIR)/$(CI_DIR)/synth/$(DESIGN).v
 CI_ODB := $(CI_RESULTS)/3_3_place_gp.odb
+# The layout in CI is the block's, at the grade that it is closed against (800 ps), whose flow
+# SDC the flow reads and whose configuration the early check takes.
+CI_LAYOUT_GRADE := $(firstword $(LEVEL_GRADES))
+CI_OTHER_GRADES := $(filter-out $(LEVEL),$(LEVEL_GRADES))
 
-.PHONY: ci-function ci-layout
+.PHONY: ci-function ci-grades ci-layout
 check-tools:
 	@for tool in $(TOOL_COMMANDS) signoff verilator openroad klayout; do \
 	    command -v $$tool > /dev/null || { echo "not installed: $$tool"; exit 1; }; \
 	done
 
 ci: check-tools
+	$(if $(LEVEL_TOP),$(error make ci runs from the block, LEVEL=$(BLOCK)))
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
-	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-function ci-layout unit iterations macro-checks ci-derivative reset-mutant
+	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-layout ci-function macro-checks ci-derivative iterations unit \
+	    reset-mutant ci-grades
 
 # UNIT BENCHES
 .PHONY: unit
@@ -536,7 +549,14 @@ reset-mutant:
 
 ci-function:
 	mkdir -p $(CI_DIR)
-	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out $(CI_DIR)/function
+	signoff run signoff/$(LEVEL).toml --only $(CI_CHECKS) --out $(CI_DIR)/function
+
+# The block's other grades: lock, design and bench.
+ci-grades:
+	mkdir -p $(CI_DIR)
+	status=0; for grade in $(CI_OTHER_GRADES); do \
+	    signoff run signoff/$$grade.toml --only $(CI_GRADE_CHECKS) --out $(CI_DIR)/function_$$grade || status=1; \
+	done; exit $$status
 
 ci-layout:
 	mkdir -p $(CI_DIR)
@@ -549,7 +569,7 @@ ci-layout:
 	tail -1 $(CI_DIR)/check_placed.log
 	$(PROVE_EQUAL) $(CI_DIR)/synth $(CI_DIR)/placed/$(DESIGN).v $(CI_DIR)/equivalence scan
 	$(call scan_shift,$(CI_DIR)/placed/$(DESIGN).v,$(CI_WORK)/reports/asap7/$(DESIGN)/base/scan_chains.rpt,$(CI_DIR)/scan_shift)
-	signoff run signoff/$(DESIGN).toml --early $(CI_DIR)/placed/$(DESIGN).def --out $(CI_DIR)/early
+	signoff run signoff/$(CI_LAYOUT_GRADE).toml --early $(CI_DIR)/placed/$(DESIGN).def --out $(CI_DIR)/early
 	PLACED_ODB=$(CI_ODB) SYNTH_NETLIST=$(CI_NETLIST) $(PNR_SCRIPT) scripts/check_floorplan.tcl
 
 # DERIVATIVE IN CI
@@ -560,7 +580,7 @@ CI_DERIVATIVE := kingsnake_hbe_i3
 CI_DERIVATIVE_DIR := $(CI_DIR)/$(CI_DERIVATIVE)
 CI_DERIVATIVE_JSON = $(call design_file,$(CI_DERIVATIVE))
 .PHONY: ci-derivative ci-derivative-function ci-derivative-benches ci-derivative-early ci-derivative-macro-checks
-ci-derivative: ci-derivative-function ci-derivative-benches ci-derivative-early ci-derivative-macro-checks
+ci-derivative: ci-derivative-macro-checks ci-derivative-function ci-derivative-benches ci-derivative-early
 
 ci-derivative-function:
 	mkdir -p $(CI_DERIVATIVE_DIR)
