@@ -41,11 +41,12 @@ if grep -Eq '^(x|undriven|full_case|parallel_case)\b' "$synth/reference.findings
 fi
 
 # A netlist with scan is compared in functional mode, with scan_out taken off both sides. The
-# reference reads the RVT and LVT sequential cells, whose clock gates the RTL instantiates.
+# reference reads the RVT and SLVT sequential cells, whose clock gates the RTL instantiates
+# (ICGx1_ASAP7_75t_R, and ICGx8DC_ASAP7_75t_SL for the SRAMs).
 extra=""
 if [ "$scan" = scan ]; then
     gatesyn ref --top kingsnake_hbe --lib "$lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" \
-        --lib "$lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib" \
+        --lib "$lib_dir/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib" \
         --lib "$lib_dir/fakeram7_256x256.lib" --lib "$lib_dir/fakeram7_256x32.lib" \
         --remove-port scan_out -o "$work/in/reference.v" $(cat "$synth/sources.txt") 2> "$work/reference.log" \
         || { cat "$work/reference.log" >&2; exit 5; }
