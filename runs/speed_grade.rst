@@ -115,8 +115,8 @@ Decisions
 Reset branch
 ------------
 
-Two layouts at 800 ps on the same RTL tried the gate changes. Both used the
-flow at commit 4511a9f's settings for everything else.
+Two layouts at 800 ps on the same RTL tried the gate changes. Each changed
+only what its column names.
 
 ==================================  ============  ============  ==========
 Figure at SS                        Baseline      SLVT gate     SLVT gate,
