@@ -8,8 +8,9 @@ LVT_CELL_DIR := $(UNIT_DIR)/cells
 include tests/macro_checks/lvt_cells.mk
 
 # BENCHES
-# The front bench carries its own macro and clock gate models. The other two carry macro
-# models and take the clock gates from the kit, the SRAM gate's LVT model renamed from RVT.
+# The front bench carries its own macro and clock gate models. The periphery and smoother
+# benches carry macro models and take the clock gates from the kit, the SRAM gate's LVT model
+# renamed from RVT. The step bench checks the recursion step alone against its formula.
 FRONT_TOP := hbe_front_unit_tb
 FRONT_SOURCES := tb/unit/hbe_front_unit_tb.sv \
 	$(addprefix $(UNIT_RTL)/,hbe_clock_gate.sv hbe_sram_clock_gate.sv hbe_sram_256x256.sv hbe_sram_256x32.sv \
@@ -33,7 +34,11 @@ SMOOTHER_SOURCES := tb/unit/hbe_smoother_unit_tb.sv \
 	$(CELL_MODELS) $(LVT_CELL_MODELS)
 SMOOTHER_TESTS := mixed edge wide slow reset
 
-BENCHES := FRONT PERIPHERY SMOOTHER
+STEP_TOP := hbe_blend_step_unit_tb
+STEP_SOURCES := tb/unit/hbe_blend_step_unit_tb.sv $(UNIT_RTL)/hbe_blend_step.sv
+STEP_TESTS := near ends random pass enables loop
+
+BENCHES := FRONT PERIPHERY SMOOTHER STEP
 bench_name = $(shell echo $(1) | tr A-Z a-z)
 UNIT_RUNS := $(foreach bench,$(BENCHES),$(foreach test,$($(bench)_TESTS),unit-$(call bench_name,$(bench))-$(test)))
 
