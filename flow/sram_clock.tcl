@@ -179,6 +179,42 @@ proc sram_clock::source { net } {
   return [list $net $parity]
 }
 
+# Whether two nets carry the same signal: the same source, or sources driven by copies of one
+# gate, of the same function and with each input from the same source. The tree stage's timing
+# repair clones the enable's gate, so that the gate enable and the chip enable can each have one.
+proc sram_clock::same_signal { first second } {
+  lassign [sram_clock::source $first] first_net first_parity
+  lassign [sram_clock::source $second] second_net second_parity
+  if { $first_net eq $second_net && $first_parity == $second_parity } {
+    return 1
+  }
+  if { $first_net eq "NULL" || $second_net eq "NULL" || $first_parity != $second_parity } {
+    return 0
+  }
+  set first_driver [sram_clock::driver $first_net]
+  set second_driver [sram_clock::driver $second_net]
+  if { $first_driver eq "NULL" || $second_driver eq "NULL" } {
+    return 0
+  }
+  set functions {}
+  set inputs {}
+  foreach driver [list $first_driver $second_driver] {
+    set inst [$driver getInst]
+    if { ![regexp {^([A-Z0-9]+?)x[0-9p]+(f|DC)?_ASAP7} [[$inst getMaster] getName] -> function] } {
+      return 0
+    }
+    lappend functions $function
+    set sources {}
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        lappend sources [list [[$iterm getMTerm] getName] {*}[sram_clock::source [$iterm getNet]]]
+      }
+    }
+    lappend inputs [lsort $sources]
+  }
+  return [expr { [lindex $functions 0] eq [lindex $functions 1] && [lindex $inputs 0] eq [lindex $inputs 1] }]
+}
+
 # The gate that must drive a macro's clock pin, by the wrapper's instance names.
 proc sram_clock::gate_name { macro } {
   return [regsub {u_macro$} [$macro getName] {u_clock_gate.u_icg}]
@@ -210,8 +246,7 @@ proc sram_clock::gate_faults { block macro } {
   }
   set enable [[$gate findITerm ENA] getNet]
   set chip_enable [[$macro findITerm ce_in] getNet]
-  if { $enable eq "NULL" || $chip_enable eq "NULL" \
-      || [sram_clock::source $enable] ne [sram_clock::source $chip_enable] } {
+  if { $enable eq "NULL" || $chip_enable eq "NULL" || ![sram_clock::same_signal $enable $chip_enable] } {
     lappend faults "$expected/ENA does not come from the source of $name/ce_in"
   }
   set test_enable [[$gate findITerm SE] getNet]
