@@ -60,9 +60,9 @@ what = "constant_output"
 names = ["lane_out_data[96]", "lane_out_data[97]", "lane_out_data[98]", "lane_out_data[99]", "lane_out_data[100]", "lane_out_data[101]", "lane_out_data[102]", "lane_out_data[103]", "lane_out_data[104]", "lane_out_data[105]", "lane_out_data[106]", "lane_out_data[107]", "lane_out_data[108]", "lane_out_data[109]", "lane_out_data[110]", "lane_out_data[111]", "lane_out_data[112]", "lane_out_data[113]", "lane_out_data[114]", "lane_out_data[115]", "lane_out_data[116]", "lane_out_data[117]", "lane_out_data[118]", "lane_out_data[119]", "lane_out_data[120]", "lane_out_data[121]", "lane_out_data[122]", "lane_out_data[123]", "lane_out_data[124]", "lane_out_data[125]", "lane_out_data[126]", "lane_out_data[127]", "lane_out_valid[3]"]
 reason = "east lane 3 is driven low so that the abutted neighbour sees its lane 3 idle"
 
-# A lane input budget below the 356 ps that the neighbour's own side needs.
+# A lane input budget below the 321 ps that the neighbour's own side needs.
 [[fault]]
-patch = "tests/faults/lane_input_budget.patch"
+patch = "tests/faults/lane_input_budget_1250mhz.patch"
 fails = "sdc"
 
 # Static IR drop is fed from the bumps, not from every M9 pin. The bumps stand on a 25 um
