@@ -1716,14 +1716,20 @@ the normalizer and 44.4 ps at the earliest gate enable. Only these change.
 
 * Recursion step. The step ``y = x + ((a (p - x) + 512) >> 10)`` equals
   ``(a p + (1024 - a) x + 512) >> 10`` in integer arithmetic, with every term
-  non-negative and the sum below 2^26. The addend ``(1024 - a) x + 512``
-  does not depend on the loop's p, so it is formed off the loop. The first
-  stage compresses the partial products of ``a p`` and the addend to a sum
-  and a carry word in carry-save form, with no carry-propagate adder. The
-  second stage adds the two words once and takes bits 25 to 10, or x for the
-  first pixel of a row or column. The subtraction p - x and its 17-bit carry
-  chain leave the loop. Both passes use the same step, so the vertical pass
-  changes with it.
+  non-negative and the sum below 2^26. A second multiplier for
+  ``(1024 - a) x`` would not be off the loop, because x, a and p load on the
+  same edge at full rate. Instead ten rows select p or x by the coefficient's
+  bits, which sums to ``a p + (1023 - a) x``, and one more row of x and the
+  constant 512 complete the sum. Stage 1 reduces the twelve rows with four
+  levels of 3:2 counters to three carry-save words (24, 24 and 18 bits) and
+  registers them, with x and the pass-through flag. Stage 2 runs the fifth
+  counter level and one carry-propagate add (a Kogge-Stone carry tree, each
+  merge kept so that synthesis does not rebuild it as a slower adder) and
+  takes bits 25 to 10, or x for the first pixel of a row or column. With two
+  words stage 1 held five counter levels and missed by up to 59.5 ps after the
+  tree. The subtraction p - x and its 17-bit carry chain leave the loop. Both
+  passes use the same step, so the vertical pass changes with it. The step
+  takes 83 flops instead of 34, 588 more on the block.
 * Normalizer. Each stage made two quotient bits with two restoring
   subtractions in series. It now compares the remainder with d, 2d and 3d in
   parallel and picks the quotient digit, with 3d formed once when the
