@@ -180,15 +180,16 @@ proc sram_clock::source { net } {
 }
 
 # Whether two nets carry the same signal: the same source, or sources driven by copies of one
-# gate, of the same function and with each input from the same source. The tree stage's timing
-# repair clones the enable's gate, so that the gate enable and the chip enable can each have one.
-proc sram_clock::same_signal { first second } {
+# gate, of the same function and with inputs that carry the same signals in some order, down to
+# a few levels. The tree stage's timing repair clones the enable's gates and swaps their pins, so
+# that the gate enable and the chip enable can each have their own copies.
+proc sram_clock::same_signal { first second { depth 3 } } {
   lassign [sram_clock::source $first] first_net first_parity
   lassign [sram_clock::source $second] second_net second_parity
   if { $first_net eq $second_net && $first_parity == $second_parity } {
     return 1
   }
-  if { $first_net eq "NULL" || $second_net eq "NULL" || $first_parity != $second_parity } {
+  if { $depth == 0 || $first_net eq "NULL" || $second_net eq "NULL" || $first_parity != $second_parity } {
     return 0
   }
   set first_driver [sram_clock::driver $first_net]
@@ -204,15 +205,32 @@ proc sram_clock::same_signal { first second } {
       return 0
     }
     lappend functions $function
-    set sources {}
+    set nets {}
     foreach iterm [$inst getITerms] {
       if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
-        lappend sources [list [[$iterm getMTerm] getName] {*}[sram_clock::source [$iterm getNet]]]
+        lappend nets [$iterm getNet]
       }
     }
-    lappend inputs [lsort $sources]
+    lappend inputs $nets
   }
-  return [expr { [lindex $functions 0] eq [lindex $functions 1] && [lindex $inputs 0] eq [lindex $inputs 1] }]
+  lassign $inputs first_inputs second_inputs
+  if { [lindex $functions 0] ne [lindex $functions 1] || [llength $first_inputs] != [llength $second_inputs] } {
+    return 0
+  }
+  foreach net $first_inputs {
+    set match -1
+    for { set index 0 } { $index < [llength $second_inputs] } { incr index } {
+      if { [sram_clock::same_signal $net [lindex $second_inputs $index] [expr { $depth - 1 }]] } {
+        set match $index
+        break
+      }
+    }
+    if { $match < 0 } {
+      return 0
+    }
+    set second_inputs [lreplace $second_inputs $match $match]
+  }
+  return 1
 }
 
 # The gate that must drive a macro's clock pin, by the wrapper's instance names.
@@ -247,7 +265,13 @@ proc sram_clock::gate_faults { block macro } {
   set enable [[$gate findITerm ENA] getNet]
   set chip_enable [[$macro findITerm ce_in] getNet]
   if { $enable eq "NULL" || $chip_enable eq "NULL" || ![sram_clock::same_signal $enable $chip_enable] } {
-    lappend faults "$expected/ENA does not come from the source of $name/ce_in"
+    set origins {}
+    foreach net [list $enable $chip_enable] {
+      set origin [expr { $net eq "NULL" ? "NULL" : [lindex [sram_clock::source $net] 0] }]
+      set origin_driver [expr { $origin eq "NULL" ? "NULL" : [sram_clock::driver $origin] }]
+      lappend origins [expr { $origin_driver eq "NULL" ? "no driver" : "[sram_clock::pin_name $origin_driver] ([[[$origin_driver getInst] getMaster] getName])" }]
+    }
+    lappend faults "$expected/ENA does not come from the source of $name/ce_in: [join $origins { against }]"
   }
   set test_enable [[$gate findITerm SE] getNet]
   set tie ""
