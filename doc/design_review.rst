@@ -559,3 +559,101 @@ of 896188f (figures in ``runs/signoff.csv``), and the release run
 
 With the ECO, release 1.2's exemption of the cycle after shift mode (row E5)
 is gone: the SRAM clock check judges every cycle again.
+
+Faster speed grade (release 2.0)
+--------------------------------
+
+The 1.25 GHz grade (``doc/plan.rst``, "Faster speed grade: 1.25 GHz") was
+read twice. Rows S1 to S4 come from the review of the grade's plan, before
+the job was set. Rows R1 to R4 come from a reviewer who had no part in the
+changes and read the statement of work and the plan's section on them for
+about ten minutes before the RTL was written, against the 800 ps baseline
+layout's path-group report; only a few arithmetic checks were run in that
+reading. Results name the runs in ``runs/speed_grade.rst`` and the release
+run (``runs/release_2_0.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 7 25 18 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Result
+   * - S1
+     - A new RTL revision would fail the lock check of every level while the
+       released RTL is a locked file.
+     - high
+     - The RTL leaves the locked set for this revision; bench, model and the
+       three levels' limits stay locked.
+     - sign-off's lock check of each configuration in CI
+     - pass: 0 of 6 locked files changed
+   * - S2
+     - At 800 ps ``rst_n`` leaves 372 ps inside, less each endpoint's clock
+       lead and setup. Release 1.3's path to ``u_flags``'s chip enable would
+       miss by about 34 ps, and at placement, with an ideal clock, the miss
+       does not show.
+     - high
+     - Each reset endpoint is budgeted with its own lead and setup. The
+       placement stage carries release 1.3's leads as clock latencies on
+       the gate and macro clock pins, which the tree stage takes off; the
+       SRAM gates are SLVT and move to the nearest tap that meets the
+       arrival rule rather than a whole stage up.
+     - path groups at placement and after the tree; sign-off's slack check
+     - worst reset endpoint after the tree -44.4 ps before, -19.1 ps after;
+       closed by the flow's repair, sign-off slack passed at 800 ps
+   * - S3
+     - Removing the ECO patches would also remove the test patch (the SRAM
+       clock check judging every cycle, the four-state reset check) and the
+       planted reset-term mutant.
+     - high
+     - The test patch went into ``tb/`` and ``tests/`` in the same commit as
+       the RTL (fd0d80b). The planted mutant runs against ``rtl/`` as
+       ``make reset-mutant``, in CI.
+     - ``make reset-mutant``; the SRAM clock check on the routed netlists
+     - pass: the mutant fails the check with 38 failure lines and ``rtl/``
+       passes the same run
+   * - S4
+     - A power goal scaled from all of 54.5 mW would allow 7% more power a
+       cycle, since the SRAMs' 22 mW does not scale with the clock.
+     - medium
+     - The locked goal is 22 + 32.5 x 888/800 = 58.1 mW.
+     - sign-off's goals check on ``kingsnake_hbe_1250mhz``
+     - see ``runs/release_2_0.rst``
+   * - R1
+     - The reset fix in the plan recovered about 17 ps of a 44 ps miss: the
+       earliest gate led the mean by 118 ps, not 73, and the SLVT gate's
+       setup gain shrinks at a slow clock edge. Four chip enables missed too.
+     - high
+     - The gates' leads were found to come from the arrival rule moving two
+       gates two stages up the tree. The nearest-tap search cut the gate
+       leads, and the plan now says so.
+     - path groups after the tree on each trial layout
+     - 10 failing reset endpoints before, 4 after the tree, none at sign-off
+   * - R2
+     - The addend ``(1024 - a) x`` is not off the loop, since x, a and p load
+       on the same edge; a second multiplier would sit in the same cycle.
+     - medium
+     - Ten rows select p or x by the coefficient's bits, plus a row of x and
+       512, so no subtractor and no second multiplier is needed.
+     - the step's unit bench (every coefficient, edge values, random);
+       sign-off's bench at 1, 2 and 3 iterations
+     - pass; the unit bench fails on copies with the rounding constant at
+       511 or 0 or one carry-save bit dropped
+   * - R3
+     - Two 26-bit carry-save words would add 35 flops a step, and the second
+       stage becomes a 26-bit add, which the plan did not state.
+     - low
+     - Stage 1 ends in three words (24, 24 and 18 bits), 83 flops a step
+       against 34, stated in the plan; stage 2 has a kept Kogge-Stone tree.
+     - synthesis cell counts; path groups of the second stage
+     - 588 more flops on the block; the second stage has +33 to +64 ps after
+       the tree
+   * - R4
+     - The plan cited a run record that was not committed.
+     - low
+     - ``runs/speed_grade.rst`` committed with the report lines.
+     - the record
+     - done
