@@ -5,7 +5,21 @@ The chip places four copies of ``kingsnake_hbe`` side by side, west to east,
 one for each vertical stripe of the image. All four have the same orientation,
 so the east edge of one instance abuts the west edge of the next and every
 lane and scan pin meets its partner with no routing between them. Each
-instance is one flat hard macro with one clock, ``clk``, at 888 ps.
+instance is one flat hard macro with one clock, ``clk``, at 888 ps, or at 800
+ps in the 1.25 GHz grade.
+
+Speed grades
+------------
+
+Release 2.0 has one layout for two grades: ``kingsnake_hbe`` at 888 ps and
+``kingsnake_hbe_1250mhz`` at 800 ps. Both grades share the GDS, LEF, netlist,
+SPEF and Liberty, so the outline and every pin are those of release 1.3 and
+either grade fits the same slot. Each grade has its own SDC for each mode and
+corner (``kingsnake_hbe_func_ss.sdc`` at 888 ps,
+``kingsnake_hbe_1250mhz_func_ss.sdc`` at 800 ps, and so on). At 800 ps the
+budgets below become 452 ps outside the lane pins (321 ps inside each
+instance, 669 ps for a hop, 131 ps left for the clock offset between
+neighbours) and 401 ps outside the result port and reset.
 
 Abutment and lanes
 ------------------

@@ -25,7 +25,7 @@ Ports
      - in
      - 1
      - south
-     - the only clock, 888 ps in functional mode
+     - the only clock: 888 ps in functional mode, or 800 ps for the 1.25 GHz grade
    * - ``rst_n``
      - in
      - 1
