@@ -12,42 +12,29 @@ kingsnake_hbe,setup_slack_ns,0.025675
 kingsnake_hbe,synth_cells,40482
 kingsnake_hbe,timed_endpoints,45918
 kingsnake_hbe,wire_length_um,390646
-kingsnake_hbe_eco1,bench_cycles_per_pixel,2
-kingsnake_hbe_eco1,cell_area_um2,8073.47
-kingsnake_hbe_eco1,core_area_um2,30670.1
-kingsnake_hbe_eco1,die_area_um2,50104.7
-kingsnake_hbe_eco1,excepted_endpoints,0
-kingsnake_hbe_eco1,exceptions,4
-kingsnake_hbe_eco1,hold_slack_ns,0.007501
-kingsnake_hbe_eco1,period_ns,0.888
-kingsnake_hbe_eco1,power_mw,41.8147
-kingsnake_hbe_eco1,setup_slack_ns,0.010071
-kingsnake_hbe_eco1,synth_cells,40354
-kingsnake_hbe_eco1,timed_endpoints,45918
-kingsnake_hbe_eco1,wire_length_um,391953
+kingsnake_hbe_1250mhz,bench_cycles_per_pixel,2
+kingsnake_hbe_1250mhz,cell_area_um2,8579.29
+kingsnake_hbe_1250mhz,core_area_um2,30670.1
+kingsnake_hbe_1250mhz,die_area_um2,50104.7
+kingsnake_hbe_1250mhz,excepted_endpoints,0
+kingsnake_hbe_1250mhz,exceptions,4
+kingsnake_hbe_1250mhz,hold_slack_ns,0.007667
+kingsnake_hbe_1250mhz,period_ns,0.8
+kingsnake_hbe_1250mhz,power_mw,46.4209
+kingsnake_hbe_1250mhz,setup_slack_ns,0.034702
+kingsnake_hbe_1250mhz,synth_cells,43170
+kingsnake_hbe_1250mhz,timed_endpoints,48558
+kingsnake_hbe_1250mhz,wire_length_um,412322
 kingsnake_hbe_i3,bench_cycles_per_pixel,2
-kingsnake_hbe_i3,cell_area_um2,10395.7
+kingsnake_hbe_i3,cell_area_um2,11023.3
 kingsnake_hbe_i3,core_area_um2,61726.9
 kingsnake_hbe_i3,die_area_um2,63902.7
 kingsnake_hbe_i3,excepted_endpoints,0
 kingsnake_hbe_i3,exceptions,4
-kingsnake_hbe_i3,hold_slack_ns,0.008637
+kingsnake_hbe_i3,hold_slack_ns,0.007437
 kingsnake_hbe_i3,period_ns,0.888
-kingsnake_hbe_i3,power_mw,52.6638
-kingsnake_hbe_i3,setup_slack_ns,0.023614
-kingsnake_hbe_i3,synth_cells,52846
-kingsnake_hbe_i3,timed_endpoints,58164
-kingsnake_hbe_i3,wire_length_um,501414
-kingsnake_hbe_i3_eco1,bench_cycles_per_pixel,2
-kingsnake_hbe_i3_eco1,cell_area_um2,10402.2
-kingsnake_hbe_i3_eco1,core_area_um2,61726.9
-kingsnake_hbe_i3_eco1,die_area_um2,63902.7
-kingsnake_hbe_i3_eco1,excepted_endpoints,0
-kingsnake_hbe_i3_eco1,exceptions,4
-kingsnake_hbe_i3_eco1,hold_slack_ns,0.008637
-kingsnake_hbe_i3_eco1,period_ns,0.888
-kingsnake_hbe_i3_eco1,power_mw,52.6761
-kingsnake_hbe_i3_eco1,setup_slack_ns,0.020093
-kingsnake_hbe_i3_eco1,synth_cells,53113
-kingsnake_hbe_i3_eco1,timed_endpoints,58164
-kingsnake_hbe_i3_eco1,wire_length_um,503151
+kingsnake_hbe_i3,power_mw,55.5717
+kingsnake_hbe_i3,setup_slack_ns,0.039982
+kingsnake_hbe_i3,synth_cells,57214
+kingsnake_hbe_i3,timed_endpoints,61980
+kingsnake_hbe_i3,wire_length_um,540920
