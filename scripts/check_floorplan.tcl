@@ -97,8 +97,11 @@ foreach inst [$block getInsts] {
 set placed_utilization [expr {100.0 * $placed_area / $core_area}]
 puts [format "utilization: %.1f%% at synthesis (%d cells and macros, %.0f um2), %.1f%% placed" \
   $start_utilization $synth_cells $synth_area $placed_utilization]
-if { abs($start_utilization - 54.0) > 1.0 } {
-  fail [format "starting utilization %.1f%% is not 54%% within a point" $start_utilization]
+# The outline was sized at 54.0% for the first netlist and is frozen. Later revisions may fill it
+# a little more (revision 2's carry-save steps for the 800 ps grade reach 55.7%), but more than
+# three points over would crowd it, and less than 53% would leave it too large.
+if { $start_utilization < 53.0 || $start_utilization > 57.0 } {
+  fail [format "starting utilization %.1f%% is outside 53 to 57%%" $start_utilization]
 }
 
 # MACROS
@@ -450,9 +453,13 @@ proc net_loads { net } {
 }
 
 # Buffers, inverters and delay cells that repair puts on scan and enable nets: {kind output_net}.
+# Placement repair may buffer scan_en with the clock inverters (CKINVDC) too.
 proc repeater { inst } {
-  if { ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] kind] } {
+  if { ![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName] kind] } {
     return {}
+  }
+  if { $kind eq "CKINV" } {
+    set kind INV
   }
   foreach output [$inst getITerms] {
     if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
