@@ -1738,7 +1738,9 @@ the normalizer and 44.4 ps at the earliest gate enable. Only these change.
 
 No latency changes. Both recursion stages keep their registers and the
 normalizer keeps its six stages, so the lanes keep their three cycles and
-the block its one pixel every two cycles.
+the block its one pixel every two cycles. The outline stays release 1.3's,
+and revision 2's netlist (43,170 cells) fills it to 55.7% at synthesis
+against 54.0% for the first netlist. The floorplan check allows 53 to 57%.
 
 Verification
 ~~~~~~~~~~~~
