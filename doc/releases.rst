@@ -69,6 +69,40 @@ record.
        patches in ``eco/`` and the layout change a scripted stage. Each
        level has an ECO sign-off configuration with a ``[frozen]`` table and
        goals on the cells added, removed and moved and the nets rerouted.
+   * - 2.0
+     - see below
+     - 32dab59
+     - ``runs/release_2_0.rst``
+     - RTL revision 2 and a second speed grade. Release 1.3's reset term is
+       in the RTL, the recursion step is carry-save and the normalizer
+       radix-4. The block is laid out once against 800 ps and signed off at
+       888 ps (``kingsnake_hbe``) and at 800 ps (``kingsnake_hbe_1250mhz``);
+       the derivative is laid out again at 888 ps. The ECO patches and
+       configurations left ``main``.
+
+Release 2.0
+-----------
+
+Release 2.0 is RTL revision 2 with a 1.25 GHz speed grade. The reset term of
+release 1.3 is in the SRAM wrappers, so every SRAM chip enable and clock gate
+enable is low while ``rst_n`` is low, and the SRAM clock check and four-state
+bench of 1.3's ECO are in ``tb/`` and ``tests/``. For the 800 ps grade the
+recursion step became a multiply-add in carry-save form, the normalizer a
+radix-4 division with parallel compares, and the SRAM clock gates SLVT cells
+tapped as late as the arrival rule allows (``doc/plan.rst``, Faster speed
+grade; ``runs/speed_grade.rst``). Latency and throughput are unchanged. The
+block is laid out once against the 800 ps constraints, and the same netlist,
+DEF and GDS are signed off by ``kingsnake_hbe`` at 888 ps and by
+``kingsnake_hbe_1250mhz`` at 800 ps. The outline and every pin are release
+1.3's (``scripts/compare_lef.py`` against 1.3's LEF). The derivative is laid
+out again from the same RTL at 888 ps. Each grade has its own SDC for each
+mode and corner; the other hand-off views are one set.
+
+The ECO patches, the ECO configurations and their make targets left
+``main``. Release 1.3 still builds from its commit: a fresh clone of fe9a32c
+rebuilt both ECO netlists byte for byte.
+
+The release run is recorded in ``runs/release_2_0.rst``.
 
 Release 1.3
 -----------

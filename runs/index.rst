@@ -192,6 +192,67 @@ miss the 10 ps margin. Area is the design area without fill.
      - 36,070
      - :doc:`power_layout`
 
+   * - SG1
+     - revision 2 (reset term in the RTL) against the 800 ps constraints
+     - sign-off slack, clocks, electrical
+     - 0 (worst +7.1)
+     - 0
+     - 0 (worst +8.4)
+     - not read
+     - not read
+     - not read
+     - :doc:`speed_grade`
+   * - SG2
+     - SG1 with SLVT SRAM gates
+     - clock tree
+     - -48.7 (path groups, after the tree)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - :doc:`speed_grade`
+   * - SG3
+     - SG2 with the nearest-tap search and placement leads left on after placement
+     - sign-off slack FAIL
+     - -196.4
+     - not read
+     - 1,295 at FF (worst -40.5)
+     - not read
+     - not read
+     - not read
+     - :doc:`speed_grade`
+   * - SG4
+     - SG3 with the leads taken off before the tree
+     - sign-off slack, clocks, electrical
+     - 0 (worst +18.2)
+     - 0
+     - 0 (worst +9.2)
+     - not read
+     - not read
+     - not read
+     - :doc:`speed_grade`
+   * - SG5
+     - SG4 with the carry-save step and the radix-4 normalizer (d283175)
+     - SIGNOFF PASS at 800 ps (release run)
+     - 0 (worst +34.7)
+     - 0
+     - 0 (worst +7.7)
+     - not read
+     - 0
+     - 8,579 (cells)
+     - :doc:`release_2_0`
+   * - SI1
+     - the derivative from revision 2 at 888 ps (d283175)
+     - sign-off size, placement, bench, slack, power, routing
+     - 0 (worst +40.0)
+     - 0
+     - 0 (worst +7.4)
+     - not read
+     - 0
+     - 11,023 (cells)
+     - :doc:`release_2_0`
+
 R7 takes the netlist of the RTL at freeze instead, and its slack and hold are
 sign-off's, at SS and FF, on extracted parasitics. I1 is the three-iteration
 derivative ``kingsnake_hbe_i3``, from its own first synthesis (52,963 cells,
@@ -224,7 +285,10 @@ SRAM clock check after shift mode in :doc:`netlist_clock_shift`, and the
 release run of 1.2 in :doc:`release_1_2`. The functional ECO that holds the
 SRAMs off in reset has its checks in :doc:`eco1_checks`, its branch trials
 and first layouts in :doc:`eco1_layout`, and release 1.3 its run in
-:doc:`release_1_3`.
+:doc:`release_1_3`. The 1.25 GHz grade's baseline and reset trials are in
+:doc:`speed_grade` and release 2.0's run in :doc:`release_2_0`. SG1 to SG5
+are the block against the 800 ps constraints and SI1 the derivative at 888
+ps, with sign-off's slack and hold.
 
 PB1 to PB3 are the block's runs R1 to R3 of :doc:`power_layout`, and PD1 and
 PD2 the derivative's R3 and R4. Their slack and hold are sign-off's, and
