@@ -68,8 +68,29 @@ planted reset-term mutant              killed (38 failure    not run (block RTL
 =====================================  ====================  ====================
 
 The four-state runs judge the SRAM clock and chip enable of every macro in
-the 8 cycles of the power-up reset. The grade checks (clock report, views and
-their checks, abutment) follow below as they end.
+the 8 cycles of the power-up reset.
+
+Checks of the 800 ps grade on the block, from the sign-off parasitics of
+``kingsnake_hbe_1250mhz``:
+
+=====================================  ==========================================
+Check                                  Result
+=====================================  ==========================================
+clock report, SS                       insertion 225.0 to 289.7 ps, skew 64.7 ps,
+                                       every SRAM pin 11.1 ps or more ahead of
+                                       its launch mean: PASS
+clock report, FF                       insertion 140.7 to 176.4 ps, skew 35.7 ps,
+                                       every SRAM pin 5.8 ps or more ahead: PASS
+check-views, SS / TT / FF              largest difference 0.85 / 0.44 / 0.30 ps
+                                       of 1,052 values: PASS
+check-pins (DEF and LEF)               140 pairs match: PASS
+check-sdc, 6 mode and corner cases     PASS
+abutment of four instances             ABUTMENT PASS: whole chip setup +33.9 ps
+                                       (SS), hold +7.7 ps (FF) flat; reset from
+                                       one port to four instances +54.7 ps (SS);
+                                       east clock may be 83 ps later or 305 ps
+                                       earlier than its west neighbour
+=====================================  ==========================================
 
 Abstract against release 1.3
 ----------------------------
