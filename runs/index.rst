@@ -244,7 +244,7 @@ miss the 10 ps margin. Area is the design area without fill.
      - :doc:`release_2_0`
    * - SI1
      - the derivative from revision 2 at 888 ps (d283175)
-     - sign-off size, placement, bench, slack, power, routing
+     - SIGNOFF PASS (release run)
      - 0 (worst +40.0)
      - 0
      - 0 (worst +7.4)

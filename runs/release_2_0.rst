@@ -41,6 +41,7 @@ Verdicts
 ::
 
   SIGNOFF PASS kingsnake_hbe_1250mhz: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS kingsnake_hbe_i3: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Lock 3 of 3 items (0 of 6 locked files changed), record 15 of 15, goals 3 of
 3 (power 46.4 mW against 58.1, die 50,104.7 um2, 2.0 cycles a pixel), faults
@@ -48,6 +49,13 @@ Lock 3 of 3 items (0 of 6 locked files changed), record 15 of 15, goals 3 of
 SS, hold +7.7 ps at FF. The only mutant survivor is 104, ``read_busy`` in the
 halo detector, which ``tb/pending`` lists. The sign-off command took 70
 minutes beside CI and the own checks.
+
+``kingsnake_hbe_i3`` (02:01 to 03:15): lock, record 15 of 15, goals 3 of 3
+(power 55.6 mW against 68.0, die 63,902.7 um2, 2.0 cycles a pixel), faults 1
+of 1. Setup +40.0 ps at SS, hold +7.4 ps at FF. Its mutant survivors are 20
+(the normalizer's saturated confidence, new with revision 2 and listed in
+``tb/pending`` after this run, killed by the periphery unit bench), 99 and
+107 (listed since release 1.2).
 
 Own checks
 ----------
