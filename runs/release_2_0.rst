@@ -100,6 +100,24 @@ abutment of four instances             ABUTMENT PASS: whole chip setup +33.9 ps
                                        earlier than its west neighbour
 =====================================  ==========================================
 
+Checks of the derivative at 888 ps, from its sign-off parasitics:
+
+=====================================  ==========================================
+Check                                  Result
+=====================================  ==========================================
+clock report, SS                       insertion 228.3 to 296.0 ps, skew 67.7 ps,
+                                       every SRAM pin 7.4 ps or more ahead: PASS
+clock report, FF                       insertion 141.5 to 183.0 ps, skew 41.5 ps,
+                                       every SRAM pin 3.4 ps or more ahead: PASS
+check-views, SS / TT / FF              largest difference 1.12 / 0.65 / 0.34 ps:
+                                       PASS
+check-pins (DEF and LEF)               140 pairs match: PASS
+check-sdc, 6 mode and corner cases     PASS
+abutment of four instances             ABUTMENT PASS: whole chip setup +52.3 ps
+                                       (SS), hold +7.2 ps (FF) flat; east clock
+                                       may be 84 ps later or 325 ps earlier
+=====================================  ==========================================
+
 Abstract against release 1.3
 ----------------------------
 
