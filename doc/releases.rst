@@ -102,7 +102,27 @@ The ECO patches, the ECO configurations and their make targets left
 ``main``. Release 1.3 still builds from its commit: a fresh clone of fe9a32c
 rebuilt both ECO netlists byte for byte.
 
-The release run is recorded in ``runs/release_2_0.rst``.
+All three configurations were signed off in one fresh clone of 32dab59 with
+an empty ``build/`` (``runs/release_2_0.rst``)::
+
+  SIGNOFF PASS kingsnake_hbe_1250mhz: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS kingsnake_hbe_i3: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS kingsnake_hbe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with the release bars, the locked limits (0 of 6 locked files changed) and
+each configuration's goals: setup +34.7 / +71.8 ps on the block at 800 / 888
+ps and +40.0 ps on the derivative, hold +7.7 and +7.4 ps, power 46.4 mW
+(at most 58.1), 44.1 mW (54.5) and 55.6 mW (68.0). Every own check passed at
+each grade: clock report, SLVT, scan shift, four-state, chain, macro-pin
+checks, the SRAM clock check on the routed netlists, check-views,
+check-pins, check-sdc and the abutment of four instances. CI passed in a
+clean clone of 19c6fce with an empty ``HOME`` in 17 minutes, beside the
+release run.
+
+Still open at 2.0: the mutant survivors listed in ``tb/pending``, the
+sampled DRC, LVS without devices, equivalence with ``scan_en`` at 0, Liberty
+without the derate, the abutment timing on an ideal chip clock and not at TT,
+and no formal proof of the new recursion step against the old.
 
 Release 1.3
 -----------

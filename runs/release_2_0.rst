@@ -24,7 +24,7 @@ checks beside them::
   make reset-mutant                                                  (beside it)
   make LEVEL=kingsnake_hbe_i3 signoff-command SIGNOFF_FLAGS=--release         (from 02:01)
   make -k clock-report handoff GRADES=kingsnake_hbe_1250mhz; make abutment GRADES=kingsnake_hbe_1250mhz
-  make signoff-command GRADES=kingsnake_hbe SIGNOFF_FLAGS=--release           (after the derivative's)
+  make signoff-command GRADES=kingsnake_hbe SIGNOFF_FLAGS=--release           (03:15 to 04:20)
   make -k clock-report handoff GRADES=kingsnake_hbe; make abutment GRADES=kingsnake_hbe
 
 ``make signoff`` runs the same targets in series; they were split so that
@@ -42,6 +42,7 @@ Verdicts
 
   SIGNOFF PASS kingsnake_hbe_1250mhz: 30 passed; not applicable: frozen, antenna, rebuilt, levels
   SIGNOFF PASS kingsnake_hbe_i3: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS kingsnake_hbe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Lock 3 of 3 items (0 of 6 locked files changed), record 15 of 15, goals 3 of
 3 (power 46.4 mW against 58.1, die 50,104.7 um2, 2.0 cycles a pixel), faults
@@ -56,6 +57,13 @@ of 1. Setup +40.0 ps at SS, hold +7.4 ps at FF. Its mutant survivors are 20
 (the normalizer's saturated confidence, new with revision 2 and listed in
 ``tb/pending`` after this run, killed by the periphery unit bench), 99 and
 107 (listed since release 1.2).
+
+``kingsnake_hbe`` at 888 ps, on the same netlist, DEF and GDS (03:15 to
+04:20): lock, record 15 of 15, goals 3 of 3 (power 44.1 mW against 54.5), faults
+1 of 1 (the 888 ps lane budget patch). Setup +71.8 ps at SS, hold +7.7 ps at
+FF; the mutant survivor is again 104.
+
+All three configurations ended ``SIGNOFF PASS`` with the release bars.
 
 Own checks
 ----------
@@ -99,6 +107,15 @@ abutment of four instances             ABUTMENT PASS: whole chip setup +33.9 ps
                                        east clock may be 83 ps later or 305 ps
                                        earlier than its west neighbour
 =====================================  ==========================================
+
+Checks of the 888 ps grade on the block, from the sign-off parasitics of
+``kingsnake_hbe``: the clock report gave the 800 ps grade's figures (the same
+tree and parasitics) and passed at SS and FF; check-views within 0.85 / 0.44 /
+0.30 ps at SS / TT / FF; check-pins 140 pairs; check-sdc, all six cases equal
+to sign-off's slacks; ``ABUTMENT PASS``, whole chip setup +95.6 ps (SS) and
+hold +7.7 ps (FF) flat, east clock up to 83 ps later or 393 ps earlier. The
+hand-off views in the clone's ``build/views`` are those of this last run, with
+an SDC for each grade, mode and corner.
 
 Checks of the derivative at 888 ps, from its sign-off parasitics:
 
