@@ -70,7 +70,7 @@ record.
        level has an ECO sign-off configuration with a ``[frozen]`` table and
        goals on the cells added, removed and moved and the nets rerouted.
    * - 2.0
-     - see below
+     - fb02688
      - 32dab59
      - ``runs/release_2_0.rst``
      - RTL revision 2 and a second speed grade. Release 1.3's reset term is
