@@ -17,8 +17,14 @@ foreach vt {LVT RVT SLVT} {
         read_liberty $lib
     }
 }
-read_liberty $lib_dir/fakeram7_256x256.lib
-read_liberty $lib_dir/fakeram7_256x32.lib
+# A level names its macros in HBE_MACROS; the block's are the default.
+set macros {fakeram7_256x256 fakeram7_256x32}
+if {[info exists ::env(HBE_MACROS)] && $::env(HBE_MACROS) ne ""} {
+    set macros $::env(HBE_MACROS)
+}
+foreach macro $macros {
+    read_liberty $lib_dir/$macro.lib
+}
 
 # The fractional sizes, scan flops and clock gates are barred as in the platform's flow settings.
 # DFFHQx4 has no scan twin, and flops come from LVT alone.
