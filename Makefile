@@ -53,6 +53,13 @@ $(error signoff/$(LEVEL).toml names no design file)
 endif
 LEVEL_ITERATIONS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"].get("defines", {}).get("HBE_ITERATIONS", 2))' $(LEVEL_DESIGN_JSON))
 LEVEL_SRAMS := $(shell echo $$((3 + 1 + 2 * $(LEVEL_ITERATIONS))))
+# The level's macros, as its design file names them, reach synthesis, the flow and the own checks
+# in HBE_MACROS. A macro's simulation model is the project's own in model/ where the kit ships
+# none, else the kit's.
+LEVEL_MACROS := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(LEVEL_DESIGN_JSON))
+export HBE_MACROS := $(LEVEL_MACROS)
+macro_model = $(or $(wildcard model/$(1).sv),$(FLOW_HOME)/platforms/asap7/verilog/$(1).v)
+LEVEL_MACRO_MODELS := $(foreach macro,$(LEVEL_MACROS),$(call macro_model,$(macro)))
 
 # PATHS
 SYNTH_DIR := $(LEVEL_BUILD)/synth
@@ -351,7 +358,7 @@ define scan_shift
 	mkdir -p $(3)
 	python3 scripts/cell_models.py $(3)/cells
 	python3 scripts/level_defines.py $(LEVEL_DESIGN_JSON) $(3)/level.svh
-	(echo $(3)/level.svh; cat $(3)/cells/cells.f; ls $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x{256,32}.v; \
+	(echo $(3)/level.svh; cat $(3)/cells/cells.f; ls $(LEVEL_MACRO_MODELS); \
 	    echo $(1); echo tests/scan_shift/scan_shift_tb.sv) > $(3)/scan_shift.f
 	flops=$$(grep -cE '^\s*SDFH' $(1)); chained=$$(awk '/^chain/ {sum += $$6} END {print sum + 0}' $(2)); \
 	    [ "$$flops" -gt 0 ] && [ "$$flops" -eq "$$chained" ] \
@@ -467,7 +474,7 @@ ECO_CHECKS ?= timing,layout
 ECO_SIGNOFF_OUT ?= $(ECO_DIR)/signoff
 ECO_PLATFORM := $(FLOW_HOME)/platforms/asap7
 ECO_LEFS := $(ECO_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ECO_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	$(ECO_PLATFORM)/lef/fakeram7_256x256.lef $(ECO_PLATFORM)/lef/fakeram7_256x32.lef
+	$(foreach macro,$(LEVEL_MACROS),$(ECO_PLATFORM)/lef/$(macro).lef)
 ECO_CELL_GDS := $(foreach vt,L R SL,$(ECO_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 .PHONY: eco eco-signoff
 eco: $(ECO_DB) $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef $(ECO_EDITS)
