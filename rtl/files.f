@@ -1,6 +1,7 @@
 rtl/hbe_clock_gate.sv
 rtl/hbe_sram_clock_gate.sv
 rtl/hbe_sram_256x256.sv
+rtl/hbe_sram_64x256.sv
 rtl/hbe_sram_256x32.sv
 rtl/hbe_port_arbiter.sv
 rtl/hbe_lane_port.sv

@@ -1,5 +1,7 @@
 // Configuration registers: shadow and active sets, range clamps and the sticky error.
-module hbe_config (
+module hbe_config #(
+  parameter int MAX_WIDTH = 2000
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         write,
@@ -45,7 +47,7 @@ module hbe_config (
 
   // CLAMPS
   assign clamped_coefficient = (data > 16'd1023) ? 10'd1023 : data[9:0];
-  assign clamped_width = (data < 16'd16) ? 11'd16 : (data > 16'd2000) ? 11'd2000 : data[10:0];
+  assign clamped_width = (data < 16'd16) ? 11'd16 : (data > 16'(MAX_WIDTH)) ? 11'(MAX_WIDTH) : data[10:0];
   assign clamped_height = (data < 16'd8) ? 13'd8 : (data > 16'd8191) ? 13'd8191 : data[12:0];
   assign clamped_index_threshold = (data > 16'd511) ? 9'd511 : data[8:0];
   assign clamped_luma_threshold = (data > 16'd2047) ? 11'd2047 : data[10:0];
@@ -53,7 +55,7 @@ module hbe_config (
 
   always_comb begin
     case (address)
-      WIDTH_ADDRESS:           out_of_range = (data < 16'd16) || (data > 16'd2000);
+      WIDTH_ADDRESS:           out_of_range = (data < 16'd16) || (data > 16'(MAX_WIDTH));
       HEIGHT_ADDRESS:          out_of_range = (data < 16'd8) || (data > 16'd8191);
       INDEX_THRESHOLD_ADDRESS: out_of_range = data > 16'd511;
       LUMA_THRESHOLD_ADDRESS:  out_of_range = data > 16'd2047;
@@ -69,7 +71,7 @@ module hbe_config (
   // SHADOW SET
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      shadow_width <= 11'd2000;
+      shadow_width <= 11'(MAX_WIDTH);
       shadow_height <= 13'd8191;
       shadow_index_threshold <= 9'd64;
       shadow_luma_threshold <= 11'd32;
@@ -104,7 +106,7 @@ module hbe_config (
   // A write in the apply cycle lands in the shadow only, because apply copies the old shadow.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      width <= 11'd2000;
+      width <= 11'(MAX_WIDTH);
       height <= 13'd8191;
       index_threshold <= 9'd64;
       luma_threshold <= 11'd32;

@@ -1,5 +1,7 @@
 // Read-ahead lane buffer for the row-dilation reader of the flag macro.
-module hbe_detector_reader (
+module hbe_detector_reader #(
+  parameter int ADDRESS_BITS = 8
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [10:0] width,
@@ -11,7 +13,7 @@ module hbe_detector_reader (
   output logic [3:0]  lane,
 
   output logic        request,
-  output logic [7:0]  request_address,    // from one slot register through one mux
+  output logic [ADDRESS_BITS-1:0] request_address,    // from one slot register through one mux
   input  logic        grant,
   input  logic        read_ready,
   input  logic [31:0] read_data
@@ -25,7 +27,7 @@ module hbe_detector_reader (
   logic [10:0]      remaining;
   logic [3:0]       word_length;
   logic             word_start;
-  logic [7:0]       slot_address [2];    // two words can be out at a row end with a short last word
+  logic [ADDRESS_BITS-1:0] slot_address [2];    // two words can be out at a row end with a short last word
   logic [3:0]       slot_position [2];
   logic [3:0]       slot_length [2];
   logic             fill_slot;
@@ -79,7 +81,7 @@ module hbe_detector_reader (
 
   always_ff @(posedge clk) begin
     if (word_start) begin
-      slot_address[fill_slot] <= ahead_column[10:3];
+      slot_address[fill_slot] <= ahead_column[ADDRESS_BITS+2:3];
       slot_position[fill_slot] <= write_index;
       slot_length[fill_slot] <= word_length;
     end

@@ -1,5 +1,7 @@
 // Halo detector: raw flags, 5 x 5 dilation through the flag macro, and the smoother stream.
-module hbe_halo_detector (
+module hbe_halo_detector #(
+  parameter int MAX_WIDTH = 2000
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -47,6 +49,9 @@ module hbe_halo_detector (
   localparam int MERGE = 1;
   localparam int STREAM = 2;
 
+  // A 512-column row takes the lowest 64 words, so the two top address bits are tied low.
+  localparam int ADDRESS_BITS = (MAX_WIDTH <= 512) ? 6 : 8;
+
   logic        reset_n;
   logic        step_delayed;
 
@@ -73,9 +78,9 @@ module hbe_halo_detector (
   logic        merge_word_done;
   logic [7:0]  collect_bits;
   logic        read_wanted;
-  logic [7:0]  read_wanted_address;
+  logic [ADDRESS_BITS-1:0] read_wanted_address;
   logic        read_request;
-  logic [7:0]  read_address;
+  logic [ADDRESS_BITS-1:0] read_address;
   logic        read_busy;
   logic        read_issue;
   logic        old_valid;
@@ -84,15 +89,15 @@ module hbe_halo_detector (
   logic        staged_pending;
   logic [7:0]  staged_bits;
   logic [1:0]  staged_field;
-  logic [7:0]  staged_address;
+  logic [ADDRESS_BITS-1:0] staged_address;
   logic        merge_now;
   logic        write_clock;
   logic [31:0] write_data;
   logic        write_pending;
-  logic [7:0]  write_address;
+  logic [ADDRESS_BITS-1:0] write_address;
 
   logic        stream_request;
-  logic [7:0]  stream_address;
+  logic [ADDRESS_BITS-1:0] stream_address;
   logic [3:0]  stream_lane;
   logic [3:0]  field_mask;
   logic        dilated;
@@ -102,7 +107,7 @@ module hbe_halo_detector (
   logic [2:0]  read_ready;
   logic        sram_enable;
   logic        sram_write;
-  logic [7:0]  sram_address;
+  logic [ADDRESS_BITS-1:0] sram_address;
   logic [31:0] read_data;
 
   logic        stage_valid;
@@ -246,7 +251,7 @@ module hbe_halo_detector (
 
   always_ff @(posedge clk) begin
     if (merge_word_start) begin
-      read_wanted_address <= column_column[10:3];
+      read_wanted_address <= column_column[ADDRESS_BITS+2:3];
     end
     if (read_issue) begin
       read_address <= read_wanted_address;
@@ -254,7 +259,7 @@ module hbe_halo_detector (
     if (merge_word_done) begin
       staged_bits <= (merge_lane == 3'd0) ? 8'(column_flag) : collect_bits | (8'(column_flag) << merge_lane);
       staged_field <= column_field;
-      staged_address <= column_column[10:3];
+      staged_address <= column_column[ADDRESS_BITS+2:3];
     end
     if (merge_now) begin
       write_address <= staged_address;
@@ -290,7 +295,9 @@ module hbe_halo_detector (
   // ROW DILATION
   // Field f holds row R + j with j = (f - R) mod 4, taken as rows R, R + 1, R - 2, R - 1.
   // Row R + 2 is the live column flag of this same step.
-  hbe_detector_reader u_stream_reader (
+  hbe_detector_reader #(
+    .ADDRESS_BITS (ADDRESS_BITS)
+  ) u_stream_reader (
     .clk             (clk),
     .rst_n           (rst_n),
     .width           (width),
@@ -323,7 +330,8 @@ module hbe_halo_detector (
   assign request = {stream_request, read_request, write_pending};
 
   hbe_port_arbiter #(
-    .CLIENTS (3)
+    .CLIENTS      (3),
+    .ADDRESS_BITS (ADDRESS_BITS)
   ) u_arbiter (
     .clk             (clk),
     .rst_n           (reset_n),
@@ -344,7 +352,7 @@ module hbe_halo_detector (
     .scan_en    (scan_en),
     .enable     (sram_enable),
     .write      (sram_write),
-    .address    (sram_address),
+    .address    (8'(sram_address)),
     .write_data (write_data),
     .read_data  (read_data)
   );

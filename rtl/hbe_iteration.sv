@@ -1,6 +1,8 @@
 // One smoothing iteration: a horizontal pass, the opposite horizontal pass and the vertical pass.
 module hbe_iteration #(
-  parameter int INDEX = 0                       // 0 for iteration 1
+  parameter int  INDEX     = 0,                 // 0 for iteration 1
+  parameter int  MAX_WIDTH = 2000,
+  localparam int CODE_ADDRESS_BITS = (MAX_WIDTH <= 512) ? 6 : 8     // {row field, word}
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -30,7 +32,7 @@ module hbe_iteration #(
   input  logic         code_turn,
   input  logic [223:0] code_turn_word,
   output logic         code_request,
-  output logic [7:0]   code_address,
+  output logic [CODE_ADDRESS_BITS-1:0] code_address,
   input  logic         code_grant,
   input  logic         code_read_ready,
   input  logic [223:0] code_read_data,
@@ -50,6 +52,9 @@ module hbe_iteration #(
 
   localparam bit FIRST_WEST_TO_EAST = (INDEX % 2) == 0;
   localparam bit SECOND_WEST_TO_EAST = !FIRST_WEST_TO_EAST;
+  localparam bit NARROW = MAX_WIDTH <= 512;
+  localparam int ADDRESS_BITS = NARROW ? 6 : 8;
+  localparam int CODE_WORD_BITS = CODE_ADDRESS_BITS - 2;
 
   // PULSES
   // Every stage of a pixel runs a fixed number of cycles after its advance pulse. Pulses are
@@ -180,17 +185,17 @@ module hbe_iteration #(
   // still in the collecting registers, and every later word is fetched one word ahead.
   logic       reader_up;
   logic [2:0] forward_lane;
-  logic [7:0] forward_word;
+  logic [ADDRESS_BITS-1:0] forward_word;
   logic       forward_word_start;
   logic [1:0] forward_index_now;
   logic       forward_collected;
   logic       forward_take;
   logic       forward_fetch;
-  logic [7:0] forward_fetch_address;
+  logic [ADDRESS_BITS-1:0] forward_fetch_address;
 
   assign reader_up = !second_walk_up;
   assign forward_lane = forward_slot[2:0];
-  assign forward_word = forward_slot[10:3];
+  assign forward_word = forward_slot[ADDRESS_BITS+2:3];
   assign forward_word_start = second_first || (reader_up ? forward_lane == 3'd0 : forward_lane == 3'd7);
   assign forward_index_now = second_first ? 2'd0 :
                              (forward_word_start && forward_index != 2'd2) ? forward_index + 2'd1 :
@@ -198,17 +203,17 @@ module hbe_iteration #(
   assign forward_collected = forward_index_now != 2'd2;
   assign forward_take = forward_word_start && forward_index_now == 2'd2;
   assign forward_fetch = forward_word_start && forward_index_now != 2'd0 &&
-                         (reader_up ? forward_word != last_column[10:3] : forward_word != 8'd0);
-  assign forward_fetch_address = reader_up ? forward_word + 8'd1 : forward_word - 8'd1;
+                         (reader_up ? forward_word != last_column[ADDRESS_BITS+2:3] : forward_word != ADDRESS_BITS'(0));
+  assign forward_fetch_address = reader_up ? forward_word + ADDRESS_BITS'(1) : forward_word - ADDRESS_BITS'(1);
 
   // Vertical state: column c sits at slot c + vertical_offset, which makes the first and last
   // words of a row at least 4 columns long and leaves time to refill a held word.
   logic [2:0] vertical_lane;
-  logic [7:0] vertical_word;
+  logic [ADDRESS_BITS-1:0] vertical_word;
   logic       vertical_word_last;
 
   assign vertical_lane = vertical_slot[2:0];
-  assign vertical_word = vertical_slot[10:3];
+  assign vertical_word = vertical_slot[ADDRESS_BITS+2:3];
   assign vertical_word_last = second_last || (SECOND_WEST_TO_EAST ? vertical_lane == 3'd7 : vertical_lane == 3'd0);
 
   always_ff @(posedge clk) begin
@@ -270,7 +275,7 @@ module hbe_iteration #(
   logic       second_last_6;
   logic       forward_take_1;
   logic       forward_fetch_1;
-  logic [7:0] forward_fetch_address_1;
+  logic [ADDRESS_BITS-1:0] forward_fetch_address_1;
   logic       forward_collected_1;
   logic       forward_collected_2;
   logic [3:0] forward_lane_1;
@@ -288,12 +293,12 @@ module hbe_iteration #(
   logic       vertical_word_last_4;
   logic       vertical_word_last_5;
   logic       vertical_word_last_6;
-  logic [7:0] vertical_word_1;
-  logic [7:0] vertical_word_2;
-  logic [7:0] vertical_word_3;
-  logic [7:0] vertical_word_4;
-  logic [7:0] vertical_word_5;
-  logic [7:0] vertical_word_6;
+  logic [ADDRESS_BITS-1:0] vertical_word_1;
+  logic [ADDRESS_BITS-1:0] vertical_word_2;
+  logic [ADDRESS_BITS-1:0] vertical_word_3;
+  logic [ADDRESS_BITS-1:0] vertical_word_4;
+  logic [ADDRESS_BITS-1:0] vertical_word_5;
+  logic [ADDRESS_BITS-1:0] vertical_word_6;
   logic       first_row_1;
   logic       first_row_2;
   logic       first_row_3;
@@ -389,7 +394,8 @@ module hbe_iteration #(
   // CODES
   hbe_smoother_code_reader #(
     .WEST_TO_EAST (SECOND_WEST_TO_EAST),
-    .FROM_TURN    (INDEX == 0)
+    .FROM_TURN    (INDEX == 0),
+    .WORD_BITS    (CODE_WORD_BITS)
   ) u_code_reader (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -398,7 +404,7 @@ module hbe_iteration #(
     .row_first       (second_first),
     .slot            (code_slot),
     .field           (second_field),
-    .last_word       (code_last_slot[10:5]),
+    .last_word       (code_last_slot[CODE_WORD_BITS+4:5]),
     .announce        (first_load && in_row_start),
     .announce_field  (in_field),
     .turn            (code_turn),
@@ -414,12 +420,14 @@ module hbe_iteration #(
   // FORWARD BUFFER
   logic         forward_enable;
   logic         forward_write;
-  logic [7:0]   forward_address;
+  logic [ADDRESS_BITS-1:0] forward_address;
   logic [255:0] forward_write_data;
   logic [255:0] forward_read_data;
   logic [31:0]  forward_value;
 
-  hbe_iteration_forward u_forward_buffer (
+  hbe_iteration_forward #(
+    .ADDRESS_BITS (ADDRESS_BITS)
+  ) u_forward_buffer (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
@@ -427,7 +435,7 @@ module hbe_iteration #(
     .collect_lane     (first_lane_3),
     .collect_data     ({first_w, first_q}),
     .store            (pulse[2] && first_valid_2 && first_store_2),
-    .store_address    (first_slot_2[10:3]),
+    .store_address    (first_slot_2[ADDRESS_BITS+2:3]),
     .fetch            (pulse[1] && second_valid[1] && forward_fetch_1),
     .fetch_address    (forward_fetch_address_1),
     .take             (pulse[1] && second_valid[1] && forward_take_1),
@@ -439,18 +447,6 @@ module hbe_iteration #(
     .sram_address     (forward_address),
     .sram_write_data  (forward_write_data),
     .sram_read_data   (forward_read_data)
-  );
-
-  hbe_sram_256x256 u_forward (
-    .clk        (clk),
-    .rst_n      (sram_rst_n),
-    .test_mode  (test_mode),
-    .scan_en    (scan_en),
-    .enable     (forward_enable),
-    .write      (forward_write),
-    .address    (forward_address),
-    .write_data (forward_write_data),
-    .read_data  (forward_read_data)
   );
 
   // SECOND PASS
@@ -478,28 +474,34 @@ module hbe_iteration #(
 
   // VERTICAL PASS
   // The held word two ahead of the finished one is refilled into the same bank, wrapping
-  // into the next row, which has the same words.
-  logic [7:0]   vertical_last_word;
-  logic [7:0]   vertical_refill_word;
-  logic         vertical_enable;
-  logic         vertical_write;
-  logic [7:0]   vertical_address;
-  logic [255:0] vertical_write_data;
-  logic [255:0] vertical_read_data;
+  // into the next row, which has the same words. With 64-word macros the last word can be
+  // 63, so the test for the wrap takes one bit more than the address.
+  localparam int REFILL_BITS = NARROW ? ADDRESS_BITS + 1 : ADDRESS_BITS;
 
-  assign vertical_last_word = vertical_last_slot[10:3];
+  logic [ADDRESS_BITS-1:0] vertical_last_word;
+  logic [ADDRESS_BITS-1:0] vertical_refill_word;
+  logic                    vertical_enable;
+  logic                    vertical_write;
+  logic [ADDRESS_BITS-1:0] vertical_address;
+  logic [255:0]            vertical_write_data;
+  logic [255:0]            vertical_read_data;
+
+  assign vertical_last_word = vertical_last_slot[ADDRESS_BITS+2:3];
 
   always_comb begin
     if (SECOND_WEST_TO_EAST) begin
-      vertical_refill_word = (vertical_word_6 + 8'd2 <= vertical_last_word) ? vertical_word_6 + 8'd2 :
-                             vertical_word_6 + 8'd1 - vertical_last_word;
+      vertical_refill_word = (REFILL_BITS'(vertical_word_6) + REFILL_BITS'(2) <= REFILL_BITS'(vertical_last_word)) ?
+                             vertical_word_6 + ADDRESS_BITS'(2) :
+                             vertical_word_6 + ADDRESS_BITS'(1) - vertical_last_word;
     end else begin
-      vertical_refill_word = (vertical_word_6 >= 8'd2) ? vertical_word_6 - 8'd2 :
-                             vertical_word_6 + vertical_last_word - 8'd1;
+      vertical_refill_word = (vertical_word_6 >= ADDRESS_BITS'(2)) ? vertical_word_6 - ADDRESS_BITS'(2) :
+                             vertical_word_6 + vertical_last_word - ADDRESS_BITS'(1);
     end
   end
 
-  hbe_vertical_pass u_vertical_pass (
+  hbe_vertical_pass #(
+    .ADDRESS_BITS (ADDRESS_BITS)
+  ) u_vertical_pass (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
@@ -528,17 +530,56 @@ module hbe_iteration #(
     .sram_read_data  (vertical_read_data)
   );
 
-  hbe_sram_256x256 u_vertical (
-    .clk        (clk),
-    .rst_n      (sram_rst_n),
-    .test_mode  (test_mode),
-    .scan_en    (scan_en),
-    .enable     (vertical_enable),
-    .write      (vertical_write),
-    .address    (vertical_address),
-    .write_data (vertical_write_data),
-    .read_data  (vertical_read_data)
-  );
+  // MACROS
+  if (NARROW) begin : g_sram
+    hbe_sram_64x256 u_forward (
+      .clk        (clk),
+      .rst_n      (sram_rst_n),
+      .test_mode  (test_mode),
+      .scan_en    (scan_en),
+      .enable     (forward_enable),
+      .write      (forward_write),
+      .address    (forward_address),
+      .write_data (forward_write_data),
+      .read_data  (forward_read_data)
+    );
+
+    hbe_sram_64x256 u_vertical (
+      .clk        (clk),
+      .rst_n      (sram_rst_n),
+      .test_mode  (test_mode),
+      .scan_en    (scan_en),
+      .enable     (vertical_enable),
+      .write      (vertical_write),
+      .address    (vertical_address),
+      .write_data (vertical_write_data),
+      .read_data  (vertical_read_data)
+    );
+  end else begin : g_sram
+    hbe_sram_256x256 u_forward (
+      .clk        (clk),
+      .rst_n      (sram_rst_n),
+      .test_mode  (test_mode),
+      .scan_en    (scan_en),
+      .enable     (forward_enable),
+      .write      (forward_write),
+      .address    (forward_address),
+      .write_data (forward_write_data),
+      .read_data  (forward_read_data)
+    );
+
+    hbe_sram_256x256 u_vertical (
+      .clk        (clk),
+      .rst_n      (sram_rst_n),
+      .test_mode  (test_mode),
+      .scan_en    (scan_en),
+      .enable     (vertical_enable),
+      .write      (vertical_write),
+      .address    (vertical_address),
+      .write_data (vertical_write_data),
+      .read_data  (vertical_read_data)
+    );
+  end
 
   // OUTPUT STREAM
   // Row marks and the column leave with the vertical result. The row's attributes are taken

@@ -1,5 +1,7 @@
 // Forward buffer of one iteration: two collecting words, the fetched word and the client port of u_forward.
-module hbe_iteration_forward (
+module hbe_iteration_forward #(
+  parameter int ADDRESS_BITS = 8
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -8,10 +10,10 @@ module hbe_iteration_forward (
   input  logic [3:0]   collect_lane,        // {word parity, lane}
   input  logic [31:0]  collect_data,        // {w, q}
   input  logic         store,               // write the collecting word of store_address
-  input  logic [7:0]   store_address,
+  input  logic [ADDRESS_BITS-1:0] store_address,
   // second pass
   input  logic         fetch,               // read one word into the wrapper's read register
-  input  logic [7:0]   fetch_address,
+  input  logic [ADDRESS_BITS-1:0] fetch_address,
   input  logic         take,                // load the fetched word
   input  logic         select_collected,
   input  logic [3:0]   select_lane,         // {word parity, lane}
@@ -19,7 +21,7 @@ module hbe_iteration_forward (
   // u_forward wrapper
   output logic         sram_enable,
   output logic         sram_write,
-  output logic [7:0]   sram_address,
+  output logic [ADDRESS_BITS-1:0] sram_address,
   output logic [255:0] sram_write_data,
   input  logic [255:0] sram_read_data
 );
@@ -28,8 +30,8 @@ module hbe_iteration_forward (
   logic [255:0] fetched;
   logic         fetched_clock;
   logic [1:0]   request;
-  logic [7:0]   write_address;
-  logic [7:0]   read_address;
+  logic [ADDRESS_BITS-1:0] write_address;
+  logic [ADDRESS_BITS-1:0] read_address;
   logic [1:0]   grant;
   // verilator lint_off UNUSEDSIGNAL
   logic [1:0]   read_ready;
@@ -103,7 +105,8 @@ module hbe_iteration_forward (
   assign sram_write_data = collected[write_address[0]];
 
   hbe_port_arbiter #(
-    .CLIENTS (2)
+    .CLIENTS      (2),
+    .ADDRESS_BITS (ADDRESS_BITS)
   ) u_arbiter (
     .clk             (clk),
     .rst_n           (rst_n),

@@ -1,25 +1,26 @@
 // Fixed-priority arbiter for one single-port SRAM wrapper, lowest client first.
 module hbe_port_arbiter #(
-  parameter int CLIENTS = 2
+  parameter int CLIENTS = 2,
+  parameter int ADDRESS_BITS = 8
 ) (
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic [CLIENTS-1:0]     request,
-  input  logic [CLIENTS-1:0]     request_write,
-  input  logic [8*CLIENTS-1:0]   request_address,
-  output logic [CLIENTS-1:0]     grant,
-  output logic [CLIENTS-1:0]     read_ready,
-  output logic                   sram_enable,
-  output logic                   sram_write,
-  output logic [7:0]             sram_address
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic [CLIENTS-1:0]              request,
+  input  logic [CLIENTS-1:0]              request_write,
+  input  logic [ADDRESS_BITS*CLIENTS-1:0] request_address,
+  output logic [CLIENTS-1:0]              grant,
+  output logic [CLIENTS-1:0]              read_ready,
+  output logic                            sram_enable,
+  output logic                            sram_write,
+  output logic [ADDRESS_BITS-1:0]         sram_address
 );
 
-  logic [CLIENTS-1:0] eligible;
-  logic [CLIENTS-1:0] select;
-  logic               select_any;
-  logic               select_write;
-  logic [7:0]         select_address;
-  logic [CLIENTS-1:0] read_issued;   // the macro sampled this client's read at the last edge
+  logic [CLIENTS-1:0]      eligible;
+  logic [CLIENTS-1:0]      select;
+  logic                    select_any;
+  logic                    select_write;
+  logic [ADDRESS_BITS-1:0] select_address;
+  logic [CLIENTS-1:0]      read_issued;   // the macro sampled this client's read at the last edge
 
   // PRIORITY
   // A client still sees its request high during its grant cycle, so the granted one is masked.
@@ -38,7 +39,7 @@ module hbe_port_arbiter #(
     select_address = '0;
     for (int i = 0; i < CLIENTS; i++) begin
       select_write = select_write | (select[i] & request_write[i]);
-      select_address = select_address | ({8{select[i]}} & request_address[8*i +: 8]);
+      select_address = select_address | ({ADDRESS_BITS{select[i]}} & request_address[ADDRESS_BITS*i +: ADDRESS_BITS]);
     end
   end
 

@@ -1,5 +1,7 @@
 // Row store: the last rows of pixel data in two macros, one writer and two readers.
-module hbe_row_store (
+module hbe_row_store #(
+  parameter int MAX_WIDTH = 2000
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -41,6 +43,8 @@ module hbe_row_store (
   localparam int ABOVE = 1;
   localparam int STREAM = 2;
 
+  localparam int ADDRESS_BITS = (MAX_WIDTH <= 512) ? 6 : 8;
+
   logic         reset_n;
   logic [31:0]  column_word;
   logic [2:0]   gradient_lane;
@@ -52,22 +56,22 @@ module hbe_row_store (
   logic [255:0] write_data;
   logic         write_pending;
   logic         write_macro;
-  logic [7:0]   write_address;
+  logic [ADDRESS_BITS-1:0] write_address;
 
   logic [1:0]   above_request;
-  logic [7:0]   above_address [2];
+  logic [ADDRESS_BITS-1:0] above_address [2];
   logic [17:0]  above_lane;
   logic [1:0]   stream_request;
-  logic [7:0]   stream_address [2];
+  logic [ADDRESS_BITS-1:0] stream_address [2];
   logic [21:0]  stream_lane;
 
   logic [2:0]   request [2];
-  logic [23:0]  request_address [2];
+  logic [3*ADDRESS_BITS-1:0] request_address [2];
   logic [2:0]   grant [2];
   logic [2:0]   read_ready [2];
   logic         sram_enable [2];
   logic         sram_write [2];
-  logic [7:0]   sram_address [2];
+  logic [ADDRESS_BITS-1:0] sram_address [2];
   logic [255:0] read_data [2];
 
   // RESET
@@ -129,14 +133,15 @@ module hbe_row_store (
   always_ff @(posedge clk) begin
     if (word_done) begin
       write_macro <= gradient_row_parity;
-      write_address <= gradient_column[10:3];
+      write_address <= gradient_column[ADDRESS_BITS+2:3];
     end
   end
 
   // READER OF THE ROW ABOVE
   hbe_row_store_reader #(
-    .LANE_BITS (18),
-    .LANE_LSB  (14)
+    .LANE_BITS    (18),
+    .LANE_LSB     (14),
+    .ADDRESS_BITS (ADDRESS_BITS)
   ) u_above_reader (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -161,8 +166,9 @@ module hbe_row_store (
 
   // READER OF THE STREAM ROW
   hbe_row_store_reader #(
-    .LANE_BITS (22),
-    .LANE_LSB  (0)
+    .LANE_BITS    (22),
+    .LANE_LSB     (0),
+    .ADDRESS_BITS (ADDRESS_BITS)
   ) u_stream_reader (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -193,7 +199,8 @@ module hbe_row_store (
     assign request_address[m] = {stream_address[m], above_address[m], write_address};
 
     hbe_port_arbiter #(
-      .CLIENTS (3)
+      .CLIENTS      (3),
+      .ADDRESS_BITS (ADDRESS_BITS)
     ) u_arbiter (
       .clk             (clk),
       .rst_n           (reset_n),
@@ -208,29 +215,56 @@ module hbe_row_store (
     );
   end
 
-  hbe_sram_256x256 u_row_a (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .scan_en    (scan_en),
-    .enable     (sram_enable[0]),
-    .write      (sram_write[0]),
-    .address    (sram_address[0]),
-    .write_data (write_data),
-    .read_data  (read_data[0])
-  );
+  // The 512-column derivative has 64-word macros.
+  if (MAX_WIDTH <= 512) begin : g_sram
+    hbe_sram_64x256 u_row_a (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .test_mode  (test_mode),
+      .scan_en    (scan_en),
+      .enable     (sram_enable[0]),
+      .write      (sram_write[0]),
+      .address    (sram_address[0]),
+      .write_data (write_data),
+      .read_data  (read_data[0])
+    );
 
-  hbe_sram_256x256 u_row_b (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .scan_en    (scan_en),
-    .enable     (sram_enable[1]),
-    .write      (sram_write[1]),
-    .address    (sram_address[1]),
-    .write_data (write_data),
-    .read_data  (read_data[1])
-  );
+    hbe_sram_64x256 u_row_b (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .test_mode  (test_mode),
+      .scan_en    (scan_en),
+      .enable     (sram_enable[1]),
+      .write      (sram_write[1]),
+      .address    (sram_address[1]),
+      .write_data (write_data),
+      .read_data  (read_data[1])
+    );
+  end else begin : g_sram
+    hbe_sram_256x256 u_row_a (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .test_mode  (test_mode),
+      .scan_en    (scan_en),
+      .enable     (sram_enable[0]),
+      .write      (sram_write[0]),
+      .address    (sram_address[0]),
+      .write_data (write_data),
+      .read_data  (read_data[0])
+    );
+
+    hbe_sram_256x256 u_row_b (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .test_mode  (test_mode),
+      .scan_en    (scan_en),
+      .enable     (sram_enable[1]),
+      .write      (sram_write[1]),
+      .address    (sram_address[1]),
+      .write_data (write_data),
+      .read_data  (read_data[1])
+    );
+  end
 
   // CHECKS
   always_ff @(posedge clk) begin

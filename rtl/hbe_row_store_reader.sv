@@ -1,7 +1,8 @@
 // Read-ahead lane buffer of one row-store reader, fed from both row macros.
 module hbe_row_store_reader #(
   parameter int LANE_BITS = 18,
-  parameter int LANE_LSB  = 14    // position of the kept field in each 32-bit column slot
+  parameter int LANE_LSB  = 14,   // position of the kept field in each 32-bit column slot
+  parameter int ADDRESS_BITS = 8
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -16,8 +17,8 @@ module hbe_row_store_reader #(
   output logic [LANE_BITS-1:0] lane,
 
   output logic [1:0]           request,
-  output logic [7:0]           request_address_a,
-  output logic [7:0]           request_address_b,
+  output logic [ADDRESS_BITS-1:0] request_address_a,
+  output logic [ADDRESS_BITS-1:0] request_address_b,
   input  logic [1:0]           grant,
   input  logic [1:0]           read_ready,
   input  logic [255:0]         read_data_a,
@@ -83,12 +84,12 @@ module hbe_row_store_reader #(
 
   always_ff @(posedge clk) begin
     if (word_start && !ahead_macro) begin
-      request_address_a <= ahead_column[10:3];
+      request_address_a <= ahead_column[ADDRESS_BITS+2:3];
       position[0] <= write_index;
       length[0] <= word_length;
     end
     if (word_start && ahead_macro) begin
-      request_address_b <= ahead_column[10:3];
+      request_address_b <= ahead_column[ADDRESS_BITS+2:3];
       position[1] <= write_index;
       length[1] <= word_length;
     end

@@ -1,6 +1,7 @@
 // Domain-transform smoother: the row code store and ITERATIONS iterations of three passes each.
 module hbe_smoother #(
-  parameter int ITERATIONS = 2
+  parameter int ITERATIONS = 2,
+  parameter int MAX_WIDTH  = 2000
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -33,6 +34,9 @@ module hbe_smoother #(
 );
 
   localparam int CLIENTS = ITERATIONS + 1;
+  localparam bit NARROW = MAX_WIDTH <= 512;
+  localparam int CODE_WORD_BITS = NARROW ? 4 : 6;        // word address within a row field
+  localparam int CODE_ADDRESS_BITS = CODE_WORD_BITS + 2;
 
   // GEOMETRY
   // Offsets that keep the first and last word of every row at least half full: 4 of 8
@@ -45,14 +49,29 @@ module hbe_smoother #(
 
   always_ff @(posedge clk) begin
     last_column <= width - 11'd1;
-    vertical_offset <= 3'd4 - {1'b0, width[2:1]};
-    vertical_last_slot <= width + 11'd3 - {9'd0, width[2:1]};
-    code_offset <= 5'd16 - {1'b0, width[4:1]};
-    code_last_slot <= width + 11'd15 - {7'd0, width[4:1]};
+  end
+
+  // With 64-word macros a 512-column row would end in slot 515 of u_vertical and 527 of its
+  // code field, one word past the end. A width that fills its end words therefore starts at
+  // offset 0, which keeps every row of 16 to 512 columns inside 64 and 16 words.
+  if (NARROW) begin : g_geometry
+    always_ff @(posedge clk) begin
+      vertical_offset <= (width[2:0] == 3'd0) ? 3'd0 : 3'd4 - {1'b0, width[2:1]};
+      vertical_last_slot <= (width[2:0] == 3'd0) ? width - 11'd1 : width + 11'd3 - {9'd0, width[2:1]};
+      code_offset <= (width[4:0] == 5'd0) ? 5'd0 : 5'd16 - {1'b0, width[4:1]};
+      code_last_slot <= (width[4:0] == 5'd0) ? width - 11'd1 : width + 11'd15 - {7'd0, width[4:1]};
+    end
+  end else begin : g_geometry
+    always_ff @(posedge clk) begin
+      vertical_offset <= 3'd4 - {1'b0, width[2:1]};
+      vertical_last_slot <= width + 11'd3 - {9'd0, width[2:1]};
+      code_offset <= 5'd16 - {1'b0, width[4:1]};
+      code_last_slot <= width + 11'd15 - {7'd0, width[4:1]};
+    end
   end
 
   // ROW FIELD
-  // Each row's codes own one region of 64 words, used again K+1 rows later.
+  // Each row's codes own one field of the macro, used again K+1 rows later.
   logic [1:0] row_field;
 
   always_ff @(posedge clk) begin
@@ -71,14 +90,14 @@ module hbe_smoother #(
   logic         code_load;
   logic         code_turn;
   logic [CLIENTS-1:0]   code_request;
-  logic [8*CLIENTS-1:0] code_address;
+  logic [CODE_ADDRESS_BITS*CLIENTS-1:0] code_address;
   logic [CLIENTS-1:0]   code_grant;
   // verilator lint_off UNUSEDSIGNAL
   logic [CLIENTS-1:0]   code_read_ready;     // client 0 only writes
   // verilator lint_on UNUSEDSIGNAL
   logic                 code_enable;
   logic                 code_write;
-  logic [7:0]           code_sram_address;
+  logic [CODE_ADDRESS_BITS-1:0] code_sram_address;
   // verilator lint_off UNUSEDSIGNAL
   logic [255:0]         code_read_data;      // bits 255:224 are never written
   // verilator lint_on UNUSEDSIGNAL
@@ -107,12 +126,13 @@ module hbe_smoother #(
 
   always_ff @(posedge clk) begin
     if (code_load) begin
-      code_address[7:0] <= {row_field, code_slot[10:5]};
+      code_address[CODE_ADDRESS_BITS-1:0] <= {row_field, code_slot[CODE_WORD_BITS+4:5]};
     end
   end
 
   hbe_port_arbiter #(
-    .CLIENTS (CLIENTS)
+    .CLIENTS      (CLIENTS),
+    .ADDRESS_BITS (CODE_ADDRESS_BITS)
   ) u_row_codes_arbiter (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -126,17 +146,31 @@ module hbe_smoother #(
     .sram_address    (code_sram_address)
   );
 
-  hbe_sram_256x256 u_row_codes (
-    .clk        (clk),
-    .rst_n      (sram_rst_n),
-    .test_mode  (test_mode),
-    .scan_en    (scan_en),
-    .enable     (code_enable),
-    .write      (code_write),
-    .address    (code_sram_address),
-    .write_data ({32'd0, code_word}),
-    .read_data  (code_read_data)
-  );
+  if (NARROW) begin : g_sram
+    hbe_sram_64x256 u_row_codes (
+      .clk        (clk),
+      .rst_n      (sram_rst_n),
+      .test_mode  (test_mode),
+      .scan_en    (scan_en),
+      .enable     (code_enable),
+      .write      (code_write),
+      .address    (code_sram_address),
+      .write_data ({32'd0, code_word}),
+      .read_data  (code_read_data)
+    );
+  end else begin : g_sram
+    hbe_sram_256x256 u_row_codes (
+      .clk        (clk),
+      .rst_n      (sram_rst_n),
+      .test_mode  (test_mode),
+      .scan_en    (scan_en),
+      .enable     (code_enable),
+      .write      (code_write),
+      .address    (code_sram_address),
+      .write_data ({32'd0, code_word}),
+      .read_data  (code_read_data)
+    );
+  end
 
   // ITERATIONS
   logic         stream_advance   [ITERATIONS+1];
@@ -165,7 +199,8 @@ module hbe_smoother #(
 
   for (genvar k = 0; k < ITERATIONS; k++) begin : g_iteration
     hbe_iteration #(
-      .INDEX (k)
+      .INDEX     (k),
+      .MAX_WIDTH (MAX_WIDTH)
     ) u_iteration (
       .clk                  (clk),
       .rst_n                (rst_n),
@@ -192,7 +227,7 @@ module hbe_smoother #(
       .code_turn            (k == 0 ? code_turn : 1'b0),
       .code_turn_word       (code_word),
       .code_request         (code_request[k+1]),
-      .code_address         (code_address[8*(k+1) +: 8]),
+      .code_address         (code_address[CODE_ADDRESS_BITS*(k+1) +: CODE_ADDRESS_BITS]),
       .code_grant           (code_grant[k+1]),
       .code_read_ready      (code_read_ready[k+1]),
       .code_read_data       (code_read_data[223:0]),

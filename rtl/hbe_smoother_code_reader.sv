@@ -1,7 +1,8 @@
 // Code reader of one second pass: the word in use, the next word and its client port on u_row_codes.
 module hbe_smoother_code_reader #(
   parameter bit WEST_TO_EAST = 1'b0,
-  parameter bit FROM_TURN    = 1'b0          // a row's first word comes from the code writer
+  parameter bit FROM_TURN    = 1'b0,         // a row's first word comes from the code writer
+  parameter int WORD_BITS    = 6             // word address within a row field
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -11,7 +12,7 @@ module hbe_smoother_code_reader #(
   input  logic         row_first,
   input  logic [10:0]  slot,                 // column plus the code offset
   input  logic [1:0]   field,
-  input  logic [5:0]   last_word,
+  input  logic [WORD_BITS-1:0] last_word,
   // next row
   input  logic         announce,             // the first pass began a row
   input  logic [1:0]   announce_field,
@@ -20,7 +21,7 @@ module hbe_smoother_code_reader #(
   output logic [6:0]   code,
   // u_row_codes client
   output logic         request,
-  output logic [7:0]   request_address,
+  output logic [WORD_BITS+1:0] request_address,
   input  logic         grant,
   input  logic         read_ready,
   input  logic [223:0] read_data
@@ -32,7 +33,7 @@ module hbe_smoother_code_reader #(
   logic         pending;           // a row was announced before next was free
   logic [1:0]   pending_field;
   logic [4:0]   lane;
-  logic [5:0]   word;
+  logic [WORD_BITS-1:0] word;
   logic         word_start;
   logic         row_last;
   logic         enter;
@@ -44,9 +45,9 @@ module hbe_smoother_code_reader #(
 
   // POSITION
   assign lane = slot[4:0];
-  assign word = slot[10:5];
+  assign word = slot[WORD_BITS+4:5];
   assign word_start = row_first || (WEST_TO_EAST ? lane == 5'd0 : lane == 5'd31);
-  assign row_last = WEST_TO_EAST ? word == last_word : word == 6'd0;
+  assign row_last = WEST_TO_EAST ? word == last_word : word == WORD_BITS'(0);
   assign enter = advance && word_start;
 
   // FETCH ORDER
@@ -77,9 +78,9 @@ module hbe_smoother_code_reader #(
       pending_field <= announce_field;
     end
     if (fetch_in_row) begin
-      request_address <= {field, WEST_TO_EAST ? word + 6'd1 : word - 6'd1};
+      request_address <= {field, WEST_TO_EAST ? word + WORD_BITS'(1) : word - WORD_BITS'(1)};
     end else if (fetch_first) begin
-      request_address <= {announce ? announce_field : pending_field, WEST_TO_EAST ? 6'd0 : last_word};
+      request_address <= {announce ? announce_field : pending_field, WEST_TO_EAST ? WORD_BITS'(0) : last_word};
     end
   end
 

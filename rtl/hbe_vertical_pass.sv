@@ -1,5 +1,7 @@
 // Vertical recursion of one iteration with its read-modify-write of the column state in u_vertical.
-module hbe_vertical_pass (
+module hbe_vertical_pass #(
+  parameter int ADDRESS_BITS = 8
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -22,12 +24,12 @@ module hbe_vertical_pass (
   input  logic [2:0]   store_lane,
   input  logic         word_done,            // the held word of word_bank is complete
   input  logic         word_bank,
-  input  logic [7:0]   write_address,
-  input  logic [7:0]   refill_address,       // the word two ahead, which reuses word_bank
+  input  logic [ADDRESS_BITS-1:0] write_address,
+  input  logic [ADDRESS_BITS-1:0] refill_address,   // the word two ahead, which reuses word_bank
   // u_vertical wrapper
   output logic         sram_enable,
   output logic         sram_write,
-  output logic [7:0]   sram_address,
+  output logic [ADDRESS_BITS-1:0] sram_address,
   output logic [255:0] sram_write_data,
   input  logic [255:0] sram_read_data
 );
@@ -37,8 +39,8 @@ module hbe_vertical_pass (
   logic [15:0]  p_q;
   logic [9:0]   coefficient_stage;
   logic [1:0]   request;
-  logic [7:0]   write_word;
-  logic [7:0]   read_word;
+  logic [ADDRESS_BITS-1:0] write_word;
+  logic [ADDRESS_BITS-1:0] read_word;
   logic         pending_bank;
   logic [1:0]   grant;
   // verilator lint_off UNUSEDSIGNAL
@@ -130,7 +132,8 @@ module hbe_vertical_pass (
   assign sram_write_data = held[pending_bank];
 
   hbe_port_arbiter #(
-    .CLIENTS (2)
+    .CLIENTS      (2),
+    .ADDRESS_BITS (ADDRESS_BITS)
   ) u_arbiter (
     .clk             (clk),
     .rst_n           (rst_n),

@@ -1,6 +1,7 @@
 // Kingsnake-HBE: halo-aware focus-blend engine for one vertical stripe.
 module kingsnake_hbe #(
-  parameter int ITERATIONS = 2
+  parameter int ITERATIONS = 2,
+  parameter int MAX_WIDTH  = 2000      // 512 for 64-word macros
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -141,7 +142,9 @@ module kingsnake_hbe #(
     .lane0_next_word  (lane0_next_word)
   );
 
-  hbe_config u_config (
+  hbe_config #(
+    .MAX_WIDTH (MAX_WIDTH)
+  ) u_config (
     .clk                  (clk),
     .rst_n                (core_rst_n),
     .write                (config_write),
@@ -230,7 +233,9 @@ module kingsnake_hbe #(
     .gradient_tag        (gradient_tag)
   );
 
-  hbe_row_store u_row_store (
+  hbe_row_store #(
+    .MAX_WIDTH (MAX_WIDTH)
+  ) u_row_store (
     .clk                     (clk),
     .rst_n                   (rst_n),
     .scan_en                 (scan_en),
@@ -262,7 +267,9 @@ module kingsnake_hbe #(
     .stream_code             (stream_code)
   );
 
-  hbe_halo_detector u_detector (
+  hbe_halo_detector #(
+    .MAX_WIDTH (MAX_WIDTH)
+  ) u_detector (
     .clk                     (clk),
     .rst_n                   (rst_n),
     .scan_en                 (scan_en),
@@ -304,7 +311,8 @@ module kingsnake_hbe #(
 
   // SMOOTHER AND RESULTS
   hbe_smoother #(
-    .ITERATIONS (ITERATIONS)
+    .ITERATIONS (ITERATIONS),
+    .MAX_WIDTH  (MAX_WIDTH)
   ) u_smoother (
     .clk                  (clk),
     .rst_n                (core_rst_n),
