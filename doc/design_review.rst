@@ -657,3 +657,77 @@ run (``runs/release_2_0.rst``).
      - ``runs/speed_grade.rst`` committed with the report lines.
      - the record
      - done
+
+512-column derivative (release 2.1)
+-----------------------------------
+
+The derivative's plan (``doc/plan.rst``, "512-column derivative") was read
+once, before the job was set, against the RTL's addressing and the 64x256's
+LEF and Liberty. Rows W1 to W5 come from that reading. The reader also
+corrected three figures of the first plan: 521 signal pins on the 64x256, not
+523 (which counts the supply pins); 65 vertical words and 17 code words a
+field at 512 columns with the block's offsets; and the 64x256 is itself a
+64-word macro 256 bits wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 7 25 18 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Result
+   * - W1
+     - The vertical layout puts column c at slot c + 4 - (W mod 8)/2, so at
+       ``WIDTH`` 512 the last slot is word 64, which wraps onto word 0 of a
+       6-bit address; columns 0 to 3 then run on state two rows old. The
+       workload runs at the maximum width.
+     - high
+     - At ``MAX_WIDTH`` 512 the offset is 0 when the width is a multiple of
+       8, with the refill wrap taken at 6 bits; the default addressing is
+       unchanged.
+     - the derivative's bench at 512, 511 and 504 columns; the block's
+       netlist rebuilt from the new RTL
+     - pending
+   * - W2
+     - The code layout puts column c at slot c + 16 - (W mod 32)/2 in its
+       field, so at 512 the last slot is word 16 of the field, which wraps;
+       columns 0 to 15 take the codes of columns 480 to 495.
+     - high
+     - At ``MAX_WIDTH`` 512 the offset is 0 when the width is a multiple of
+       32, with fields of 16 words.
+     - the derivative's bench at 512, 481 and 480 columns
+     - pending
+   * - W3
+     - ``rd_out`` and ``wd_in`` of the 64x256 sit on every M4 track over
+       12.2 um, 21 pins a micron, so no M4 track is free beside a pin. Global
+       route does not model pin access, so a congestion check could pass
+       while the detailed router fails at every macro.
+     - high
+     - Macros are placed with their pins on the core's M4 tracks, and cell
+       M4, straps and via stacks are kept clear in front of each pin group.
+       Pin access is proven by routing one macro with its wrapper before the
+       outline is frozen.
+     - the trial route; the derivative's detailed route and its DRC
+     - pending
+   * - W4
+     - Sign-off's macro check needs a model for every macro, and the kit has
+       none for the 64x256, so the derivative's sign-off could not run its
+       netlist bench.
+     - high
+     - ``model/fakeram7_64x256.sv``, the project's own, named in the level's
+       configuration and seen to fail once on a bad copy.
+     - sign-off's macro and netlist checks on the derivative
+     - pending
+   * - W5
+     - The mutant draw follows the RTL's text, so any RTL edit moves it, and
+       equal survivors before and after would prove nothing about the bench.
+     - medium
+     - The bench class at 2,000 is shown to draw the same stimulus as release
+       2.0's bench on release 2.0's RTL; mutants on the new RTL run again
+       and their survivors are listed with reasons.
+     - the two benches on release 2.0's RTL; sign-off's mutants on the new
+       RTL of both levels
+     - pending

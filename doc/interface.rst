@@ -185,8 +185,8 @@ always runs with one active set from its first pixel to its last result.
    * - 64
      - ``WIDTH``, pixels a row
      - 11
-     - 2000
-     - 16 to 2000
+     - 2000 (512 on ``kingsnake_hbe_w512``)
+     - 16 to 2000 (16 to 512 on ``kingsnake_hbe_w512``)
    * - 65
      - ``HEIGHT``, rows a frame
      - 13
@@ -380,3 +380,33 @@ which ``scan_en`` and ``test_mode`` fall, and stays low for at least 8 cycles
 after it, as in any reset. If ``test_mode`` fell while ``rst_n`` was high, the
 scan content of the enable registers could start an SRAM access. The bench's
 shift runs leave shift mode this way, with ``rst_n`` low for 8 cycles.
+
+Levels
+------
+
+Three hard macros share this interface. ``kingsnake_hbe`` is the block at two
+iterations, ``kingsnake_hbe_i3`` runs three iterations, so its results leave
+each row from east to west, and ``kingsnake_hbe_w512`` serves stripes of at
+most 512 columns, aprons included. The 512-column level differs from the
+block only in the range of ``WIDTH``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``kingsnake_hbe``
+     - ``kingsnake_hbe_w512``
+   * - ``WIDTH`` after reset
+     - 2000
+     - 512
+   * - ``WIDTH`` range
+     - 16 to 2000
+     - 16 to 512
+   * - ``res_column``
+     - 0 to 1999
+     - 0 to 511, bits 10 and 9 always 0
+
+A ``WIDTH`` write above 512 on ``kingsnake_hbe_w512`` stores 512 and sets
+``res_error``, as a write above 2000 does on the block. Ports, pin edges, the
+other registers, frames, results, errors, reset and shift mode are the
+block's.

@@ -1752,3 +1752,80 @@ Verification
 * Sign-off's mutants drawn on the new RTL, survivors in ``tb/pending`` with
   their reasons.
 * Both grades' sign-off on the one layout, and every own check at each grade.
+
+512-column derivative
+---------------------
+
+``kingsnake_hbe_w512`` serves a chip that cuts each frame into stripes of at
+most 512 columns, aprons included, so each instance needs a quarter of the
+block's line storage. It is RTL revision 2 with the parameter ``MAX_WIDTH``
+of ``kingsnake_hbe`` set to 512 (default 2000) at two iterations, as
+``kingsnake_hbe_i3`` sets ``ITERATIONS``. It has the block's ports, pin edges,
+budgets at 888 ps, layers, IR rule, SLVT cap, insertion and skew rules and
+lane latency. Only the ``WIDTH`` range changes (16 to 512, reset 512, a larger
+value clamped to 512 with ``res_error``), and ``res_column`` keeps 11 bits with
+bits 10 and 9 always 0.
+
+Memories at 512 columns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The seven 256x256 macros become ``fakeram7_64x256`` (33.25 x 46.80 um,
+1,556.1 um2), each behind ``hbe_sram_64x256``, a wrapper with the 256x256
+wrapper's clock gate, reset term and read register and a 6-bit address. The
+word layouts are the block's.
+
+================  ==================  ===========================================
+Instance          Macro               Words used at ``WIDTH`` 512
+================  ==================  ===========================================
+u_row_a, u_row_b  64x256              64 (column c in word c/8)
+u_row_codes       64x256              three fields of 16 words, {field, word}
+u_flags           256x32              64, address bits 7 and 6 low
+u_forward         64x256              64, each iteration
+u_vertical        64x256              64, each iteration
+================  ==================  ===========================================
+
+The flag macro stays the 256x32. It holds 64 words of 32 bits in 351.12 um2,
+less than a 128x64 (361.15 um2) or a 64x256. The macros take 11,243.82 um2 in
+all, exactly the seven 64x256 and one 256x32 that the limits allow.
+
+End-word offsets
+~~~~~~~~~~~~~~~~
+
+The vertical state and the code fields place column c at slot c plus an
+offset that centres a row's partial end words, so the refill runs one word
+ahead at both ends. With the block's offsets a 512-column row needs 65
+vertical words and 17 code words a field:
+
+* The vertical layout's offset is 4 - (W mod 8)/2. At ``WIDTH`` 512 the last
+  slot is 515, word 64, which wraps onto word 0 of a 6-bit address. The
+  write-back of word 64 at the start of a row then puts back columns 0 to 3
+  as read before word 0's last write-back, two rows old.
+* The code layout's offset is 16 - (W mod 32)/2 inside a field. At 512 the
+  last slot is 527, word 16 of the field, which wraps onto word 0, so columns
+  0 to 15 take the codes of columns 480 to 495.
+
+Only 512 fails; every width from 481 to 511 fits. At ``MAX_WIDTH`` 512 the
+offset is 0 when the width is a multiple of 8 (vertical) or of 32 (codes),
+which keeps both end words full, and the refill wrap is taken at 6 bits. At
+the default width the offsets and addresses are the block's, so the block's
+and the three-iteration derivative's netlists do not change.
+
+Simulation model of the 64x256
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit has no simulation model of the 64x256. ``model/fakeram7_64x256.sv`` is
+the project's own, with the LEF's signal pins and directions and the corrected
+behaviour of the 256x256 (a write replaces the word, a read returns the old
+word, no chip enable gives an unknown output). Sign-off's macro and netlist
+runs read it from the level's configuration.
+
+Power and IR
+~~~~~~~~~~~~
+
+The kit's models give every fakeram the same power, so nothing smaller than
+the 256x256's figure can be justified for a macro with the same 256-bit word
+and access rate. The limits take 3 mW per 64x256 and 1 mW for the 256x32,
+22 mW as on the block, over 44% less macro area. A 64x256 draws 1.93 uW/um2
+against 1.07 uW/um2 for the 256x256 (33.25 x 84.0 um), 1.8 times the density,
+and the straps over the macros are sized for that. The power goal is the
+block's 54.5 mW at 888 ps on the derivative's workload.
