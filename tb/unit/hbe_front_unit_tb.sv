@@ -3,6 +3,11 @@
 
 module hbe_front_unit_tb;
 
+  parameter int MAX_WIDTH = 2000;
+
+  // Columns that the macros hold: 64 words of 8 at MAX_WIDTH 512, 256 words otherwise.
+  localparam int COLUMN_LIMIT = (MAX_WIDTH <= 512) ? 512 : 2048;
+
   function automatic int abs(int value);
     return (value < 0) ? -value : value;
   endfunction
@@ -145,7 +150,7 @@ module hbe_front_unit_tb;
 
   hbe_lane_port u_lane_port (.*);
 
-  hbe_config u_config (
+  hbe_config #(.MAX_WIDTH (MAX_WIDTH)) u_config (
     .clk, .rst_n, .write (config_write), .address (config_address), .data (config_data),
     .apply (config_apply), .error_event, .width, .height, .index_threshold, .luma_threshold,
     .gradient_shift, .override_coefficient, .coefficients, .error
@@ -161,7 +166,7 @@ module hbe_front_unit_tb;
     .luma_gradient, .index_gradient, .gradient_code, .gradient_tag
   );
 
-  hbe_row_store u_row_store (
+  hbe_row_store #(.MAX_WIDTH (MAX_WIDTH)) u_row_store (
     .clk, .rst_n, .scan_en (1'b0), .test_mode (1'b0), .step, .width,
     .gradient_valid, .gradient_luma, .gradient_index, .gradient_confidence, .gradient_code,
     .gradient_column (gradient_tag[10:0]), .gradient_last_column (gradient_tag[11]),
@@ -172,7 +177,7 @@ module hbe_front_unit_tb;
     .stream_valid, .stream_index, .stream_confidence, .stream_code
   );
 
-  hbe_halo_detector u_detector (
+  hbe_halo_detector #(.MAX_WIDTH (MAX_WIDTH)) u_detector (
     .clk, .rst_n, .scan_en (1'b0), .test_mode (1'b0), .step, .width, .index_threshold, .luma_threshold,
     .gradient_valid, .luma_gradient, .index_gradient,
     .gradient_column (gradient_tag[10:0]), .gradient_last_column (gradient_tag[11]),
@@ -403,6 +408,19 @@ module hbe_front_unit_tb;
     end
   end
 
+  // MACRO ADDRESSES
+  // A column past the macros would wrap onto word 0 of a narrower address, so every column
+  // written to the row store and to the flags is checked, and the flag macro's two top address
+  // bits must stay low with 64-word rows.
+  always @(posedge clk) begin
+    if (rst_n && u_row_store.word_done && u_row_store.gradient_column >= COLUMN_LIMIT)
+      fail($sformatf("row store word of column %0d, past the macro", u_row_store.gradient_column));
+    if (rst_n && u_detector.merge_word_done && u_detector.column_column >= COLUMN_LIMIT)
+      fail($sformatf("flag word of column %0d, past the macro", u_detector.column_column));
+    if (rst_n && MAX_WIDTH <= 512 && u_detector.u_flags.u_macro.ce_in && u_detector.u_flags.u_macro.addr_in[7:6] != 2'b00)
+      fail($sformatf("flag macro address %0d with 64-word rows", u_detector.u_flags.u_macro.addr_in));
+  end
+
   // SEQUENCE
   string test_name = "frames";
 
@@ -416,9 +434,12 @@ module hbe_front_unit_tb;
     if (guard >= 400000) fail("drain did not finish");
   endtask
 
+  int over_widths [] = '{MAX_WIDTH + 1, (MAX_WIDTH < 2000) ? 2000 : 2047, 65535};
+  int limit_widths [] = '{MAX_WIDTH, MAX_WIDTH - 1, MAX_WIDTH - 8, MAX_WIDTH - 31, MAX_WIDTH - 32, 16};
+
   initial begin
     shadow = new;
-    shadow.width = 2000;
+    shadow.width = MAX_WIDTH;
     shadow.height = 8191;
     void'($value$plusargs("test=%s", test_name));
     repeat (8) @(negedge clk);
@@ -463,18 +484,42 @@ module hbe_front_unit_tb;
         wait_idle();
       end
       "wide": begin
-        configure(2000, 8, 30, 100, 2, 2);
+        configure(MAX_WIDTH, 8, 30, 100, 2, 2);
         drain_length = 5000;
         send_frame(0, 0);
         repeat (1408) @(negedge clk);
         send_frame(0, 0);
         wait_idle();
-        configure(1993, 8, 30, 100, 3, 2);
+        configure(MAX_WIDTH - 7, 8, 30, 100, 3, 2);
         drain_length = 3000;
         send_frame(0, 0);
         repeat (200) @(negedge clk);
         send_frame(0, 0);
         wait_idle();
+      end
+      "limit": begin
+        // WIDTH above the range is clamped and raises the error, then the top of the range
+        configure(MAX_WIDTH, 8, 30, 100, 2, 2);
+        foreach (over_widths[i]) begin
+          wait_idle();
+          send(config_word(64, over_widths[i]), 2);
+          repeat (8) @(negedge clk);
+          if (!error) fail($sformatf("WIDTH %0d raised no error", over_widths[i]));
+          if (u_config.shadow_width != MAX_WIDTH) fail($sformatf("WIDTH %0d kept as %0d", over_widths[i], u_config.shadow_width));
+          send(config_word(70, 0), 2);
+          shadow.width = MAX_WIDTH;
+          drain_length = 2 * MAX_WIDTH;
+          send_frame(0, 0);
+        end
+        foreach (limit_widths[i]) begin
+          wait_idle();
+          configure(limit_widths[i], 8, 30, 100, i % 6, 2);
+          drain_length = limit_widths[i] + 16;
+          send_frame(0, 0);
+          send_frame(1, 0);
+        end
+        wait_idle();
+        if (width != 16) fail($sformatf("active WIDTH %0d, expected 16", width));
       end
       "errors": begin
         configure(24, 8, 30, 100, 2, 2);
@@ -505,7 +550,7 @@ module hbe_front_unit_tb;
         frames_streamed = 0;
         slot_row = 0;
         slot_column = 0;
-        shadow.width = 2000;
+        shadow.width = MAX_WIDTH;
         shadow.height = 8191;
         shadow.index_threshold = 64;
         shadow.luma_threshold = 32;
@@ -569,6 +614,13 @@ module hbe_front_unit_tb;
     $finish;
   end
 
+endmodule
+
+// The front end at MAX_WIDTH 512, with 64-word row-store macros.
+module hbe_front_w512_unit_tb;
+  hbe_front_unit_tb #(
+    .MAX_WIDTH (512)
+  ) bench ();
 endmodule
 
 module fakeram7_256x256 (

@@ -4,8 +4,12 @@
 module hbe_smoother_unit_tb;
 
   parameter int ITERATIONS = 2;
+  parameter int MAX_WIDTH = 2000;
 
-  localparam int MAX_WIDTH = 2000;
+  // A row's slots must stay inside the macros: 64 words of 8 columns in u_vertical and 16 words
+  // of 32 codes in a field of u_row_codes with 64-word macros, 2048 slots otherwise.
+  localparam bit NARROW = MAX_WIDTH <= 512;
+  localparam int SLOT_LIMIT = NARROW ? 512 : 2048;
 
   // CLOCK AND DUT
   logic clk = 1'b0;
@@ -35,7 +39,8 @@ module hbe_smoother_unit_tb;
   logic         o_last;
 
   hbe_smoother #(
-    .ITERATIONS (ITERATIONS)
+    .ITERATIONS (ITERATIONS),
+    .MAX_WIDTH  (MAX_WIDTH)
   ) dut (
     .clk                  (clk),
     .rst_n                (rst_n),
@@ -77,6 +82,7 @@ module hbe_smoother_unit_tb;
 
   result_t expected [$];
   int      errors = 0;
+  int      result_errors = 0;
   int      checked = 0;
 
   int unsigned table_value [64];
@@ -187,7 +193,8 @@ module hbe_smoother_unit_tb;
         want = expected.pop_front();
         checked++;
         if (got !== want) begin
-          if (errors < 20) begin
+          result_errors++;
+          if (result_errors < 20) begin
             $display("ERROR cycle %0d result %0d: got col %0d w %0d q %0d flag %0d first %0d last %0d, want col %0d w %0d q %0d flag %0d first %0d last %0d",
                      cycle, checked, got.col, got.w, got.q, got.flag, got.first, got.last,
                      want.col, want.w, want.q, want.flag, want.first, want.last);
@@ -221,8 +228,10 @@ module hbe_smoother_unit_tb;
 
   task automatic plan_frame(input int frame_width, input int frame_height);
     int forward_words = (frame_width - 1) / 8 + 1;
-    int vertical_words = (frame_width - 1 + 4 - (frame_width % 8) / 2) / 8 + 1;
-    int code_words = (frame_width - 1 + 16 - (frame_width % 32) / 2) / 32 + 1;
+    int vertical_offset = (NARROW && frame_width % 8 == 0) ? 0 : 4 - (frame_width % 8) / 2;
+    int code_offset = (NARROW && frame_width % 32 == 0) ? 0 : 16 - (frame_width % 32) / 2;
+    int vertical_words = (frame_width - 1 + vertical_offset) / 8 + 1;
+    int code_words = (frame_width - 1 + code_offset) / 32 + 1;
     rows_sent += frame_height;
     plan_forward_writes += frame_height * (forward_words - 1);
     plan_forward_reads += frame_height * (forward_words - 2);
@@ -232,7 +241,32 @@ module hbe_smoother_unit_tb;
 
   always @(posedge clk) begin
     if (rst_n && dut.code_enable && dut.code_write) code_writes++;
+    if (rst_n && dut.code_load && dut.code_slot >= SLOT_LIMIT) begin
+      $display("ERROR cycle %0d: code writer at slot %0d, past its field", cycle, dut.code_slot);
+      errors++;
+    end
   end
+
+  // End-word offsets of the 64-word layout, typed in for the widths at the top of the range,
+  // the two below a multiple of 32 and the narrowest.
+  task automatic check_offsets(input int frame_width);
+    int vertical_offset;
+    int code_offset;
+    case (frame_width)
+      512:     begin vertical_offset = 0; code_offset = 0; end
+      511:     begin vertical_offset = 1; code_offset = 1; end
+      504:     begin vertical_offset = 0; code_offset = 4; end
+      481:     begin vertical_offset = 4; code_offset = 16; end
+      480:     begin vertical_offset = 0; code_offset = 0; end
+      16:      begin vertical_offset = 0; code_offset = 8; end
+      default: return;
+    endcase
+    if (dut.vertical_offset != vertical_offset || dut.code_offset != code_offset) begin
+      $display("ERROR width %0d: offsets %0d and %0d, expected %0d and %0d", frame_width,
+               dut.vertical_offset, dut.code_offset, vertical_offset, code_offset);
+      errors++;
+    end
+  endtask
 
   for (genvar k = 0; k < ITERATIONS; k++) begin : g_monitor
     int refill_cycle [2] = '{-100, -100};
@@ -270,6 +304,15 @@ module hbe_smoother_unit_tb;
           else vertical_reads[k]++;
         end
         if (dut.code_grant[k+1]) code_reads[k]++;
+
+        // slots of the second and vertical passes stay inside their macro and field
+        if (dut.g_iteration[k].u_iteration.second_advance &&
+            (dut.g_iteration[k].u_iteration.vertical_slot >= SLOT_LIMIT ||
+             dut.g_iteration[k].u_iteration.code_slot >= SLOT_LIMIT)) begin
+          $display("ERROR cycle %0d: iteration %0d at vertical slot %0d, code slot %0d, past the macro", cycle, k + 1,
+                   dut.g_iteration[k].u_iteration.vertical_slot, dut.g_iteration[k].u_iteration.code_slot);
+          errors++;
+        end
 
         // vertical: a held word is refilled after its last use and before the next one
         if (dut.g_iteration[k].u_iteration.u_vertical_pass.refill) begin
@@ -489,6 +532,7 @@ module hbe_smoother_unit_tb;
   endtask
 
   int frame_widths [] = '{16, 17, 21, 24, 25, 31, 32, 33, 40, 47, 63, 64, 65};
+  int limit_widths [] = '{512, 511, 504, 481, 480, 16};
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -512,10 +556,19 @@ module hbe_smoother_unit_tb;
         send_frame(21, 8, 1);
       end
       "wide": begin
-        reconfigure(2000, 0);
-        send_frame(2000, 3, 0);
-        reconfigure(1999, 0);
-        send_frame(1999, 2, 0);
+        reconfigure(MAX_WIDTH, 0);
+        send_frame(MAX_WIDTH, 3, 0);
+        reconfigure(MAX_WIDTH - 1, 0);
+        send_frame(MAX_WIDTH - 1, 2, 0);
+      end
+      "limit": begin
+        // every width that wraps a 64-word macro with the 256-word layout's offsets, and below
+        foreach (limit_widths[i]) begin
+          reconfigure(limit_widths[i], i % 3);
+          check_offsets(limit_widths[i]);
+          send_frame(limit_widths[i], 5, 0);
+          send_frame(limit_widths[i], 4, 2);
+        end
       end
       "reset": begin
         // resets at several points of a frame and of its drain, each followed by fresh frames
@@ -528,6 +581,18 @@ module hbe_smoother_unit_tb;
           if (i % 2 == 1) drain();
         end
         send_frame(33, 8, 0);
+      end
+      "sweep": begin
+        // every residue of the width mod 32 at the top of the range and at the bottom, three
+        // rows each so that the vertical state and all three code fields are used
+        for (int frame_width = 16; frame_width <= MAX_WIDTH; frame_width++) begin
+          int errors_before = errors;
+          if (frame_width == 48) frame_width = MAX_WIDTH - 31;
+          reconfigure(frame_width, frame_width % 3);
+          send_frame(frame_width, 3, 0);
+          drain();
+          if (errors != errors_before) $display("width %0d: %0d errors", frame_width, errors - errors_before);
+        end
       end
       "slow": begin
         spacing_extra = 60;
@@ -560,7 +625,7 @@ module hbe_smoother_unit_tb;
       errors++;
     end
     check_plan();
-    $display("checked %0d results, %0d errors", checked, errors);
+    $display("checked %0d results, %0d errors, %0d of them in results", checked, errors, result_errors);
     if (errors == 0 && checked > 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -573,6 +638,13 @@ module hbe_smoother_unit_tb;
     $finish;
   end
 
+endmodule
+
+// The smoother at MAX_WIDTH 512, with 64-word macros.
+module hbe_smoother_w512_unit_tb;
+  hbe_smoother_unit_tb #(
+    .MAX_WIDTH (512)
+  ) bench ();
 endmodule
 
 // Corrected kit model: a write replaces the word.

@@ -34,11 +34,21 @@ SMOOTHER_SOURCES := tb/unit/hbe_smoother_unit_tb.sv \
 	$(CELL_MODELS) $(LVT_CELL_MODELS)
 SMOOTHER_TESTS := mixed edge wide slow reset
 
+# The same bench at MAX_WIDTH 512 runs on 64-word macros, with the project's own 64x256 model.
+UNIT_MACRO_MODEL ?= model/fakeram7_64x256.sv
+FRONT_W512_TOP := hbe_front_w512_unit_tb
+FRONT_W512_SOURCES := $(FRONT_SOURCES) $(UNIT_RTL)/hbe_sram_64x256.sv $(UNIT_MACRO_MODEL)
+FRONT_W512_TESTS := limit wide frames random edges reset
+
+SMOOTHER_W512_TOP := hbe_smoother_w512_unit_tb
+SMOOTHER_W512_SOURCES := $(SMOOTHER_SOURCES) $(UNIT_RTL)/hbe_sram_64x256.sv $(UNIT_MACRO_MODEL)
+SMOOTHER_W512_TESTS := limit sweep wide mixed reset
+
 STEP_TOP := hbe_blend_step_unit_tb
 STEP_SOURCES := tb/unit/hbe_blend_step_unit_tb.sv $(UNIT_RTL)/hbe_blend_step.sv
 STEP_TESTS := near ends random pass enables loop
 
-BENCHES := FRONT PERIPHERY SMOOTHER STEP
+BENCHES := FRONT FRONT_W512 PERIPHERY SMOOTHER SMOOTHER_W512 STEP
 bench_name = $(shell echo $(1) | tr A-Z a-z)
 UNIT_RUNS := $(foreach bench,$(BENCHES),$(foreach test,$($(bench)_TESTS),unit-$(call bench_name,$(bench))-$(test)))
 
