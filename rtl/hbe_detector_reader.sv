@@ -2,47 +2,47 @@
 module hbe_detector_reader #(
   parameter int ADDRESS_BITS = 8
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic [10:0] width,
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic [10:0]             width,
 
-  input  logic        ahead_step,
-  input  logic [10:0] ahead_column,
+  input  logic                    ahead_step,
+  input  logic [10:0]             ahead_column,
 
-  input  logic        pop,
-  output logic [3:0]  lane,
+  input  logic                    pop,
+  output logic [3:0]              lane,
 
-  output logic        request,
-  output logic [ADDRESS_BITS-1:0] request_address,    // from one slot register through one mux
-  input  logic        grant,
-  input  logic        read_ready,
-  input  logic [31:0] read_data
+  output logic                    request,
+  output logic [ADDRESS_BITS-1:0] request_address,  // from one slot register through one mux
+  input  logic                    grant,
+  input  logic                    read_ready,
+  input  logic [31:0]             read_data
 );
 
   localparam int LANES = 16;   // six lanes of read-ahead and one word in flight
 
-  logic             reset_n;
-  logic [3:0]       write_index;
-  logic [3:0]       read_index;
-  logic [10:0]      remaining;
-  logic [3:0]       word_length;
-  logic             word_start;
+  logic                    reset_n;
+  logic [3:0]              write_index;
+  logic [3:0]              read_index;
+  logic [10:0]             remaining;
+  logic [3:0]              word_length;
+  logic                    word_start;
   logic [ADDRESS_BITS-1:0] slot_address [2];    // two words can be out at a row end with a short last word
-  logic [3:0]       slot_position [2];
-  logic [3:0]       slot_length [2];
-  logic             fill_slot;
-  logic             issue_slot;
-  logic [1:0]       to_issue;
-  logic [1:0]       to_issue_next;
-  logic [1:0]       outstanding;
-  logic [3:0]       position;           // of the word now being read
-  logic [3:0]       length;
-  logic [LANES-1:0] window;
-  logic [3:0]       rotated [8];
-  logic [LANES-1:0] load;
-  logic [3:0]       buffer [LANES];
-  logic [LANES-1:0] filled;
-  logic             lane_filled;
+  logic [3:0]              slot_position [2];
+  logic [3:0]              slot_length [2];
+  logic                    fill_slot;
+  logic                    issue_slot;
+  logic [1:0]              to_issue;
+  logic [1:0]              to_issue_next;
+  logic [1:0]              outstanding;
+  logic [3:0]              position;    // of the word now being read
+  logic [3:0]              length;
+  logic [LANES-1:0]        window;
+  logic [3:0]              rotated [8];
+  logic [LANES-1:0]        load;
+  logic [3:0]              buffer [LANES];
+  logic [LANES-1:0]        filled;
+  logic                    lane_filled;
 
   // RESET
   // The reset is retimed here, so the reset port only reaches a few flops. The checks

@@ -1,53 +1,53 @@
 // One smoothing iteration: a horizontal pass, the opposite horizontal pass and the vertical pass.
 module hbe_iteration #(
-  parameter int  INDEX     = 0,                 // 0 for iteration 1
-  parameter int  MAX_WIDTH = 2000,
+  parameter int  INDEX             = 0,                             // 0 for iteration 1
+  parameter int  MAX_WIDTH         = 2000,
   localparam int CODE_ADDRESS_BITS = (MAX_WIDTH <= 512) ? 6 : 8     // {row field, word}
 ) (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         sram_rst_n,   // the reset port, not retimed
-  input  logic         scan_en,
-  input  logic         test_mode,
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         sram_rst_n,            // the reset port, not retimed
+  input  logic                         scan_en,
+  input  logic                         test_mode,
   // active width and coefficients
-  input  logic [10:0]  last_column,
-  input  logic [2:0]   vertical_offset,
-  input  logic [10:0]  vertical_last_slot,
-  input  logic [4:0]   code_offset,
-  input  logic [10:0]  code_last_slot,
-  input  logic [639:0] coefficients,
-  input  logic [9:0]   override_coefficient,
+  input  logic [10:0]                  last_column,
+  input  logic [2:0]                   vertical_offset,
+  input  logic [10:0]                  vertical_last_slot,
+  input  logic [4:0]                   code_offset,
+  input  logic [10:0]                  code_last_slot,
+  input  logic [639:0]                 coefficients,
+  input  logic [9:0]                   override_coefficient,
   // input stream, in the first pass's direction
-  input  logic         in_advance,
-  input  logic         in_valid,
-  input  logic         in_row_start,
-  input  logic         in_row_end,
-  input  logic         in_first_row,
-  input  logic         in_last_row,
-  input  logic [1:0]   in_field,
-  input  logic [15:0]  in_w,
-  input  logic [15:0]  in_q,
-  input  logic [6:0]   in_code,               // {flag, g}
+  input  logic                         in_advance,
+  input  logic                         in_valid,
+  input  logic                         in_row_start,
+  input  logic                         in_row_end,
+  input  logic                         in_first_row,
+  input  logic                         in_last_row,
+  input  logic [1:0]                   in_field,
+  input  logic [15:0]                  in_w,
+  input  logic [15:0]                  in_q,
+  input  logic [6:0]                   in_code,               // {flag, g}
   // u_row_codes
-  input  logic         code_turn,
-  input  logic [223:0] code_turn_word,
-  output logic         code_request,
+  input  logic                         code_turn,
+  input  logic [223:0]                 code_turn_word,
+  output logic                         code_request,
   output logic [CODE_ADDRESS_BITS-1:0] code_address,
-  input  logic         code_grant,
-  input  logic         code_read_ready,
-  input  logic [223:0] code_read_data,
+  input  logic                         code_grant,
+  input  logic                         code_read_ready,
+  input  logic [223:0]                 code_read_data,
   // output stream, in the second pass's direction
-  output logic         out_advance,
-  output logic         out_valid,
-  output logic         out_row_start,
-  output logic         out_row_end,
-  output logic         out_first_row,
-  output logic         out_last_row,
-  output logic [1:0]   out_field,
-  output logic [10:0]  out_col,
-  output logic [15:0]  out_w,
-  output logic [15:0]  out_q,
-  output logic [6:0]   out_code
+  output logic                         out_advance,
+  output logic                         out_valid,
+  output logic                         out_row_start,
+  output logic                         out_row_end,
+  output logic                         out_first_row,
+  output logic                         out_last_row,
+  output logic [1:0]                   out_field,
+  output logic [10:0]                  out_col,
+  output logic [15:0]                  out_w,
+  output logic [15:0]                  out_q,
+  output logic [6:0]                   out_code
 );
 
   localparam bit FIRST_WEST_TO_EAST = (INDEX % 2) == 0;
@@ -183,14 +183,14 @@ module hbe_iteration #(
 
   // Forward reader: it walks the row's slots against the writer. Its first two words are
   // still in the collecting registers, and every later word is fetched one word ahead.
-  logic       reader_up;
-  logic [2:0] forward_lane;
+  logic                    reader_up;
+  logic [2:0]              forward_lane;
   logic [ADDRESS_BITS-1:0] forward_word;
-  logic       forward_word_start;
-  logic [1:0] forward_index_now;
-  logic       forward_collected;
-  logic       forward_take;
-  logic       forward_fetch;
+  logic                    forward_word_start;
+  logic [1:0]              forward_index_now;
+  logic                    forward_collected;
+  logic                    forward_take;
+  logic                    forward_fetch;
   logic [ADDRESS_BITS-1:0] forward_fetch_address;
 
   assign reader_up = !second_walk_up;
@@ -208,9 +208,9 @@ module hbe_iteration #(
 
   // Vertical state: column c sits at slot c + vertical_offset, which makes the first and last
   // words of a row at least 4 columns long and leaves time to refill a held word.
-  logic [2:0] vertical_lane;
+  logic [2:0]              vertical_lane;
   logic [ADDRESS_BITS-1:0] vertical_word;
-  logic       vertical_word_last;
+  logic                    vertical_word_last;
 
   assign vertical_lane = vertical_slot[2:0];
   assign vertical_word = vertical_slot[ADDRESS_BITS+2:3];
@@ -260,56 +260,56 @@ module hbe_iteration #(
   end
 
   // SECOND PASS PIPELINE
-  logic [7:1] second_valid;
-  logic       second_first_1;
-  logic       second_first_2;
-  logic       second_first_3;
-  logic       second_first_4;
-  logic       second_first_5;
-  logic       second_first_6;
-  logic       second_last_1;
-  logic       second_last_2;
-  logic       second_last_3;
-  logic       second_last_4;
-  logic       second_last_5;
-  logic       second_last_6;
-  logic       forward_take_1;
-  logic       forward_fetch_1;
+  logic [7:1]              second_valid;
+  logic                    second_first_1;
+  logic                    second_first_2;
+  logic                    second_first_3;
+  logic                    second_first_4;
+  logic                    second_first_5;
+  logic                    second_first_6;
+  logic                    second_last_1;
+  logic                    second_last_2;
+  logic                    second_last_3;
+  logic                    second_last_4;
+  logic                    second_last_5;
+  logic                    second_last_6;
+  logic                    forward_take_1;
+  logic                    forward_fetch_1;
   logic [ADDRESS_BITS-1:0] forward_fetch_address_1;
-  logic       forward_collected_1;
-  logic       forward_collected_2;
-  logic [3:0] forward_lane_1;
-  logic [3:0] forward_lane_2;
-  logic [3:0] vertical_place_1;        // {bank, lane}
-  logic [3:0] vertical_place_2;
-  logic [3:0] vertical_place_3;
-  logic [3:0] vertical_place_4;
-  logic [3:0] vertical_place_5;
-  logic [3:0] vertical_place_6;
-  logic [3:0] vertical_place_7;
-  logic       vertical_word_last_1;
-  logic       vertical_word_last_2;
-  logic       vertical_word_last_3;
-  logic       vertical_word_last_4;
-  logic       vertical_word_last_5;
-  logic       vertical_word_last_6;
+  logic                    forward_collected_1;
+  logic                    forward_collected_2;
+  logic [3:0]              forward_lane_1;
+  logic [3:0]              forward_lane_2;
+  logic [3:0]              vertical_place_1;  // {bank, lane}
+  logic [3:0]              vertical_place_2;
+  logic [3:0]              vertical_place_3;
+  logic [3:0]              vertical_place_4;
+  logic [3:0]              vertical_place_5;
+  logic [3:0]              vertical_place_6;
+  logic [3:0]              vertical_place_7;
+  logic                    vertical_word_last_1;
+  logic                    vertical_word_last_2;
+  logic                    vertical_word_last_3;
+  logic                    vertical_word_last_4;
+  logic                    vertical_word_last_5;
+  logic                    vertical_word_last_6;
   logic [ADDRESS_BITS-1:0] vertical_word_1;
   logic [ADDRESS_BITS-1:0] vertical_word_2;
   logic [ADDRESS_BITS-1:0] vertical_word_3;
   logic [ADDRESS_BITS-1:0] vertical_word_4;
   logic [ADDRESS_BITS-1:0] vertical_word_5;
   logic [ADDRESS_BITS-1:0] vertical_word_6;
-  logic       first_row_1;
-  logic       first_row_2;
-  logic       first_row_3;
-  logic       first_row_4;
-  logic       first_row_5;
-  logic [6:0] second_code;
-  logic [6:0] code_2;
-  logic [6:0] code_3;
-  logic [6:0] code_4;
-  logic [6:0] code_5;
-  logic [6:0] code_6;
+  logic                    first_row_1;
+  logic                    first_row_2;
+  logic                    first_row_3;
+  logic                    first_row_4;
+  logic                    first_row_5;
+  logic [6:0]              second_code;
+  logic [6:0]              code_2;
+  logic [6:0]              code_3;
+  logic [6:0]              code_4;
+  logic [6:0]              code_5;
+  logic [6:0]              code_6;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -418,12 +418,12 @@ module hbe_iteration #(
   );
 
   // FORWARD BUFFER
-  logic         forward_enable;
-  logic         forward_write;
+  logic                    forward_enable;
+  logic                    forward_write;
   logic [ADDRESS_BITS-1:0] forward_address;
-  logic [255:0] forward_write_data;
-  logic [255:0] forward_read_data;
-  logic [31:0]  forward_value;
+  logic [255:0]            forward_write_data;
+  logic [255:0]            forward_read_data;
+  logic [31:0]             forward_value;
 
   hbe_iteration_forward #(
     .ADDRESS_BITS (ADDRESS_BITS)

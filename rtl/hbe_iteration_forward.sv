@@ -2,37 +2,37 @@
 module hbe_iteration_forward #(
   parameter int ADDRESS_BITS = 8
 ) (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
   // first pass
-  input  logic         collect,             // load one lane of a collecting word
-  input  logic [3:0]   collect_lane,        // {word parity, lane}
-  input  logic [31:0]  collect_data,        // {w, q}
-  input  logic         store,               // write the collecting word of store_address
+  input  logic                    collect,           // load one lane of a collecting word
+  input  logic [3:0]              collect_lane,      // {word parity, lane}
+  input  logic [31:0]             collect_data,      // {w, q}
+  input  logic                    store,             // write the collecting word of store_address
   input  logic [ADDRESS_BITS-1:0] store_address,
   // second pass
-  input  logic         fetch,               // read one word into the wrapper's read register
+  input  logic                    fetch,             // read one word into the wrapper's read register
   input  logic [ADDRESS_BITS-1:0] fetch_address,
-  input  logic         take,                // load the fetched word
-  input  logic         select_collected,
-  input  logic [3:0]   select_lane,         // {word parity, lane}
-  output logic [31:0]  select_data,
+  input  logic                    take,              // load the fetched word
+  input  logic                    select_collected,
+  input  logic [3:0]              select_lane,       // {word parity, lane}
+  output logic [31:0]             select_data,
   // u_forward wrapper
-  output logic         sram_enable,
-  output logic         sram_write,
+  output logic                    sram_enable,
+  output logic                    sram_write,
   output logic [ADDRESS_BITS-1:0] sram_address,
-  output logic [255:0] sram_write_data,
-  input  logic [255:0] sram_read_data
+  output logic [255:0]            sram_write_data,
+  input  logic [255:0]            sram_read_data
 );
 
-  logic [255:0] collected [2];
-  logic [255:0] fetched;
-  logic         fetched_clock;
-  logic [1:0]   request;
+  logic [255:0]            collected [2];
+  logic [255:0]            fetched;
+  logic                    fetched_clock;
+  logic [1:0]              request;
   logic [ADDRESS_BITS-1:0] write_address;
   logic [ADDRESS_BITS-1:0] read_address;
-  logic [1:0]   grant;
+  logic [1:0]              grant;
   // verilator lint_off UNUSEDSIGNAL
   logic [1:0]   read_ready;
   // verilator lint_on UNUSEDSIGNAL

@@ -45,34 +45,34 @@ module hbe_row_store #(
 
   localparam int ADDRESS_BITS = (MAX_WIDTH <= 512) ? 6 : 8;
 
-  logic         reset_n;
-  logic [31:0]  column_word;
-  logic [2:0]   gradient_lane;
-  logic         word_done;
-  logic [7:0]   collect_enable;
-  logic [7:0]   collect_clock;
-  logic [31:0]  collect [8];
-  logic         write_clock;
-  logic [255:0] write_data;
-  logic         write_pending;
-  logic         write_macro;
+  logic                    reset_n;
+  logic [31:0]             column_word;
+  logic [2:0]              gradient_lane;
+  logic                    word_done;
+  logic [7:0]              collect_enable;
+  logic [7:0]              collect_clock;
+  logic [31:0]             collect [8];
+  logic                    write_clock;
+  logic [255:0]            write_data;
+  logic                    write_pending;
+  logic                    write_macro;
   logic [ADDRESS_BITS-1:0] write_address;
 
-  logic [1:0]   above_request;
+  logic [1:0]              above_request;
   logic [ADDRESS_BITS-1:0] above_address [2];
-  logic [17:0]  above_lane;
-  logic [1:0]   stream_request;
+  logic [17:0]             above_lane;
+  logic [1:0]              stream_request;
   logic [ADDRESS_BITS-1:0] stream_address [2];
-  logic [21:0]  stream_lane;
+  logic [21:0]             stream_lane;
 
-  logic [2:0]   request [2];
+  logic [2:0]                request [2];
   logic [3*ADDRESS_BITS-1:0] request_address [2];
-  logic [2:0]   grant [2];
-  logic [2:0]   read_ready [2];
-  logic         sram_enable [2];
-  logic         sram_write [2];
-  logic [ADDRESS_BITS-1:0] sram_address [2];
-  logic [255:0] read_data [2];
+  logic [2:0]                grant [2];
+  logic [2:0]                read_ready [2];
+  logic                      sram_enable [2];
+  logic                      sram_write [2];
+  logic [ADDRESS_BITS-1:0]   sram_address [2];
+  logic [255:0]              read_data [2];
 
   // RESET
   // The reset is retimed here, so the reset port only reaches a few flops. The checks

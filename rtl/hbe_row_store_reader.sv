@@ -1,28 +1,28 @@
 // Read-ahead lane buffer of one row-store reader, fed from both row macros.
 module hbe_row_store_reader #(
-  parameter int LANE_BITS = 18,
-  parameter int LANE_LSB  = 14,   // position of the kept field in each 32-bit column slot
+  parameter int LANE_BITS    = 18,
+  parameter int LANE_LSB     = 14,   // position of the kept field in each 32-bit column slot
   parameter int ADDRESS_BITS = 8
 ) (
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic                 scan_en,
-  input  logic [10:0]          width,
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic [10:0]             width,
 
-  input  logic                 ahead_step,      // a real column six steps ahead of the consumer
-  input  logic [10:0]          ahead_column,
-  input  logic                 ahead_macro,     // 0 for u_row_a, 1 for u_row_b
+  input  logic                    ahead_step,         // a real column six steps ahead of the consumer
+  input  logic [10:0]             ahead_column,
+  input  logic                    ahead_macro,        // 0 for u_row_a, 1 for u_row_b
 
-  input  logic                 pop,
-  output logic [LANE_BITS-1:0] lane,
+  input  logic                    pop,
+  output logic [LANE_BITS-1:0]    lane,
 
-  output logic [1:0]           request,
+  output logic [1:0]              request,
   output logic [ADDRESS_BITS-1:0] request_address_a,
   output logic [ADDRESS_BITS-1:0] request_address_b,
-  input  logic [1:0]           grant,
-  input  logic [1:0]           read_ready,
-  input  logic [255:0]         read_data_a,
-  input  logic [255:0]         read_data_b
+  input  logic [1:0]              grant,
+  input  logic [1:0]              read_ready,
+  input  logic [255:0]            read_data_a,
+  input  logic [255:0]            read_data_b
 );
 
   localparam int LANES = 16;   // six lanes of read-ahead and one word in flight

@@ -85,18 +85,18 @@ module hbe_smoother #(
   // CODE WRITER
   // 32 codes of 7 bits a word. The collecting word is written as it stands: the writer is
   // client 0 and is sampled at the second edge after its request, before the next code lands.
-  logic [223:0] code_word;
-  logic [10:0]  code_slot;
-  logic         code_load;
-  logic         code_turn;
-  logic [CLIENTS-1:0]   code_request;
+  logic [223:0]                         code_word;
+  logic [10:0]                          code_slot;
+  logic                                 code_load;
+  logic                                 code_turn;
+  logic [CLIENTS-1:0]                   code_request;
   logic [CODE_ADDRESS_BITS*CLIENTS-1:0] code_address;
-  logic [CLIENTS-1:0]   code_grant;
+  logic [CLIENTS-1:0]                   code_grant;
   // verilator lint_off UNUSEDSIGNAL
   logic [CLIENTS-1:0]   code_read_ready;     // client 0 only writes
   // verilator lint_on UNUSEDSIGNAL
-  logic                 code_enable;
-  logic                 code_write;
+  logic                         code_enable;
+  logic                         code_write;
   logic [CODE_ADDRESS_BITS-1:0] code_sram_address;
   // verilator lint_off UNUSEDSIGNAL
   logic [255:0]         code_read_data;      // bits 255:224 are never written

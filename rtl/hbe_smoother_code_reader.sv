@@ -4,44 +4,44 @@ module hbe_smoother_code_reader #(
   parameter bit FROM_TURN    = 1'b0,         // a row's first word comes from the code writer
   parameter int WORD_BITS    = 6             // word address within a row field
 ) (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
   // second pass position
-  input  logic         advance,              // one pixel of the second pass
-  input  logic         row_first,
-  input  logic [10:0]  slot,                 // column plus the code offset
-  input  logic [1:0]   field,
+  input  logic                 advance,          // one pixel of the second pass
+  input  logic                 row_first,
+  input  logic [10:0]          slot,             // column plus the code offset
+  input  logic [1:0]           field,
   input  logic [WORD_BITS-1:0] last_word,
   // next row
-  input  logic         announce,             // the first pass began a row
-  input  logic [1:0]   announce_field,
-  input  logic         turn,                 // the code writer ended a row
-  input  logic [223:0] turn_word,
-  output logic [6:0]   code,
+  input  logic                 announce,         // the first pass began a row
+  input  logic [1:0]           announce_field,
+  input  logic                 turn,             // the code writer ended a row
+  input  logic [223:0]         turn_word,
+  output logic [6:0]           code,
   // u_row_codes client
-  output logic         request,
+  output logic                 request,
   output logic [WORD_BITS+1:0] request_address,
-  input  logic         grant,
-  input  logic         read_ready,
-  input  logic [223:0] read_data
+  input  logic                 grant,
+  input  logic                 read_ready,
+  input  logic [223:0]         read_data
 );
 
-  logic [223:0] current;
-  logic [223:0] next;
-  logic         next_busy;         // next holds, or is about to hold, a word not yet used
-  logic         pending;           // a row was announced before next was free
-  logic [1:0]   pending_field;
-  logic [4:0]   lane;
+  logic [223:0]         current;
+  logic [223:0]         next;
+  logic                 next_busy;  // next holds, or is about to hold, a word not yet used
+  logic                 pending;   // a row was announced before next was free
+  logic [1:0]           pending_field;
+  logic [4:0]           lane;
   logic [WORD_BITS-1:0] word;
-  logic         word_start;
-  logic         row_last;
-  logic         enter;
-  logic         fetch_in_row;
-  logic         fetch_first;
-  logic         next_load;
-  logic         current_clock;
-  logic         next_clock;
+  logic                 word_start;
+  logic                 row_last;
+  logic                 enter;
+  logic                 fetch_in_row;
+  logic                 fetch_first;
+  logic                 next_load;
+  logic                 current_clock;
+  logic                 next_clock;
 
   // POSITION
   assign lane = slot[4:0];

@@ -2,47 +2,47 @@
 module hbe_vertical_pass #(
   parameter int ADDRESS_BITS = 8
 ) (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         scan_en,
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
   // state of the pixel above
-  input  logic         fetch_state,          // take one column's state from a held word
-  input  logic         state_bank,
-  input  logic [2:0]   state_lane,
-  input  logic [9:0]   coefficient,          // a(r, c)
+  input  logic                    fetch_state,      // take one column's state from a held word
+  input  logic                    state_bank,
+  input  logic [2:0]              state_lane,
+  input  logic [9:0]              coefficient,      // a(r, c)
   // recursion
-  input  logic         start,
-  input  logic         finish,
-  input  logic         first_row,            // y = x
-  input  logic [15:0]  x_w,
-  input  logic [15:0]  x_q,
-  output logic [15:0]  y_w,
-  output logic [15:0]  y_q,
+  input  logic                    start,
+  input  logic                    finish,
+  input  logic                    first_row,        // y = x
+  input  logic [15:0]             x_w,
+  input  logic [15:0]             x_q,
+  output logic [15:0]             y_w,
+  output logic [15:0]             y_q,
   // new state
-  input  logic         store,                // put y into its held word
-  input  logic         store_bank,
-  input  logic [2:0]   store_lane,
-  input  logic         word_done,            // the held word of word_bank is complete
-  input  logic         word_bank,
+  input  logic                    store,            // put y into its held word
+  input  logic                    store_bank,
+  input  logic [2:0]              store_lane,
+  input  logic                    word_done,        // the held word of word_bank is complete
+  input  logic                    word_bank,
   input  logic [ADDRESS_BITS-1:0] write_address,
   input  logic [ADDRESS_BITS-1:0] refill_address,   // the word two ahead, which reuses word_bank
   // u_vertical wrapper
-  output logic         sram_enable,
-  output logic         sram_write,
+  output logic                    sram_enable,
+  output logic                    sram_write,
   output logic [ADDRESS_BITS-1:0] sram_address,
-  output logic [255:0] sram_write_data,
-  input  logic [255:0] sram_read_data
+  output logic [255:0]            sram_write_data,
+  input  logic [255:0]            sram_read_data
 );
 
-  logic [255:0] held [2];
-  logic [15:0]  p_w;
-  logic [15:0]  p_q;
-  logic [9:0]   coefficient_stage;
-  logic [1:0]   request;
+  logic [255:0]            held [2];
+  logic [15:0]             p_w;
+  logic [15:0]             p_q;
+  logic [9:0]              coefficient_stage;
+  logic [1:0]              request;
   logic [ADDRESS_BITS-1:0] write_word;
   logic [ADDRESS_BITS-1:0] read_word;
-  logic         pending_bank;
-  logic [1:0]   grant;
+  logic                    pending_bank;
+  logic [1:0]              grant;
   // verilator lint_off UNUSEDSIGNAL
   logic [1:0]   read_ready;
   // verilator lint_on UNUSEDSIGNAL
