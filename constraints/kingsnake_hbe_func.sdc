@@ -15,8 +15,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 # The SRAM models are characterized at the typical corner only, so they get 10% instead of 5%.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram7_256x32}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_*}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_*}]
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -1,4 +1,5 @@
-# HBE_LEVEL is the block, kingsnake_hbe, or the derivative kingsnake_hbe_i3, which builds in build/LEVEL/.
+# HBE_LEVEL is the block, kingsnake_hbe, or a derivative (kingsnake_hbe_i3, kingsnake_hbe_w512),
+# which builds in build/LEVEL/.
 HBE_LEVEL ?= kingsnake_hbe
 
 export PLATFORM         = asap7
@@ -11,18 +12,20 @@ LEVEL_BUILD := $(PROJECT_DIR)/build$(if $(filter kingsnake_hbe,$(HBE_LEVEL)),,/$
 
 # INPUTS
 export SYNTH_NETLIST_FILES ?= $(LEVEL_BUILD)/synth/$(HBE_LEVEL).v
-# The block is closed at the 1.25 GHz grade, the derivative at 888 ps. The flow unsets SDC_FILE
-# before the clock tree stage, where post_cts.tcl reads HBE_FLOW_SDC again.
-export HBE_FLOW_SDC        ?= $(PROJECT_DIR)/constraints/$(if $(filter kingsnake_hbe,$(HBE_LEVEL)),kingsnake_hbe_1250mhz,kingsnake_hbe)_flow.sdc
+# The block is closed at the 1.25 GHz grade, a derivative at 888 ps with its own flow SDC where it
+# has one (its SRAM clock leads differ). The flow unsets SDC_FILE before the clock tree stage,
+# where post_cts.tcl reads HBE_FLOW_SDC again.
+LEVEL_FLOW_SDC := $(wildcard $(PROJECT_DIR)/constraints/$(HBE_LEVEL)_flow.sdc)
+export HBE_FLOW_SDC        ?= $(if $(filter kingsnake_hbe,$(HBE_LEVEL)),$(PROJECT_DIR)/constraints/kingsnake_hbe_1250mhz_flow.sdc,$(or $(LEVEL_FLOW_SDC),$(PROJECT_DIR)/constraints/kingsnake_hbe_flow.sdc))
 export SDC_FILE            ?= $(HBE_FLOW_SDC)
 
 # LIBRARIES
 export ASAP7_USE_VT ?= LVT RVT SLVT
 export CORNER        = WC
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
-                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+# The level's macros come from its design file through the Makefile, the block's by default.
+export HBE_MACROS    ?= fakeram7_256x256 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach macro,$(HBE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(HBE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -39,6 +42,11 @@ else ifeq ($(HBE_LEVEL),kingsnake_hbe_i3)
 # Core 225.018 x 274.32 um (4167 sites by 1016 rows) for 33,335 um2.
 export DIE_AREA  = 0 0 229.338 278.64
 export CORE_AREA = 2.16 2.16 227.178 276.48
+else ifeq ($(HBE_LEVEL),kingsnake_hbe_w512)
+# Placeholder from the plan's 6,800 um2 of cells until the first synthesis: core 156.654 x
+# 213.3 um (2901 sites by 790 rows).
+export DIE_AREA  = 0 0 160.974 217.62
+export CORE_AREA = 2.16 2.16 158.814 215.46
 else
 $(error no outline for level $(HBE_LEVEL))
 endif

@@ -2,6 +2,11 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
 # LIBRARIES
+set macro_names {fakeram7_256x256 fakeram7_256x32}
+if { [info exists ::env(HBE_MACROS)] && $::env(HBE_MACROS) ne "" } {
+  set macro_names $::env(HBE_MACROS)
+}
+
 # The views are named by date, as sign-off names them. At FF the kit's SIMPLE RVT view is one
 # file under two names (211120 links to 250407), which a wildcard read twice.
 define_corners slow fast
@@ -11,8 +16,9 @@ foreach corner {slow fast} tag {SS FF} {
       read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib*]
     }
   }
-  read_liberty -corner $corner $lib_dir/fakeram7_256x256.lib
-  read_liberty -corner $corner $lib_dir/fakeram7_256x32.lib
+  foreach macro $macro_names {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
 }
 
 # ROUTED DESIGN

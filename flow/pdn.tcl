@@ -28,6 +28,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM GRID
 # The SRAM supply pins are M4 stripes across each macro. The core M5 straps cross them.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_256x256 fakeram7_256x32} \
+set macro_names {fakeram7_256x256 fakeram7_256x32}
+if { [info exists ::env(HBE_MACROS)] && $::env(HBE_MACROS) ne "" } {
+  set macro_names $::env(HBE_MACROS)
+}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_names \
   -orient {R0 MY MX R180} -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -1,3 +1,6 @@
+# PIN FRONTS
+source [file join [file dirname [info script]] pdn_pin_fronts.tcl]
+
 # LANE BAND
 # The lane and scan signals cross the macro columns and their pin channels on M6. There the M6
 # straps and the V5 and V6 cuts are taken out of their band, so the supply leaves its tracks free.

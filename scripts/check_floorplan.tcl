@@ -13,6 +13,8 @@ proc env_or { name default } {
 }
 
 # DESIGN
+# The level's macros, as its design file names them.
+set macro_names [env_or HBE_MACROS {fakeram7_256x256 fakeram7_256x32}]
 # A database from the router, or a DEF with the kit's LEFs for any OpenROAD.
 if { [info exists ::env(PLACED_DEF)] } {
   set platform $::env(FLOW_HOME)/platforms/asap7
@@ -20,8 +22,9 @@ if { [info exists ::env(PLACED_DEF)] } {
   foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
-  read_lef $platform/lef/fakeram7_256x256.lef
-  read_lef $platform/lef/fakeram7_256x32.lef
+  foreach macro $macro_names {
+    read_lef $platform/lef/$macro.lef
+  }
   read_def $::env(PLACED_DEF)
 } else {
   read_db $::env(PLACED_ODB)
@@ -107,8 +110,9 @@ if { $start_utilization < 53.0 || $start_utilization > 57.0 } {
 # MACROS
 # Each is found by master and instance path, below the block's instance in a derivative's top. At two
 # iterations the west column pins face east (MY), the east column pins face west (R0), and the two spine
-# macros face east. At three every macro stands upside down: the west and middle columns face east
-# (R180), the east column faces west (MX). The outer columns are flush with the core edges.
+# macros face east. With 64x256 macros a column holds four, and the flag macro ends the west column.
+# At three every macro stands upside down: the west and middle columns face east (R180), the east
+# column faces west (MX). The outer columns are flush with the core edges.
 set macros {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
@@ -125,8 +129,28 @@ set iterations [llength [lsearch -all -glob [dict keys $macros] *u_iteration.u_f
 set iteration_1 ${prefix}u_smoother.g_iteration\[0\].u_iteration
 set iteration_2 ${prefix}u_smoother.g_iteration\[1\].u_iteration
 set iteration_3 ${prefix}u_smoother.g_iteration\[2\].u_iteration
-set big fakeram7_256x256
-if { $iterations == 3 } {
+set big [lindex $macro_names 0]
+set small [lindex $macro_names 1]
+if { [dict exists $macros ${prefix}u_row_store.u_row_a.u_macro] } {
+  set big [[[dict get $macros ${prefix}u_row_store.u_row_a.u_macro] getMaster] getName]
+}
+if { $big ni $macro_names } {
+  fail "the row store macro is a $big, which the level does not name"
+}
+# A column holds as many macros as fit the core height 1.2 um apart: three 256x256, four 64x256.
+set big_master [$db findMaster $big]
+set per_column [expr {$big_master eq "NULL" ? 0 : ([$core dy] + round(1.2 * $dbu)) / ([$big_master getHeight] + round(1.2 * $dbu))}]
+if { $iterations == 2 && $per_column >= 4 } {
+  set expected [list \
+    ${prefix}u_row_store.u_row_a.u_macro $big MY west 0 \
+    ${prefix}u_row_store.u_row_b.u_macro $big MY west 1 \
+    ${prefix}u_smoother.u_row_codes.u_macro $big MY west 2 \
+    ${prefix}u_detector.u_flags.u_macro $small MY west 3 \
+    $iteration_1.u_forward.u_macro $big R0 east 0 \
+    $iteration_1.u_vertical.u_macro $big R0 east 1 \
+    $iteration_2.u_forward.u_macro $big R0 east 2 \
+    $iteration_2.u_vertical.u_macro $big R0 east 3]
+} elseif { $iterations == 3 } {
   set expected [list \
     ${prefix}u_row_store.u_row_a.u_macro $big R180 west 0 \
     ${prefix}u_row_store.u_row_b.u_macro $big R180 west 1 \
@@ -137,7 +161,7 @@ if { $iterations == 3 } {
     $iteration_1.u_forward.u_macro $big MX east 0 \
     $iteration_2.u_forward.u_macro $big MX east 1 \
     $iteration_3.u_forward.u_macro $big MX east 2 \
-    ${prefix}u_detector.u_flags.u_macro fakeram7_256x32 R180 spine north]
+    ${prefix}u_detector.u_flags.u_macro $small R180 spine north]
 } else {
   set expected [list \
     ${prefix}u_row_store.u_row_a.u_macro $big MY west 0 \
@@ -147,7 +171,7 @@ if { $iterations == 3 } {
     $iteration_1.u_vertical.u_macro $big R0 east 1 \
     $iteration_2.u_forward.u_macro $big R0 east 2 \
     $iteration_2.u_vertical.u_macro $big MY spine south \
-    ${prefix}u_detector.u_flags.u_macro fakeram7_256x32 MY spine north]
+    ${prefix}u_detector.u_flags.u_macro $small MY spine north]
 }
 if { [dict size $macros] != [llength $expected] / 5 } {
   fail "[dict size $macros] macros placed, [expr {[llength $expected] / 5}] expected"
@@ -253,6 +277,58 @@ foreach row [$block getRows] {
 if { $close_rows > 0 } {
   fail "$close_rows rows reach into a macro halo"
 }
+# PIN FRONTS
+# In front of each run of macro pins on consecutive M4 tracks, no row, no placed cell, no M5 strap
+# and no supply via up to M6.
+source flow/macro_pins.tcl
+set fronts [macro_pins::fronts $block $macro_pins::front_depth]
+set cut_outs [macro_pins::fronts $block $macro_pins::front_depth $macro_pins::strap_into]
+puts "pin fronts: [llength $fronts]"
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [macro_pins::overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $fronts] } {
+    fail "row [$row getName] reaches into a pin front"
+  }
+}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] || ![$inst isPlaced] } {
+    continue
+  }
+  set box [$inst getBBox]
+  if { [macro_pins::overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $fronts] } {
+    fail "[$inst getName] is placed in a pin front"
+  }
+}
+set front_shapes 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if { $net eq "NULL" } {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if { ![macro_pins::overlaps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] $cut_outs] } {
+        continue
+      }
+      if { [$sbox isVia] } {
+        set via [$sbox getTechVia]
+        if { $via eq "NULL" } {
+          set via [$sbox getBlockVia]
+        }
+        set bottom [[$via getBottomLayer] getName]
+      } else {
+        set bottom [[$sbox getTechLayer] getName]
+      }
+      if { $bottom in {M2 M3 M4 M5} || ($bottom eq "M1" && [$sbox isVia]) } {
+        incr front_shapes
+      }
+    }
+  }
+}
+if { $front_shapes > 0 } {
+  fail "$front_shapes supply shapes from M2 to M5 or vias up to M6 stand in the pin fronts"
+}
+
 # PINS
 # Lanes and scan on M6 on the west and east edges around mid-height, the rest on the edges that
 # the specification names.

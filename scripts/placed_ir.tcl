@@ -8,8 +8,13 @@ foreach vt {LVT RVT SLVT} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${name}_${vt}_SS_nldm_${stamp}.lib*]
   }
 }
-read_liberty $lib_dir/fakeram7_256x256.lib
-read_liberty $lib_dir/fakeram7_256x32.lib
+set macro_names {fakeram7_256x256 fakeram7_256x32}
+if { [info exists ::env(HBE_MACROS)] && $::env(HBE_MACROS) ne "" } {
+  set macro_names $::env(HBE_MACROS)
+}
+foreach macro $macro_names {
+  read_liberty $lib_dir/$macro.lib
+}
 
 # PLACED DESIGN
 read_db $::env(PLACED_ODB)

@@ -1,7 +1,7 @@
 set corner $::env(LEADS_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# ROUTED LAYOUT
+# LIBRARIES
 set lib_dir $platform/lib/NLDM
 foreach vt {LVT RVT SLVT} {
   foreach group {SEQ:220123 INVBUF:220122 SIMPLE:211120 AO:211120 OA:211120} {
@@ -9,19 +9,40 @@ foreach vt {LVT RVT SLVT} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${name}_${vt}_${corner}_nldm_${stamp}.lib*]
   }
 }
-read_liberty $lib_dir/fakeram7_256x256.lib
-read_liberty $lib_dir/fakeram7_256x32.lib
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+set macro_names {fakeram7_256x256 fakeram7_256x32}
+if { [info exists ::env(HBE_MACROS)] && $::env(HBE_MACROS) ne "" } {
+  set macro_names $::env(HBE_MACROS)
 }
-read_lef $platform/lef/fakeram7_256x256.lef
-read_lef $platform/lef/fakeram7_256x32.lef
-read_def $::env(LEADS_DEF)
-read_spef $::env(LEADS_SPEF)
+foreach macro $macro_names {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# LAYOUT
+# A level without a routed layout takes its leads from the tree stage's database, with wires
+# estimated from placement, in the router's session.
+if { [info exists ::env(LEADS_DB)] } {
+  read_db $::env(LEADS_DB)
+  set source $::env(LEADS_DB)
+} else {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macro_names {
+    read_lef $platform/lef/$macro.lef
+  }
+  read_def $::env(LEADS_DEF)
+  read_spef $::env(LEADS_SPEF)
+  set source $::env(LEADS_DEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(LEADS_SDC)
 set_propagated_clock [all_clocks]
+if { [info exists ::env(LEADS_DB)] } {
+  set ::env(PLATFORM_DIR) $platform
+  source [file join [file dirname [info script]] .. flow rc.tcl]
+  estimate_parasitics -placement
+}
 source [file join [file dirname [info script]] .. flow sram_clock.tcl]
 
 # LEADS
@@ -32,7 +53,7 @@ lassign [::clock_arrival::measure clk] clock pins means
 set register_mean [expr { [lindex [dict values $means] 0] * 1e12 }]
 set block [ord::get_db_block]
 set handle [open $::env(LEADS_TABLE) w]
-puts $handle "# clock leads at $corner of $::env(LEADS_DEF), written by scripts/sram_leads.tcl"
+puts $handle "# clock leads at $corner of $source, written by scripts/sram_leads.tcl"
 puts $handle [format "# %-62s %6s %6s" pin "mean" launch]
 foreach macro [sram_clock::macros $block] {
   lassign [sram_clock::launch_registers $macro] registers
