@@ -81,8 +81,10 @@ RTL := $(foreach name,$(RTL_NAMES),$(if $(wildcard $(name)),$(name),$(dir $(RTL_
 LEVEL_TOP := $(if $(filter $(BLOCK),$(LEVEL)),,rtl/$(LEVEL).sv)
 # The block is laid out against the 1.25 GHz grade's constraints and signed off at both grades.
 # The derivative has only the 888 ps grade.
+# A derivative whose SRAM clock leads differ from the other derivative's has a flow SDC of its
+# own, constraints/LEVEL_flow.sdc.
 FLOW_GRADE := $(if $(LEVEL_TOP),$(BLOCK),$(BLOCK)_1250mhz)
-FLOW_SDC := constraints/$(FLOW_GRADE)_flow.sdc
+FLOW_SDC := $(or $(if $(LEVEL_TOP),$(wildcard constraints/$(LEVEL)_flow.sdc)),constraints/$(FLOW_GRADE)_flow.sdc)
 export HBE_FLOW_SDC := $(CURDIR)/$(FLOW_SDC)
 
 # Hook scripts by the stage that first reads them; any other file of flow/ but the ECO stage's
