@@ -21,12 +21,13 @@ foreach inst [$block getInsts] {
 
 # Synthesis may escape the brackets of generate scopes, so names are compared without backslashes.
 # A derivative's top holds the block as one instance, so a path may follow that instance's name.
+# The wrappers sit in the generate scope g_sram that picks the macro by width, which paths omit.
 proc find_macro { block path } {
   foreach inst [$block getInsts] {
     if { ![[$inst getMaster] isBlock] } {
       continue
     }
-    set name [string map {\\ ""} [$inst getName]]
+    set name [string map {\\ "" .g_sram. .} [$inst getName]]
     if { $name eq $path || [string range $name end-[string length $path] end] eq ".$path" } {
       return $inst
     }
@@ -47,7 +48,7 @@ set flags       [find_macro $block u_detector.u_flags.u_macro]
 # Each iteration has one forward and one vertical macro.
 set iterations 0
 foreach inst [$block getInsts] {
-  if { [string match {*g_iteration?[0-9]?.u_iteration.u_forward.u_macro} [string map {\\ ""} [$inst getName]]] } {
+  if { [string match {*g_iteration?[0-9]?.u_iteration.u_forward.u_macro} [string map {\\ "" .g_sram. .} [$inst getName]]] } {
     incr iterations
   }
 }

@@ -108,7 +108,8 @@ if { $start_utilization < 53.0 || $start_utilization > 57.0 } {
 }
 
 # MACROS
-# Each is found by master and instance path, below the block's instance in a derivative's top. At two
+# Each is found by master and instance path, below the block's instance in a derivative's top and
+# without the generate scope g_sram of the wrappers. At two
 # iterations the west column pins face east (MY), the east column pins face west (R0), and the two spine
 # macros face east. With 64x256 macros a column holds four, and the flag macro ends the west column.
 # At three every macro stands upside down: the west and middle columns face east (R180), the east
@@ -116,7 +117,7 @@ if { $start_utilization < 53.0 || $start_utilization > 57.0 } {
 set macros {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
-    dict set macros [string map {\\ ""} [$inst getName]] $inst
+    dict set macros [string map {\\ "" .g_sram. .} [$inst getName]] $inst
   }
 }
 set prefix ""
