@@ -5,6 +5,10 @@ package hbe_model;
 `define HBE_ITERATIONS 2
 `endif
   localparam int ITERATIONS = `HBE_ITERATIONS;   // smoother iterations, 1 to 3
+`ifndef HBE_MAX_WIDTH
+`define HBE_MAX_WIDTH 2000
+`endif
+  localparam int MAX_WIDTH = `HBE_MAX_WIDTH;     // top of the WIDTH range and its reset value
   localparam int ERROR_DELAY = 8;                // cycles from an offending word to res_error
   localparam int IDLE_MARGIN = 8;                // a start this far before the last result is not idle
 
@@ -48,7 +52,7 @@ package hbe_model;
   function automatic register_set_t reset_registers();
     register_set_t set;
     set = '0;
-    set.width = 11'd2000;
+    set.width = 11'(MAX_WIDTH);
     set.height = 13'd8191;
     set.index_threshold = 9'd64;
     set.luma_threshold = 11'd32;
@@ -78,7 +82,7 @@ package hbe_model;
   function automatic int range_high(int address);
     if (address < 64) return 1023;
     case (address)
-      ADDRESS_WIDTH:           return 2000;
+      ADDRESS_WIDTH:           return MAX_WIDTH;
       ADDRESS_HEIGHT:          return 8191;
       ADDRESS_INDEX_THRESHOLD: return 511;
       ADDRESS_LUMA_THRESHOLD:  return 2047;

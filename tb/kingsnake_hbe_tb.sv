@@ -581,14 +581,14 @@ class hbe_bench;
   endtask
 
   // TESTS
-  // Several 2,000-column frames back to back at one pixel every two cycles. The fill latency
+  // Several frames of the widest row back to back at one pixel every two cycles. The fill latency
   // of the first frame is left out of the rate, which counts from the first result to two
   // cycles past the last, over every pixel sent.
   task test_workload();
     register_set_t set;
     longint pixels;
     int unsigned span;
-    set = random_set(2000, 8);
+    set = random_set(MAX_WIDTH, 8);
     set.index_threshold = 9'd48;
     set.luma_threshold = 11'd40;
     load_set(set);
@@ -806,12 +806,12 @@ class hbe_bench;
     expect_outcome(WORD_WRITE_CLAMPED, "width above range");
     wait_idle();
     send_frame(STYLE_SCENE);
-    if (model.active.width != 2000 || model.active.gradient_shift != 5
+    if (model.active.width != MAX_WIDTH || model.active.gradient_shift != 5
         || model.active.index_threshold != 511)
       fail("clamped values not active");
     write(ADDRESS_ERROR_CLEAR, 0);
-    write(ADDRESS_WIDTH, 2000);
-    expect_outcome(WORD_WRITE, "width 2000");
+    write(ADDRESS_WIDTH, MAX_WIDTH);
+    expect_outcome(WORD_WRITE, "width at the top of its range");
     write(ADDRESS_HEIGHT, 8191);
     expect_outcome(WORD_WRITE, "height 8191");
     write(ADDRESS_HEIGHT, 8);
@@ -956,7 +956,7 @@ class hbe_bench;
 
   // Each frame starts a given number of cycles after the last pixel of the one before.
   task test_drain_start();
-    load_set(random_set(2000, 8));
+    load_set(random_set(MAX_WIDTH, 8));
     send_frame(STYLE_SCENE);
     idle(2 * 704);
     send_frame(STYLE_SCENE);
@@ -1065,6 +1065,72 @@ class hbe_bench;
     finish_run();
   endtask
 
+  // Rows at the top of the WIDTH range and just below the ends of the vertical words (8
+  // columns) and code fields (32 columns), where a wrong end-word offset wraps the address of
+  // a short macro. Heights that are not multiples of three turn the code fields over many rows
+  // and start each frame on another field.
+  task test_widths();
+    int below[5] = '{0, 1, 8, 31, 32};
+    int heights[5] = '{10, 11, 9, 10, 11};
+    int values[5] = '{2047, 16'h0800, 16'h8000 | MAX_WIDTH, MAX_WIDTH + 512, 16'hffff};
+    watchdog_cycles = 400 * MAX_WIDTH;
+
+    // the first width is the reset value, which load_set leaves unwritten
+    for (int shape = 0; shape < 5; shape++) begin
+      load_set(random_set(MAX_WIDTH - below[shape], heights[shape]));
+      wait_idle();
+      send_frame(STYLE_ROW_ENDS);
+      expect_start(WORD_FRAME_START_APPLIED, "first frame of a width");
+      if (model.active.width != MAX_WIDTH - below[shape]) fail("width not active");
+      if (shape == 0) begin
+        send_frame(STYLE_NOISE);
+        expect_start(WORD_FRAME_START_DEFERRED, "second frame at the top width");
+      end
+    end
+
+    // one above the top, clamped and flagged until ERROR_CLEAR
+    write(ADDRESS_HEIGHT, 8);
+    write(ADDRESS_WIDTH, MAX_WIDTH + 1);
+    expect_outcome(WORD_WRITE_CLAMPED, "width one above range");
+    idle(12);
+    wait_idle();
+    send_frame(STYLE_SCENE);
+    expect_start(WORD_FRAME_START_APPLIED, "frame on the clamped width");
+    if (model.active.width != MAX_WIDTH) fail("clamped width not active");
+    write(ADDRESS_ERROR_CLEAR, 0);
+    idle(12);
+
+    // the block's own top, after a width in range so that the clamp is seen in the next frame
+    write(ADDRESS_WIDTH, 17);
+    write(ADDRESS_WIDTH, 2000);
+    expect_outcome(MAX_WIDTH < 2000 ? WORD_WRITE_CLAMPED : WORD_WRITE, "width 2000");
+    idle(12);
+    write(ADDRESS_ERROR_CLEAR, 0);
+    wait_idle();
+    send_frame(STYLE_ROW_ENDS);
+    expect_start(WORD_FRAME_START_APPLIED, "frame after width 2000");
+    if (model.active.width != (MAX_WIDTH < 2000 ? MAX_WIDTH : 2000))
+      fail("width 2000 not active");
+    idle(12);
+
+    // values whose low bits alone would be in range or below it
+    foreach (values[position]) begin
+      write(ADDRESS_WIDTH, 16 + position);
+      write(ADDRESS_WIDTH, values[position]);
+      expect_outcome(WORD_WRITE_CLAMPED, "width above range");
+      idle(12);
+      write(ADDRESS_ERROR_CLEAR, 0);
+      idle(12);
+      if (position % 2 == 1) begin
+        wait_idle();
+        send_frame(STYLE_SCENE);
+        expect_start(WORD_FRAME_START_APPLIED, "frame on a clamped width");
+        if (model.active.width != MAX_WIDTH) fail("clamped width not active");
+      end
+    end
+    finish_run();
+  endtask
+
   // DISPATCH
   task run();
     reset_block(8);
@@ -1080,6 +1146,7 @@ class hbe_bench;
       "phases":      test_phases();
       "mixed":       test_mixed();
       "shift":       test_shift();
+      "widths":      test_widths();
       default:       fail({"unknown test ", test_name});
     endcase
     fail("test ended without a verdict");
