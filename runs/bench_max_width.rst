@@ -1,0 +1,119 @@
+Maximum width in the model and bench
+====================================
+
+The derivative ``kingsnake_hbe_w512`` is the block with a maximum row of 512
+columns. ``WIDTH`` takes 16 to 512, resets to 512, and a larger value is
+clamped to 512 and sets ``res_error``. The model and the block's bench class
+therefore take the maximum width from a define, as they take the iteration
+count.
+
+* The model package sets ``MAX_WIDTH`` from ``HBE_MAX_WIDTH``, 2000 when the
+  define is not given. It is the reset value of ``WIDTH`` and the top of its
+  range.
+* The bench class uses ``MAX_WIDTH`` where it wrote 2000: the workload and
+  drain_start register sets, the check that the clamped width is active in
+  errors, and the in-range write at the top in errors.
+* A new test, ``widths``, sends frames at the maximum width and 1, 8, 31 and 32
+  columns below it, then writes one above the maximum, 2000 and five values
+  whose low bits alone look in range or too small (2047, 0x0800,
+  0x8000 | maximum, maximum + 512, 0xffff). Each write must be clamped and
+  raise ``res_error`` until ``ERROR_CLEAR``, and a frame after four of them
+  shows the clamped width in use. The block's design file does not run it.
+* ``tb/kingsnake_hbe_w512_tb.sv`` is a thin top that reads the class and
+  instantiates ``kingsnake_hbe_w512``. It fails at once when the model's
+  maximum is not 512.
+
+Same stimulus at 2000 columns
+-----------------------------
+
+The mutant draw follows the RTL's text, so the block's survivors after the
+RTL change can only be compared if the bench at 2000 columns still drives
+exactly what release 2.0's bench drove. We showed that on release 2.0's RTL.
+Sign-off's bench check ran from one copy of commit fb02688, first with its own
+model and class, then with the two files of this change copied over them, so
+that paths and line numbers in the transcripts are the same.
+
+.. code-block:: sh
+
+   root=$PWD
+   git archive fb02688 | tar -x -C build/w5/release_2_0
+   cd build/w5/release_2_0
+   signoff run signoff/kingsnake_hbe.toml --only bench -j 4 --out ../out_2_0_block
+   signoff run signoff/kingsnake_hbe_i3.toml --only bench -j 4 --out ../out_2_0_i3
+   cp $root/model/hbe_model.sv model/
+   cp $root/tb/kingsnake_hbe_tb.sv tb/
+   signoff run signoff/kingsnake_hbe.toml --only bench -j 4 --out ../out_new_block
+   signoff run signoff/kingsnake_hbe_i3.toml --only bench -j 4 --out ../out_new_i3
+
+All four runs passed their 15 items with ``bench_cycles_per_pixel=2``. We
+compared each of the 24 transcript pairs with ``diff``. The only lines that
+differ are the simulator's wall-clock and CPU times at the end, for example::
+
+   < - Verilator: $finish at 100us; walltime 2.035 s; speed 48.987 us/s
+   > - Verilator: $finish at 100us; walltime 1.932 s; speed 51.621 us/s
+
+With the wall-clock part cut and the CPU line left out, all 24 pairs are equal
+line for line, figures and outcome counts included. The workload at two
+iterations reads the same in both::
+
+   FIGURE cycles_per_pixel 2.000
+   run workload: 3 frames, 48000 results checked, 112221 cycles
+     WORD_NONE 64163
+     WORD_WRITE 58
+
+The transcripts hold counts and not the stimulus itself, so we also built a
+scratch top in the build folder: the bench top with a 64-bit FNV-style digest
+of every sampled input and output at each rising edge, printed at the end.
+It ran the 12 runs and ``+test=shift`` with release 2.0's class and with this
+one, at two and at three iterations. All 26 digests are equal (workload at
+two iterations ``61c2da7451e95101`` over 112,221 edges in both).
+
+.. list-table:: Runs on release 2.0's RTL, release 2.0's class and this one
+   :header-rows: 1
+
+   * - Run
+     - Two iterations, 2.0 / new
+     - Three iterations, 2.0 / new
+   * - workload
+     - 48,000 results, 112,221 cycles, both
+     - 48,000 results, 116,228 cycles, both
+   * - narrow
+     - 3,117 results, 7,248 cycles, both
+     - 3,117 results, 7,450 cycles, both
+   * - gaps
+     - 2,846 results, 36,660 cycles, both
+     - 3,302 results, 39,369 cycles, both
+   * - config
+     - 1,371 results, 4,225 cycles, both
+     - 1,371 results, 4,500 cycles, both
+   * - errors
+     - 147,736 results, 312,524 cycles, both
+     - 147,736 results, 316,689 cycles, both
+   * - reset, random start
+     - 131,559 results, 264,596 cycles, both
+     - 131,506 results, 264,711 cycles, both
+   * - edges
+     - 2,709 results, 7,038 cycles, both
+     - 2,709 results, 7,347 cycles, both
+   * - drain_start
+     - 43,088 results, 110,244 cycles, both
+     - 43,088 results, 114,300 cycles, both
+   * - phases
+     - 5,016 results, 12,872 cycles, both
+     - 5,016 results, 13,512 cycles, both
+   * - mixed, seed 1
+     - 5,071 results, 13,499 cycles, both
+     - 4,672 results, 11,878 cycles, both
+   * - mixed, seed 2
+     - 7,356 results, 21,226 cycles, both
+     - 8,227 results, 23,362 cycles, both
+   * - narrow, zero start
+     - 3,117 results, 7,248 cycles, both
+     - 3,117 results, 7,450 cycles, both
+
+The new ``widths`` test also passed at 2000 columns on release 2.0's RTL
+(widths 2000, 1999, 1992, 1969 and 1968, 514,410 cycles, about 12 s). It is
+too long for the block's bench budget and is not in its design file.
+
+Not checked here: the derivative's RTL, which was not yet on main. The
+derivative's runs and the mutant check follow below once it is.
