@@ -528,10 +528,10 @@ check-tools:
 
 ci: check-tools
 	$(if $(LEVEL_TOP),$(error make ci runs from the block, LEVEL=$(BLOCK)))
-	rm -rf $(CI_DIR)
+	rm -rf $(CI_DIR) $(CI_W512_DIR)
 	mkdir -p $(CI_DIR)
-	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-layout ci-function macro-checks ci-derivative iterations unit \
-	    reset-mutant ci-grades
+	$(MAKE) --no-print-directory -k -j$(CI_JOBS) ci-layout ci-w512-placed ci-function macro-checks ci-derivative ci-w512 \
+	    iterations unit reset-mutant ci-grades
 
 # UNIT BENCHES
 .PHONY: unit
@@ -567,9 +567,16 @@ ci-grades:
 	    signoff run signoff/$$grade.toml --only $(CI_GRADE_CHECKS) --out $(CI_DIR)/function_$$grade || status=1; \
 	done; exit $$status
 
-ci-layout:
+# The placed check builds the level's layout to global placement and checks its constraints,
+# equivalence, scan chains and floorplan there: the block's in ci-layout, the 512-column
+# derivative's in ci-w512-placed.
+CI_SYNTHESIZE := $(if $(LEVEL_TOP),$(SYNTHESIZE_LEVEL) $(LEVEL) $(LEVEL_TOP),$(SYNTHESIZE))
+.PHONY: ci-placed
+ci-layout: ci-placed
+
+ci-placed:
 	mkdir -p $(CI_DIR)
-	$(SYNTHESIZE) $(CI_DIR)/synth $(RTL_LIST) > $(CI_DIR)/synth.log 2>&1 || { tail -20 $(CI_DIR)/synth.log; exit 1; }
+	$(CI_SYNTHESIZE) $(CI_DIR)/synth $(RTL_LIST) > $(CI_DIR)/synth.log 2>&1 || { tail -20 $(CI_DIR)/synth.log; exit 1; }
 	python3 scripts/vt_share.py $(CI_NETLIST)
 	$(FLOW) -j1 WORK_HOME=$(CI_WORK) SYNTH_NETLIST_FILES=$(CI_NETLIST) $(CI_ODB)
 	PLACED_ODB=$(CI_ODB) FLOW_SDC=$(FLOW_SDC) OUT_DIR=$(CI_DIR)/placed \
@@ -612,6 +619,27 @@ ci-derivative-early:
 	$(SYNTH_SUMMARY) $(CI_DERIVATIVE_DIR)/synth.log
 	signoff run signoff/$(CI_DERIVATIVE).toml --early $(CI_DERIVATIVE_DIR)/synth/$(CI_DERIVATIVE).v \
 	    --out $(CI_DERIVATIVE_DIR)/early
+
+# 512-COLUMN DERIVATIVE IN CI
+# Its locked limits, design file and bench through sign-off, its four-state, chain and macro-pin
+# benches, and the placed check of its own layout, which runs as the block's does with the
+# level's top, macros and flow constraints.
+CI_W512 := kingsnake_hbe_w512
+CI_W512_DIR := build/$(CI_W512)/ci
+CI_W512_JSON = $(call design_file,$(CI_W512))
+.PHONY: ci-w512 ci-w512-placed
+ci-w512:
+	mkdir -p $(CI_W512_DIR)
+	signoff run signoff/$(CI_W512).toml --only lock,design,bench --out $(CI_W512_DIR)/function
+	$(MAKE) --no-print-directory -f tests/four_state/four_state.mk four_state \
+	    DESIGN_JSON=$(CI_W512_JSON) FOUR_STATE=$(CI_W512_DIR)/four_state
+	$(MAKE) --no-print-directory -f tests/chain/chain.mk chain \
+	    DESIGN_JSON=$(CI_W512_JSON) CHAIN=$(CI_W512_DIR)/chain
+	$(MAKE) --no-print-directory -j4 -f tests/macro_checks/macro_checks.mk macro_checks \
+	    MACRO_CHECKS_DIR=$(CI_W512_DIR)/macro_checks MACRO_CHECKS_DESIGN=$(CI_W512_JSON)
+
+ci-w512-placed:
+	$(MAKE) --no-print-directory LEVEL=$(CI_W512) ci-placed
 
 # REFERENCE MODEL
 model:
