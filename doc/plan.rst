@@ -1829,3 +1829,20 @@ and access rate. The limits take 3 mW per 64x256 and 1 mW for the 256x32,
 against 1.07 uW/um2 for the 256x256 (33.25 x 84.0 um), 1.8 times the density,
 and the straps over the macros are sized for that. The power goal is the
 block's 54.5 mW at 888 ps on the derivative's workload.
+
+Released configurations
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``MAX_WIDTH`` picks the wrapper and macro, which takes a conditional generate
+block (``g_sram``) around the seven 256x256 wrappers. Each branch of such a
+block is a scope of its own, named or not, so at the default width the wrapper
+instances gain one path level (``u_row_store.u_row_a`` becomes
+``u_row_store.g_sram.u_row_a``, and likewise ``u_row_codes``, ``u_forward``
+and ``u_vertical``). The flag macro's path does not change. With the scope
+taken out of the names, every statement of the block's and the
+three-iteration derivative's synthesized netlists equals release 2.0's, and
+only their order in the file differs. The netlists are therefore not equal
+byte for byte, and both configurations are laid out again from the new RTL,
+with the block in its frozen outline and pins at the 1.25 GHz grade's
+constraints as before. The placement-time clock latencies of the SRAM pins
+and the floorplan scripts name the new paths.
