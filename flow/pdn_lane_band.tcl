@@ -1,6 +1,3 @@
-# PIN FRONTS
-source [file join [file dirname [info script]] pdn_pin_fronts.tcl]
-
 # LANE BAND
 # The lane and scan signals cross the macro columns and their pin channels on M6. There the M6
 # straps and the V5 and V6 cuts are taken out of their band, so the supply leaves its tracks free.
@@ -122,3 +119,7 @@ foreach net_name {VDD VSS} {
 set spans [lmap stretch $kept { format "%.3f to %.3f" {*}[lmap x $stretch { expr {$x / double($dbu)} }] }]
 puts "pdn: $cut M6 straps and cuts cut back between [expr {$band_low / double($dbu)}] and\
   [expr {$band_high / double($dbu)}] um, kept at [join $spans {, }] um"
+
+# PIN FRONTS
+# Cut after the band, so that a strap piece left without its V5 cuts there counts as floating.
+source [file join [file dirname [info script]] pdn_pin_fronts.tcl]

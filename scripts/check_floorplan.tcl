@@ -280,7 +280,7 @@ if { $close_rows > 0 } {
 }
 # PIN FRONTS
 # In front of each run of macro pins on consecutive M4 tracks, no row, no placed cell, no M5 strap
-# and no supply via up to M6.
+# and no supply via from M2 up to M6. The rails of the rows beside a front may touch it.
 source flow/macro_pins.tcl
 set fronts [macro_pins::fronts $block $macro_pins::front_depth]
 set cut_outs [macro_pins::fronts $block $macro_pins::front_depth $macro_pins::strap_into]
@@ -320,14 +320,14 @@ foreach net_name {VDD VSS} {
       } else {
         set bottom [[$sbox getTechLayer] getName]
       }
-      if { $bottom in {M2 M3 M4 M5} || ($bottom eq "M1" && [$sbox isVia]) } {
+      if { $bottom in {M3 M4 M5} || ($bottom eq "M2" && [$sbox isVia]) } {
         incr front_shapes
       }
     }
   }
 }
 if { $front_shapes > 0 } {
-  fail "$front_shapes supply shapes from M2 to M5 or vias up to M6 stand in the pin fronts"
+  fail "$front_shapes supply shapes from M3 to M5 or vias from M2 to M6 stand in the pin fronts"
 }
 
 # PINS
