@@ -43,10 +43,9 @@ else ifeq ($(HBE_LEVEL),kingsnake_hbe_i3)
 export DIE_AREA  = 0 0 229.338 278.64
 export CORE_AREA = 2.16 2.16 227.178 276.48
 else ifeq ($(HBE_LEVEL),kingsnake_hbe_w512)
-# Placeholder from the plan's 6,800 um2 of cells until the first synthesis: core 156.654 x
-# 213.3 um (2901 sites by 790 rows).
-export DIE_AREA  = 0 0 160.974 217.62
-export CORE_AREA = 2.16 2.16 158.814 215.46
+# Core 156.816 x 213.3 um (2904 sites by 790 rows) for 18,063 um2.
+export DIE_AREA  = 0 0 161.136 217.62
+export CORE_AREA = 2.16 2.16 158.976 215.46
 else
 $(error no outline for level $(HBE_LEVEL))
 endif
