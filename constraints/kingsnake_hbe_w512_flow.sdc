@@ -51,5 +51,25 @@ set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
 # SRAM CLOCK LEADS BEFORE THE TREE
 # rst_n reaches every SRAM clock gate's enable and macro chip enable in the cycle in which it
 # falls, and those pins are clocked ahead of the registers once the tree is built. Until then the
-# clock is ideal. The leads of this level's own tree are not measured yet, so placement times the
-# reset endpoints without them.
+# clock is ideal, so each pin gets its lead as a clock latency, and placement sees the reset
+# endpoints' real budget. The leads are this level's own, from the tree of its first layout (W1)
+# with wires estimated from placement, against the mean of all registers at SS, from
+# scripts/sram_leads.tcl.
+if { ![info exists ::clock_tree_built] || !$::clock_tree_built } {
+  set_clock_latency -40.7 [get_pins {u_hbe.u_detector.u_flags.u_clock_gate.u_icg/CLK}]
+  set_clock_latency -9.2 [get_pins {u_hbe.u_detector.u_flags.u_macro/clk}]
+  set_clock_latency -63.7 [get_pins {u_hbe.u_row_store.g_sram.u_row_a.u_clock_gate.u_icg/CLK}]
+  set_clock_latency -32.1 [get_pins {u_hbe.u_row_store.g_sram.u_row_a.u_macro/clk}]
+  set_clock_latency -62.7 [get_pins {u_hbe.u_row_store.g_sram.u_row_b.u_clock_gate.u_icg/CLK}]
+  set_clock_latency -31.2 [get_pins {u_hbe.u_row_store.g_sram.u_row_b.u_macro/clk}]
+  set_clock_latency -62.6 [get_pins {u_hbe.u_smoother.g_iteration\[0\].u_iteration.g_sram.u_forward.u_clock_gate.u_icg/CLK}]
+  set_clock_latency -30.4 [get_pins {u_hbe.u_smoother.g_iteration\[0\].u_iteration.g_sram.u_forward.u_macro/clk}]
+  set_clock_latency -59.9 [get_pins {u_hbe.u_smoother.g_iteration\[0\].u_iteration.g_sram.u_vertical.u_clock_gate.u_icg/CLK}]
+  set_clock_latency -27.3 [get_pins {u_hbe.u_smoother.g_iteration\[0\].u_iteration.g_sram.u_vertical.u_macro/clk}]
+  set_clock_latency -78.9 [get_pins {u_hbe.u_smoother.g_iteration\[1\].u_iteration.g_sram.u_forward.u_clock_gate.u_icg/CLK}]
+  set_clock_latency -46.4 [get_pins {u_hbe.u_smoother.g_iteration\[1\].u_iteration.g_sram.u_forward.u_macro/clk}]
+  set_clock_latency -52.9 [get_pins {u_hbe.u_smoother.g_iteration\[1\].u_iteration.g_sram.u_vertical.u_clock_gate.u_icg/CLK}]
+  set_clock_latency -20.1 [get_pins {u_hbe.u_smoother.g_iteration\[1\].u_iteration.g_sram.u_vertical.u_macro/clk}]
+  set_clock_latency -49.1 [get_pins {u_hbe.u_smoother.g_sram.u_row_codes.u_clock_gate.u_icg/CLK}]
+  set_clock_latency -17.1 [get_pins {u_hbe.u_smoother.g_sram.u_row_codes.u_macro/clk}]
+}

@@ -18,27 +18,23 @@ foreach macro $macro_names {
 }
 
 # LAYOUT
-# A level without a routed layout takes its leads from the tree stage's database, with wires
-# estimated from placement, in the router's session.
-if { [info exists ::env(LEADS_DB)] } {
-  read_db $::env(LEADS_DB)
-  set source $::env(LEADS_DB)
-} else {
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach vt {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  foreach macro $macro_names {
-    read_lef $platform/lef/$macro.lef
-  }
-  read_def $::env(LEADS_DEF)
+# A routed layout brings its parasitics. A level without one takes its leads from the tree
+# stage's DEF, with wires estimated from placement.
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_names {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(LEADS_DEF)
+if { [info exists ::env(LEADS_SPEF)] && $::env(LEADS_SPEF) ne "" } {
   read_spef $::env(LEADS_SPEF)
-  set source $::env(LEADS_DEF)
 }
 set ::clock_tree_built 1
 read_sdc $::env(LEADS_SDC)
 set_propagated_clock [all_clocks]
-if { [info exists ::env(LEADS_DB)] } {
+if { ![info exists ::env(LEADS_SPEF)] || $::env(LEADS_SPEF) eq "" } {
   set ::env(PLATFORM_DIR) $platform
   source [file join [file dirname [info script]] .. flow rc.tcl]
   estimate_parasitics -placement
@@ -53,7 +49,7 @@ lassign [::clock_arrival::measure clk] clock pins means
 set register_mean [expr { [lindex [dict values $means] 0] * 1e12 }]
 set block [ord::get_db_block]
 set handle [open $::env(LEADS_TABLE) w]
-puts $handle "# clock leads at $corner of $source, written by scripts/sram_leads.tcl"
+puts $handle "# clock leads at $corner of $::env(LEADS_DEF), written by scripts/sram_leads.tcl"
 puts $handle [format "# %-62s %6s %6s" pin "mean" launch]
 foreach macro [sram_clock::macros $block] {
   lassign [sram_clock::launch_registers $macro] registers
