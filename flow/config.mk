@@ -69,6 +69,8 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
+# Lead that post_cts.tcl asks of each SRAM clock pin over its launching registers, in ps
+export SRAM_LEAD_MARGIN       = $(if $(filter kingsnake_hbe_w512,$(HBE_LEVEL)),4.0,2.0)
 export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING

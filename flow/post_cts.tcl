@@ -85,8 +85,14 @@ estimate_parasitics -placement
 # inputs, at both corners. The flow asks 2 ps more
 # than the rule, because this session times the pins 0.2 to 0.3 ps apart from the clock report's
 # and before legalization, and a pin 0.2 ps ahead here came out 0.0 ps behind in the report.
-proc sram_misses { gates } {
-  set margin 2.0
+# A level may ask more of the search for a new tap below (SRAM_LEAD_MARGIN), because on
+# kingsnake_hbe_w512 a pin 2.4 ps ahead here came out 0.8 ps behind at FF on the routed layout.
+set rule_margin 2.0
+set tap_margin $rule_margin
+if { [info exists ::env(SRAM_LEAD_MARGIN)] } {
+  set tap_margin $::env(SRAM_LEAD_MARGIN)
+}
+proc sram_misses { gates margin } {
   set misses {}
   foreach { macro gate } $gates {
     lassign [sram_clock::launch_registers $macro] registers
@@ -121,10 +127,28 @@ proc sram_lead { macro } {
   return $lead
 }
 
-set margin 2.0
+# With a tap margin above the rule, a tap is also refused if it takes a gate settled before from
+# the rule to below it. Each gate's wire loads its tap, an upper net of the tree, and on kingsnake_hbe_w512
+# three gates on one such net made the first of them late and sent it a stage up the tree.
+proc broken_leads { settled margin } {
+  foreach macro $settled {
+    if { [sram_lead $macro] < $margin } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set radius [expr { 120 * $units }]
-set misses [sram_misses $gates]
+set misses [sram_misses $gates $tap_margin]
+set settled {}
 foreach { macro gate } $gates {
+  if { $tap_margin > $rule_margin } {
+    set settled_before $settled
+    lappend settled $macro
+  } else {
+    set settled_before {}
+  }
   if { $gate ni $misses } {
     continue
   }
@@ -150,6 +174,12 @@ foreach { macro gate } $gates {
       lappend candidates [list $arrival $net]
     }
   }
+  set guarded {}
+  foreach settled_macro $settled_before {
+    if { [sram_lead $settled_macro] >= $rule_margin } {
+      lappend guarded $settled_macro
+    }
+  }
   set chosen ""
   foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     lassign $candidate arrival net
@@ -157,7 +187,7 @@ foreach { macro gate } $gates {
     $gate_clock connect $net
     estimate_parasitics -placement
     set lead [sram_lead $macro]
-    if { $lead >= $margin } {
+    if { $lead >= $tap_margin && ![broken_leads $guarded $rule_margin] } {
       set chosen $net
       puts [format "post_cts: %s moved from %s to %s (%.1f ps earlier at its driver), pin lead %.1f ps" \
         [$gate getName] [$tap getName] [$net getName] [expr { $tap_arrival - $arrival }] $lead]
@@ -172,12 +202,14 @@ foreach { macro gate } $gates {
   }
 }
 estimate_parasitics -placement
-set misses [sram_misses $gates]
+set misses [sram_misses $gates $rule_margin]
 
 # A gate that still misses moves up the register tree one stage at a time, to the input of the
 # buffer that drives its tap, and is timed again, because a leaf that the tree builder hung one
 # stage deeper than the others leaves its parent at the depth of an ordinary leaf. The flow stops
-# where the next step would reach the clock port's net.
+# where the next step would reach the clock port's net. Only the rule's margin counts here: a stage
+# moves a pin 25 to 40 ps, and kingsnake_hbe_w512's 4 ps sent three gates up the tree, which put
+# their pins up to 79 ps ahead and the skew at 98.9 ps at SS.
 while { [llength $misses] > 0 } {
   foreach gate $misses {
     set tap [[$gate findITerm CLK] getNet]
@@ -194,7 +226,7 @@ while { [llength $misses] > 0 } {
     puts "post_cts: [$gate getName] moved from [$tap getName] to [$upper getName], the input of [[$parent getInst] getName]"
   }
   estimate_parasitics -placement
-  set misses [sram_misses $gates]
+  set misses [sram_misses $gates $rule_margin]
 }
 
 # The gates and their output nets stay out of repair.
