@@ -18,7 +18,8 @@ count.
   whose low bits alone look in range or too small (2047, 0x0800,
   0x8000 | maximum, maximum + 512, 0xffff). Each write must be clamped and
   raise ``res_error`` until ``ERROR_CLEAR``, and a frame after four of them
-  shows the clamped width in use. The block's design file does not run it.
+  shows the clamped width in use. Its frames take coefficients from 100 to
+  900 (see Flat rows below). The block's design file does not run it.
 * ``tb/kingsnake_hbe_w512_tb.sv`` is a thin top that reads the class and
   instantiates ``kingsnake_hbe_w512``. It fails at once when the model's
   maximum is not 512.
@@ -115,5 +116,71 @@ The new ``widths`` test also passed at 2000 columns on release 2.0's RTL
 (widths 2000, 1999, 1992, 1969 and 1968, 514,410 cycles, about 12 s). It is
 too long for the block's bench budget and is not in its design file.
 
-Not checked here: the derivative's RTL, which was not yet on main. The
-derivative's runs and the mutant check follow below once it is.
+These figures are from the class of this commit. The class was compared
+again after each later change to it, with the same result.
+
+Flat rows
+---------
+
+The first form of ``widths`` used the bench's usual random register sets, in
+which a sixth of the table coefficients are 1023. A step with a = 1023 and
+``|p - x| < 512`` gives exactly p, so such a set can turn a row of one
+iteration into a single value. The 504-column frame did that in iteration 2,
+and the held words of the vertical state then all held the same values.
+
+It came to light on an RTL copy with the refill word of the vertical pass
+compared on 6 bits instead of 7 (``REFILL_BITS = ADDRESS_BITS`` in
+``hbe_iteration.sv``). At a last word of 62 (504 columns) that copy refills
+word 0 where word 1 of the next row is due. A probe in the copy showed the
+wrong read in every row, yet all 12 runs passed. ``widths`` now loads sets
+with every coefficient and the override drawn from 100 to 900, and the same
+copy fails::
+
+   BENCH FAIL widths cycle 49186: result mismatch, expected frame 3 row 1
+   column 8: index 64 confidence 131 flag 0 first 0, got column 8: index 39
+   confidence 184 flag 0 first 0
+
+Frame 3 is the 504-column frame. At 512 and 511 the last word is 63, where
+both compares give the same word modulo 64, so 504 is the only width of the
+run that tells the two apart. The other tests keep their random sets, since
+their stimulus at 2000 columns must stay as it was, and they can flatten
+rows in the same way.
+
+Failures on bad RTL copies
+--------------------------
+
+Each copy below is the derivative's RTL at 3507f3d with one change, run
+with sign-off's bench check and the twelve runs of ``design_w512.json``
+(``signoff run signoff/kingsnake_hbe_w512.toml --only bench -j 4``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Runs failed
+     - First failure of widths
+   * - none
+     - none
+     - passes, 46,871 results, 130,528 cycles
+   * - released end-word offsets on both macros (W1 and W2)
+     - workload, widths, errors, drain_start
+     - frame 0 (512 columns), row 0, column 0
+   * - released offset on the vertical macro only (W1)
+     - workload, widths, errors, drain_start
+     - frame 0, row 1, column 0
+   * - released offset on the code macro only (W2)
+     - workload, widths, errors, drain_start
+     - frame 0, row 0, column 0
+   * - offset 0 at every width
+     - widths and seven others
+     - frame 4 (481 columns), row 1, column 0
+   * - refill compare on 6 bits
+     - widths
+     - frame 3 (504 columns), row 1, column 8
+   * - WIDTH clamped at 2000
+     - widths, errors
+     - res_error 0 after the write of 513
+
+With the clamp at 2000, ``widths`` fails at the write of 513
+(``res_error 0, model has been 1 for 8 cycles``) and errors stops when
+the write of 0x0800 gives a 2000-column frame.

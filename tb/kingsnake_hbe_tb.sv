@@ -1065,6 +1065,18 @@ class hbe_bench;
     finish_run();
   endtask
 
+  // Coefficients well inside their range. At 0 a pass copies its input and at 1023 it copies
+  // its own last output, which can flatten a whole row so that every word of the vertical state
+  // holds the same values and a wrong word address goes unseen.
+  function register_set_t mixing_set(int width, int height);
+    register_set_t set;
+    set = random_set(width, height);
+    for (int code = 0; code < 64; code++)
+      set.coefficient[code] = 10'(pick(100, 900));
+    set.override_coefficient = 10'(pick(100, 900));
+    return set;
+  endfunction
+
   // Rows at the top of the WIDTH range and just below the ends of the vertical words (8
   // columns) and code fields (32 columns), where a wrong end-word offset wraps the address of
   // a short macro. Heights that are not multiples of three turn the code fields over many rows
@@ -1077,7 +1089,7 @@ class hbe_bench;
 
     // the first width is the reset value, which load_set leaves unwritten
     for (int shape = 0; shape < 5; shape++) begin
-      load_set(random_set(MAX_WIDTH - below[shape], heights[shape]));
+      load_set(mixing_set(MAX_WIDTH - below[shape], heights[shape]));
       wait_idle();
       send_frame(STYLE_ROW_ENDS);
       expect_start(WORD_FRAME_START_APPLIED, "first frame of a width");
