@@ -1,5 +1,6 @@
 set corner $::env(CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [info script]] level_macros.tcl]
 
 # CORNER OF THE SDC
 # A hand-off SDC serves the one corner that its header names, so SDC_CORNER asks for that line
@@ -35,14 +36,12 @@ foreach vt {LVT RVT SLVT} {
         read_liberty $lib
     }
 }
-read_liberty $lib_dir/fakeram7_256x256.lib
-read_liberty $lib_dir/fakeram7_256x32.lib
+read_macro_liberty $lib_dir
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram7_256x256.lef
-read_lef $platform/lef/fakeram7_256x32.lef
+read_macro_lef $platform
 read_verilog $::env(FINAL_NETLIST)
 link_design $::env(HBE_LEVEL)
 read_spef $::env(FINAL_SPEF)

@@ -11,6 +11,7 @@ if { $stage ni {placement tree routed} } {
   error "clock_report: stage $stage, placement, tree or routed expected"
 }
 source [file join [file dirname [info script]] .. flow sram_clock.tcl]
+source [file join [file dirname [info script]] level_macros.tcl]
 
 # LIBRARIES
 # The kit holds a second SIMPLE RVT FF library (250407), so the sets are named as the flow reads them.
@@ -22,8 +23,7 @@ foreach vt {LVT RVT SLVT} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${name}_${vt}_${corner}_nldm_${stamp}.lib*]
   }
 }
-read_liberty $lib_dir/fakeram7_256x256.lib
-read_liberty $lib_dir/fakeram7_256x32.lib
+read_macro_liberty $lib_dir
 
 # DESIGN
 # A routed layout brings its corner's SPEF. Without it the wires are estimated from placement.
@@ -33,8 +33,7 @@ if { [info exists ::env(CLOCK_DEF)] } {
   foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
-  read_lef $platform/lef/fakeram7_256x256.lef
-  read_lef $platform/lef/fakeram7_256x32.lef
+  read_macro_lef $platform
   read_def $::env(CLOCK_DEF)
 } else {
   read_db $::env(CLOCK_DB)

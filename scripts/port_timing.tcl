@@ -1,5 +1,6 @@
 set corner $::env(CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [info script]] level_macros.tcl]
 
 # DESIGN
 # The routed block with its parasitics, or one instance of its timing model in a wrapper.
@@ -16,14 +17,12 @@ if { [info exists ::env(PORT_MODEL)] } {
       read_liberty [glob $lib_dir/asap7sc7p5t_${name}_${vt}_${corner}_nldm_${stamp}.lib*]
     }
   }
-  read_liberty $lib_dir/fakeram7_256x256.lib
-  read_liberty $lib_dir/fakeram7_256x32.lib
+  read_macro_liberty $lib_dir
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
-  read_lef $platform/lef/fakeram7_256x256.lef
-  read_lef $platform/lef/fakeram7_256x32.lef
+  read_macro_lef $platform
   read_def $::env(PORT_DEF)
   read_spef $::env(PORT_SPEF)
 }

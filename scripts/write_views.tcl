@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] level_macros.tcl]
 set corner $::env(CORNER)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {LVT RVT SLVT} {
@@ -7,8 +8,7 @@ foreach vt {LVT RVT SLVT} {
     }
 }
 # The SRAMs have a typical view only, which the derates in the SDC allow for.
-read_liberty $lib_dir/fakeram7_256x256.lib
-read_liberty $lib_dir/fakeram7_256x32.lib
+read_macro_liberty $lib_dir
 
 read_db $::env(FINAL_ODB)
 read_spef $::env(FINAL_SPEF)

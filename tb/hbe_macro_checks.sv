@@ -48,18 +48,20 @@ endmodule
 // A new width takes effect only while the block is idle, and the first write of the next
 // frame can then hit the last word of the frame before. The drain keeps the macro free of
 // writes for far longer than 32 cycles, so the last word is forgotten after 32 quiet cycles.
-module hbe_forward_macro_check (
-  input logic       clk,
-  input logic       ce_in,
-  input logic       we_in,
-  input logic [7:0] addr_in
+module hbe_forward_macro_check #(
+  parameter int ADDRESS_BITS = 8   // 6 on the 64x256
+) (
+  input logic                    clk,
+  input logic                    ce_in,
+  input logic                    we_in,
+  input logic [ADDRESS_BITS-1:0] addr_in
 );
 
-  bit         armed;
-  logic       written;
-  logic [7:0] last_address;
-  int         quiet_cycles;
-  int         writes_checked;
+  bit                      armed;
+  logic                    written;
+  logic [ADDRESS_BITS-1:0] last_address;
+  int                      quiet_cycles;
+  int                      writes_checked;
 
   initial armed = 0;
   initial writes_checked = 0;
@@ -162,10 +164,16 @@ endmodule
 // sign-off runs and is compiled only into own runs of the bench. The macro checks sample the
 // macro pins on the wrapper's free clock, because the gated macro clock stops in reset, and
 // tb/hbe_macro_clock_check.sv holds the macro's own edges to the cycles that these checks see.
+// The 256-bit wrappers of every level are bound alike, and a level leaves the other's binds
+// unused.
 bind hbe_sram_256x32 hbe_flag_macro_check u_flag_check (.clk, .ce_in (u_macro.ce_in), .we_in (u_macro.we_in),
                                                         .addr_in (u_macro.addr_in));
 bind hbe_sram_256x256 hbe_forward_macro_check u_forward_check (.clk, .ce_in (u_macro.ce_in), .we_in (u_macro.we_in),
                                                                .addr_in (u_macro.addr_in));
+bind hbe_sram_64x256 hbe_forward_macro_check #(.ADDRESS_BITS (6)) u_forward_check (.clk, .ce_in (u_macro.ce_in),
+                                                                                  .we_in (u_macro.we_in),
+                                                                                  .addr_in (u_macro.addr_in));
 bind hbe_sram_256x32 hbe_test_mode_check u_test_mode_check (.clk, .test_mode, .enable, .ce_in (u_macro.ce_in));
 bind hbe_sram_256x256 hbe_test_mode_check u_test_mode_check (.clk, .test_mode, .enable, .ce_in (u_macro.ce_in));
+bind hbe_sram_64x256 hbe_test_mode_check u_test_mode_check (.clk, .test_mode, .enable, .ce_in (u_macro.ce_in));
 bind hbe_iteration hbe_collect_check u_collect_check (.clk, .rst_n, .in_advance, .collect (u_forward_buffer.collect));

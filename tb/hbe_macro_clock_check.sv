@@ -125,5 +125,8 @@ module hbe_macro_clock_check (
 endmodule
 
 // BINDS
+// One for every macro that a level uses. A level without one of them leaves its bind unused,
+// and the runs count the macros that reported.
 bind fakeram7_256x256 hbe_macro_clock_check u_clock_check (.clk, .ce_in);
+bind fakeram7_64x256 hbe_macro_clock_check u_clock_check (.clk, .ce_in);
 bind fakeram7_256x32 hbe_macro_clock_check u_clock_check (.clk, .ce_in);

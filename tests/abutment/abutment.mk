@@ -13,6 +13,13 @@ BLOCK_PARASITICS ?= build/signoff/$(LEVEL)/parasitics
 BLOCK_VIEWS ?= $(LEVEL_BUILD)/views
 ABUTMENT ?= $(LEVEL_BUILD)/abutment
 
+# LEVEL MACROS
+# The sessions and the chip SDCs read the level's macros from HBE_MACROS, which the Makefile
+# exports. Run alone, this file takes them from the level's design file.
+HBE_MACROS ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' \
+	$$(python3 scripts/signoff_config.py design signoff/$(LEVEL).toml))
+export HBE_MACROS
+
 # GRADE
 # ABUTMENT_GRADE is the sign-off configuration whose limits give the chip SDCs the func period
 # and the budgets outside the four instances (scripts/signoff_config.py chip): 888, 505 and 445 ps
@@ -57,6 +64,7 @@ endef
 
 define chip_inputs
 	$(if $(value PNR_SCRIPT),,$(error tools/tools.mk defines no PNR_SCRIPT))
+	$(if $(strip $(HBE_MACROS)),,$(error no macros of $(LEVEL) in HBE_MACROS))
 	@for file in $(BLOCK_NETLIST) $(foreach corner,$(ABUTMENT_CORNERS),$(BLOCK_PARASITICS)/$(corner).spef \
 	    $(BLOCK_VIEWS)/$(LEVEL)_$(call lower,$(corner)).lib); do \
 	    [ -s $$file ] || { echo "abutment: no $$file"; exit 1; }; done

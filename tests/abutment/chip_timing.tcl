@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] .. .. scripts level_macros.tcl]
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set run $::env(RUN)
@@ -13,8 +14,7 @@ foreach vt {LVT RVT SLVT} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${name}_${vt}_${corner}_nldm_${stamp}.lib*]
   }
 }
-read_liberty $lib_dir/fakeram7_256x256.lib
-read_liberty $lib_dir/fakeram7_256x32.lib
+read_macro_liberty $lib_dir
 
 # DESIGN
 set instances {u_hbe_0 u_hbe_1 u_hbe_2 u_hbe_3}

@@ -11,6 +11,7 @@ design_field = $(shell python3 -c 'import json; design = json.load(open("$(NETLI
 DESIGN_TOP := $(call design_field,print(design["top"]))
 NETLIST ?= $(if $(filter kingsnake_hbe,$(DESIGN_TOP)),build,build/$(DESIGN_TOP))/flow/results/asap7/$(DESIGN_TOP)/base/6_final.v
 BENCH_TOP := $(call design_field,print(bench["top"]))
+MACROS := $(call design_field,print(" ".join(design["macros"])))
 BENCH_FILES := $(call design_field,print(" ".join(bench["files"])))
 MACRO_COUNT := $(call design_field,print(3 + 1 + 2 * int(bench.get("defines", {}).get("HBE_ITERATIONS", 2))))
 DEFINES := $(NETLIST_CLOCK_DIR)/level.svh
@@ -32,7 +33,8 @@ $(SOURCES): FORCE
 
 # The simulator exits 1 on a failed check. A run passes only on a zero exit, a BENCH PASS line,
 # no failure line, and a report with cycles and edges from every macro instance that the netlist
-# names, found by its own name. The shift run must also show shift cycles at every macro.
+# names, found by its own name among the instances of the level's macros. The shift run must
+# also show shift cycles at every macro.
 define netlist_clock_run
 .PHONY: netlist-clock-$(1)
 netlist-clock-$(1): $(SOURCES)
@@ -43,7 +45,7 @@ netlist-clock-$(1): $(SOURCES)
 	        grep -m 4 -A 1 -e "^ERROR" -e "^%Error" -e "BENCH FAIL" $$$$log || tail -20 $$$$log; \
 	        echo "netlist clock check, run $(1): FAIL, exit $$$$status ($$$$(grep -c '^ERROR' $$$$log) failure lines)"; exit 1; \
 	    fi; \
-	    macros=$$$$(sed -n 's/^ *fakeram7_256x[0-9]* \\\([^ ]*\) .*/\1/p' $(NETLIST)); \
+	    macros=$$$$(for cell in $(MACROS); do sed -n 's/^ *'$$$$cell' \\\([^ ]*\) .*/\1/p' $(NETLIST); done); \
 	    count=0; \
 	    for macro in $$$$macros; do \
 	        awk -v name="MACRO CHECK clock $(BENCH_TOP).dut.$$$$macro.u_clock_check: " \
@@ -70,6 +72,7 @@ $(foreach test,$(NETLIST_CLOCK_TESTS),$(eval $(call netlist_clock_run,$(test))))
 netlist_clock:
 	$(if $(value GATE_SIM),,$(error tools/tools.mk defines no GATE_SIM))
 	$(if $(BENCH_TOP),,$(error $(NETLIST_CLOCK_DESIGN) names no bench top))
+	$(if $(MACROS),,$(error $(NETLIST_CLOCK_DESIGN) names no macros))
 	@$(MAKE) --no-print-directory -k -f tests/macro_checks/netlist_clock.mk netlist-clock-runs
 
 netlist-clock-runs: $(addprefix netlist-clock-,$(NETLIST_CLOCK_TESTS))

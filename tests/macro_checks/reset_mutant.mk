@@ -1,9 +1,11 @@
 include tools/tools.mk
 
 # PLANTED RESET-TERM MUTANT
-# Every SRAM wrapper holds its chip enable low while rst_n is low (rtl/hbe_sram_256x256.sv and
-# rtl/hbe_sram_256x32.sv: assign macro_enable = enable & ~test_mode & rst_n;). The mutant is a
-# copy of rtl/ whose two wrappers drop "& rst_n", which gives back release 1.2's chip enable.
+# Every SRAM wrapper holds its chip enable low while rst_n is low (rtl/hbe_sram_WORDSxBITS.sv:
+# assign macro_enable = enable & ~test_mode & rst_n;). The mutant is a copy of rtl/ whose
+# wrappers drop "& rst_n", which gives back release 1.2's chip enable. They are the wrappers
+# that the level's design file names, or those given in RESET_MUTANT_WRAPPERS, such as
+# hbe_sram_64x256.sv alone.
 # It changes no output that the locked bench checks, so only the SRAM clock check
 # (tb/hbe_macro_clock_check.sv) can catch it. The check runs on the RTL in the macro-pin run of
 # the locked bench's reset test (a reset in mid-frame among others) from an unknown start: the
@@ -11,10 +13,12 @@ include tools/tools.mk
 # gives the mutant an unknown enable, so the decisive lines are those with chip enable 1 in a
 # cycle with rst_n low, which only a reset after power-up gives.
 #
-#   make -f tests/macro_checks/reset_mutant.mk reset_mutant [RESET_MUTANT_DIR=...]
+#   make -f tests/macro_checks/reset_mutant.mk reset_mutant [RESET_MUTANT_DIR=...] [RESET_MUTANT_DESIGN=...]
 RESET_MUTANT_DIR ?= build/reset_mutant
 RESET_MUTANT_DESIGN ?= design.json
-RESET_MUTANT_WRAPPERS := hbe_sram_256x256.sv hbe_sram_256x32.sv
+RESET_MUTANT_WRAPPERS ?= $(shell python3 -c 'import json, re, sys; \
+	print(*[name[4:] for name in json.load(open(sys.argv[1]))["files"] if re.fullmatch(r"rtl/hbe_sram_\d+x\d+\.sv", name)])' \
+	$(RESET_MUTANT_DESIGN))
 RESET_MUTANT_RTL := $(RESET_MUTANT_DIR)/mutant_rtl
 RESET_RUN := $(shell python3 -c 'import json, sys; plusargs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; print(*[i + 1 for i, p in enumerate(plusargs) if p.split()[0] == "+test=reset"])' $(RESET_MUTANT_DESIGN))
 
@@ -25,6 +29,7 @@ reset_run = $(MAKE) --no-print-directory -f tests/macro_checks/macro_checks.mk m
 .PHONY: reset_mutant
 reset_mutant:
 	$(if $(filter 1,$(words $(RESET_RUN))),,$(error $(RESET_MUTANT_DESIGN) has no single +test=reset run))
+	$(if $(RESET_MUTANT_WRAPPERS),,$(error $(RESET_MUTANT_DESIGN) names no SRAM wrapper))
 	rm -rf $(RESET_MUTANT_DIR)
 	mkdir -p $(RESET_MUTANT_DIR)
 	cp -r rtl $(RESET_MUTANT_RTL)
@@ -34,7 +39,9 @@ reset_mutant:
 	        && grep -q '^ *assign macro_enable = enable & ~test_mode;' $(RESET_MUTANT_RTL)/$$file \
 	        || { echo "reset mutant: the reset term was not removed from $$file"; exit 1; }; \
 	done
-	@[ "$$(diff -r rtl $(RESET_MUTANT_RTL) | grep -c '^>')" -eq 2 ] || { echo "reset mutant: not exactly two lines changed"; exit 1; }
+	@[ "$$(diff -r rtl $(RESET_MUTANT_RTL) | grep -c '^>')" -eq $(words $(RESET_MUTANT_WRAPPERS)) ] \
+	    || { echo "reset mutant: not exactly one line changed in each of $(RESET_MUTANT_WRAPPERS)"; exit 1; }
+	@echo "reset mutant: reset term removed from $(RESET_MUTANT_WRAPPERS)"
 	$(call reset_run,unmutated,rtl) || { echo "reset mutant: FAIL, rtl/ fails the SRAM clock check in run $(RESET_RUN) (+test=reset)"; exit 1; }
 	@if $(call reset_run,mutant,$(RESET_MUTANT_RTL)) > $(RESET_MUTANT_DIR)/mutant.out 2>&1; then \
 	    cat $(RESET_MUTANT_DIR)/mutant.out; echo "reset mutant: FAIL, the mutant passes the SRAM clock check"; exit 1; \
