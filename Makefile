@@ -548,11 +548,13 @@ macro-checks:
 	    MACRO_CHECKS_DESIGN=$(LEVEL_DESIGN_JSON)
 
 # PLANTED RESET-TERM MUTANT
-# A copy of rtl/ whose SRAM wrappers drop the reset term from the chip enable must fail the
-# SRAM clock check in the reset run of the macro-pin checks, and rtl/ must pass that run.
+# A copy of rtl/ whose SRAM wrappers, those of the level's design file, drop the reset term from
+# the chip enable must fail the SRAM clock check in the reset run of the macro-pin checks, and
+# rtl/ must pass that run.
 .PHONY: reset-mutant
 reset-mutant:
-	$(MAKE) --no-print-directory -f tests/macro_checks/reset_mutant.mk reset_mutant RESET_MUTANT_DIR=$(CI_DIR)/reset_mutant
+	$(MAKE) --no-print-directory -f tests/macro_checks/reset_mutant.mk reset_mutant RESET_MUTANT_DIR=$(CI_DIR)/reset_mutant \
+	    RESET_MUTANT_DESIGN=$(LEVEL_DESIGN_JSON)
 
 ci-function:
 	mkdir -p $(CI_DIR)
