@@ -146,12 +146,117 @@ run that tells the two apart. The other tests keep their random sets, since
 their stimulus at 2000 columns must stay as it was, and they can flatten
 rows in the same way.
 
+The derivative's bench
+----------------------
+
+On the derivative's RTL at 706b1e8, from the checkout::
+
+   signoff run signoff/kingsnake_hbe_w512.toml --only design,bench,coverage -j 4 --out build/sig_w512_bench
+
+   PASS  design       14 of 14 items passed, 8 s
+   PASS  coverage     3 of 3 items passed, 57 s
+   PASS  bench        15 of 15 items passed, 58 s
+   figures: bench_cycles_per_pixel=2
+
+Lines are covered at 100% (896 of 896) and branches at 99.77% (426 of
+427). The branch left is the saturation of the rounded confidence in
+``hbe_normalizer.sv`` line 115, which no input reaches (see Mutants).
+
+.. list-table:: Runs of ``design_w512.json`` at 706b1e8
+   :header-rows: 1
+
+   * - Run
+     - Frames
+     - Results
+     - Cycles
+     - Time (s)
+   * - workload
+     - 3
+     - 12,288
+     - 28,893
+     - 0.6
+   * - narrow
+     - 12
+     - 3,117
+     - 7,248
+     - 0.1
+   * - gaps
+     - 8
+     - 2,846
+     - 36,660
+     - 0.6
+   * - config
+     - 7
+     - 1,371
+     - 4,225
+     - 0.1
+   * - errors
+     - 7
+     - 135,832
+     - 276,812
+     - 4.9
+   * - reset, random start
+     - 6
+     - 131,559
+     - 264,596
+     - 4.8
+   * - edges
+     - 16
+     - 2,709
+     - 7,038
+     - 0.2
+   * - drain_start
+     - 68
+     - 19,280
+     - 50,724
+     - 0.9
+   * - phases
+     - 38
+     - 5,016
+     - 12,872
+     - 0.3
+   * - mixed, seed 1
+     - 16
+     - 5,071
+     - 13,499
+     - 0.2
+   * - widths
+     - 10
+     - 46,871
+     - 130,528
+     - 2.5
+   * - narrow, zero start
+     - 12
+     - 3,117
+     - 7,248
+     - 0.1
+
+The workload measured ``FIGURE cycles_per_pixel 2.000`` on three 512 x 8
+frames. Times are the simulator's wall clock for the run alone. The
+``widths`` run ends with::
+
+   run widths: 10 frames, 46871 results checked, 130528 cycles
+     WORD_WRITE_CLAMPED 7
+     WORD_ERROR_CLEAR 7
+     WORD_FRAME_START_APPLIED 9
+     WORD_FRAME_START_DEFERRED 1
+
+The same command with ``signoff/kingsnake_hbe.toml`` passed design, bench
+and coverage on the new RTL (100% of lines, 418 of 419 branches, the same
+normalizer branch left), and ``signoff/kingsnake_hbe_i3.toml`` passed design
+and bench.
+
+Built without ``HBE_MAX_WIDTH``, the derivative's top stops at once::
+
+   BENCH FAIL narrow cycle 0: the model's widest row is 2000 columns, the design's 512
+
 Failures on bad RTL copies
 --------------------------
 
 Each copy below is the derivative's RTL at 3507f3d with one change, run
 with sign-off's bench check and the twelve runs of ``design_w512.json``
-(``signoff run signoff/kingsnake_hbe_w512.toml --only bench -j 4``).
+(``signoff run signoff/kingsnake_hbe_w512.toml --only bench -j 4``). The RTL
+at 706b1e8 differs from 3507f3d only in white space.
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +289,64 @@ with sign-off's bench check and the twelve runs of ``design_w512.json``
 With the clamp at 2000, ``widths`` fails at the write of 513
 (``res_error 0, model has been 1 for 8 cycles``) and errors stops when
 the write of 0x0800 gives a 2000-column frame.
+
+Mutants
+-------
+
+Sign-off's mutant check ran on the new RTL for both levels, each with its own
+``--out`` folder and four cores::
+
+   signoff run signoff/kingsnake_hbe_w512.toml --only mutants -j 4 --out build/sig_w512_mutants
+   signoff run signoff/kingsnake_hbe.toml --only mutants -j 4 --out build/sig_block_mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - kingsnake_hbe_w512
+     - kingsnake_hbe
+   * - all modules
+     - 29 of 30 caught, 1 proved equivalent
+     - 30 of 30 caught, 1 proved equivalent
+   * - control logic
+     - 17 of 20 caught
+     - 19 of 20 caught, 4 proved equivalent
+   * - check
+     - pass, 342 s
+     - pass, 283 s
+
+The draw follows the RTL's text, so the block's draw on the new RTL is not
+the one of release 2.0. Its one survivor is again the hold of ``read_busy``
+in the halo detector (mutant 104, now ``hbe_halo_detector.sv`` line 232),
+which ``tb/pending`` already lists.
+
+The derivative's four survivors, with the reasons read from the RTL:
+
+* 19, bit 3 of the saturated confidence inverted (247 for 255,
+  ``hbe_normalizer.sv`` line 115). The branch needs q of 65,408 or more.
+  Every q is at most 255 << 8 = 65,280, and a pass step gives a value
+  between x and p, so no input reaches it. The periphery unit bench drives
+  the normalizer directly with q near 65,535 and fails on this mutant.
+* 95, the collect enable of iteration 1's forward buffer held at 1
+  (``hbe_iteration.sv`` line 434). The lane that it reloads changes in the
+  same cycle as the first pass's w and q, and all three hold through steps
+  without a pixel, so an extra load writes the value the lane already holds.
+  The macro-pin checks of ``tb/hbe_macro_checks.sv`` see it, and the bench
+  may not reach inside the design.
+* 101, the result fields loading in every cycle (``hbe_result_port.sv``
+  line 39). The fields then change only while ``res_valid`` is low, where the
+  interface gives them no meaning. ``make -f tests/macro_checks/result_fields.mk
+  result-fields-proof`` passed again on this RTL (proof by k-induction).
+* 109, the load of ``first_slot_1`` in iteration 1 taken in every cycle
+  (``hbe_iteration.sv`` line 126). The register is read only one cycle after
+  an advance, into ``first_slot_2``, and it holds the same value then in both
+  designs. After an advance without a pixel it passes another slot on, but
+  ``first_slot_2`` and ``first_lane_3`` go only to the store and collect of
+  the forward buffer, which ``first_valid_2`` and ``first_valid_3`` hold off
+  for such steps. This is read from the RTL and not proved.
+
+None of them changes a port in a way that the interface lets a bench check,
+so no test was added for them.
+
+Not run here: the gate-level bench, the macro-pin checks and the four-state
+run of the derivative.
