@@ -326,13 +326,19 @@ The derivative's four survivors, with the reasons read from the RTL:
   ``hbe_normalizer.sv`` line 115). The branch needs q of 65,408 or more.
   Every q is at most 255 << 8 = 65,280, and a pass step gives a value
   between x and p, so no input reaches it. The periphery unit bench drives
-  the normalizer directly with q near 65,535 and fails on this mutant.
+  the normalizer directly with q near 65,535, and it failed on this mutant
+  in release 2.0. ``hbe_normalizer.sv`` has not changed since, and that
+  bench was not run again here.
 * 95, the collect enable of iteration 1's forward buffer held at 1
   (``hbe_iteration.sv`` line 434). The lane that it reloads changes in the
   same cycle as the first pass's w and q, and all three hold through steps
   without a pixel, so an extra load writes the value the lane already holds.
-  The macro-pin checks of ``tb/hbe_macro_checks.sv`` see it, and the bench
-  may not reach inside the design.
+  The bench may not reach inside the design, but the collect check of
+  ``tb/hbe_macro_checks.sv`` does: on an RTL copy with this change made by
+  hand in iteration 1, ``make -j4 -f tests/macro_checks/macro_checks.mk
+  macro_checks MACRO_CHECKS_DESIGN=design_w512.json
+  MACRO_CHECKS_RTL=COPY`` failed all 26 runs (``forward buffer collects a
+  lane without an advance three cycles before``).
 * 101, the result fields loading in every cycle (``hbe_result_port.sv``
   line 39). The fields then change only while ``res_valid`` is low, where the
   interface gives them no meaning. ``make -f tests/macro_checks/result_fields.mk
@@ -343,7 +349,9 @@ The derivative's four survivors, with the reasons read from the RTL:
   designs. After an advance without a pixel it passes another slot on, but
   ``first_slot_2`` and ``first_lane_3`` go only to the store and collect of
   the forward buffer, which ``first_valid_2`` and ``first_valid_3`` hold off
-  for such steps. This is read from the RTL and not proved.
+  for such steps. This is read from the RTL and not proved. The same change
+  made by hand in iteration 1 passed all 12 runs of the bench in the
+  simulator and all 26 runs of the macro-pin checks.
 
 None of them changes a port in a way that the interface lets a bench check,
 so no test was added for them.
