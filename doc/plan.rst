@@ -1819,6 +1819,28 @@ behaviour of the 256x256 (a write replaces the word, a read returns the old
 word, no chip enable gives an unknown output). Sign-off's macro and netlist
 runs read it from the level's configuration.
 
+Outline
+~~~~~~~
+
+The outline comes from the derivative's first synthesis at 888 ps: 42,767
+instances, 6,819.5 um2 of cells and 11,243.82 um2 of macros (their LEF
+sizes). At 54% starting utilization the core needs (6,819.5 + 11,243.82) /
+0.54 = 33,451 um2. Four 46.8 um macros stack in 191 um, so we took the core
+1.36 times taller than wide, in whole sites and rows:
+
+=====================  ==========================  ===========================
+Item                   Value                       Note
+=====================  ==========================  ===========================
+core                   156.816 x 213.3 um          2,904 sites by 790 rows
+core area              33,448.9 um2                54.0% full at synthesis
+die                    161.136 x 217.62 um         2.16 um margin as the block
+die area               35,066.4 um2                slot at most 36,000 um2
+height over width      1.360                       1.2 to 1.5 asked
+=====================  ==========================  ===========================
+
+The outline is frozen with the RTL. The plan's estimate (6,800 um2 of cells,
+a 157 x 213 um core) held within a site.
+
 Power and IR
 ~~~~~~~~~~~~
 
