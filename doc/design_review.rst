@@ -690,7 +690,11 @@ field at 512 columns with the block's offsets; and the 64x256 is itself a
        unchanged.
      - the derivative's bench at 512, 511 and 504 columns; the block's
        netlist rebuilt from the new RTL
-     - pending
+     - pass (``runs/bench_max_width.rst``): the bench fails at the first
+       512-column frame on a copy with the released vertical offset, and at
+       504 columns on a copy whose refill compare has 6 bits; the block's
+       netlist statements equal release 2.0's but for the ``g_sram`` scope
+       (``doc/plan.rst``)
    * - W2
      - The code layout puts column c at slot c + 16 - (W mod 32)/2 in its
        field, so at 512 the last slot is word 16 of the field, which wraps;
@@ -699,7 +703,9 @@ field at 512 columns with the block's offsets; and the 64x256 is itself a
      - At ``MAX_WIDTH`` 512 the offset is 0 when the width is a multiple of
        32, with fields of 16 words.
      - the derivative's bench at 512, 481 and 480 columns
-     - pending
+     - pass: the bench fails at the first 512-column frame on a copy with
+       the released code offset, and at 481 columns on a copy with offset 0
+       at every width
    * - W3
      - ``rd_out`` and ``wd_in`` of the 64x256 sit on every M4 track over
        12.2 um, 21 pins a micron, so no M4 track is free beside a pin. Global
@@ -720,7 +726,9 @@ field at 512 columns with the block's offsets; and the 64x256 is itself a
      - ``model/fakeram7_64x256.sv``, the project's own, named in the level's
        configuration and seen to fail once on a bad copy.
      - sign-off's macro and netlist checks on the derivative
-     - pending
+     - the smoother unit bench at 512 columns gives 22,533 wrong results
+       with a model that ORs writes and 12,762 with address bit 5 dropped,
+       none with the model; sign-off's macro check passed on the layout
    * - W5
      - The mutant draw follows the RTL's text, so any RTL edit moves it, and
        equal survivors before and after would prove nothing about the bench.
@@ -730,4 +738,7 @@ field at 512 columns with the block's offsets; and the 64x256 is itself a
        and their survivors are listed with reasons.
      - the two benches on release 2.0's RTL; sign-off's mutants on the new
        RTL of both levels
-     - pending
+     - pass: 24 transcripts equal line for line and 26 stimulus digests
+       equal; mutants on the new RTL leave 104 on the block (as before),
+       20, 99 and 107 on the three-iteration level (as before) and 19, 95,
+       101 and 109 on the derivative, listed in ``tb/pending``
