@@ -205,10 +205,18 @@ Runs
 
 Every overflowing edge lies at the west column's pin edge, beside the pin
 fronts of ``u_row_a`` and ``u_row_b`` (x 34.8 to 39.9 um, y 164.2 to
-187.0 um), one track over the adjusted capacity and none short of the layer's
-tracks, and the router cleared them. Wider gaps between the stacked macros
-(3.6 um in place of 1.2 um, a trial to global route on W6's netlist) still
-left one track over on one edge, so the gaps stay as they are.
+187.0 um), one track over the adjusted capacity. The global router stops its
+extra rounds there by itself::
+
+  [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
+
+So global route ends with no edge short of real tracks but not with zero
+overflow against the capacity that the layer adjustments leave, and the
+detailed router cleared those edges in every run. Neither of two changes
+removed them. Wider gaps between the stacked macros (3.6 um in place of
+1.2 um, a trial to global route on W6's netlist) left one track over on one
+edge, and 60 extra rounds in place of 30 gave W6's layout byte for byte, as
+the router stopped after six. The gaps and the rounds stay as they are.
 
 Sign-off
 --------
