@@ -90,12 +90,22 @@ pins. The flow SDC sets them as latencies before the tree.
 .. list-table::
    :header-rows: 1
 
-   * - Worst reset endpoint at placement, SS
-     - W1 (no leads)
-     - W2 (W1's leads)
-   * - slack (ps)
+   * - Worst reset endpoint
+     - W1 at placement (no leads)
+     - W2 at placement (W1's leads)
+     - W6 routed, sign-off's parasitics
+   * - slack at SS (ps)
      - +95.6, ``u_row_a`` chip enable
      - +61.4, ``u_row_b`` clock gate enable
+     - +46.0, ``u_row_a`` chip enable
+   * - slack at FF (ps)
+     - not run
+     - not run
+     - +200.3, ``u_row_a`` chip enable
+
+The routed figures are those of the func SDC in a session of our own on the
+final DEF (37 endpoints from ``rst_n``). The worst clock gate enable there
+holds +82.1 ps at SS.
 
 SRAM clock pins
 ---------------
