@@ -40,6 +40,39 @@ A copy of that floorplan with one row and one M5 strap put into a pin front
 failed the same check (``row bad_row reaches into a pin front``, ``1 supply
 shapes from M3 to M5 or vias from M2 to M6 stand in the pin fronts``).
 
+Floorplan
+---------
+
+The macros stand in two columns of four, upright and 1.2 um apart as in the
+block, placed by ``flow/floorplan.tcl``:
+
+* West column, flush with the west core edge, pins facing east (MY):
+  ``u_row_a``, ``u_row_b``, ``u_row_codes`` from the north, then ``u_flags``.
+  The lane port, gradient and halo detector sit in the spine between the row
+  store's pins and the flag macro's, where the lanes enter at mid-height.
+* East column, flush with the east core edge, pins facing west (R0):
+  iteration 1's ``u_forward`` and ``u_vertical``, then iteration 2's, north to
+  south. Each iteration's logic sits in front of its own two macros, and
+  iteration 2 and the normalizer end next to the result pins in the middle of
+  the south edge.
+* The columns take 186.0 um (west) and 190.8 um (east) of the 213.3 um core
+  and leave 27.3 and 22.5 um of rows at the south for the normalizer, the
+  result port and the clock's entry. The spine is 156.816 - 2 x 33.25 =
+  90.3 um wide.
+* Each pin edge needs about 237 um2 of cells: 512 scan flops of the read and
+  write words (0.3645 um2 each) and about 3.3 hold buffers (0.0583 um2) on each
+  of 264 inputs (W1 inserted 6,189 hold buffers for its 1,890 SRAM inputs). At 60% that is a strip of about 8.5 um, or
+  12.5 um from the macro edge with the 1 um halo and the 3 um pin fronts.
+  Both channels leave about 65 um of spine between them, so no channel is
+  reserved and the placer fills them, as in the block.
+* Upright, each macro has its clock pin at the north end of its pin edge. The
+  farthest, at the north corners, lie about 260 um from the clock pin, against
+  about 310 um in the block, so the macros are not turned as in
+  ``kingsnake_hbe_i3``.
+* The lane band crosses ``u_row_codes`` and iteration 2's ``u_forward``. Its
+  M6 straps are cut over them and 20 um in front of their pin edges, as in the
+  block, which leaves them over 50.3 um of the spine.
+
 Power grid over the macros
 --------------------------
 
