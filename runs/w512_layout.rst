@@ -249,11 +249,8 @@ Runs
 Every overflowing edge lies at the west column's pin edge, beside the pin
 fronts of ``u_row_a`` and ``u_row_b`` (x 34.8 to 39.9 um, y 164.2 to
 187.0 um), one track over the adjusted capacity. The global router stops its
-extra rounds there by itself::
-
-  [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
-
-So global route ends with no edge short of real tracks but not with zero
+extra rounds there by itself, and reports that all three edges still have
+free tracks. So global route ends with no edge short of real tracks but not with zero
 overflow against the capacity that the layer adjustments leave, and the
 detailed router cleared those edges in every run. Neither of two changes
 removed them. Wider gaps between the stacked macros (3.6 um in place of
