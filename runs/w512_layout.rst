@@ -316,5 +316,7 @@ tree stage. W2 and W4 to W6 did not meet it.
 
 Not run here: the whole sign-off, the hand-off views, the abutment, the IR
 drop from the bumps (``make LEVEL=kingsnake_hbe_w512 bump-sources`` gives the
-sources) and the picture. The clock report was run from the checks' branch,
-because main's copy reads only the 256x256 views.
+sources) and the picture. W2 to W6 were judged with the clock report of the
+checks' branch, before it reached main. ``make LEVEL=kingsnake_hbe_w512
+clock-report`` with main's copy since then gives W6's figures above, and
+``make LEVEL=kingsnake_hbe_w512 slvt-share`` the 1.3%.
