@@ -1841,6 +1841,36 @@ height over width      1.360                       1.2 to 1.5 asked
 The outline is frozen with the RTL. The plan's estimate (6,800 um2 of cells,
 a 157 x 213 um core) held within a site.
 
+Floorplan
+~~~~~~~~~
+
+The eight macros stand upright in two columns of four, 1.2 um apart as in the
+block, flush with the core's west and east edges (``runs/w512_layout.rst``):
+
+* West column, pins facing east: ``u_row_a``, ``u_row_b`` and ``u_row_codes``
+  from the north, then ``u_flags``. The lane port, gradient and halo detector
+  sit between the row store's pins and the flag macro's, where the lanes
+  enter at mid-height.
+* East column, pins facing west: iteration 1's forward and vertical macros,
+  then iteration 2's. Each iteration's logic sits in front of its own two
+  macros, and iteration 2 and the normalizer end beside the result pins in
+  the south.
+* The spine is 156.816 - 2 x 33.25 = 90.3 um wide. A pin edge needs about
+  237 um2 of cells (512 word flops and about 3.3 hold buffers on each of its
+  264 inputs), a strip of 12.5 um from the macro edge at 60% with the halo and
+  pin front, so no channel is reserved.
+* Each 64x256 is placed with its pins on the core's M4 tracks. In front of
+  every run of pins on adjacent tracks, 3 um deep, there are no rows, no M5
+  straps and no supply vias from M2 to M6, so that each pin leaves on its own
+  track (review row W3). A trial route of one and of two wrappers
+  (``runs/w512_pin_access.rst``) reached every pin with no violation, with and
+  without these fronts, and the fronts took 8 to 74% off the early router
+  iterations' violations.
+* Upright macros put the farthest SRAM clock pin about 260 um from the clock
+  pin, against 310 um in the block, so the macros are not turned.
+* Pins follow the block's edges: lanes and scan west and east at matching
+  heights, results, clock and reset south, test controls north.
+
 Power and IR
 ~~~~~~~~~~~~
 
@@ -1848,9 +1878,33 @@ The kit's models give every fakeram the same power, so nothing smaller than
 the 256x256's figure can be justified for a macro with the same 256-bit word
 and access rate. The limits take 3 mW per 64x256 and 1 mW for the 256x32,
 22 mW as on the block, over 44% less macro area. A 64x256 draws 1.93 uW/um2
-against 1.07 uW/um2 for the 256x256 (33.25 x 84.0 um), 1.8 times the density,
-and the straps over the macros are sized for that. The power goal is the
-block's 54.5 mW at 888 ps on the derivative's workload.
+against 1.07 uW/um2 for the 256x256 (33.25 x 84.0 um), 1.8 times the density.
+The core's M5 straps every 1.08 um run across each macro column, so each
+carries 1.8 times the block's current per length over a 64x256. Denser M5
+straps (every 0.54 um) over each 64x256 lowered the drop at the macros outside
+the lane band but raised it at the two macros under it from 0.57 to 0.89 mV,
+because a macro grid ends at each macro while the core straps feed those two
+from the macros above and below. We keep the core straps, which leave every
+macro within 0.1% of 0.63 V. The power goal is the block's 54.5 mW at 888 ps on
+the derivative's workload.
+
+Clock and reset
+~~~~~~~~~~~~~~~
+
+The tree is built from the south clock pin as in the block. Each SRAM clock
+gate hangs on the register tree where its macro pin leads the mean of the
+registers that launch its inputs, at SS and FF. A new tap must lead by 4 ps
+on the derivative (2 ps on the block), because routing moved one pin 3.2 ps
+later against its registers, and a tap that would take an earlier gate below
+the 2 ps rule is refused. No gate then moves a whole stage up the tree, which
+had cost up to 100.7 ps of skew in the trials.
+
+The reset endpoints are budgeted with their clock leads as in release 2.0.
+The derivative had no earlier layout, so its first tree gave the leads (40.7
+to 78.9 ps at the gates' clock pins, 9.2 to 46.4 ps at the macros'), and the
+level's flow SDC sets them as latencies before the tree. The worst reset
+endpoint then read +61.4 ps at placement and +46.0 ps at SS on the routed
+layout.
 
 Released configurations
 ~~~~~~~~~~~~~~~~~~~~~~~
