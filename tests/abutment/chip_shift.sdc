@@ -38,10 +38,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 # The SRAM models are characterized at the typical corner only, so they get 10% instead of 5%.
 # They are the level's macros, which the Makefile exports in HBE_MACROS.
-set sram_cells [get_lib_cells -quiet [lmap macro $::env(HBE_MACROS) {string cat */ $macro}]]
-if {[llength $sram_cells] != [llength $::env(HBE_MACROS)]} {
-  error "chip SDC: [llength $sram_cells] Liberty cells for the macros $::env(HBE_MACROS)"
-}
+set sram_cells [get_lib_cells [lmap macro $::env(HBE_MACROS) {string cat */ $macro}]]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 

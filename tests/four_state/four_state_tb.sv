@@ -178,7 +178,7 @@ module hbe_four_state_macro_check (
 
 endmodule
 
-// One for every macro that a level uses; the bench counts the macros that judged themselves.
+// One for every macro that a level uses. The bench counts the macros that judged themselves.
 bind fakeram7_256x256 hbe_four_state_macro_check u_four_state_check (.clk, .ce_in);
 bind fakeram7_64x256 hbe_four_state_macro_check u_four_state_check (.clk, .ce_in);
 bind fakeram7_256x32 hbe_four_state_macro_check u_four_state_check (.clk, .ce_in);
