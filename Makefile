@@ -624,7 +624,7 @@ ci-derivative-early:
 
 # 512-COLUMN DERIVATIVE IN CI
 # Its locked limits, design file and bench through sign-off, its four-state, chain and macro-pin
-# benches, and the placed check of its own layout, which runs as the block's does with the
+# benches, the planted reset-term mutant in its wrappers, and the placed check of its own layout, which runs as the block's does with the
 # level's top, macros and flow constraints.
 CI_W512 := kingsnake_hbe_w512
 CI_W512_DIR := build/$(CI_W512)/ci
@@ -639,6 +639,8 @@ ci-w512:
 	    DESIGN_JSON=$(CI_W512_JSON) CHAIN=$(CI_W512_DIR)/chain
 	$(MAKE) --no-print-directory -j4 -f tests/macro_checks/macro_checks.mk macro_checks \
 	    MACRO_CHECKS_DIR=$(CI_W512_DIR)/macro_checks MACRO_CHECKS_DESIGN=$(CI_W512_JSON)
+	$(MAKE) --no-print-directory -f tests/macro_checks/reset_mutant.mk reset_mutant \
+	    RESET_MUTANT_DESIGN=$(CI_W512_JSON) RESET_MUTANT_DIR=$(CI_W512_DIR)/reset_mutant
 
 ci-w512-placed:
 	$(MAKE) --no-print-directory LEVEL=$(CI_W512) ci-placed
