@@ -17,7 +17,8 @@ foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach sbox [$swire getWires] {
       if { ![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M9" } {
-        lappend straps($net) [expr {([$sbox xMin] + [$sbox xMax]) / 2.0 / $dbu}]
+        lappend straps($net) [list [expr {([$sbox xMin] + [$sbox xMax]) / 2.0 / $dbu}] \
+          [expr {[$sbox yMin] / double($dbu)}] [expr {[$sbox yMax] / double($dbu)}]]
       }
     }
   }
@@ -35,13 +36,18 @@ for {set column 0} {($column + 0.5) * $pitch < $width} {incr column} {
     set y [expr {($row + 0.5) * $pitch}]
     set fed 0
     foreach strap $straps($net) {
-      if { abs($strap - $x) > $pad / 2 } {
+      lassign $strap strap_x strap_bottom strap_top
+      if { abs($strap_x - $x) > $pad / 2 } {
         continue
       }
+      # A pad in the top or bottom row can reach past the end of the strap.
       foreach dy {-6.0 0.0 6.0} {
-        lappend points($net) [format {["M9", %.3f, %.3f]} $strap [expr {$y + $dy}]]
+        set point_y [expr {$y + $dy}]
+        if { $point_y >= $strap_bottom && $point_y <= $strap_top } {
+          lappend points($net) [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+          set fed 1
+        }
       }
-      incr fed
     }
     if { $fed == 0 } {
       error "bump_sources: the $net pad at $x $y covers no $net strap"

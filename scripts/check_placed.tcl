@@ -106,8 +106,8 @@ foreach net {VDD VSS} {
 
 # VIEWS FOR THE LATER CHECKS
 file mkdir $::env(OUT_DIR)
-write_def $::env(OUT_DIR)/kingsnake_hbe.def
-write_verilog $::env(OUT_DIR)/kingsnake_hbe.v
+write_def $::env(OUT_DIR)/[$block getName].def
+write_verilog $::env(OUT_DIR)/[$block getName].v
 
 if {[llength $failures] > 0} {
     puts "check_placed: [llength $failures] failures"

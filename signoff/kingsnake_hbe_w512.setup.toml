@@ -74,28 +74,28 @@ fails = "sdc"
 sources.VDD = [
     ["M9", 15.560, 6.500], ["M9", 15.560, 12.500], ["M9", 15.560, 18.500], ["M9", 15.560, 56.500], ["M9", 15.560, 62.500],
     ["M9", 15.560, 68.500], ["M9", 15.560, 106.500], ["M9", 15.560, 112.500], ["M9", 15.560, 118.500], ["M9", 15.560, 156.500],
-    ["M9", 15.560, 162.500], ["M9", 15.560, 168.500], ["M9", 15.560, 206.500], ["M9", 15.560, 212.500], ["M9", 15.560, 218.500],
-    ["M9", 37.160, 31.500], ["M9", 37.160, 37.500], ["M9", 37.160, 43.500], ["M9", 37.160, 81.500], ["M9", 37.160, 87.500],
-    ["M9", 37.160, 93.500], ["M9", 37.160, 131.500], ["M9", 37.160, 137.500], ["M9", 37.160, 143.500], ["M9", 37.160, 181.500],
-    ["M9", 37.160, 187.500], ["M9", 37.160, 193.500], ["M9", 69.560, 6.500], ["M9", 69.560, 12.500], ["M9", 69.560, 18.500],
-    ["M9", 58.760, 6.500], ["M9", 58.760, 12.500], ["M9", 58.760, 18.500], ["M9", 69.560, 56.500], ["M9", 69.560, 62.500],
-    ["M9", 69.560, 68.500], ["M9", 58.760, 56.500], ["M9", 58.760, 62.500], ["M9", 58.760, 68.500], ["M9", 69.560, 106.500],
-    ["M9", 69.560, 112.500], ["M9", 69.560, 118.500], ["M9", 58.760, 106.500], ["M9", 58.760, 112.500], ["M9", 58.760, 118.500],
-    ["M9", 69.560, 156.500], ["M9", 69.560, 162.500], ["M9", 69.560, 168.500], ["M9", 58.760, 156.500], ["M9", 58.760, 162.500],
-    ["M9", 58.760, 168.500], ["M9", 69.560, 206.500], ["M9", 69.560, 212.500], ["M9", 69.560, 218.500], ["M9", 58.760, 206.500],
-    ["M9", 58.760, 212.500], ["M9", 58.760, 218.500], ["M9", 91.160, 31.500], ["M9", 91.160, 37.500], ["M9", 91.160, 43.500],
-    ["M9", 80.360, 31.500], ["M9", 80.360, 37.500], ["M9", 80.360, 43.500], ["M9", 91.160, 81.500], ["M9", 91.160, 87.500],
-    ["M9", 91.160, 93.500], ["M9", 80.360, 81.500], ["M9", 80.360, 87.500], ["M9", 80.360, 93.500], ["M9", 91.160, 131.500],
-    ["M9", 91.160, 137.500], ["M9", 91.160, 143.500], ["M9", 80.360, 131.500], ["M9", 80.360, 137.500], ["M9", 80.360, 143.500],
-    ["M9", 91.160, 181.500], ["M9", 91.160, 187.500], ["M9", 91.160, 193.500], ["M9", 80.360, 181.500], ["M9", 80.360, 187.500],
-    ["M9", 80.360, 193.500], ["M9", 112.760, 6.500], ["M9", 112.760, 12.500], ["M9", 112.760, 18.500], ["M9", 112.760, 56.500],
-    ["M9", 112.760, 62.500], ["M9", 112.760, 68.500], ["M9", 112.760, 106.500], ["M9", 112.760, 112.500], ["M9", 112.760, 118.500],
-    ["M9", 112.760, 156.500], ["M9", 112.760, 162.500], ["M9", 112.760, 168.500], ["M9", 112.760, 206.500], ["M9", 112.760, 212.500],
-    ["M9", 112.760, 218.500], ["M9", 145.160, 31.500], ["M9", 145.160, 37.500], ["M9", 145.160, 43.500], ["M9", 134.360, 31.500],
-    ["M9", 134.360, 37.500], ["M9", 134.360, 43.500], ["M9", 145.160, 81.500], ["M9", 145.160, 87.500], ["M9", 145.160, 93.500],
-    ["M9", 134.360, 81.500], ["M9", 134.360, 87.500], ["M9", 134.360, 93.500], ["M9", 145.160, 131.500], ["M9", 145.160, 137.500],
-    ["M9", 145.160, 143.500], ["M9", 134.360, 131.500], ["M9", 134.360, 137.500], ["M9", 134.360, 143.500], ["M9", 145.160, 181.500],
-    ["M9", 145.160, 187.500], ["M9", 145.160, 193.500], ["M9", 134.360, 181.500], ["M9", 134.360, 187.500], ["M9", 134.360, 193.500],
+    ["M9", 15.560, 162.500], ["M9", 15.560, 168.500], ["M9", 15.560, 206.500], ["M9", 15.560, 212.500], ["M9", 37.160, 31.500],
+    ["M9", 37.160, 37.500], ["M9", 37.160, 43.500], ["M9", 37.160, 81.500], ["M9", 37.160, 87.500], ["M9", 37.160, 93.500],
+    ["M9", 37.160, 131.500], ["M9", 37.160, 137.500], ["M9", 37.160, 143.500], ["M9", 37.160, 181.500], ["M9", 37.160, 187.500],
+    ["M9", 37.160, 193.500], ["M9", 69.560, 6.500], ["M9", 69.560, 12.500], ["M9", 69.560, 18.500], ["M9", 58.760, 6.500],
+    ["M9", 58.760, 12.500], ["M9", 58.760, 18.500], ["M9", 69.560, 56.500], ["M9", 69.560, 62.500], ["M9", 69.560, 68.500],
+    ["M9", 58.760, 56.500], ["M9", 58.760, 62.500], ["M9", 58.760, 68.500], ["M9", 69.560, 106.500], ["M9", 69.560, 112.500],
+    ["M9", 69.560, 118.500], ["M9", 58.760, 106.500], ["M9", 58.760, 112.500], ["M9", 58.760, 118.500], ["M9", 69.560, 156.500],
+    ["M9", 69.560, 162.500], ["M9", 69.560, 168.500], ["M9", 58.760, 156.500], ["M9", 58.760, 162.500], ["M9", 58.760, 168.500],
+    ["M9", 69.560, 206.500], ["M9", 69.560, 212.500], ["M9", 58.760, 206.500], ["M9", 58.760, 212.500], ["M9", 91.160, 31.500],
+    ["M9", 91.160, 37.500], ["M9", 91.160, 43.500], ["M9", 80.360, 31.500], ["M9", 80.360, 37.500], ["M9", 80.360, 43.500],
+    ["M9", 91.160, 81.500], ["M9", 91.160, 87.500], ["M9", 91.160, 93.500], ["M9", 80.360, 81.500], ["M9", 80.360, 87.500],
+    ["M9", 80.360, 93.500], ["M9", 91.160, 131.500], ["M9", 91.160, 137.500], ["M9", 91.160, 143.500], ["M9", 80.360, 131.500],
+    ["M9", 80.360, 137.500], ["M9", 80.360, 143.500], ["M9", 91.160, 181.500], ["M9", 91.160, 187.500], ["M9", 91.160, 193.500],
+    ["M9", 80.360, 181.500], ["M9", 80.360, 187.500], ["M9", 80.360, 193.500], ["M9", 112.760, 6.500], ["M9", 112.760, 12.500],
+    ["M9", 112.760, 18.500], ["M9", 112.760, 56.500], ["M9", 112.760, 62.500], ["M9", 112.760, 68.500], ["M9", 112.760, 106.500],
+    ["M9", 112.760, 112.500], ["M9", 112.760, 118.500], ["M9", 112.760, 156.500], ["M9", 112.760, 162.500], ["M9", 112.760, 168.500],
+    ["M9", 112.760, 206.500], ["M9", 112.760, 212.500], ["M9", 145.160, 31.500], ["M9", 145.160, 37.500], ["M9", 145.160, 43.500],
+    ["M9", 134.360, 31.500], ["M9", 134.360, 37.500], ["M9", 134.360, 43.500], ["M9", 145.160, 81.500], ["M9", 145.160, 87.500],
+    ["M9", 145.160, 93.500], ["M9", 134.360, 81.500], ["M9", 134.360, 87.500], ["M9", 134.360, 93.500], ["M9", 145.160, 131.500],
+    ["M9", 145.160, 137.500], ["M9", 145.160, 143.500], ["M9", 134.360, 131.500], ["M9", 134.360, 137.500], ["M9", 134.360, 143.500],
+    ["M9", 145.160, 181.500], ["M9", 145.160, 187.500], ["M9", 145.160, 193.500], ["M9", 134.360, 181.500], ["M9", 134.360, 187.500],
+    ["M9", 134.360, 193.500],
 ]
 sources.VSS = [
     ["M9", 12.960, 31.500], ["M9", 12.960, 37.500], ["M9", 12.960, 43.500], ["M9", 12.960, 81.500], ["M9", 12.960, 87.500],
@@ -105,22 +105,21 @@ sources.VSS = [
     ["M9", 45.360, 68.500], ["M9", 34.560, 56.500], ["M9", 34.560, 62.500], ["M9", 34.560, 68.500], ["M9", 45.360, 106.500],
     ["M9", 45.360, 112.500], ["M9", 45.360, 118.500], ["M9", 34.560, 106.500], ["M9", 34.560, 112.500], ["M9", 34.560, 118.500],
     ["M9", 45.360, 156.500], ["M9", 45.360, 162.500], ["M9", 45.360, 168.500], ["M9", 34.560, 156.500], ["M9", 34.560, 162.500],
-    ["M9", 34.560, 168.500], ["M9", 45.360, 206.500], ["M9", 45.360, 212.500], ["M9", 45.360, 218.500], ["M9", 34.560, 206.500],
-    ["M9", 34.560, 212.500], ["M9", 34.560, 218.500], ["M9", 66.960, 31.500], ["M9", 66.960, 37.500], ["M9", 66.960, 43.500],
-    ["M9", 56.160, 31.500], ["M9", 56.160, 37.500], ["M9", 56.160, 43.500], ["M9", 66.960, 81.500], ["M9", 66.960, 87.500],
-    ["M9", 66.960, 93.500], ["M9", 56.160, 81.500], ["M9", 56.160, 87.500], ["M9", 56.160, 93.500], ["M9", 66.960, 131.500],
-    ["M9", 66.960, 137.500], ["M9", 66.960, 143.500], ["M9", 56.160, 131.500], ["M9", 56.160, 137.500], ["M9", 56.160, 143.500],
-    ["M9", 66.960, 181.500], ["M9", 66.960, 187.500], ["M9", 66.960, 193.500], ["M9", 56.160, 181.500], ["M9", 56.160, 187.500],
-    ["M9", 56.160, 193.500], ["M9", 88.560, 6.500], ["M9", 88.560, 12.500], ["M9", 88.560, 18.500], ["M9", 88.560, 56.500],
-    ["M9", 88.560, 62.500], ["M9", 88.560, 68.500], ["M9", 88.560, 106.500], ["M9", 88.560, 112.500], ["M9", 88.560, 118.500],
-    ["M9", 88.560, 156.500], ["M9", 88.560, 162.500], ["M9", 88.560, 168.500], ["M9", 88.560, 206.500], ["M9", 88.560, 212.500],
-    ["M9", 88.560, 218.500], ["M9", 110.160, 31.500], ["M9", 110.160, 37.500], ["M9", 110.160, 43.500], ["M9", 110.160, 81.500],
-    ["M9", 110.160, 87.500], ["M9", 110.160, 93.500], ["M9", 110.160, 131.500], ["M9", 110.160, 137.500], ["M9", 110.160, 143.500],
-    ["M9", 110.160, 181.500], ["M9", 110.160, 187.500], ["M9", 110.160, 193.500], ["M9", 142.560, 6.500], ["M9", 142.560, 12.500],
-    ["M9", 142.560, 18.500], ["M9", 131.760, 6.500], ["M9", 131.760, 12.500], ["M9", 131.760, 18.500], ["M9", 142.560, 56.500],
-    ["M9", 142.560, 62.500], ["M9", 142.560, 68.500], ["M9", 131.760, 56.500], ["M9", 131.760, 62.500], ["M9", 131.760, 68.500],
-    ["M9", 142.560, 106.500], ["M9", 142.560, 112.500], ["M9", 142.560, 118.500], ["M9", 131.760, 106.500], ["M9", 131.760, 112.500],
-    ["M9", 131.760, 118.500], ["M9", 142.560, 156.500], ["M9", 142.560, 162.500], ["M9", 142.560, 168.500], ["M9", 131.760, 156.500],
-    ["M9", 131.760, 162.500], ["M9", 131.760, 168.500], ["M9", 142.560, 206.500], ["M9", 142.560, 212.500], ["M9", 142.560, 218.500],
-    ["M9", 131.760, 206.500], ["M9", 131.760, 212.500], ["M9", 131.760, 218.500],
+    ["M9", 34.560, 168.500], ["M9", 45.360, 206.500], ["M9", 45.360, 212.500], ["M9", 34.560, 206.500], ["M9", 34.560, 212.500],
+    ["M9", 66.960, 31.500], ["M9", 66.960, 37.500], ["M9", 66.960, 43.500], ["M9", 56.160, 31.500], ["M9", 56.160, 37.500],
+    ["M9", 56.160, 43.500], ["M9", 66.960, 81.500], ["M9", 66.960, 87.500], ["M9", 66.960, 93.500], ["M9", 56.160, 81.500],
+    ["M9", 56.160, 87.500], ["M9", 56.160, 93.500], ["M9", 66.960, 131.500], ["M9", 66.960, 137.500], ["M9", 66.960, 143.500],
+    ["M9", 56.160, 131.500], ["M9", 56.160, 137.500], ["M9", 56.160, 143.500], ["M9", 66.960, 181.500], ["M9", 66.960, 187.500],
+    ["M9", 66.960, 193.500], ["M9", 56.160, 181.500], ["M9", 56.160, 187.500], ["M9", 56.160, 193.500], ["M9", 88.560, 6.500],
+    ["M9", 88.560, 12.500], ["M9", 88.560, 18.500], ["M9", 88.560, 56.500], ["M9", 88.560, 62.500], ["M9", 88.560, 68.500],
+    ["M9", 88.560, 106.500], ["M9", 88.560, 112.500], ["M9", 88.560, 118.500], ["M9", 88.560, 156.500], ["M9", 88.560, 162.500],
+    ["M9", 88.560, 168.500], ["M9", 88.560, 206.500], ["M9", 88.560, 212.500], ["M9", 110.160, 31.500], ["M9", 110.160, 37.500],
+    ["M9", 110.160, 43.500], ["M9", 110.160, 81.500], ["M9", 110.160, 87.500], ["M9", 110.160, 93.500], ["M9", 110.160, 131.500],
+    ["M9", 110.160, 137.500], ["M9", 110.160, 143.500], ["M9", 110.160, 181.500], ["M9", 110.160, 187.500], ["M9", 110.160, 193.500],
+    ["M9", 142.560, 6.500], ["M9", 142.560, 12.500], ["M9", 142.560, 18.500], ["M9", 131.760, 6.500], ["M9", 131.760, 12.500],
+    ["M9", 131.760, 18.500], ["M9", 142.560, 56.500], ["M9", 142.560, 62.500], ["M9", 142.560, 68.500], ["M9", 131.760, 56.500],
+    ["M9", 131.760, 62.500], ["M9", 131.760, 68.500], ["M9", 142.560, 106.500], ["M9", 142.560, 112.500], ["M9", 142.560, 118.500],
+    ["M9", 131.760, 106.500], ["M9", 131.760, 112.500], ["M9", 131.760, 118.500], ["M9", 142.560, 156.500], ["M9", 142.560, 162.500],
+    ["M9", 142.560, 168.500], ["M9", 131.760, 156.500], ["M9", 131.760, 162.500], ["M9", 131.760, 168.500], ["M9", 142.560, 206.500],
+    ["M9", 142.560, 212.500], ["M9", 131.760, 206.500], ["M9", 131.760, 212.500],
 ]
