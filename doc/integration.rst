@@ -408,3 +408,33 @@ a 5% late derate on the instance sees its outputs about 5% early (at SS,
 ``res_error`` at 417.8 ps without the derate against 439.6 ps in the block's
 own timing), so the chip must derate the instance as the block's sign-off
 does.
+
+512-column derivative
+---------------------
+
+``kingsnake_hbe_w512`` is laid out in its own slot, a die of 161.136 x 217.62
+um (35,066.4 um2), with the block's pin edges and the block's port budgets at
+888 ps, so four copies abut in the same way. Its lanes and scan pins match
+140 pairs in DEF and LEF. Only ``WIDTH`` differs at the interface (16 to 512,
+reset 512), and ``res_column`` bits 10 and 9 are always 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, layout W6, sign-off and own checks
+     - Value
+   * - scan chains
+     - 1,483 flops in chains 0 and 4 (inverting), 1,484 in the others
+   * - four abutted instances
+     - setup +29.4 ps (SS), hold +7.9 ps (FF), both flat
+   * - clock offset between neighbours
+     - east at most 87 ps later or 377 ps earlier than the west neighbour
+   * - power on the derivative's workload, TT
+     - 43.6 mW, with 3 mW for each 64x256 and 1 mW for the 256x32
+   * - worst static drop from bumps on M9
+     - 2.89 mV (0.41%)
+
+The SRAM power per macro is the limits' figure, as for the block, but the
+64x256 is 44% smaller than the 256x256, so the current density over each
+SRAM is 1.8 times the block's. The drop at any macro stays within 0.1% of the
+supply. The chain lengths belong to this layout only.
