@@ -2,14 +2,15 @@ import re
 import sys
 
 path, port = sys.argv[1], sys.argv[2]
+top = sys.argv[3] if len(sys.argv) > 3 else 'kingsnake_hbe'
 text = open(path).read()
 
-header = re.search(r'module\s+kingsnake_hbe\s*\((.*?)\);', text, re.S)
+header = re.search(r'module\s+' + re.escape(top) + r'\s*\((.*?)\);', text, re.S)
 if not header:
-    sys.exit(f'remove_port: no module kingsnake_hbe in {path}')
+    sys.exit(f'remove_port: no module {top} in {path}')
 ports = [name.strip() for name in header.group(1).split(',')]
 if port not in ports:
-    sys.exit(f'remove_port: {port} is no port of kingsnake_hbe')
+    sys.exit(f'remove_port: {port} is no port of {top}')
 ports.remove(port)
 text = text[:header.start(1)] + ', '.join(ports) + text[header.end(1):]
 

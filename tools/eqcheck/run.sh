@@ -7,6 +7,9 @@ netlist=$(realpath "$2")
 work=$(realpath -m "$3")
 scan=${4:-}
 here=$(cd "$(dirname "$0")" && pwd)
+# The level's top and macros, as the Makefile exports them; the block's by default.
+top=${HBE_LEVEL:-kingsnake_hbe}
+macros=${HBE_MACROS:-fakeram7_256x256 fakeram7_256x32}
 
 for file in "$synth/reference.v" "$synth/reference.v.boxes" "$synth/reference.findings" "$synth/stages/hints.lec" "$netlist"; do
     [ -s "$file" ] || { echo "eqcheck: missing $file" >&2; exit 5; }
@@ -29,7 +32,12 @@ for vt in LVT RVT SLVT; do
         libs+=( "${found[0]}" )
     done
 done
-libs+=( "$lib_dir/fakeram7_256x256.lib" "$lib_dir/fakeram7_256x32.lib" )
+macro_libs=()
+for macro in $macros; do
+    [ -f "$lib_dir/$macro.lib" ] || { echo "eqcheck: Liberty of $macro not found" >&2; exit 5; }
+    macro_libs+=( "$lib_dir/$macro.lib" )
+done
+libs+=( "${macro_libs[@]}" )
 liberty=$(printf "'%s', " "${libs[@]}")
 liberty=${liberty%, }
 
@@ -45,19 +53,19 @@ fi
 # (ICGx1_ASAP7_75t_R, and ICGx8DC_ASAP7_75t_SL for the SRAMs).
 extra=""
 if [ "$scan" = scan ]; then
-    gatesyn ref --top kingsnake_hbe --lib "$lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" \
+    gatesyn ref --top "$top" --lib "$lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" \
         --lib "$lib_dir/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib" \
-        --lib "$lib_dir/fakeram7_256x256.lib" --lib "$lib_dir/fakeram7_256x32.lib" \
+        $(printf -- '--lib %s ' "${macro_libs[@]}") \
         --remove-port scan_out -o "$work/in/reference.v" $(cat "$synth/sources.txt") 2> "$work/reference.log" \
         || { cat "$work/reference.log" >&2; exit 5; }
     extra="constants: {scan_en: 0}"
-    python3 "$here/remove_port.py" "$work/in/netlist.v" scan_out
+    python3 "$here/remove_port.py" "$work/in/netlist.v" scan_out "$top"
 else
     cp "$synth/reference.v" "$work/in/reference.v"
 fi
 
-awk -v liberty="$liberty" -v golden_x="$golden_x" -v extra="$extra" '
-    { gsub(/@LIBERTY@/, liberty); gsub(/@GOLDEN_X@/, golden_x) }
+awk -v liberty="$liberty" -v golden_x="$golden_x" -v extra="$extra" -v top="$top" '
+    { gsub(/@LIBERTY@/, liberty); gsub(/@GOLDEN_X@/, golden_x); gsub(/@TOP@/, top) }
     /@EXTRA@/ { if (extra != "") print extra; next }
     { print }' "$here/job.yaml" > "$work/job.yaml"
 
