@@ -515,6 +515,9 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_GRADE_CHECKS ?= lock,design,bench
 CI_NETLIST := $(CURDIR)/$(CI_DIR)/synth/$(DESIGN).v
 CI_ODB := $(CI_RESULTS)/3_3_place_gp.odb
+# The floorplan check judges cells against the pin fronts once they are legal, after detailed
+# placement; at global placement cells still overlap the cut rows.
+CI_LEGAL_ODB := $(CI_RESULTS)/3_5_place_dp.odb
 # The layout in CI is the block's, at the grade that it is closed against (800 ps), whose flow
 # SDC the flow reads and whose configuration the early check takes.
 CI_LAYOUT_GRADE := $(firstword $(LEVEL_GRADES))
@@ -570,8 +573,8 @@ ci-grades:
 	done; exit $$status
 
 # The placed check builds the level's layout to global placement and checks its constraints,
-# equivalence, scan chains and floorplan there: the block's in ci-layout, the 512-column
-# derivative's in ci-w512-placed.
+# equivalence and scan chains there and its floorplan after detailed placement: the block's in
+# ci-layout, the 512-column derivative's in ci-w512-placed.
 CI_SYNTHESIZE := $(if $(LEVEL_TOP),$(SYNTHESIZE_LEVEL) $(LEVEL) $(LEVEL_TOP),$(SYNTHESIZE))
 .PHONY: ci-placed
 ci-layout: ci-placed
@@ -588,7 +591,8 @@ ci-placed:
 	$(PROVE_EQUAL) $(CI_DIR)/synth $(CI_DIR)/placed/$(DESIGN).v $(CI_DIR)/equivalence scan
 	$(call scan_shift,$(CI_DIR)/placed/$(DESIGN).v,$(CI_WORK)/reports/asap7/$(DESIGN)/base/scan_chains.rpt,$(CI_DIR)/scan_shift)
 	signoff run signoff/$(CI_LAYOUT_GRADE).toml --early $(CI_DIR)/placed/$(DESIGN).def --out $(CI_DIR)/early
-	PLACED_ODB=$(CI_ODB) SYNTH_NETLIST=$(CI_NETLIST) $(PNR_SCRIPT) scripts/check_floorplan.tcl
+	$(FLOW) -j1 WORK_HOME=$(CI_WORK) SYNTH_NETLIST_FILES=$(CI_NETLIST) $(CI_LEGAL_ODB)
+	PLACED_ODB=$(CI_LEGAL_ODB) SYNTH_NETLIST=$(CI_NETLIST) $(PNR_SCRIPT) scripts/check_floorplan.tcl
 
 # DERIVATIVE IN CI
 # The derivative's locked limits, design file and bench through sign-off, its four-state,
