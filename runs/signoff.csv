@@ -38,3 +38,16 @@ kingsnake_hbe_i3,setup_slack_ns,0.039982
 kingsnake_hbe_i3,synth_cells,57214
 kingsnake_hbe_i3,timed_endpoints,61980
 kingsnake_hbe_i3,wire_length_um,540920
+kingsnake_hbe_w512,bench_cycles_per_pixel,2
+kingsnake_hbe_w512,cell_area_um2,8503.41
+kingsnake_hbe_w512,core_area_um2,33448.9
+kingsnake_hbe_w512,die_area_um2,35066.4
+kingsnake_hbe_w512,excepted_endpoints,0
+kingsnake_hbe_w512,exceptions,4
+kingsnake_hbe_w512,hold_slack_ns,0.007877
+kingsnake_hbe_w512,period_ns,0.888
+kingsnake_hbe_w512,power_mw,43.6015
+kingsnake_hbe_w512,setup_slack_ns,0.040315
+kingsnake_hbe_w512,synth_cells,42759
+kingsnake_hbe_w512,timed_endpoints,48058
+kingsnake_hbe_w512,wire_length_um,380621
