@@ -252,6 +252,58 @@ miss the 10 ps margin. Area is the design area without fill.
      - 0
      - 11,023 (cells)
      - :doc:`release_2_0`
+   * - T1-T6
+     - one and two 64x256 wrappers routed in detail, with and without pin
+       fronts
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 1 to 6
+     - 0
+     - not read
+     - :doc:`w512_pin_access`
+   * - W2
+     - ``kingsnake_hbe_w512``, first layout with its own SRAM leads
+     - sign-off timing and layout
+     - 0 (worst +29.1)
+     - 0
+     - 0 (worst +6.7)
+     - 3
+     - 0
+     - 8,554.2 (cells)
+     - :doc:`w512_layout`
+   * - W6
+     - ``kingsnake_hbe_w512``, 4 ps SRAM tap margin, settled gates guarded
+       (4998e96)
+     - whole sign-off (8086168)
+     - 0 (worst +40.3)
+     - 0
+     - 0 (worst +7.9)
+     - 3
+     - 0
+     - 8,503.4 (cells)
+     - :doc:`w512_layout`
+   * - MB1
+     - the block from the ``MAX_WIDTH`` RTL at 800 ps (2ef4c50)
+     - sign-off slack at both grades
+     - 0 (worst +22.7 at 800 ps, +66.7 at 888 ps)
+     - 0
+     - 0 (worst +8.6)
+     - not read
+     - not read
+     - not read
+     - this page
+   * - MI1
+     - ``kingsnake_hbe_i3`` from the ``MAX_WIDTH`` RTL (2ef4c50)
+     - sign-off slack
+     - 0 (worst +43.1)
+     - 0
+     - 0 (worst +8.6)
+     - not read
+     - not read
+     - not read
+     - this page
 
 R7 takes the netlist of the RTL at freeze instead, and its slack and hold are
 sign-off's, at SS and FF, on extracted parasitics. I1 is the three-iteration
@@ -300,3 +352,10 @@ not kept.
 
 The own layout checks were each seen to fail on a broken layout
 (:doc:`own_checks`).
+
+T1 to T6 are the pin access trials of the 64x256 and W2 and W6 the layouts of
+``kingsnake_hbe_w512`` (:doc:`w512_pin_access`, :doc:`w512_layout`); its own
+checks are in :doc:`w512_own_checks` and the bench's maximum width in
+:doc:`bench_max_width`. MB1 and MI1 are the released configurations laid out
+again from the ``MAX_WIDTH`` RTL, whose wrapper paths gained the scope
+``g_sram``; their figures are sign-off's ``--only slack,electrical`` runs.

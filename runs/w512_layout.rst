@@ -314,9 +314,28 @@ enable into an equal but different form, which the structure check refuses,
 because it matches gates and not functions, and the flow then stops at the
 tree stage. W2 and W4 to W6 did not meet it.
 
-Not run here: the whole sign-off, the hand-off views, the abutment, the IR
-drop from the bumps (``make LEVEL=kingsnake_hbe_w512 bump-sources`` gives the
-sources) and the picture. W2 to W6 were judged with the clock report of the
-checks' branch, before it reached main. ``make LEVEL=kingsnake_hbe_w512
-clock-report`` with main's copy since then gives W6's figures above, and
-``make LEVEL=kingsnake_hbe_w512 slvt-share`` the 1.3%.
+The whole sign-off then ran on W6 rebuilt in the main build at 2ef4c50 (the
+same final netlist), with ``make LEVEL=kingsnake_hbe_w512 signoff
+SIGNOFF_FLAGS=--record``. It failed one check, IR drop, with the bump sources
+of ``make bump-sources``::
+
+  ERROR ir           0 of 2 items passed, 1050 s
+          error drop/VDD: power.sources: ['M9', 15.56, 218.5] lies on no wire of VDD
+
+The top row of bumps (y 212.5 um) fed the straps 6 um above its centre, past
+the 217.62 um die. ``scripts/bump_sources.tcl`` now keeps each feed point on
+its strap's length (the block's and ``kingsnake_hbe_i3``'s points are
+unchanged), and the sign-off command ran again on commit 8086168::
+
+  PASS  ir           2 of 2 items passed
+  figures: ... die_area_um2=35066 core_area_um2=33449 cell_area_um2=8503.4
+    power_mw=43.602 period_ns=0.888 setup_slack_ns=0.040315 hold_slack_ns=0.007877
+  SIGNOFF PASS kingsnake_hbe_w512: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, record
+
+The static drop from the bumps is 2.89 mV (0.41%). The own checks of the
+first run (scan shift, clock report, SLVT share, four-state, chain, macro-pin
+checks, SRAM clock check on the routed netlist, the views with check-views,
+check-pins and check-sdc, and the abutment) all passed on the same layout and
+parasitics, with the figures of ``runs/w512_own_checks.rst``. The picture is
+``doc/layout_w512.png``.
