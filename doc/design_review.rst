@@ -717,7 +717,9 @@ field at 512 columns with the block's offsets; and the 64x256 is itself a
        Pin access is proven by routing one macro with its wrapper before the
        outline is frozen.
      - the trial route; the derivative's detailed route and its DRC
-     - pending
+     - pass: one and two wrappers routed with no violation and every pin
+       reached (``runs/w512_pin_access.rst``); the derivative's route has
+       no router violation, open or short, and sign-off's DRC passed
    * - W4
      - Sign-off's macro check needs a model for every macro, and the kit has
        none for the 64x256, so the derivative's sign-off could not run its
@@ -728,7 +730,8 @@ field at 512 columns with the block's offsets; and the 64x256 is itself a
      - sign-off's macro and netlist checks on the derivative
      - the smoother unit bench at 512 columns gives 22,533 wrong results
        with a model that ORs writes and 12,762 with address bit 5 dropped,
-       none with the model; sign-off's macro check passed on the layout
+       none with the model; sign-off's macro check and its netlist runs
+       (24 of 24) passed on the derivative
    * - W5
      - The mutant draw follows the RTL's text, so any RTL edit moves it, and
        equal survivors before and after would prove nothing about the bench.
