@@ -358,4 +358,6 @@ T1 to T6 are the pin access trials of the 64x256 and W2 and W6 the layouts of
 checks are in :doc:`w512_own_checks` and the bench's maximum width in
 :doc:`bench_max_width`. MB1 and MI1 are the released configurations laid out
 again from the ``MAX_WIDTH`` RTL, whose wrapper paths gained the scope
-``g_sram``; their figures are sign-off's ``--only slack,electrical`` runs.
+``g_sram``; their figures are sign-off's ``--only slack,electrical`` runs,
+and ``--only bench,size,placement,routing,power,slack,exceptions,constrained
+--record`` renewed their rows of ``runs/signoff.csv``.

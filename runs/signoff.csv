@@ -1,43 +1,43 @@
 name,figure,value
 kingsnake_hbe,bench_cycles_per_pixel,2
-kingsnake_hbe,cell_area_um2,8579.29
+kingsnake_hbe,cell_area_um2,8538.6
 kingsnake_hbe,core_area_um2,30670.1
 kingsnake_hbe,die_area_um2,50104.7
 kingsnake_hbe,excepted_endpoints,0
 kingsnake_hbe,exceptions,4
-kingsnake_hbe,hold_slack_ns,0.007667
+kingsnake_hbe,hold_slack_ns,0.008572
 kingsnake_hbe,period_ns,0.888
-kingsnake_hbe,power_mw,44.1079
-kingsnake_hbe,setup_slack_ns,0.071773
+kingsnake_hbe,power_mw,44.1155
+kingsnake_hbe,setup_slack_ns,0.066683
 kingsnake_hbe,synth_cells,43170
 kingsnake_hbe,timed_endpoints,48558
-kingsnake_hbe,wire_length_um,412322
+kingsnake_hbe,wire_length_um,415337
 kingsnake_hbe_1250mhz,bench_cycles_per_pixel,2
-kingsnake_hbe_1250mhz,cell_area_um2,8579.29
+kingsnake_hbe_1250mhz,cell_area_um2,8538.6
 kingsnake_hbe_1250mhz,core_area_um2,30670.1
 kingsnake_hbe_1250mhz,die_area_um2,50104.7
 kingsnake_hbe_1250mhz,excepted_endpoints,0
 kingsnake_hbe_1250mhz,exceptions,4
-kingsnake_hbe_1250mhz,hold_slack_ns,0.007667
+kingsnake_hbe_1250mhz,hold_slack_ns,0.008572
 kingsnake_hbe_1250mhz,period_ns,0.8
-kingsnake_hbe_1250mhz,power_mw,46.4209
-kingsnake_hbe_1250mhz,setup_slack_ns,0.034702
+kingsnake_hbe_1250mhz,power_mw,46.4293
+kingsnake_hbe_1250mhz,setup_slack_ns,0.02268
 kingsnake_hbe_1250mhz,synth_cells,43170
 kingsnake_hbe_1250mhz,timed_endpoints,48558
-kingsnake_hbe_1250mhz,wire_length_um,412322
+kingsnake_hbe_1250mhz,wire_length_um,415337
 kingsnake_hbe_i3,bench_cycles_per_pixel,2
-kingsnake_hbe_i3,cell_area_um2,11023.3
+kingsnake_hbe_i3,cell_area_um2,11054.1
 kingsnake_hbe_i3,core_area_um2,61726.9
 kingsnake_hbe_i3,die_area_um2,63902.7
 kingsnake_hbe_i3,excepted_endpoints,0
 kingsnake_hbe_i3,exceptions,4
-kingsnake_hbe_i3,hold_slack_ns,0.007437
+kingsnake_hbe_i3,hold_slack_ns,0.008605
 kingsnake_hbe_i3,period_ns,0.888
-kingsnake_hbe_i3,power_mw,55.5717
-kingsnake_hbe_i3,setup_slack_ns,0.039982
+kingsnake_hbe_i3,power_mw,55.3786
+kingsnake_hbe_i3,setup_slack_ns,0.043099
 kingsnake_hbe_i3,synth_cells,57214
 kingsnake_hbe_i3,timed_endpoints,61980
-kingsnake_hbe_i3,wire_length_um,540920
+kingsnake_hbe_i3,wire_length_um,535968
 kingsnake_hbe_w512,bench_cycles_per_pixel,2
 kingsnake_hbe_w512,cell_area_um2,8503.41
 kingsnake_hbe_w512,core_area_um2,33448.9
