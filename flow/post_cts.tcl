@@ -127,9 +127,11 @@ proc sram_lead { macro } {
   return $lead
 }
 
-# With a tap margin above the rule, a tap is also refused if it takes a gate settled before from
-# the rule to below it. Each gate's wire loads its tap, an upper net of the tree, and on kingsnake_hbe_w512
-# three gates on one such net made the first of them late and sent it a stage up the tree.
+# A tap is also refused if it takes a gate settled before from the rule to below it. Each gate's
+# wire loads its tap, an upper net of the tree. On kingsnake_hbe_w512 three gates on one such net made
+# the first of them late and sent it a stage up the tree; on the block, at the rule's own margin, the
+# flag gate settled 2.8 ps ahead, a row gate then took the same net, the flag pin fell 0.8 ps behind
+# at FF, and the stage up put it 66 ps ahead and the skew at 92.7 ps at SS.
 proc broken_leads { settled margin } {
   foreach macro $settled {
     if { [sram_lead $macro] < $margin } {
@@ -143,12 +145,8 @@ set radius [expr { 120 * $units }]
 set misses [sram_misses $gates $tap_margin]
 set settled {}
 foreach { macro gate } $gates {
-  if { $tap_margin > $rule_margin } {
-    set settled_before $settled
-    lappend settled $macro
-  } else {
-    set settled_before {}
-  }
+  set settled_before $settled
+  lappend settled $macro
   if { $gate ni $misses } {
     continue
   }
