@@ -13,18 +13,18 @@ kingsnake_hbe,synth_cells,43170
 kingsnake_hbe,timed_endpoints,48558
 kingsnake_hbe,wire_length_um,415337
 kingsnake_hbe_1250mhz,bench_cycles_per_pixel,2
-kingsnake_hbe_1250mhz,cell_area_um2,8538.6
+kingsnake_hbe_1250mhz,cell_area_um2,8557.83
 kingsnake_hbe_1250mhz,core_area_um2,30670.1
 kingsnake_hbe_1250mhz,die_area_um2,50104.7
 kingsnake_hbe_1250mhz,excepted_endpoints,0
 kingsnake_hbe_1250mhz,exceptions,4
-kingsnake_hbe_1250mhz,hold_slack_ns,0.008572
+kingsnake_hbe_1250mhz,hold_slack_ns,0.008514
 kingsnake_hbe_1250mhz,period_ns,0.8
-kingsnake_hbe_1250mhz,power_mw,46.4293
-kingsnake_hbe_1250mhz,setup_slack_ns,0.02268
+kingsnake_hbe_1250mhz,power_mw,46.5001
+kingsnake_hbe_1250mhz,setup_slack_ns,0.020154
 kingsnake_hbe_1250mhz,synth_cells,43170
 kingsnake_hbe_1250mhz,timed_endpoints,48558
-kingsnake_hbe_1250mhz,wire_length_um,415337
+kingsnake_hbe_1250mhz,wire_length_um,414852
 kingsnake_hbe_i3,bench_cycles_per_pixel,2
 kingsnake_hbe_i3,cell_area_um2,11054.1
 kingsnake_hbe_i3,core_area_um2,61726.9
