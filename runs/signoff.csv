@@ -1,17 +1,17 @@
 name,figure,value
 kingsnake_hbe,bench_cycles_per_pixel,2
-kingsnake_hbe,cell_area_um2,8538.6
+kingsnake_hbe,cell_area_um2,8557.83
 kingsnake_hbe,core_area_um2,30670.1
 kingsnake_hbe,die_area_um2,50104.7
 kingsnake_hbe,excepted_endpoints,0
 kingsnake_hbe,exceptions,4
-kingsnake_hbe,hold_slack_ns,0.008572
+kingsnake_hbe,hold_slack_ns,0.008514
 kingsnake_hbe,period_ns,0.888
-kingsnake_hbe,power_mw,44.1155
-kingsnake_hbe,setup_slack_ns,0.066683
+kingsnake_hbe,power_mw,44.1798
+kingsnake_hbe,setup_slack_ns,0.059363
 kingsnake_hbe,synth_cells,43170
 kingsnake_hbe,timed_endpoints,48558
-kingsnake_hbe,wire_length_um,415337
+kingsnake_hbe,wire_length_um,414852
 kingsnake_hbe_1250mhz,bench_cycles_per_pixel,2
 kingsnake_hbe_1250mhz,cell_area_um2,8557.83
 kingsnake_hbe_1250mhz,core_area_um2,30670.1
