@@ -1897,7 +1897,10 @@ registers that launch its inputs, at SS and FF. A new tap must lead by 4 ps
 on the derivative (2 ps on the block), because routing moved one pin 3.2 ps
 later against its registers, and a tap that would take an earlier gate below
 the 2 ps rule is refused. No gate then moves a whole stage up the tree, which
-had cost up to 100.7 ps of skew in the trials.
+had cost up to 100.7 ps of skew in the trials. Since release 2.1 that guard
+holds at every level: the block's layout from this RTL, without it, sent the
+flag gate a stage up after a row gate took its tap, and the clock report
+read 92.7 ps of skew at SS.
 
 The reset endpoints are budgeted with their clock leads as in release 2.0.
 The derivative had no earlier layout, so its first tree gave the leads (40.7

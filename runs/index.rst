@@ -304,6 +304,16 @@ miss the 10 ps margin. Area is the design area without fill.
      - not read
      - not read
      - this page
+   * - MB2
+     - MB1 with every settled SRAM gate guarded in the tree stage (957ae61)
+     - sign-off slack and power at both grades
+     - 0 (worst +20.2 at 800 ps, +59.4 at 888 ps)
+     - 0
+     - 0 (worst +8.5)
+     - not read
+     - not read
+     - 8,557.8 (cells)
+     - this page
 
 R7 takes the netlist of the RTL at freeze instead, and its slack and hold are
 sign-off's, at SS and FF, on extracted parasitics. I1 is the three-iteration
@@ -361,3 +371,12 @@ again from the ``MAX_WIDTH`` RTL, whose wrapper paths gained the scope
 ``g_sram``; their figures are sign-off's ``--only slack,electrical`` runs,
 and ``--only bench,size,placement,routing,power,slack,exceptions,constrained
 --record`` renewed their rows of ``runs/signoff.csv``.
+MB1's clock report at 800 ps failed at SS, 92.7 ps of skew against 80: a
+row gate took the tap of the settled flag gate, whose pin fell 0.8 ps behind
+at FF, and the flag gate went a whole stage up the tree (66 ps ahead). MB2
+guards settled gates at every level's tap margin, as W6 did at 4 ps; its
+clock report on the parasitics of its 800 ps record run gave 219.5 to 281.9
+ps, skew 62.4 ps at SS, and 139.5 to 176.5 ps, skew 37.0 ps at FF, every
+SRAM pin ahead (least 0.9 ps at FF). The same runs renewed the block's rows
+of ``runs/signoff.csv``. ``kingsnake_hbe_i3`` and ``kingsnake_hbe_w512`` lay
+out byte for byte as before with the guard.
