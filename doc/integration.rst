@@ -256,6 +256,31 @@ The derivative's 78 ps is the tightest budget of any release: its chip tree
 must keep neighbouring clk pins within 78 ps, east later, with its on-chip
 variation.
 
+Release 2.1 lays out the block and ``kingsnake_hbe_i3`` again and adds
+``kingsnake_hbe_w512``. The runs of its second release clone
+(``runs/release_2_1.rst``) gave these flat figures. ``kingsnake_hbe_i3``'s
+layout is to change again and the 888 ps grade's abutment did not run, so
+their rows wait for the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration, release 2.1
+     - Worst abutment setup, SS (ps)
+     - Worst abutment hold, FF (ps)
+     - East clk later, at most
+     - East clk earlier, at most
+   * - ``kingsnake_hbe_1250mhz`` (800 ps)
+     - 274.13
+     - 82.00
+     - 82 ps
+     - 274 ps
+   * - ``kingsnake_hbe_w512``
+     - 377.83
+     - 87.62
+     - 87 ps
+     - 377 ps
+
 Result port and reset
 ---------------------
 

@@ -314,6 +314,16 @@ miss the 10 ps margin. Area is the design area without fill.
      - not read
      - 8,557.8 (cells)
      - this page
+   * - MI2
+     - MI1 with 6 ps asked of a new SRAM tap (trial on 0e56a8a, not kept)
+     - sign-off slack, clock report
+     - 0 (worst +45.1)
+     - 0
+     - 0 (worst +7.8)
+     - not read
+     - not read
+     - not read
+     - :doc:`release_2_1`
 
 R7 takes the netlist of the RTL at freeze instead, and its slack and hold are
 sign-off's, at SS and FF, on extracted parasitics. I1 is the three-iteration
@@ -380,3 +390,8 @@ ps, skew 62.4 ps at SS, and 139.5 to 176.5 ps, skew 37.0 ps at FF, every
 SRAM pin ahead (least 0.9 ps at FF). The same runs renewed the block's rows
 of ``runs/signoff.csv``. ``kingsnake_hbe_i3`` and ``kingsnake_hbe_w512`` lay
 out byte for byte as before with the guard.
+MI1's clock report at FF, first run in the release clone, found
+``g_iteration[0]``'s forward SRAM pin 1.9 ps behind its registers (3.0 ps
+ahead at the tree stage). MI2 asked 6 ps of every new tap on that level:
+every pin then led by 6.1 ps or more at FF, but nine gates moved and the SS
+skew reached 84.7 ps, so it was not kept (``runs/release_2_1.rst``).
