@@ -71,6 +71,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
 # Lead that post_cts.tcl asks of each SRAM clock pin over its launching registers, in ps
 export SRAM_LEAD_MARGIN       = $(if $(filter kingsnake_hbe_w512,$(HBE_LEVEL)),4.0,2.0)
+# 1 holds each SRAM clock gate on a free site in front of its pin (post_cts.tcl, GATE SITES): on
+# kingsnake_hbe_i3 the sites there are full and legalization moved five gates 17 to 37 um away
+export SRAM_GATE_FIRM         = $(if $(filter kingsnake_hbe_i3,$(HBE_LEVEL)),1,0)
 export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING

@@ -30,6 +30,85 @@ if { [llength $leaves] == 0 } {
 # longer wire is on its input side, where the upper level of the tree drives it.
 set step [expr { round(1.5 * $units) }]
 set gates {}
+
+# GATE SITES
+# Legalization places a gate on the nearest free site, and the sites in front of an SRAM pin may
+# be full. On kingsnake_hbe_i3 it took five gates 17 to 37 um from the place where their leads
+# were timed: the forward SRAM of iteration 0 timed 3.0 ps ahead at FF with its gate in front of
+# the pin, and its routed pin was 1.9 ps behind with the gate 36 um away. A level that sets
+# SRAM_GATE_FIRM puts each gate on the legal site nearest that place, free of fixed cells, and
+# holds it there (FIRM), so that legalization moves the cells around the gate instead and the
+# lead timed below is the lead of the gate's own place.
+set firm_gates [expr { [info exists ::env(SRAM_GATE_FIRM)] && $::env(SRAM_GATE_FIRM) eq "1" }]
+proc gate_site { block gate x y } {
+  set units [$block getDbUnitsPerMicron]
+  set reach [expr { 20 * $units }]
+  set width [[$gate getMaster] getWidth]
+  set height [[$gate getMaster] getHeight]
+  set obstacles {}
+  foreach inst [$block getInsts] {
+    if { $inst eq $gate || ![$inst isFixed] } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { [$box xMax] < $x - 2 * $reach || [$box xMin] > $x + 2 * $reach \
+      || [$box yMax] < $y - 2 * $reach || [$box yMin] > $y + 2 * $reach } {
+      continue
+    }
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box yMax] - [$box yMin] != $height } {
+      continue
+    }
+    set dy [expr { abs([$box yMin] + $height / 2 - $y) }]
+    if { $dy > $reach } {
+      continue
+    }
+    set site_width [[$row getSite] getWidth]
+    set origin_x [lindex [$row getOrigin] 0]
+    set first [expr { $origin_x }]
+    set last [expr { [$box xMax] - $width }]
+    if { $last < $first } {
+      continue
+    }
+    set wanted [expr { $origin_x + round(double($x - $origin_x) / $site_width) * $site_width }]
+    set wanted [expr { min(max($wanted, $first), $origin_x + (($last - $origin_x) / $site_width) * $site_width) }]
+    for { set step 0 } { $step * $site_width <= $reach } { incr step } {
+      set found ""
+      foreach candidate [lsort -unique [list [expr { $wanted - $step * $site_width }] [expr { $wanted + $step * $site_width }]]] {
+        if { $candidate < $first || $candidate > $last } {
+          continue
+        }
+        set free 1
+        foreach obstacle $obstacles {
+          lassign $obstacle low_x low_y high_x high_y
+          if { $candidate < $high_x && $candidate + $width > $low_x && [$box yMin] < $high_y && [$box yMax] > $low_y } {
+            set free 0
+            break
+          }
+        }
+        if { $free } {
+          set found $candidate
+          break
+        }
+      }
+      if { $found ne "" } {
+        set cost [expr { abs($found - $x) + $dy }]
+        if { $best eq "" || $cost < [lindex $best 0] } {
+          set best [list $cost $found [$box yMin] [$row getOrient]]
+        }
+        break
+      }
+    }
+  }
+  if { $best eq "" } {
+    error "post_cts: no free site for [$gate getName] within 20 um of its place"
+  }
+  return [lrange $best 1 end]
+}
 foreach macro [sram_clock::macros $block] {
   set faults [sram_clock::gate_faults $block $macro]
   if { [llength $faults] > 0 } {
@@ -65,8 +144,15 @@ foreach macro [sram_clock::macros $block] {
   } else {
     set gate_x [expr { $pin_x - $step - [[$gate getMaster] getWidth] }]
   }
-  $gate setLocation $gate_x $pin_y
-  $gate setPlacementStatus PLACED
+  if { $firm_gates } {
+    lassign [gate_site $block $gate $gate_x $pin_y] site_x site_y site_orient
+    $gate setOrient $site_orient
+    $gate setLocation $site_x $site_y
+    $gate setPlacementStatus FIRM
+  } else {
+    $gate setLocation $gate_x $pin_y
+    $gate setPlacementStatus PLACED
+  }
   lappend gates $macro $gate
   puts "post_cts: [$gate getName] clocked from [$tap getName], the input of [$nearest getName],\
     [expr { $best_distance / $units }] um from the pin"
