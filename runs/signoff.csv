@@ -26,18 +26,18 @@ kingsnake_hbe_1250mhz,synth_cells,43170
 kingsnake_hbe_1250mhz,timed_endpoints,48558
 kingsnake_hbe_1250mhz,wire_length_um,414852
 kingsnake_hbe_i3,bench_cycles_per_pixel,2
-kingsnake_hbe_i3,cell_area_um2,11054.1
+kingsnake_hbe_i3,cell_area_um2,11058.4
 kingsnake_hbe_i3,core_area_um2,61726.9
 kingsnake_hbe_i3,die_area_um2,63902.7
 kingsnake_hbe_i3,excepted_endpoints,0
 kingsnake_hbe_i3,exceptions,4
-kingsnake_hbe_i3,hold_slack_ns,0.008605
+kingsnake_hbe_i3,hold_slack_ns,0.008755
 kingsnake_hbe_i3,period_ns,0.888
-kingsnake_hbe_i3,power_mw,55.3786
-kingsnake_hbe_i3,setup_slack_ns,0.043099
+kingsnake_hbe_i3,power_mw,55.4899
+kingsnake_hbe_i3,setup_slack_ns,0.06503
 kingsnake_hbe_i3,synth_cells,57214
 kingsnake_hbe_i3,timed_endpoints,61980
-kingsnake_hbe_i3,wire_length_um,535968
+kingsnake_hbe_i3,wire_length_um,536233
 kingsnake_hbe_w512,bench_cycles_per_pixel,2
 kingsnake_hbe_w512,cell_area_um2,8503.41
 kingsnake_hbe_w512,core_area_um2,33448.9
