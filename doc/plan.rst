@@ -1925,3 +1925,22 @@ byte for byte, and both configurations are laid out again from the new RTL,
 with the block in its frozen outline and pins at the 1.25 GHz grade's
 constraints as before. The placement-time clock latencies of the SRAM pins
 and the floorplan scripts name the new paths.
+
+On the three-iteration derivative the rows in front of the SRAM clock pins
+are full. In release 2.1's first layouts from this RTL, legalization took five
+of its ten gates 17 to 37 um from the place in front of the pin where the tree
+stage had timed them, and the forward SRAM of iteration 0, timed 3.0 ps ahead
+of its launching registers at FF, routed 1.9 ps behind them with its gate 36
+um away. Asking 6 ps of every new tap instead (trial MI2) moved nine gates,
+whose wires on the upper nets of the tree put the skew at SS at 84.7 ps. That
+level therefore sets ``SRAM_GATE_FIRM``: ``flow/post_cts.tcl`` puts each gate
+on the free legal site nearest its place in front of the pin (1.6 to 4.3 um
+from the pin) and holds it there, so that legalization moves the cells around
+it, and the lead timed at the tree stage is that of the gate's final place.
+The gates take the same taps as before. On the routed layout the clock report
+reads every SRAM pin ahead (least 3.2 ps, at FF) and 70.6 ps of skew at SS,
+and sign-off's setup slack is +65.0 ps instead of +43.1 ps (run MI3). The
+block and the 512-column derivative do not set it and lay out byte for byte
+as before. The block's gates still legalize 2.6 to 28.0 um from their pins and
+its least lead is 0.9 ps at FF; setting ``SRAM_GATE_FIRM`` there as well
+changes its layout at both grades and is left to the next revision.

@@ -324,6 +324,16 @@ miss the 10 ps margin. Area is the design area without fill.
      - not read
      - not read
      - :doc:`release_2_1`
+   * - MI3
+     - MI1 with each SRAM gate held on a free site in front of its pin (3a60c44)
+     - sign-off slack and power, clock report
+     - 0 (worst +65.0)
+     - 0
+     - 0 (worst +8.8)
+     - not read
+     - not read
+     - 11,058.4 (cells)
+     - this page
 
 R7 takes the netlist of the RTL at freeze instead, and its slack and hold are
 sign-off's, at SS and FF, on extracted parasitics. I1 is the three-iteration
@@ -394,4 +404,14 @@ MI1's clock report at FF, first run in the release clone, found
 ``g_iteration[0]``'s forward SRAM pin 1.9 ps behind its registers (3.0 ps
 ahead at the tree stage). MI2 asked 6 ps of every new tap on that level:
 every pin then led by 6.1 ps or more at FF, but nine gates moved and the SS
-skew reached 84.7 ps, so it was not kept (``runs/release_2_1.rst``).
+skew reached 84.7 ps, so it was not kept (``runs/release_2_1.rst``). The
+cause was where the gates stood: the tree stage times each gate in front of
+its pin, but the rows there are full on that level, and legalization had
+taken five of the ten gates 17 to 37 um away (36 um for the pin that missed).
+MI3 holds each gate on the free legal site nearest its place (1.6 to 4.3 um
+from the pin), with the same taps as MI1. Its clock report on the
+parasitics of its sign-off slack run read 237.1 to 307.7 ps, skew 70.6 ps at
+SS, and 149.5 to 190.9 ps, skew 41.4 ps at FF, every SRAM pin ahead (least
+3.2 ps at FF). A later run with the power and routing checks renewed the
+level's rows of ``runs/signoff.csv`` (power 55.5 mW). ``kingsnake_hbe`` and
+``kingsnake_hbe_w512`` lay out byte for byte as before.
