@@ -79,6 +79,65 @@ record.
        888 ps (``kingsnake_hbe``) and at 800 ps (``kingsnake_hbe_1250mhz``);
        the derivative is laid out again at 888 ps. The ECO patches and
        configurations left ``main``.
+   * - 2.1
+     - 9a0cec8
+     - 3a60c44, moved to 9a0cec8
+     - ``runs/release_2_1.rst``
+     - First release of ``kingsnake_hbe_w512``, the derivative for stripes of
+       at most 512 columns with seven 64x256 SRAMs in its own 35,066 um2
+       outline at 888 ps. A ``MAX_WIDTH`` parameter of the RTL (default
+       2,000) sets the macros, address widths and ``WIDTH`` range; the block
+       and ``kingsnake_hbe_i3`` are built from the same RTL and laid out
+       again. The tree stage guards settled SRAM gates at every level, and
+       ``kingsnake_hbe_i3`` holds its SRAM gates in front of their pins.
+
+Release 2.1
+-----------
+
+Release 2.1 adds ``kingsnake_hbe_w512`` (``doc/plan.rst``, 512-column
+derivative): the RTL of revision 2 with its maximum width set to 512 at two
+iterations, seven ``fakeram7_64x256`` in place of the 256x256, each behind its
+wrapper and clock gate, the project's own simulation model of the 64x256, and
+a 35,066.4 um2 outline (at most 36,000) from the derivative's first synthesis
+at 54% starting utilization. ``WIDTH`` takes 16 to 512 and resets to 512; a
+larger value is clamped and sets ``res_error``. Ports, pin edges, register
+map, frames and resets are the block's.
+
+With ``MAX_WIDTH`` at its default of 2,000 the block and ``kingsnake_hbe_i3``
+build from the same RTL. Their wrapper instances gain the generate scope
+``g_sram``, so their final netlists are not release 2.0's byte for byte;
+every statement is equal without that scope. Both were laid out again. Two
+tree-stage changes came from the release clones: a new tap is refused if it
+takes an SRAM gate settled before below the arrival rule, at every level
+(the block's first clone read 92.7 ps of skew at SS), and
+``kingsnake_hbe_i3`` holds each SRAM gate on a free site in front of its pin,
+where its lead is timed (its second clone found one SRAM pin 1.9 ps behind
+at FF, with its gate legalized 36 um away).
+
+All four configurations were signed off in one fresh clone of 3a60c44,
+moved only to the record commit 9a0cec8, with an empty ``build/``
+(``runs/release_2_1.rst``)::
+
+  SIGNOFF PASS kingsnake_hbe_i3: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS kingsnake_hbe_1250mhz: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS kingsnake_hbe_w512: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS kingsnake_hbe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with the release bars, the locked limits (0 of 5 locked files changed) and
+each configuration's goals: setup +20.2 / +59.4 ps on the block at 800 / 888
+ps, +65.0 ps on ``kingsnake_hbe_i3`` and +40.3 ps on ``kingsnake_hbe_w512``,
+hold +8.5, +8.8 and +7.9 ps, power 46.5 mW (at most 58.1), 44.2 mW (54.5),
+55.5 mW (68.0) and 43.6 mW (54.5). Every own check passed at each level and
+grade: clock report, SLVT, scan shift, four-state, chain, macro-pin checks,
+the SRAM clock check on the routed netlists, the reset-term mutant,
+check-views, check-pins, check-sdc and the abutment of four instances.
+
+Still open at 2.1: thin SRAM clock leads at FF on the block (0.9 ps) and
+``kingsnake_hbe_w512`` (1.6 ps), the mutant survivors listed in
+``tb/pending``, the sampled DRC, LVS without devices, equivalence with
+``scan_en`` at 0, Liberty without the derate, the abutment timing on an ideal
+chip clock and not at TT, and no formal proof of the new recursion step
+against the old.
 
 Release 2.0
 -----------
