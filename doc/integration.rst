@@ -257,10 +257,8 @@ must keep neighbouring clk pins within 78 ps, east later, with its on-chip
 variation.
 
 Release 2.1 lays out the block and ``kingsnake_hbe_i3`` again and adds
-``kingsnake_hbe_w512``. The runs of its second release clone
-(``runs/release_2_1.rst``) gave these flat figures. ``kingsnake_hbe_i3``'s
-layout is to change again and the 888 ps grade's abutment did not run, so
-their rows wait for the release:
+``kingsnake_hbe_w512``. The release run (``runs/release_2_1.rst``) gave
+these flat figures:
 
 .. list-table::
    :header-rows: 1
@@ -275,6 +273,16 @@ their rows wait for the release:
      - 82.00
      - 82 ps
      - 274 ps
+   * - ``kingsnake_hbe`` (888 ps)
+     - 362.13
+     - 82.00
+     - 82 ps
+     - 362 ps
+   * - ``kingsnake_hbe_i3``
+     - 394.86
+     - 85.89
+     - 85 ps
+     - 394 ps
    * - ``kingsnake_hbe_w512``
      - 377.83
      - 87.62
@@ -321,6 +329,12 @@ difference between the chip-level limit and the block's figure.
 
    * - Figure, whole sign-off on a fresh clone, TT
      - Value
+   * - power on the workload, release 2.1
+     - 44.2 mW on ``kingsnake_hbe`` at 888 ps (46.5 mW at 800 ps), 55.5 mW
+       on ``kingsnake_hbe_i3``, 43.6 mW on ``kingsnake_hbe_w512``
+   * - worst static drop from bumps on M9, release 2.1
+     - 1.48 mV (0.21%) on ``kingsnake_hbe`` at 888 ps, 1.77 mV (0.25%) on
+       ``kingsnake_hbe_i3``, 2.89 mV (0.41%) on ``kingsnake_hbe_w512``
    * - power on the workload, release 1.2
      - 41.8 mW on ``kingsnake_hbe``, 25.5 mW of it in the SRAMs; 52.7 mW on
        ``kingsnake_hbe_i3``, 32.3 mW in the SRAMs
