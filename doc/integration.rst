@@ -54,25 +54,44 @@ at the west edge of instance 0, 2k cycles later.
 
 Every east pin has the layer (M6) and offset of its west partner. The
 hand-off includes the pin check that compares all 132 lane pairs and 8 scan
-pairs, and it passed on the final DEF of the first whole sign-off.
+pairs, and it passed on the final DEF and LEF of every release 2.1 layout.
 
 The chains are stitched after placement, so their lengths belong to one
 layout. The kit's scan flops have only an inverted output, so a chain inverts
-once for each of its flops. In the layout of the first whole sign-off the chains
-are as follows.
+once for each of its flops. In the layouts of release 2.1 the chains are as
+follows. The block's two grades share one layout, and the 512-column section
+gives ``kingsnake_hbe_w512``'s chains.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
+   * - Level
+     - Chains
      - Flops
      - Inverting
-   * - 0, 1, 2, 4, 5, 6
-     - 1,416
+   * - ``kingsnake_hbe``
+     - 0, 4
+     - 1,498
      - no (even count)
-   * - 3, 7
-     - 1,417
+   * - ``kingsnake_hbe``
+     - 1, 2, 3, 5, 6, 7
+     - 1,499
      - yes (odd count)
+   * - ``kingsnake_hbe_i3``
+     - 3, 7
+     - 1,916
+     - no (even count)
+   * - ``kingsnake_hbe_i3``
+     - 0, 1, 2, 4, 5, 6
+     - 1,915
+     - yes (odd count)
+
+The counts are the flow's scan stitch report of each layout, built from
+release 2.1's inputs (9a0cec8), with final DEF and netlist equal to the
+release run's (11,990 scan flops on the block, 15,322 on
+``kingsnake_hbe_i3``). The scan shift check (``make scan-shift``) shifts every
+chain of the final netlist with these lengths and expects each odd chain to
+invert; it passed on both.
 
 A chain through all four instances holds four times these counts, so it never
 inverts as a whole.
@@ -292,19 +311,28 @@ these flat figures:
 Result port and reset
 ---------------------
 
-``res_*`` and ``rst_n`` have 445 ps outside, counted the same way. The results
-come straight from registers. Inside the block ``rst_n`` drives only the lane
-port, the result port and the flops that retime it for the other units.
+``res_*`` and ``rst_n`` have 445 ps outside (401 ps at 800 ps), counted the
+same way. The results come straight from registers. Within the cycle in which
+it is sampled, ``rst_n`` reaches the lane port, the result port, the flops
+that retime it for the register banks, and the chip enable, the clock gate's
+enable and the read-issued register of every SRAM: eight SRAMs on
+``kingsnake_hbe`` and ``kingsnake_hbe_w512``, ten on ``kingsnake_hbe_i3``.
+Together they hold every SRAM off from the first cycle of a reset (interface
+specification, Reset). ``rst_n`` is therefore a single-cycle path into
+endpoints across the whole block, and its budget outside is for a path with
+no exception: the chip must not give it a multicycle or false path, and its
+reset tree must deliver it to every instance within that budget.
 
 ``rst_n`` is synchronous and active low, so the chip must bring it from a
 register on ``clk``. At power-up all four instances must be held in reset
-together for at least 8 cycles, with lane 0 of instance 0 idle. These cycles
-flush the six unreset pass-through registers in front of instance 3's lane 0.
-
-Note that a word the chip sends on west lane k (k = 1 to 3) reaches instance
-k 2k cycles later. A word sent in the last 2k cycles of the reset therefore
-arrives after that instance has left reset and is accepted. We keep all four
-west lanes idle for the whole reset to avoid it.
+together for at least 8 cycles, with every west lane of instance 0 (lanes 0
+to 3) idle for the whole reset, as the interface specification requires
+(Reset). A word that the chip sends on west lane k reaches lane 0 of instance
+k through 2k unreset pass-through registers, 2k cycles later. The 8 idle
+cycles flush these registers, six in front of instance 3's lane 0, before any
+instance leaves reset. A valid word on west lane k in the last 2k cycles of
+the reset would instead reach instance k after it has left reset and be
+accepted, as a register write or a frame start.
 
 One instance may also be reset alone, at any time. Its pass-through keeps
 running, so its neighbours see no change. It discards its own frames in

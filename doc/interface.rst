@@ -221,7 +221,7 @@ always runs with one active set from its first pixel to its last result.
 A data value outside the range is clamped to the nearest end of the range
 before it is stored, and sets ``res_error``. A write to an address from 71 to
 127 is dropped and sets ``res_error``. A write to ``ERROR_CLEAR`` clears
-``res_error``. Registers cannot be read back.
+``res_error`` (see Protocol errors for when). Registers cannot be read back.
 
 Frames
 ------
@@ -308,8 +308,10 @@ Protocol errors
 ---------------
 
 Each error sets ``res_error`` at most 8 cycles after the offending word is
-presented, and it stays set until a reset or a write to ``ERROR_CLEAR``. Its
-effect on the data is as follows.
+presented, so ``res_error`` is high in the eighth cycle after the cycle in
+which the word is presented, or earlier. It stays set until a reset or a write
+to ``ERROR_CLEAR``. A write to ``ERROR_CLEAR`` clears ``res_error`` within the
+same 8 cycles. The effect of each error on the data is as follows.
 
 .. list-table::
    :header-rows: 1

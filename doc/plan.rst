@@ -412,29 +412,38 @@ idle. Protocol errors set the sticky ``res_error``, and each has the outcome
 given in the interface specification (section Protocol errors).
 
 ``rst_n`` is synchronous and active low. It reaches the lane-0 registers, the
-sequencer, the configuration registers, every pass and the result port. It
-does not reach the lane pass-through, so a reset of one instance never touches
-its neighbours' traffic. SRAM contents are not cleared, and the row counters
-say which words are valid.
+sequencer, the configuration registers, every pass, the SRAM wrappers and the
+result port. It does not reach the lane pass-through, so a reset of one
+instance never touches its neighbours' traffic. SRAM contents are not
+cleared, and the row counters say which words are valid.
 
-Only the lane port and the result port take ``rst_n`` directly, so lane-0
-words and ``res_valid`` are cut at the first edge that samples it low. Every
-other unit takes it one cycle late. The configuration registers, smoother and
-normalizer share one retiming flop at the top, and each front-end unit retimes
-it locally. We retime because a first synthesis of the front end missed the
-clock by 147 ps on the paths from the reset port into the configuration
-registers. A lane-0 word presented in the first cycle after reset reaches the
-decode register one cycle after its capture, when the sequencer has already
-left its retimed reset.
+The lane port, the result port and the SRAM wrappers take ``rst_n`` directly.
+Lane-0 words and ``res_valid`` are cut at the first edge that samples it low.
+In every SRAM wrapper it gates the chip enable, the clock gate's enable and
+the read-issued register within the same cycle, so no SRAM takes an edge or
+an access in a cycle with ``rst_n`` low: eight SRAMs on the block and
+``kingsnake_hbe_w512``, ten on ``kingsnake_hbe_i3``. The smoother and its
+iterations pass the port's ``rst_n`` down to their wrappers as
+``sram_rst_n``. The register banks take ``rst_n`` one cycle late. The
+configuration registers, smoother and normalizer share one retiming flop at
+the top, and each front-end unit retimes it locally. We retime because a
+first synthesis of the front end missed the clock by 147 ps on the paths from
+the reset port into the configuration registers. A lane-0 word presented in
+the first cycle after reset reaches the decode register one cycle after its
+capture, when the sequencer has already left its retimed reset. The port's
+paths into the SRAM wrappers are single-cycle paths with no exception (Budgets
+and margins, Result port and reset).
 
-The minimum reset length is 8 cycles. After power-up, the eastmost instance's
-lane 0 is fed through the six unreset pass-through registers of the three
-instances west of it, and each of them may hold a random valid word. Six
-cycles flush those into its lane-0 input while it is still in reset, and the
-8 cycles also cover its own capture and decode registers and the retimed
-reset. The interface specification asks for lane 0 of the westmost instance
-to be idle during the reset, and the integration notes say what this means
-for the other lanes.
+The minimum reset length is 8 cycles. The interface specification asks for
+every west lane of the westmost instance to be idle for the whole reset, with
+all four instances in reset together. A word on west lane k reaches lane 0 of
+instance k through 2k unreset pass-through registers of the instances west of
+it, and after power-up each of them may hold a random valid word. The eastmost
+instance's lane 0 is fed through six such registers, and six idle cycles flush
+them into its lane-0 input while it is still in reset. The 8 cycles also
+cover its own capture and decode registers and the retimed reset. A valid word
+sent on west lane k in the last 2k cycles of the reset would reach instance k
+after it has left reset and be taken, which is why every west lane stays idle.
 
 Clocking and modes
 ------------------
@@ -484,8 +493,8 @@ There is one clock, ``clk``, with its pin at the middle of the south edge.
 * Eight scan chains are stitched west to east by location after global
   placement. ``scan_in[i]`` enters west and ``scan_out[i]`` leaves east at the
   matching offset. Each scan output has a BUFx4 of its own in front of the
-  pin. In the first whole sign-off the 11,330 flops form chains of 1,416 or
-  1,417.
+  pin. The integration notes give the chain lengths of each released
+  layout.
 
 Floorplan
 ---------
@@ -860,9 +869,14 @@ Result port and reset
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``res_*`` and ``rst_n`` have 445 ps outside, which leaves 888 - 27 - 445 =
-416 ps inside. The results leave straight from registers in the south of the
-spine. ``rst_n`` drives only the lane port, the result port and the retiming
-flops, and the retimed reset gets a whole cycle to reach the register banks.
+416 ps inside (401 ps outside at 800 ps). The results leave straight from
+registers in the south of the spine. Within the cycle, ``rst_n`` reaches the
+lane port, the result port, the retiming flops, and the chip enable and clock
+gate's enable of every SRAM (eight on the block and ``kingsnake_hbe_w512``,
+ten on ``kingsnake_hbe_i3``). It is a single-cycle path with no exception, and
+each SRAM endpoint gets the inside budget less its own clock lead and setup
+(Faster speed grade: 1.25 GHz, Reset endpoints). Only the register banks take
+the retimed reset, which gets a whole cycle to reach them.
 
 Recursion loop
 ~~~~~~~~~~~~~~
@@ -1262,7 +1276,9 @@ also opens on the unit's reset, or the bank stays ungated.
 
 No bank behind ``hbe_clock_gate`` (the SRAM read registers, the collecting,
 held and fetched words, the code reader's words) has a reset in the RTL, nor
-has ``read_issued``. The SRAM gate gates only the macro, which has no reset.
+has ``read_issued``, whose input includes the chip enable, so the first edge
+that samples ``rst_n`` low clears it (Configuration, errors and reset). The
+SRAM gate gates only the macro, which has no reset.
 
 Clock script
 ~~~~~~~~~~~~
